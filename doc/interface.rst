@@ -15,24 +15,24 @@ Ports
 All signal pads are 3.3 V I/O cells with a 1.2 V core. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``.
 
-============== ====== ===== ======================================================================
-Port           Dir    Edge  Function
-============== ====== ===== ======================================================================
-core_clk       in     west  Core clock, 115 MHz (8.695 ns)
-rst_n          in     west  Chip reset, active low, asynchronous assertion
-lane_clk       in     north Lane clock, 50 MHz, forwarded with both lanes, asynchronous to core_clk
-lane0_data     in [10] north Lane 0 data, double data rate on lane_clk (columns 0 to 31)
-lane0_ctl      in     north Lane 0 control, double data rate on lane_clk
-lane1_data     in [10] north Lane 1 data, double data rate on lane_clk (columns 32 to 63)
-lane1_ctl      in     north Lane 1 control, double data rate on lane_clk
-line_trig      in     north Line trigger, asynchronous, rising edge
-chip_id        in [4] east  Chip identity straps, static
-test_mode      in     east  Test mode (scan), static in each mode
-scan_en        in     east  Scan shift enable, used only with test_mode high
-out_clk        out    south Forwarded output clock, core_clk divided by 4 (28.75 MHz)
-out_frame      out    south High during every word of a packet, double data rate
-out_data       out [8] south Output data, double data rate on out_clk
-============== ====== ===== ======================================================================
+============== ====== ===== ===== ======================================================================
+Port           Dir    Width Edge  Function
+============== ====== ===== ===== ======================================================================
+core_clk       in     1     west  Core clock, 115 MHz (8.695 ns)
+rst_n          in     1     west  Chip reset, active low, asynchronous assertion
+lane_clk       in     1     north Lane clock, 50 MHz, forwarded with both lanes, asynchronous to core_clk
+lane0_data     in     10    north Lane 0 data, double data rate on lane_clk (columns 0 to 31)
+lane0_ctl      in     1     north Lane 0 control, double data rate on lane_clk
+lane1_data     in     10    north Lane 1 data, double data rate on lane_clk (columns 32 to 63)
+lane1_ctl      in     1     north Lane 1 control, double data rate on lane_clk
+line_trig      in     1     north Line trigger, asynchronous, rising edge
+chip_id        in     4     east  Chip identity straps, static
+test_mode      in     1     east  Test mode (scan), static in each mode
+scan_en        in     1     east  Scan shift enable, used only with test_mode high
+out_clk        out    1     south Forwarded output clock, core_clk divided by 4 (28.75 MHz)
+out_frame      out    1     south High during every word of a packet, double data rate
+out_data       out    8     south Output data, double data rate on out_clk
+============== ====== ===== ===== ======================================================================
 
 In test mode, ``lane0_data[3:0]`` and ``lane1_data[3:0]`` are the scan inputs of chains 0 to 3 and
 4 to 7, and ``out_data[7:0]`` are the scan outputs of chains 0 to 7.
@@ -57,7 +57,9 @@ Lane format
 
 Each lane sends one 20-bit word in each lane clock cycle. Bits 19:10 are on ``laneN_data`` from the
 rising edge of ``lane_clk`` and bits 9:0 from the falling edge. The control pin carries the valid
-bit from the rising edge and the configuration bit from the falling edge.
+bit from the rising edge and the configuration bit from the falling edge. Since each half is valid
+only until the next edge, the chip captures bits 19:10 and the valid bit at the falling edge, and
+bits 9:0 and the configuration bit at the following rising edge.
 
 ===== ====== ==============================================================
 valid config Meaning of the word
@@ -110,7 +112,7 @@ Operation    Words                    Action
 3            header                   Malformed
 ============ ======================== ==========================================================
 
-A packet whose chip ID differs from ``chip_id`` is ignored and counted in FOREIGN_PACKETS; its
+A packet whose chip ID differs from ``chip_id`` is ignored and counted in FOREIGN_PACKETS, and its
 data word is skipped as well. A word whose bits 19:18 are ``00`` or ``11``, a data word without a
 write header before it, a header that arrives while a write still waits for its data word (the
 write is then dropped and the new header starts a packet), a write or read to an address that is
@@ -146,23 +148,24 @@ Status counters saturate at 0xFFFF and are cleared by ``rst_n`` and CLEAR_STATUS
 Address Name             Type Reset   Contents
 ======= ================ ==== ======= ====================================================================
 0x000   DEVICE           RO   0xCD71  Device code
-0x001   CONFIG_INFO      RO   --      [11:8] chip_id, [4:0] WINDOW_DEPTH
+0x001   CONFIG_INFO      RO   none    [11:8] chip_id, [4:0] WINDOW_DEPTH
 0x002   CTRL             RW   0x0000  [0] EVENT_EN: events are accepted only while set
-0x003   COINC_TIME       RW   0x0014  [6:0] coincidence time in 2.5 ns units; written values are limited
-                                      to 10 (25 ns) to 4 x WINDOW_DEPTH (10 ns per entry)
+0x003   COINC_TIME       RW   0x0014  [6:0] coincidence time in 2.5 ns units. A written value is limited
+                                      to 10 (25 ns) to 4 x WINDOW_DEPTH (10 ns per entry), and the
+                                      limited value is stored and read back
 0x004   THRESH0          RW   0x0040  [11:0] lower edge of bin 0
 0x005   THRESH1          RW   0x0100  [11:0] lower edge of bin 1
 0x006   THRESH2          RW   0x0200  [11:0] lower edge of bin 2
 0x007   THRESH3          RW   0x0300  [11:0] lower edge of bin 3
 0x008   DEAD_TIME        RW   0x0000  [15:0] dead time tau, see the arithmetic
 0x009   SCALE            RW   0x4000  [15:0] global scale, unsigned, 1.0 = 0x4000
-0x010   STATUS           RO   --      [0] pass active, [1] drain active, [2] packet active, [3] sweep
+0x010   STATUS           RO   none    [0] pass active, [1] drain active, [2] packet active, [3] sweep
                                       active, [4] BIST active, [5] event path stopped after BIST,
                                       [6] lane side in reset
 0x011   BIST_RESULT      RO   0x0000  [7:0] failed macro flags (u_cal0, u_cal1, u_bin_a0, u_bin_a1,
                                       u_bin_b0, u_bin_b1, u_tdi0, u_tdi1 from bit 0), [8] done,
                                       [9] all passed
-0x012   LINE_NUMBER      RO   0x0000  Number of accepted triggers since the last sweep
+0x012   LINE_NUMBER      RO   0x0000  Accepted triggers since the last sweep, wrapping at 0xFFFF
 0x020   LOST_EVENTS      RO   0x0000  Events dropped: FIFO full, EVENT_EN low, sweep, BIST, stopped path
 0x021   WINDOW_FULL      RO   0x0000  Entries forced out of a full window
 0x022   IGNORED_TRIGGERS RO   0x0000  Triggers not accepted
@@ -173,8 +176,8 @@ Address Name             Type Reset   Contents
 0x027   BAD_EVENTS       RO   0x0000  Events outside their lane's columns
 0x028   EVENTS_LO        RO   0x0000  Events accepted into the event path, bits 15:0 (wraps)
 0x029   EVENTS_HI        RO   0x0000  Bits 31:16 of the same count (wraps)
-0x800   CAL0             RW   --      Lane 0 calibration, 0x800 + 2 x pixel + half
-0xA00   CAL1             RW   --      Lane 1 calibration, 0xA00 + 2 x pixel + half
+0x800   CAL0             RW   none    Lane 0 calibration, 0x800 + 2 x pixel + half
+0xA00   CAL1             RW   none    Lane 1 calibration, 0xA00 + 2 x pixel + half
 ======= ================ ==== ======= ====================================================================
 
 A calibration address holds one half of a pixel's 32-bit word. Half 1 is the gain (word bits
@@ -210,8 +213,8 @@ Word     Contents
 ======== ============================================================================================
 
 The pass of trigger L (L counts accepted triggers from 0 after the sweep) finishes object line
-``L - 7``, which is the header's line number modulo 512. The incomplete flag is set when L is less
-than 7, since that object line did not cross all eight rows after the sweep.
+``L - 7``, which is the header's line number modulo 512. The incomplete flag is set in the first
+seven packets after a sweep, since their object lines did not cross all eight rows after it.
 
 Readback packet
 ~~~~~~~~~~~~~~~
@@ -272,21 +275,25 @@ position, a 12-bit energy and a 16-bit time. Two hits are neighbors when they ar
 pixels whose columns and rows each differ by at most one. A new event matches an entry when they
 are neighbors and ``(t_new - t_entry) mod 2^16`` is at most COINC_TIME. When it matches, it merges
 into the oldest matching entry: the entry takes the sum of both energies, limited to 4095, and the
-position and time of the hit with the larger energy (the entry's own on a tie). Otherwise the
+position and time of the hit with the larger energy, comparing the new hit with the entry's
+accumulated energy (the entry's own position and time on a tie). Otherwise the
 event takes a new entry at the young end. A second hit on the same pixel never merges.
 
 Each cycle the window also compares every entry with its time reference R. An entry leaves for the
-binner when ``(R - t_entry) mod 2^16`` is greater than COINC_TIME, at most one a cycle, the oldest
-first. R lags every event that has not yet reached the window, so an event never misses a partner
-that is within the coincidence time. When the window is full and a new event matches nothing, the
-oldest entry is forced out to the binner, counted in WINDOW_FULL, in place of an expired one.
+binner when ``(R - t_entry) mod 2^16`` lies between COINC_TIME + 1 and COINC_TIME + 32768, that
+is, when the signed difference exceeds COINC_TIME. An entry younger than R stays. At most one entry
+leaves a cycle, the first to arrive first. R lags every event that has not yet reached the window, so an event never misses
+a partner that is within the coincidence time. When the window is full, a new event matches
+nothing and no entry has expired, the entry that arrived first is forced out to the binner and
+counted in WINDOW_FULL. Which entries expire in a given cycle depends on the lane-to-core clock
+phase, so the outcome of a full window is not predicted exactly.
 
 Binning
 ~~~~~~~
 
 A hit leaving the window is counted in the highest bin b with ``E >= THRESHb``. A hit below THRESH0
-is discarded and counted in DISCARDED. Thresholds are expected in rising order; with any other
-order the same rule still applies.
+is discarded and counted in DISCARDED. Thresholds are expected in rising order, but the same rule
+also applies to any other order.
 
 Counting
 ~~~~~~~~

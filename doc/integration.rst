@@ -1,0 +1,127 @@
+Cordoba-TDI integration notes
+=============================
+
+Cordoba-TDI serves one 64-column, 8-row segment of the sensor on the line-scan module board. It
+receives events and configuration from the readout on two lanes, and it sends one packet per line
+trigger, and the answers to register reads, on one output lane. These notes are for the board and
+the host. The pin-level contract, with all formats, registers and timing, is the *Cordoba-TDI
+interface*, and the reset table is in the *Cordoba-TDI specification*, section Resets.
+
+Board
+-----
+
+The module board puts the readout flex to the north and the backplane connector to the south, and
+the pads follow it. The die is planned at about 4.08 by 1.63 mm, with its long edges north and
+south.
+
+======= ========================================================== =================================
+Edge    Signals                                                    Supplies
+======= ========================================================== =================================
+North   Lane clock, both lanes with their control pins, line       2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+        trigger, all from the readout flex
+South   ``out_clk``, ``out_frame``, ``out_data[7:0]`` to the       2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+        backplane
+West    ``core_clk``, ``rst_n``                                    VDD, VSS, IOVDD, IOVSS
+East    ``chip_id[3:0]``, ``test_mode``, ``scan_en``               VDD, VSS
+======= ========================================================== =================================
+
+The core supply (VDD, VSS) is 1.2 V and the I/O supply (IOVDD, IOVSS) 3.3 V. All signal pads are
+3.3 V I/O cells. The inputs have no pull resistors, and the straps and any input that is not driven
+in use have to be tied on the board. The outputs are 16 mA drivers, timed into a load of 10 pF.
+The core's full-load power has not been measured yet. The on-chip grid is sized for up to about
+67 mW of full-load core power.
+
+Straps and test pins
+~~~~~~~~~~~~~~~~~~~~
+
+``chip_id[3:0]`` gives the identity of the chip. It is compared with the chip ID of each
+configuration packet and is sent in the header of each output packet, and it must stay static while
+``rst_n`` is high. Four straps give 16 values, while a one-meter line holds about twenty chips. The
+host therefore tells chips apart by the output lane on which their packets arrive, and the ID guards
+against a configuration packet sent to the wrong chip. ``test_mode`` and ``scan_en`` are tied low on
+the module board. They are driven only by a tester, which then uses the lane and output pins for
+scan.
+
+Clocks
+~~~~~~
+
+``core_clk`` is 115 MHz on the west edge. ``lane_clk`` is 50 MHz from the readout and has no fixed
+phase to ``core_clk``. It should run without a break while the chip counts. If it stops, the lane
+side receives nothing and the coincidence window keeps its entries until the clock returns, so
+those hits are counted in a later line. With ``lane_clk`` stopped during a reset, the lane side
+stays in reset (STATUS bit 6) until the clock runs again. ``out_clk`` is forwarded with the output
+lane at 28.75 MHz and runs whenever the chip is out of reset.
+
+Bringing the chip up
+--------------------
+
+1. Hold ``rst_n`` low while the supplies come up and ``core_clk`` and ``lane_clk`` start, for at
+   least 40 ns, then release it.
+2. From the fourth rising edge of ``lane_clk`` after the release, the chip takes configuration
+   packets on lane 0. A read of DEVICE (0x000) returns 0xCD71, and CONFIG_INFO shows the strapped
+   chip ID and the window depth.
+3. If a memory test is wanted, send BIST_START and read BIST_RESULT until bit 8 is set. Bit 9
+   tells whether all eight macros passed, and bits 7:0 flag each failing macro. The test takes
+   about 45 us, and the calibration memories then hold the test pattern.
+4. Load the calibration of both lanes, two 16-bit halves per pixel (gain in half 1, offset in half
+   0). The 1,024 writes take 2,048 lane cycles, about 41 us. Writes sent while the memory test runs
+   are held or dropped and counted in CFG_ERRORS, which is why step 3 waits for bit 8.
+5. Write the thresholds, the coincidence time, the dead time and the scale, if the reset values do
+   not fit.
+6. Set EVENT_EN (CTRL = 0x0001).
+7. Send DATAPATH_CLEAR and wait 2.7 us. The clear empties both count buffers and the TDI slots and
+   starts the line number at zero, and the first line thus begins at a known point.
+8. Send line triggers. The first seven line packets carry the incomplete flag, since their object
+   lines have not yet crossed all eight rows.
+
+The calibration memories keep their contents through all resets, but a reset that cuts a
+calibration write short can corrupt that word, and EVENT_EN returns to zero. After each ``rst_n``
+the host therefore runs steps 4 to 7 again.
+
+As an example, with ``chip_id`` strapped to 5 the write of CTRL is the header word 0x94002 followed
+by the data word 0x40001, both with the valid and configuration bits set. DATAPATH_CLEAR is the
+single header word 0x96002. A read of DEVICE is the header 0x95000, and its answer is the readback
+packet 0xD400, 0xCD71, 0xE88C.
+
+During operation
+----------------
+
+Line triggers must be at least about 9.2 us apart, which allows lines up to about 108 kHz. A trigger
+that comes earlier, or during a sweep or a memory test, is ignored and counted in IGNORED_TRIGGERS.
+LANE_RESET restarts the lane side alone, for instance after a fault on the flex. After its header
+both lanes stay idle for 16 lane cycles, since words sent in that time may be dropped.
+DATAPATH_CLEAR sent during a line packet ends that packet after the word on the pins, without its
+CRC word, and the host discards any line packet shorter than 258 words.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+The output lane is low between packets. Each accepted trigger produces one line packet of 258
+words, whose header carries the chip ID, the incomplete flag and the object line number modulo
+512. The first count word appears a fixed number of core cycles after the trigger, at most 28,
+with one value for each of the four output clock phases, and the host can place lines in time to
+within one output clock cycle. Readback packets of three words answer register reads in the order
+of the requests. A readback header holds only address bits 9:0, and the host matches answers to
+requests by their order. Each packet ends with a CRC-16 that the host checks.
+
+The status counters tell the host what the chip could not handle.
+
+==================== ===============================================================================
+Counter              A rise means
+==================== ===============================================================================
+LOST_EVENTS          Events dropped, because EVENT_EN was low, a sweep or memory test ran, the path
+                     was stopped after a test, or the FIFO was full
+WINDOW_FULL          Hits forced out of a full coincidence window, which can happen at full load
+                     with the longest coincidence time
+IGNORED_TRIGGERS     Triggers too close to the previous one, or during a sweep or memory test
+SATURATIONS          Counts that reached 0xFFFF within one line
+CFG_ERRORS           Malformed configuration words, configuration words on lane 1, refused commands,
+                     calibration access during a memory test, or a full readback queue
+FOREIGN_PACKETS      Configuration packets for another chip ID
+DISCARDED            Hits below THRESH0
+BAD_EVENTS           Events outside their lane's columns, which points to a wiring or readout fault
+==================== ===============================================================================
+
+EVENTS_LO and EVENTS_HI together count the accepted events. Since a carry can fall between the two
+reads, the host reads EVENTS_HI, EVENTS_LO and EVENTS_HI again, and repeats when the two values of
+EVENTS_HI differ.

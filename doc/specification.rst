@@ -1,0 +1,787 @@
+Cordoba-TDI specification
+=========================
+
+Cordoba-TDI is the processor for one 64-column, 8-row segment of a CdTe X-ray line-scan sensor.
+It takes photon events from the readout on two double data rate lanes, merges the charge that one
+photon shares between neighboring pixels, counts the hits of each pixel in four energy bins,
+corrects the counts for dead time, and integrates each object line over the eight rows as the
+object moves across them (time delay integration). A finished line leaves as a packet on a double
+data rate output lane. About twenty chips tile a one-meter scanner line.
+
+The chip is one flat design in IHP SG13G2 with 64 pads, eight SRAM macros and about 32,000
+standard cells. Its core clock runs at 115 MHz. What is seen at the pins, the register map and
+the arithmetic are fixed in the *Cordoba-TDI interface*, which wins where the two documents
+differ. This document explains how the chip meets that contract and derives its main sizes and
+margins. Nothing in it has been measured yet. The derived figures rest on the Liberty and LEF data
+of the kit, and those that come from a typical-corner table are marked as estimates.
+
+Data flow
+---------
+
+Events arrive on two lanes that share one forwarded 50 MHz lane clock. Each lane carries one 20-bit
+word per lane cycle, half of it on each clock edge, and a control pin that marks the word as valid
+and as an event or a configuration word. Lane 0 carries columns 0 to 31 and lane 1 columns 32 to 63.
+The events of one lane therefore address only the 256 pixels of the calibration memory of that lane.
+From the lane FIFO on, everything runs on the core clock and the clocks divided from it, and no
+stage after the FIFO applies backpressure. Each stage takes one item per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx`` (two)
+     - lane
+     - Captures the two halves of each word beside the pads, assembles the word and counts lane
+       cycles.
+   * - ``lane_fifo``
+     - lane to core
+     - Asynchronous FIFO of eight entries. An entry holds both lanes' words of one lane cycle
+       and the lane cycle number.
+   * - ``event_merge``
+     - core
+     - Pops the FIFO, routes configuration words, applies the drop rules, requests calibration,
+       sends the events of an entry in fine-time order and carries the window's time reference.
+   * - ``calib`` (two)
+     - core
+     - Reads gain and offset, computes the 12-bit calibrated energy and serves configuration
+       access to its calibration memory.
+   * - ``coinc_window``
+     - core
+     - Charge-sharing window of ``WINDOW_DEPTH`` entries with a single-cycle compare and update.
+   * - ``binner``
+     - core
+     - Chooses the bin from four thresholds or discards the hit.
+   * - ``bin_counter``
+     - core
+     - Counts in the open buffer by read-modify-write with forwarding, swaps the buffers, reads
+       and clears the closed buffer for the pass, and runs the zero sweep of its macros.
+   * - ``line_proc``
+     - core
+     - Accepts triggers, keeps the line number, runs the pass with the dead-time correction and
+       scaling, and controls the zero sweep.
+   * - ``tdi_accum``
+     - core
+     - Adds each row into its TDI slot, holds column 0 of the finished line and drains the
+       other columns to the output.
+   * - ``out_tx``, ``crc16``
+     - core and divided clocks
+     - Divides the output clock, builds line and readback packets with their CRC and launches
+       the output lane.
+   * - ``cfg_regs``
+     - core
+     - Decodes configuration packets and holds the registers, status counters, commands and
+       the readback queue.
+   * - ``mbist``
+     - core
+     - Runs a March test of all eight macros through their BIST ports.
+
+Lanes and FIFO
+~~~~~~~~~~~~~~
+
+The readout drives bits 19:10 and the valid bit after the rising edge of ``lane_clk`` and bits
+9:0 and the configuration bit after the falling edge, each valid from 4.0 ns after its edge until
+the next edge. Each half is therefore captured at the edge that ends its window. The falling-edge
+flops of ``lane_rx`` take bits 19:10 and the valid bit, the rising-edge flops take bits 9:0 and
+the configuration bit, and the word is complete at the rising edge that ends its lane cycle. The
+capture flops sit in rows right under their pads.
+
+The lane side writes the FIFO only in lane cycles in which at least one lane has a valid word, so
+the FIFO and the event path in the core stay quiet while the sensor is idle. Each entry carries the
+13-bit lane cycle number, which counts from the release of the lane reset and wraps at 8192. The
+write pointer, the read pointer and the lane cycle count cross between the clocks as Gray codes
+through ``sync_2ff`` stages. A full FIFO drops the words of that lane cycle, and one toggle per lane
+crosses to the core so that the dropped event words are counted in LOST_EVENTS.
+
+Event merge and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event_merge`` pops one entry per cycle when it holds at most one event and one entry per two
+cycles when it holds two. Configuration words from lane 0 go to ``cfg_regs``, and a configuration
+word on lane 1 is counted in CFG_ERRORS. Each event word popped from the FIFO is counted once. A
+word outside its lane's columns is counted in BAD_EVENTS, a word dropped because EVENT_EN is low,
+a sweep or BIST is running or the path is stopped is counted in LOST_EVENTS, and any other event
+word is accepted and counted in EVENTS_LO and EVENTS_HI.
+
+Both calibration requests of an entry are issued in the same cycle, one to each lane's memory.
+After the fixed calibration latency the events leave one per cycle in order of fine time, lane 0
+first on a tie. A calibration memory is read only in event cycles. At full load each lane sends
+one event per lane cycle, which is one read per 2.3 core cycles. A configuration access takes the
+first cycle without an event read and waits no more than a few cycles.
+
+``event_merge`` also produces the time reference R of the window in each cycle and carries it down
+the same pipeline as the events. R at the window thus stays behind any event that has not yet
+reached it. While the FIFO holds an entry, R is that entry's lane cycle with a fine time of zero.
+While the FIFO is empty, R is the synchronized lane cycle count minus two. An entry carries the
+count from before its write edge, one less than the count after it, and the count and the write
+pointer cross in separate synchronizers that can differ by a core cycle. An offset of one would
+just suffice, and the second lane cycle is margin. If the lane side stamped words earlier than it
+writes them, the offset would have to grow by the difference, or an entry could expire before its
+partner reaches the window.
+
+Coincidence window
+~~~~~~~~~~~~~~~~~~
+
+The window holds ``WINDOW_DEPTH`` entries (16 in this chip, 8 to 24 legal), each with a position, a
+12-bit energy and a 16-bit time. It is the one single-cycle loop of the design. The incoming event
+is registered and fanned out to all entries, which compare position and time in parallel, the oldest
+match takes the merge, and the entry array is updated in the same cycle. Entries are kept in arrival
+order, either as a compacting queue or as an age matrix that gives the same order. The rules for
+matching, merging, expiry and forced eviction are those of the *Cordoba-TDI interface*, section
+Coincidence window.
+
+Event times are arrival times. Two hits of one charge cloud on the same lane arrive at least one
+lane cycle apart, which is why the coincidence time starts at 25 ns. For example, a hit on
+column 10 with fine time 2 and its neighbor on column 11 with fine time 4 reach lane 0 in
+consecutive lane cycles and are stamped 25 ns apart. They merge at the shortest setting. If
+the readout delays the second word by one more lane cycle, it is stamped 45 ns after the first
+and merges only with a coincidence time of 45 ns or more.
+
+Binning and counting
+~~~~~~~~~~~~~~~~~~~~
+
+``binner`` takes one cycle and gives each hit a bin and its 9-bit pixel address {column, row}. Each
+count buffer is two macros at the same address, one for bins 0 and 1 and one for bins 2 and 3, with
+the lower bin in bits 15:0. ``bin_counter`` reads the open buffer on port A and writes the
+incremented count two cycles later on port B. The two events that follow can therefore hit the word
+in flight, and both are forwarded. Forwarding compares the buffer, the macro (bin pair) and the
+address, and an event thus cannot take its base from the other macro of the same pixel or, across a
+swap, from the other buffer. The table shows three back-to-back hits on one pixel and bin.
+
+===== =================================== ==============================
+Cycle Port A                              Port B
+===== =================================== ==============================
+t     read for hit 1                      
+t+1   read for hit 2, base from hit 1     
+t+2   read for hit 3, base from hit 2     write of hit 1
+t+3                                       write of hit 2
+t+4                                       write of hit 3
+===== =================================== ==============================
+
+The read of hit 3 meets the write of hit 1 at the same address in cycle t+2. The macro has no
+conflict handling between its ports, and the read data of that cycle is undefined. This is why the
+second follower is forwarded as well.
+
+An accepted trigger swaps the buffers. Hits that leave the window in the swap cycle or later are
+counted in the newly opened buffer. Hits already between the window and the counter finish in the
+old buffer, and the last of their writes lands three cycles after the swap. ``bin_counter``
+forwards those writes to the pass, so that its first read of the closed buffer may come right after
+the swap.
+
+Line processing
+~~~~~~~~~~~~~~~
+
+The pass reads the closed buffer once, one pixel (all four bins) per cycle, in 512 cycles. It runs
+from column 0 to column 63 and, within a column, from row 7 down to row 0. ``bin_counter`` clears
+each word on port B behind the read. The dead-time pipeline takes at most 12 cycles, with each
+multiply in a single cycle and the arithmetic of the *Cordoba-TDI interface*, section Dead-time
+correction and scaling, bit for bit. The multiplies get no stages beyond these 12, and
+their speed has to come from the arithmetic structure.
+
+The corrected counts of row r in pass L are added to TDI slot (L - r) mod 8. Row 0 overwrites its
+slot without reading it, and row 7 completes its slot. The slot that pass L completes, (L - 7)
+mod 8, is the same slot that row 0 of pass L + 1 overwrites. The completed line therefore has to
+leave before the next pass starts. The trigger rule ensures this, and no more than one column of a
+finished line is ever held in flops.
+
+Column 0's row 7 sums go from the adder straight into a 64-bit holding register for the output.
+Columns 1 to 63 are drained through row 0's unused read slot, which comes once every eight cycles
+during the pass. The drain delivers one column (four words) per 16 core cycles, the rate at which
+the output sends them, and continues after the pass until column 63 has left. It cannot overtake
+row 7, since row 7 finishes column c about 8c cycles into the pass, while the output needs column
+c about 16c cycles after the first count word.
+
+Output
+~~~~~~
+
+``out_tx`` divides the core clock by four in the flop ``out_clk_div``, which toggles every two core
+cycles and drives the ``out_clk`` pad. A flop on the falling edge of the core clock copies the
+divider, and this launch clock, half a core cycle behind ``out_clk``, clocks the double data rate
+launch flops through the clock mux ``u_out_launch_mux``. One 16-bit word leaves per ``out_clk``
+cycle. A line packet is 258 words and a readback packet three words, each ending with CRC-16.
+
+A line packet's header leaves at a fixed time after the trigger is accepted, set by the output
+clock phase. Readback packets are sent in the order of their requests, and the rules for a
+readback that meets a line packet are those of the *Cordoba-TDI interface*, section Packet order.
+``out_clk`` runs without a break whenever the core is out of reset. Between packets ``out_frame``
+and ``out_data`` are low.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_regs`` decodes configuration packets from lane 0, holds the registers and status counters,
+runs the commands and keeps the readback queue of four. A register write takes effect in the cycle
+after its data word is decoded. When CLEAR_STATUS and a counter increment fall in the same cycle,
+the clear wins and that increment is lost.
+
+LINE_NUMBER holds L, the count of accepted triggers since the last sweep. It wraps from 0xFFFF to
+0, and the TDI slots use L mod 8. The incomplete flag of a line packet comes from a separate count
+of passes since the sweep that stops at 7, not from comparing the wrapped L. A wrap of L after
+65,536 lines thus leaves complete lines marked complete.
+
+Memories
+--------
+
+================================ ===== ============================ ==============================
+Macro                            Count Instances                    Contents
+================================ ===== ============================ ==============================
+RM_IHPSG13_1P_256x32_c2_bm_bist  2     ``u_cal0``, ``u_cal1``       Gain (31:16) and offset (15:0)
+RM_IHPSG13_2P_512x32_c2_bm_bist  4     ``u_bin_a0`` to ``u_bin_b1`` Count buffers A and B
+RM_IHPSG13_2P_512x32_c2_bm_bist  2     ``u_tdi0``, ``u_tdi1``       TDI slots
+================================ ===== ============================ ==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Instance
+     - Address
+     - Use
+   * - ``u_cal0``, ``u_cal1``
+     - {column[4:0], row}
+     - Read once per event of the lane. Configuration access in free cycles, with the bit mask
+       selecting the 16-bit half.
+   * - ``u_bin_a0``, ``u_bin_b0``
+     - {column, row}
+     - Bins 0 and 1 of buffer A or B. Read-modify-write while open, read and clear during the pass.
+   * - ``u_bin_a1``, ``u_bin_b1``
+     - {column, row}
+     - Bins 2 and 3, used the same way.
+   * - ``u_tdi0``, ``u_tdi1``
+     - {slot[2:0], column}
+     - Bins 0 and 1 and bins 2 and 3 of the eight TDI slots. Read on port A for rows 1 to 7 and
+       for the drain, written on port B.
+
+Each macro sits behind its wrapper (``sram_1p_256x32`` or ``sram_2p_512x32``) with DLY tied high,
+its clock from a clock gate and its BIST port driven by a local BIST collar. MEN is high only on
+access cycles, and an idle buffer draws no access power. The read data of each macro is registered
+by a flop beside its pins with no logic in front.
+
+The macros power up with unknown contents. After ``rst_n``, DATAPATH_CLEAR and BIST, a sweep writes
+zero to the four count macros and the two TDI macros on both ports at once, port A on words 0 to
+255 and port B on words 256 to 511, in 256 cycles. The calibration memories are left alone by all
+resets and by the sweep.
+
+Clocks and modes
+----------------
+
+=============== ================================ ======== ==========================================
+Clock           Source                           Period   Domain
+=============== ================================ ======== ==========================================
+``core_clk``    port ``core_clk``, west pad      8.695 ns Everything but the lane capture
+``lane_clk``    port ``lane_clk``, north pad     20 ns    ``lane_rx``, write side of ``lane_fifo``
+``out_clk``     generated on port ``out_clk``    34.78 ns Forwarded with the output lane
+``out_*``       divided clocks inside ``out_tx`` 34.78 ns Output launch flops
+=============== ================================ ======== ==========================================
+
+The core clock is set 15% above the aggregate event rate of 100 Mevents/s, which gives 115 MHz.
+Uncertainty is 3% of each period for setup and 50 ps for hold. Timing is checked at the slow
+corner (1.08 V, 125 C) and at the fast corner, with 5% derates.
+
+Lane inputs
+~~~~~~~~~~~
+
+A half word is valid from 4.0 ns after its launching edge until the next edge, and it is captured
+by that next edge. The clock of the capture flops arrives later than the edge at the pin by the
+insertion delay of the lane clock tree. The lane data path must therefore be delayed by at least
+that much to hold, and by no more than the setup budget allows.
+
+=============================================================== ==========
+Lane capture budget                                             Value
+=============================================================== ==========
+Half period of ``lane_clk``                                     10.0 ns
+Input delay, maximum                                            4.0 ns
+Setup uncertainty                                               0.6 ns
+Capture flop setup, slow corner (estimate)                      0.2 ns
+Largest data delay minus clock insertion                        5.2 ns
+Smallest data delay minus clock insertion (hold)                0.1 ns
+=============================================================== ==========
+
+The window of about 5 ns is ample, provided the lane data is delayed to match the small clock tree
+of the lane receivers, which is the job of hold repair at the lane inputs.
+
+Output clocks and launch phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver captures the byte launched after each ``out_clk`` edge at the next edge, 17.39 ns
+later, and needs it 7.0 ns before that edge. We launch each byte half a core cycle (4.35 ns) after
+the forwarded edge, from the divided clock taken from the core clock's falling edge. A launch in the
+middle of the half period would leave almost nothing for the path differences.
+
+=============================================================== ============= ==============
+Output budget                                                   Half cycle    Mid period
+=============================================================== ============= ==============
+Half period of ``out_clk``                                      17.39 ns      17.39 ns
+Output delay, maximum (receiver setup)                          7.0 ns        7.0 ns
+Launch after the forwarded edge                                 4.35 ns       8.695 ns
+Setup uncertainty                                               1.044 ns      1.044 ns
+Left at setup for data path minus clock path                    5.0 ns        0.65 ns
+Left at hold (minimum output delay 0, hold uncertainty 0.05 ns) 4.3 ns        8.6 ns
+=============================================================== ============= ==============
+
+The data and clock leave through the same output pad type, ``sg13g2_IOPadOut16mA``, which takes
+about 4.1 ns into 10 pF at the slow corner (kit Liberty). The 5% derates on the two pads cost
+about 0.4 ns, and the flop and mux of the launch clock and the data mux add roughly 1 to 1.5 ns
+(estimate). The half-cycle launch keeps about 3 ns of its budget in reserve, while the mid-period
+launch fails, as the *Cordoba-TDI design review* shows in row B2. The handoff from the core
+registers to the launch flops is a half-cycle path between flops placed beside the pads and needs
+no timing exception.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each crossing keeps a bound of one core period, 8.695 ns, set with ``set_max_delay`` and a hold
+false path, and none is cut by a clock group. The bound keeps the skew between the bits of a Gray
+code within one period of the receiving clock, and it keeps the FIFO data settled long before it is
+read, since the core reads an entry no earlier than two core cycles after the write pointer moved.
+
+=========================== ============ ================================================
+Signal                      Direction    Method
+=========================== ============ ================================================
+FIFO write pointer          lane to core Gray code, ``sync_2ff`` per bit
+FIFO read pointer           core to lane Gray code, ``sync_2ff`` per bit
+FIFO entry data             lane to core Read only after the write pointer has crossed
+Lane cycle count            lane to core Gray code, ``sync_2ff`` per bit
+FIFO drop toggles           lane to core Toggle per lane, ``sync_2ff``
+Lane side in reset          lane to core ``sync_2ff``, resets to "in reset"
+Lane reset request          core to lane Asynchronous assertion through ``u_lane_rst``
+``line_trig``               pin to core  Pad register, then ``sync_2ff`` and edge detect
+``rst_n``                   pin to all   ``reset_sync`` per domain
+``chip_id``, ``test_mode``  pin to core  Static while ``rst_n`` is high
+=========================== ============ ================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+At least 90% of flops sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``).
+Each unit has a coarse gate on the trunk near the clock root, and register banks with enables have
+their own gates. The enable of a coarse gate would otherwise come from control spread along a 3.4 mm
+core, and it would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops
+at the leaves of the tree. We therefore register each coarse enable one cycle early in a flop beside
+its gate, which leaves that path almost the whole period. In test mode all gates are forced open.
+
+Modes
+~~~~~
+
+======== ========= ======= ========== ===========================================================
+Mode     test_mode scan_en BIST       Clocks
+======== ========= ======= ========== ===========================================================
+func     0         0       off        As above
+shift    1         free    off        Every flop on ``core_clk`` at 40 ns, no divided clock
+bist     0         0       on         As in func, BIST at 115 MHz
+======== ========= ======= ========== ===========================================================
+
+In test mode the clock muxes put the lane domain (``u_lane_clk_mux``) and the output launch flops
+(``u_out_launch_mux``) on ``core_clk``. All flops then shift at 40 ns, the asynchronous resets
+come straight from ``rst_n``, and the clock gates are open. Eight scan chains run in from
+``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_data[7:0]``. The chains are balanced
+to within 5%, have lockup latches where they change clock edge, and none ends on the first stage
+of a synchronizer. scan_en is left free in shift mode so that shift and capture are both timed.
+
+Resets
+------
+
+There are three resets and one sequence that acts like one. ``rst_n`` resets the whole chip.
+LANE_RESET resets the lane receivers and the lane FIFO alone, DATAPATH_CLEAR clears the core's data
+path and keeps the configuration, and BIST overwrites the macros and ends with the zero sweep.
+No port accepts a transfer while the logic behind it is in reset. The table gives what each reset
+clears and leaves, its length and what happens at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Reset
+     - Asserted and released
+     - Clears
+     - Leaves
+     - At the ports while active
+   * - ``rst_n``
+     - Low at the pin for at least 40 ns. Asserts asynchronously in both domains. The core
+       domain is released on the second or third ``core_clk`` rising edge after the pin rises, the
+       lane domain on the second or third ``lane_clk`` rising edge. The zero sweep then takes 256
+       core cycles.
+     - All flops. Registers return to their reset values, and the status counters, readback
+       queue, BIST_RESULT and L return to zero. The sweep zeroes the count and TDI macros.
+     - The calibration memories. A calibration write that the reset cuts short can leave its
+       word corrupted.
+     - Lane words and triggers are ignored and not counted. ``out_clk``, ``out_frame`` and
+       ``out_data`` are low, and a packet in progress is cut off.
+   * - LANE_RESET
+     - ``cfg_regs`` raises the lane reset request for 8 core cycles (69.6 ns, which holds at least
+       three ``lane_clk`` rising edges). The request asserts the reset of the lane domain through
+       ``u_lane_rst`` and the core side of the FIFO in the same cycle. The lane side is
+       released on the second or third ``lane_clk`` rising edge after the request ends, and the
+       core side three core cycles after it sees the lane side out of reset.
+     - Lane receivers, the lane cycle count (event times restart at zero), both sides of the FIFO
+       with the entries and pointer values in flight.
+     - All core registers, counters, window entries, counts, passes, drains and packets. Window
+       entries expire against the restarted reference and are counted as usual.
+     - Both lanes are ignored and their words are not counted. Words already in the FIFO are
+       discarded without a count. STATUS bit 6 is set. Triggers and the output are unaffected.
+   * - DATAPATH_CLEAR
+     - Acts in the cycle after its header is decoded. It clears in one core cycle and then runs
+       the zero sweep of 256 cycles. During BIST it clears the line state but starts no sweep and
+       leaves the event path stopped, since the test ends with its own sweep.
+     - The event path after the FIFO (merge, calibration pipeline, window, binner, counter
+       pipeline), the line processor, the TDI state, L and the stopped state after BIST.
+     - Registers, status counters, the readback queue, BIST_RESULT, the calibration memories,
+       the lane side and the FIFO.
+     - A line packet in progress ends after the word on the pins, without its CRC word, so a
+       cleared line cannot pass for a good one. The FIFO is still popped, and its events are
+       dropped and counted in LOST_EVENTS. Triggers are ignored and counted. Configuration
+       packets are decoded and readbacks are sent.
+   * - BIST
+     - Started by BIST_START. Clears the event path after the FIFO, holds all functional MEN
+       inputs low for at least one cycle, and raises BIST_EN for a March test of all eight macros
+       in parallel. March C- takes 10 operations per word, 5,120 cycles for the 512-word macros.
+       MEN stays low for at least one cycle after BIST_EN falls. The test then writes BIST_RESULT
+       and runs the zero sweep.
+     - All macro contents. The calibration memories keep the March end pattern, and the count
+       and TDI macros are swept to zero. L returns to zero.
+     - Registers, status counters, the readback queue, the lane side and the FIFO.
+     - Events are dropped and counted in LOST_EVENTS, triggers are ignored and counted.
+       A calibration access waits until the test ends. Two writes are held, one in service and
+       one pending, and land after the test in order, while any further write is dropped and
+       counted in CFG_ERRORS. A calibration read holds the readback queue until the test ends.
+       Other configuration packets are served, and so are readbacks that no calibration read
+       holds up. After the sweep the event path stays stopped (STATUS bit 5) until a
+       DATAPATH_CLEAR.
+
+The minimum length of ``rst_n`` follows from its asynchronous assertion. No clock edge is needed
+to clear a flop. The pulse only has to exceed the insertion delay of the reset tree and the
+minimum reset pulse of the flops at the slow corner, and 40 ns does so with a wide margin. The
+synchronizers then release each domain on its clock. A domain whose clock is stopped stays in
+reset, and the core accepts no FIFO entry while the lane side is in reset. The lane reset request
+lasts 8 core cycles so that the lane domain sees it for at least three lane cycles, and the core
+side of the FIFO stays in reset until the lane side is out, so that neither side reads a pointer
+that the other is still clearing.
+
+When a reset asserts during a FIFO transfer, in any cycle of it, the entry is discarded whole and
+not delivered in part, since both pointers restart from zero and the core side waits for the lane
+side. A FIFO drop toggle that is crossing when LANE_RESET asserts can go uncounted.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+``rst_n`` overrides the other resets and restarts the chip from its start. LANE_RESET runs
+independently of DATAPATH_CLEAR and BIST, and both complete. A DATAPATH_CLEAR during BIST leaves
+the event path stopped, so the host sends it after BIST_RESULT bit 8 reads 1. A DATAPATH_CLEAR
+during the sweep that ends the test restarts that sweep and ends the stopped state. BIST_START is
+ignored and counted in CFG_ERRORS while a pass, drain, line packet, sweep or BIST is active. A
+second LANE_RESET during the first restarts the request, and a second DATAPATH_CLEAR during a
+sweep restarts the sweep. A trigger that would be accepted in the cycle in which DATAPATH_CLEAR
+takes effect is ignored and counted.
+
+First transfer after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset ends, as seen at the pins, at the point in this table. A transfer at that point or later
+is served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Served from
+   * - ``rst_n``
+     - Lane words from the fourth ``lane_clk`` rising edge after the pin rises. Their configuration
+       packets are decoded, and their events are dropped and counted until EVENT_EN is set.
+       Triggers that the pad register first samples high 280 or more core cycles after the pin
+       rises (the synchronizer, the start of the sweep and its 256 cycles). ``out_clk`` toggles
+       within four core cycles of the core domain's release.
+   * - LANE_RESET
+     - Lane words from the 16th lane cycle after the lane cycle that carried the LANE_RESET header.
+       Words in between may be dropped without a count.
+   * - DATAPATH_CLEAR
+     - Events and triggers from 2.7 us after the first edge of the DATAPATH_CLEAR header.
+   * - BIST
+     - Events and triggers from 2.7 us after the first edge of a DATAPATH_CLEAR header that was
+       sent once BIST_RESULT bit 8 read 1. The host reloads the calibration memories before that
+       clear.
+
+Trigger and latency
+-------------------
+
+A rising edge on ``line_trig`` passes the pad register and a two-stage synchronizer, and
+``line_proc`` accepts it when no pass, drain, line packet, sweep or BIST is active. The trigger
+latency is counted from the core clock edge at which the pad register first samples the trigger
+high (edge 0) to the rising edge of ``out_clk`` that starts the output cycle of count word 1. It is
+fixed for each of the four output clock phases at acceptance, and the specification's limit is 28
+core cycles in the worst phase. The budget below is the one set by the RTL of ``line_proc``,
+``tdi_accum`` and ``out_tx``. The top-level trigger run, which measures it at the pins, has not
+been run yet.
+
+=========================================================================== ============
+Step                                                                        Core cycles
+=========================================================================== ============
+Pad register to the second synchronizer stage                               2
+Edge detect, acceptance and swap register                                   1
+Swap to the first closed-buffer read (``bin_counter`` forwards its writes)  1
+Output phase alignment, worst phase (0 to 3)                                3
+Closed-buffer read, macro and output register in ``bin_counter``            2
+Transport into ``line_proc`` and the bin total m (pipeline stage 1)         1
+Dead-time pipeline, stages 2 to 12                                          11
+TDI add into the column 0 holding register                                  1
+Output word register loads count word 1 at the rising ``out_clk`` edge      1
+Total, worst phase                                                          23
+=========================================================================== ============
+
+The latency depends only on where edge 0 falls against the output clock.
+
+=============================================== =======
+Pad register samples the trigger                Latency
+=============================================== =======
+2 cycles before a rising ``out_clk`` edge       20
+1 cycle before a rising ``out_clk`` edge        23
+At a rising ``out_clk`` edge                    22
+1 cycle after a rising ``out_clk`` edge         21
+=============================================== =======
+
+The worst phase leaves 5 cycles below the limit. The line packet header enters the output word
+register 4 cycles before count word 1, 16 to 19 cycles after edge 0, which is at least 13 cycles
+after acceptance. A readback packet of 12 cycles that started before acceptance therefore ends
+before the header. The budget relies on ``bin_counter`` forwarding its last writes into the closed
+buffer, so that the first read may come right after the swap (the *Cordoba-TDI design review*, row
+L2). Waiting three cycles for those writes instead would add up to two cycles.
+
+Sizes and margins
+-----------------
+
+Event rate
+~~~~~~~~~~
+
+Two lanes at 50 MHz deliver at most 100 Mevents/s. A lane cycle lasts 20 ns, or 2.30 core cycles,
+and the core needs two cycles for an entry with two events. The core thus keeps up with 15% to
+spare, and the FIFO does not fill as long as the core clock stays above 100 MHz with the lane clock
+at 50 MHz.
+
+FIFO depth
+~~~~~~~~~~
+
+An entry becomes visible to the core about three core cycles (1.3 lane cycles) after its write,
+and the core pops it within two more. The read pointer takes about three lane cycles to reach the
+writer. At full load the writer therefore sees at most about two entries present and three more
+that have been read but not yet reported, five of eight. Eight is the smallest power of two, as the
+Gray pointers need, that does not report full at full load, and it leaves three entries of margin.
+
+Window depth and coincidence time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest coincidence time is 10 ns per entry, 4 x ``WINDOW_DEPTH`` in units of 2.5 ns. At
+100 Mevents/s one event arrives every 10 ns on average. A window of ``WINDOW_DEPTH`` entries thus
+spans ``WINDOW_DEPTH`` x 10 ns of traffic. The reference R moves in steps of one lane cycle and lags
+the newest event by up to two more lane cycles when the FIFO is empty. At full load with unmerged
+hits and the longest coincidence time, the window therefore needs up to four entries more than
+``WINDOW_DEPTH``. It then forces out its oldest entries, counted in WINDOW_FULL, up to 40 ns before
+they would expire (the *Cordoba-TDI design review*, row S2). With all hits paired, as in the
+full-load workload, the window needs about half as many entries and does not fill.
+
+======================== ========== ========== ==========
+``WINDOW_DEPTH``         8          16         24
+======================== ========== ========== ==========
+Longest COINC_TIME       32         64         96
+Longest coincidence time 80 ns      160 ns     240 ns
+Entries needed, unmerged 12         20         28
+Entries needed, paired   6          10         14
+======================== ========== ========== ==========
+
+The 16-bit event time wraps after 163.84 us, which is far beyond the longest coincidence time and
+keeps the modular comparisons of the window unambiguous.
+
+Counters
+~~~~~~~~
+
+A 16-bit counter saturates only if one pixel and bin take 65,535 hits within one line period. At
+100 Mevents/s on a single pixel that takes 655 us, a line rate below 1.5 kHz, and at 20 kHz a pixel
+can take no more than 5,000 hits.
+
+Pass, drain, packet and trigger spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================================== ============== ==========
+Quantity                                             Core cycles    Time
+==================================================== ============== ==========
+Pass over the closed buffer (64 x 8 pixels)          512            4.45 us
+Drain of columns 1 to 63 (16 cycles a column)        1,008          8.77 us
+Line packet (258 words, 4 cycles a word)             1,032          8.97 us
+Trigger to the end of the CRC word (23 + 257 x 4)    1,051 at most  9.14 us
+Minimum trigger spacing                              about 1,055    9.2 us
+Line period at 20 kHz                                5,750          50 us
+==================================================== ============== ==========
+
+The line packet ends last and sets the minimum trigger spacing. A trigger that comes earlier is
+ignored and counted in IGNORED_TRIGGERS. The chip accepts lines up to about 108 kHz, 5.4 times the
+required 20 kHz, and at 20 kHz the output lane is busy 18% of the time.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The SRAM read paths bind the core clock. The 2P macro gives its data 6.6 to 6.9 ns after its clock
+at the slow corner. Its output therefore goes straight into a flop beside its pins.
+
+============================================================= ============ ============
+Read path, slow corner                                        2P 512x32    1P 256x32
+============================================================= ============ ============
+Clock to DOUT, 0.19 ns input slew, 10 fF load (kit Liberty)   6.63 ns      5.22 ns
+With the 5% late derate                                       6.97 ns      5.48 ns
+Capture flop setup (scan flop, estimate)                      0.30 ns      0.30 ns
+Setup uncertainty                                             0.26 ns      0.26 ns
+Left for the wire to the flop and clock skew                  1.17 ns      2.66 ns
+============================================================= ============ ============
+
+The 1.17 ns left at the 2P macros allows no logic and only a short wire, and the capture flop has to
+be clocked like the macro. Its clock should come from the same gated branch as the macro clock, so
+that the delay of the gate in the wrapper does not come off this margin. The macro inputs need a
+hold time at the slow corner of about 0.3 to 0.5 ns on MEN and WEN and 0.6 to 1.1 ns on the address
+and data pins with ordinary slews, and up to 1.4 ns at the largest input slew of the table. Hold
+repair must therefore cover the slow corner at the macro pins too.
+
+Floorplan
+---------
+
+The module board puts the readout flex to the north and the backplane connector to the south. The
+lanes, their clock and the line trigger therefore take the north edge and the output lane the south
+edge. Data flows from north to south across the short side of the die, and the two count buffers
+sit at its two ends.
+
+==================================================== =================================
+Quantity                                             Value
+==================================================== =================================
+Pad ring depth (seal ring 70, bond pad 70, I/O 180)  320 um
+Core ring and spacing                                20 um
+Die edge to core                                     340 um
+1P 256x32 macro                                      416.64 x 118.78 um, 0.0495 mm²
+2P 512x32 macro                                      685.49 x 219.77 um, 0.1507 mm²
+Macros (2 + 6)                                       1.003 mm²
+Standard cells after scan, clock tree and repair     0.70 mm² (estimate)
+Core area at 53% utilization                         3.21 mm²
+Core                                                 3,400 x 950 um
+Die at 2.5:1                                         4,080 x 1,630 um
+==================================================== =================================
+
+Macros count in the utilization. The die follows from (W - 680) x (W / 2.5 - 680) = 3.21 mm²,
+which gives 4,070 by 1,628 um, rounded up to 4,080 by 1,630 um. The outline is recomputed from the
+first synthesis, and its final figure joins the limits at RTL freeze. The die is set by the core,
+not by the pads. The north edge holds 32 pads of 80 um, 2,560 um, in a pad row of 3,440 um between
+the corner cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+   * - North
+     - ``lane_clk``, ``lane0_ctl``, ``lane0_data[9:0]``, ``lane1_ctl``, ``lane1_data[9:0]``,
+       ``line_trig``
+     - 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+   * - South
+     - ``out_clk``, ``out_frame``, ``out_data[7:0]``
+     - 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+   * - West
+     - ``core_clk``, ``rst_n``
+     - VDD, VSS, IOVDD, IOVSS
+   * - East
+     - ``chip_id[3:0]``, ``test_mode``, ``scan_en``
+     - VDD, VSS
+
+That is 42 signal pads, six each of VDD and VSS and five each of IOVDD and IOVSS.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The SRAM macros have all signal pins on their bottom edge. No macro is rotated. R0 keeps the pins
+facing south and MX turns them north, and both keep the Metal4 supply bars upright so that the
+horizontal Metal5 straps cross them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Macros
+     - Orientation
+     - Place
+   * - ``u_cal0``, ``u_cal1``
+     - R0, pins south
+     - North center, below the rows of the lane receivers, with calibration logic at their pins.
+   * - ``u_bin_a0``, ``u_bin_a1``
+     - R0 and MX
+     - West end, against the north and the south core edge. Their pin edges face each other
+       510 um apart, with buffer A's read-modify-write logic between them.
+   * - ``u_bin_b0``, ``u_bin_b1``
+     - R0 and MX
+     - East end, placed the same way with buffer B's logic.
+   * - ``u_tdi0``, ``u_tdi1``
+     - MX, pins north
+     - South center, side by side against the south edge, with the TDI logic above them and the
+       output packetizer beside the output pads.
+
+The center between the count buffers holds the merge, the window, the binner, the line processor
+and the BIST controller. Each end pair takes about 730 um of the core width with its halo, which
+leaves about 1,940 um for the center against 1,450 um for the TDI row with its halos. The gap
+between the two count macros of one end is 950 - 2 x 219.77 = 510 um. Macros have halos of at
+least 20 um, and a channel between two facing pin edges is at least 120 um so that rows remain for
+the logic at the pins. Events travel about 1.3 mm from the binner to the open buffer, and the
+closed buffer's data travels the same distance back to the line processor, each through one
+register stage. The counter loops stay inside their buffer's channel.
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and Metal5 over them carries
+the macro supply straps.
+
+Power grid
+----------
+
+The grid has a core ring on TopMetal1 and TopMetal2 fed from the six VDD and six VSS pads,
+TopMetal1 and TopMetal2 straps across the core, Metal1 followpins along the rows, and Metal5 straps
+over each macro that cross its Metal4 supply bars (VDD!, VDDARRAY! and VSS!). The chip is one flat
+level, and the whole static drop limit of 2% per core rail at 1.25 times full-load power belongs to
+it. That is 24 mV per rail, or 1.6% (19 mV) at full-load power.
+
+All six VDD pads sit near the two short ends of the die, while the densest logic is in the center.
+The current of the center therefore travels up to 1.7 mm along the horizontal TopMetal2 straps. For
+a uniform load I fed from both ends, the drop at the center is I x 0.0145 ohm x 3,400 um / (8 x W),
+where W is the total TopMetal2 width across the core height. With straps of 2.2 um at a pitch of
+75.6 um and a 5 um ring, W is about 36 um, and the drop is 1.7 mV per 10 mA. Giving half the budget,
+12 mV, to the straps, this grid carries up to 70 mA at 1.25 times full load, which is a full-load
+core power of about 67 mW. A higher figure from the power runs calls for wider straps. VSS has a
+pad near the north center and fares better.
+
+The current density limit is 70% of the DC limit in the technology LEF at 1.25 times full-load
+power. The TopMetal layers allow 15 and 16 mA/um, far above what the ring and straps carry. The
+Metal1 followpins allow 0.44 mA, and a rail between two TopMetal1 straps feeds well under 0.1 mA
+even at ten times the average density. The tightest spots are the macro supplies. A count macro
+whose bin pair takes all events reads and writes once per event, which at 100 Mevents/s and the
+typical Liberty energies (36.0 pJ per read, 42.3 pJ per write) is 7.8 mW, or 7.2 mA at 1.08 V
+(estimate). At 1.25 times that current, 9.0 mA, the Metal5 straps over each count macro need at
+least 6.5 um of width on VDD (2 mA/um), and at least 33 Via4 cuts onto its bars (0.4 mA per cut),
+both at 70% of the limit.
+
+The SRAMs take about 14 mW at full load and 20 kHz (typical Liberty, estimate). Of this, 7.8 mW is
+the counting, 2.6 mW the calibration reads (26.0 pJ each), and about 1.6 mW each the pass and the
+TDI accumulation. The standard cells' share is known only from the power runs of the full-load,
+idle and partial workloads.
+
+Size
+----
+
+``WINDOW_DEPTH`` is the sizing parameter. Our estimate is about 30,000 cells at a depth of 16.
+
+============================================ ================== =============
+Part                                         Estimate (cells)   Measured
+============================================ ================== =============
+Line processor multipliers                   12,000 to 14,000   not yet run
+Coincidence window at depth 16               3,000              not yet run
+BIST controller and collars                  2,500              not yet run
+Each other unit                              1,500 or less      not yet run
+Total at depth 16                            about 30,000       not yet run
+============================================ ================== =============
+
+The window grows by about 190 cells per entry (3,000 over 16). The whole legal range of 8 to 24 thus
+moves the total by about 1,500 cells either way. The count at the first synthesis fixes the depth
+that comes nearest 32,000, and the measured count is recorded then. The limit of 64,000 cells is a
+ceiling at twice the estimate, not the target.
