@@ -1,0 +1,222 @@
+"""Self-checks of the reference model and of the committed bench vectors."""
+
+import binascii
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cordoba_model as model
+import gen_cases
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# Arithmetic
+
+def check_exp_table(table, exp_factor):
+    # T[i] = round(16384 e^(i/64)), typed in from a table of e^x
+    assert table[0] == 16384
+    assert table[1] == 16642
+    assert table[32] == 27013
+    assert table[64] == 44536
+    assert table[128] == 121062
+    assert exp_factor(0) == 16384
+    assert exp_factor(512) == 16513
+    assert exp_factor(1024) == 16642
+    assert exp_factor(0x1FFFF) == 0xFFFF
+
+
+def check_dead_time(correct):
+    assert correct([1, 2, 3, 4], 0, 0x4000) == [1, 2, 3, 4]
+    assert correct([10, 0, 0, 0], 0, 0x8000) == [20, 0, 0, 0]
+    assert correct([0, 1000, 65535, 0], 0xFFFF, 0x4000) == [0, 3127, 65535, 0]
+    assert correct([100, 200, 300, 400], 0x4000, 0x4000) == [100, 200, 301, 401]
+
+
+def check_crc(crc16):
+    assert crc16([0x0000]) == 0x1D0F
+    assert crc16([]) == 0xFFFF
+    assert crc16([0x3132, 0x3334, 0x3536, 0x3738]) == 0xA12B
+
+    # binascii.crc_hqx is the same CRC over bytes, most significant byte of each word first
+    generator = random.Random(7)
+    for length in (1, 2, 3, 258):
+        words = [generator.randrange(0x10000) for _ in range(length)]
+        data = b"".join(word.to_bytes(2, "big") for word in words)
+        assert crc16(words) == binascii.crc_hqx(data, 0xFFFF)
+
+
+def test_exp_table():
+    check_exp_table(model.EXP_TABLE, model.exp_factor)
+
+
+def test_dead_time():
+    check_dead_time(model.correct_counts)
+
+
+def test_crc():
+    check_crc(model.crc16)
+
+
+# Window and TDI through the whole model
+
+def small_case(events, coinc, thresholds=(0x10, 0x80, 0x200, 0xFFF)):
+    case = gen_cases.Case("check", 1)
+    pixels = sorted({(column, row) for _, column, row, _, _ in events})
+    registers = [(model.COINC_TIME, coinc)] + [(model.THRESH0 + index, value) for index, value in enumerate(thresholds)]
+    start = gen_cases.preamble(case, pixels, registers, style="unit")
+    for offset, column, row, energy, fine in events:
+        case.event(start + offset, column, row, energy, fine)
+    case.trigger(start + 100)
+    case.end = start + 700
+    expected, _ = model.predict(case.records())
+    return expected
+
+
+def packet_words(expected):
+    words = [value for tag, _, value in expected if tag in (model.EXACT, model.ANY)]
+    return words[:model.LINE_WORDS]
+
+
+def count_word(words, column, bin_index):
+    return words[1 + 4 * column + bin_index]
+
+
+def check_merge(expected_inside, expected_outside):
+    inside = packet_words(expected_inside)
+    assert count_word(inside, 10, 1) == 1
+    assert count_word(inside, 10, 0) == 0
+    assert count_word(inside, 11, 0) == 0
+    outside = packet_words(expected_outside)
+    assert count_word(outside, 10, 0) == 1
+    assert count_word(outside, 11, 0) == 1
+    assert count_word(outside, 10, 1) == 0
+
+
+def merge_runs():
+    # Two row 7 neighbors 20 and 21 units apart at COINC_TIME 20 (100 + 60 is bin 1, each alone bin 0).
+    inside = small_case([(0, 10, 7, 100, 0), (2, 11, 7, 60, 4)], 20)
+    outside = small_case([(0, 10, 7, 100, 0), (2, 11, 7, 60, 5)], 20)
+    return inside, outside
+
+
+def test_merge():
+    check_merge(*merge_runs())
+
+
+def check_oldest_match(expected):
+    words = packet_words(expected)
+    assert count_word(words, 10, 1) == 1
+    assert count_word(words, 12, 0) == 1
+    assert count_word(words, 11, 0) + count_word(words, 11, 1) == 0
+
+
+def oldest_match_run():
+    return small_case([(0, 10, 7, 100, 0), (1, 12, 7, 100, 0), (2, 11, 7, 50, 0)], 20)
+
+
+def test_oldest_match():
+    check_oldest_match(oldest_match_run())
+
+
+def tdi_run():
+    chip = model.Chip()
+    chip.tdi[0][3] = [999, 999, 999, 999]
+    packets = []
+    for line in range(8):
+        closed = {(3 << 3) | line: [0, 0, line + 1, 0], (5 << 3) | 7: [0xFFF0, 0, 0, 0]}
+        packets.append(chip.line_pass(closed, set(), line))
+    return packets
+
+
+def check_tdi(packets):
+    last = packets[7]
+    assert last[0] == (0b10 << 14) | (0 << 10) | 0
+    assert packets[0][0] == (0b10 << 14) | (1 << 9) | 505
+    assert last[1 + 4 * 3 + 2] == 36
+    assert last[1 + 4 * 3 + 0] == 0
+    assert packets[6][1 + 4 * 5 + 0] == 0xFFF0
+    assert packets[0][1 + 4 * 5 + 0] == 0xFFF0
+
+
+def test_tdi():
+    check_tdi(tdi_run())
+
+
+# Committed vectors
+
+def test_cases_up_to_date():
+    for builder in gen_cases.CASES:
+        case = builder()
+        records = case.records()
+        expected, _ = model.predict(records, **case.options)
+        stim_path = os.path.join(CASES_FOLDER, case.name + ".stim")
+        expect_path = os.path.join(CASES_FOLDER, case.name + ".expect")
+        with open(stim_path) as handle:
+            lines = handle.read().splitlines()
+        assert lines[0] == gen_cases.HEADER, stim_path
+        assert lines[1:] == ["%016x" % record.encode() for record in records], stim_path
+        with open(expect_path) as handle:
+            lines = handle.read().splitlines()
+        assert lines[0] == gen_cases.HEADER, expect_path
+        assert lines[1:] == ["%08x" % ((tag << 28) | (group << 16) | value) for tag, group, value in expected], expect_path
+        decoded, _ = model.predict(model.parse_stim(stim_path), **case.options)
+        assert decoded == expected, stim_path
+
+
+# Each check must fail on a faulty input
+
+def expect_failure(check, *arguments):
+    try:
+        check(*arguments)
+    except AssertionError:
+        return
+    raise AssertionError("%s passed a faulty input" % check.__name__)
+
+
+def test_checks_catch_faults():
+    shifted = list(model.EXP_TABLE)
+    shifted[64] += 1
+    expect_failure(check_exp_table, shifted, model.exp_factor)
+    expect_failure(check_dead_time, lambda counts, dead_time, scale: model.correct_counts(counts, dead_time, 0x4000))
+
+    def crc_wrong_preset(words):
+        return model.crc16(words) ^ 0x1234
+    expect_failure(check_crc, crc_wrong_preset)
+
+    inside, outside = merge_runs()
+    expect_failure(check_merge, outside, outside)
+    expect_failure(check_oldest_match, inside)
+
+    original = model.neighbors
+    model.neighbors = lambda first, second: abs(first[0] - second[0]) <= 1 and abs(first[1] - second[1]) <= 1
+    try:
+        same_pixel = small_case([(0, 10, 7, 100, 0), (1, 10, 7, 100, 0)], 20)
+    finally:
+        model.neighbors = original
+    words = packet_words(same_pixel)
+    assert count_word(words, 10, 0) != 2
+
+    packets = tdi_run()
+    packets[7][1 + 4 * 3 + 2] += 999
+    expect_failure(check_tdi, packets)
+
+
+def main():
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print("PASS %s" % name)
+            except Exception as error:
+                failures += 1
+                print("FAIL %s: %r" % (name, error))
+    print("%d failed" % failures)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
