@@ -1,0 +1,86 @@
+# ORFS design configuration for the Cordoba-TDI chip, ordered by flow stage
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = cordoba_chip
+export DESIGN_NICKNAME = cordoba_chip
+export PLATFORM = ihp-sg13g2
+
+# Sources (flow.mk passes the SDC)
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros and pads
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+# Slow and fast corners in every OpenROAD step; synthesis maps against the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ABC strings long buffer chains on high-fanout nets; the resizer buffers them again after placement
+export REMOVE_ABC_BUFFERS = 1
+
+# Input pads as buffers would stop placement (RSZ-2001)
+export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+  sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA sg13g2_IOPadInOut4mA \
+  sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan: die 3984 x 1594 um at 2.5 to 1, core 340 um inside the die edge for 53% at floorplan
+export DIE_AREA = 0 0 3984 1594
+export CORE_AREA = 340 340 3644 1254
+export FLOORPLAN_UTILIZATION_TARGET = 53
+
+# Pad ring in the order of rtl/cordoba_chip.sv: north and south from west to east, east and west
+# from south to north
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export IO_NORTH_PINS = u_pad_iovdd_n0 u_pad_vdd_n0 \
+  u_pad_lane0_data_0 u_pad_lane0_data_1 u_pad_lane0_data_2 u_pad_lane0_data_3 u_pad_lane0_data_4 \
+  u_pad_iovss_n0 \
+  u_pad_lane0_data_5 u_pad_lane0_data_6 u_pad_lane0_data_7 u_pad_lane0_data_8 u_pad_lane0_data_9 \
+  u_pad_lane0_ctl u_pad_vss_n0 u_pad_lane_clk u_pad_line_trig u_pad_vss_n1 u_pad_lane1_ctl \
+  u_pad_lane1_data_0 u_pad_lane1_data_1 u_pad_lane1_data_2 u_pad_lane1_data_3 u_pad_lane1_data_4 \
+  u_pad_iovss_n1 \
+  u_pad_lane1_data_5 u_pad_lane1_data_6 u_pad_lane1_data_7 u_pad_lane1_data_8 u_pad_lane1_data_9 \
+  u_pad_vdd_n1 u_pad_iovdd_n1
+export IO_SOUTH_PINS = u_pad_iovdd_s0 u_pad_vdd_s0 u_pad_vss_s0 \
+  u_pad_out_data_0 u_pad_out_data_1 u_pad_out_data_2 u_pad_out_data_3 \
+  u_pad_iovss_s0 u_pad_out_clk u_pad_out_frame u_pad_iovss_s1 \
+  u_pad_out_data_4 u_pad_out_data_5 u_pad_out_data_6 u_pad_out_data_7 \
+  u_pad_vss_s1 u_pad_vdd_s1 u_pad_iovdd_s1
+export IO_WEST_PINS = u_pad_iovss_w0 u_pad_vss_w0 u_pad_rst_n u_pad_core_clk u_pad_vdd_w0 u_pad_iovdd_w0
+export IO_EAST_PINS = u_pad_vss_e0 u_pad_scan_en u_pad_test_mode \
+  u_pad_chip_id_3 u_pad_chip_id_2 u_pad_chip_id_1 u_pad_chip_id_0 u_pad_vdd_e0
+
+# Scan flop replacement ahead of the grid, which it cannot follow on IHP
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

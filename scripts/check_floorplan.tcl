@@ -1,0 +1,303 @@
+# Floorplan and scan targets on the databases named by FLOW_DB (placed) and FLOW_FLOORPLAN_DB
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# Flow settings from flow/config.mk
+set settings {}
+set file [open flow/config.mk]
+set text [string map {"\\\n" " "} [read $file]]
+close $file
+foreach line [split $text "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+
+foreach variable {FLOW_DB FLOW_FLOORPLAN_DB} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    error "database $variable not given or missing"
+  }
+}
+
+# Utilization at floorplan, against the target
+proc utilization {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE BLOCK} || [string match CORE_* [$master getType]]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [expr {100.0 * $cell_area / $core_area}]
+}
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOW_FLOORPLAN_DB)
+set target [dict get $settings FLOORPLAN_UTILIZATION_TARGET]
+set floorplan_utilization [utilization [[$floorplan_db getChip] getBlock]]
+puts [format "utilization at floorplan %.1f%%, target %s%%" $floorplan_utilization $target]
+if {abs($floorplan_utilization - $target) > 2.0} {
+  fail [format "utilization at floorplan %.1f%% is more than 2 points from the target %s%%" $floorplan_utilization $target]
+}
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "utilization after placement %.1f%%" [utilization $block]]
+
+# Macros: orientation, pins towards the core, halos and channels
+set halo [lindex [dict get $settings MACRO_PLACE_HALO] 0]
+if {$halo < 20} {
+  fail "macro halo setting $halo um is below 20 um"
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 8} {
+  fail "[llength $macros] macros placed, 8 expected"
+}
+proc pin_side {inst} {
+  set master [$inst getMaster]
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0} { incr low } elseif {[$box yMax] == [$master getHeight]} { incr high }
+      }
+    }
+  }
+  set side [expr {$low >= $high ? "bottom" : "top"}]
+  if {[$inst getOrient] eq "MX"} {
+    set side [expr {$side eq "bottom" ? "top" : "bottom"}]
+  }
+  return $side
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set orient [$macro getOrient]
+  if {$orient ni {R0 MX}} {
+    fail "macro $name has orientation $orient, only R0 and MX are allowed"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed"
+  }
+  set box [$macro getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  set side [pin_side $macro]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {($side eq "bottom" && [$box yMin] < $middle && [$box yMax] < $middle) || ($side eq "top" && [$box yMin] > $middle)} {
+    fail "macro $name faces its pins ($side) towards the nearer core edge"
+  }
+}
+
+# Halo: no row and no cell within the halo of a macro
+set reach [expr {round($halo * $dbu) - 1}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < $x1 && [$r xMax] > $x0 && [$r yMin] < $y1 && [$r yMax] > $y0} {
+      fail "row [$row getName] lies within $halo um of macro [$macro getName]"
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} {
+    continue
+  }
+  set r [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$r xMin] < [$box xMax] + $reach && [$r xMax] > [$box xMin] - $reach && [$r yMin] < [$box yMax] + $reach && [$r yMax] > [$box yMin] - $reach} {
+      fail "cell [$inst getName] lies within $halo um of macro [$macro getName]"
+    }
+  }
+}
+
+# Channels between facing pin edges
+set channel 120.0
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin]} {
+      continue
+    }
+    set side [pin_side $first]
+    if {$side eq "bottom" && [$b yMax] <= [$a yMin]} {
+      set gap [expr {([$a yMin] - [$b yMax]) / double($dbu)}]
+    } elseif {$side eq "top" && [$b yMin] >= [$a yMax]} {
+      set gap [expr {([$b yMin] - [$a yMax]) / double($dbu)}]
+    } else {
+      continue
+    }
+    puts [format "channel %s to %s %.1f um" [$first getName] [$second getName] $gap]
+    if {$gap < $channel} {
+      fail [format "channel of %.1f um in front of the pins of %s, %s um needed" $gap [$first getName] $channel]
+    }
+  }
+}
+
+# Keep-outs, none over a macro
+foreach blockage [$block getBlockages] {
+  set r [$blockage getBBox]
+  puts [format "keep-out (%.1f %.1f) (%.1f %.1f)%s" [expr {[$r xMin] / double($dbu)}] [expr {[$r yMin] / double($dbu)}] \
+    [expr {[$r xMax] / double($dbu)}] [expr {[$r yMax] / double($dbu)}] [expr {[$blockage isSoft] ? " soft" : ""}]]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$r xMin] < [$box xMax] && [$r xMax] > [$box xMin] && [$r yMin] < [$box yMax] && [$r yMax] > [$box yMin]} {
+      fail "keep-out overlaps macro [$macro getName]"
+    }
+  }
+}
+
+# Pad sides
+proc edge_of {inst} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$inst getBBox]
+  set distances [list \
+    north [expr {[$die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$die yMin]}] \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+  set best ""
+  foreach {edge distance} $distances {
+    if {$best eq "" || $distance < $nearest} {
+      set best $edge
+      set nearest $distance
+    }
+  }
+  return $best
+}
+set pad_edges {
+  lane_clk north lane0_* north lane1_* north line_trig north
+  out_* south
+  core_clk west rst_n west
+  chip_id* east test_mode east scan_en east
+}
+set supply_counts {}
+set signal_pads 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  set edge [edge_of $inst]
+  if {[regexp {^sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)$} $master -> supply]} {
+    dict incr supply_counts "$edge [string tolower $supply]"
+    continue
+  }
+  set iterm [$inst findITerm pad]
+  set port [[[$iterm getNet] get1stBTerm] getName]
+  set expected ""
+  foreach {pattern side} $pad_edges {
+    if {[string match $pattern $port]} {
+      set expected $side
+      break
+    }
+  }
+  incr signal_pads
+  if {$expected ne $edge} {
+    fail "pad of $port is on the $edge edge, $expected expected"
+  }
+}
+if {$signal_pads != 42} {
+  fail "$signal_pads signal pads, 42 expected"
+}
+set supply_plan {
+  north {vdd 2 vss 2 iovdd 2 iovss 2} south {vdd 2 vss 2 iovdd 2 iovss 2}
+  west {vdd 1 vss 1 iovdd 1 iovss 1} east {vdd 1 vss 1 iovdd 0 iovss 0}
+}
+dict for {edge plan} $supply_plan {
+  dict for {supply count} $plan {
+    set found [expr {[dict exists $supply_counts "$edge $supply"] ? [dict get $supply_counts "$edge $supply"] : 0}]
+    if {$found != $count} {
+      fail "$found $supply pads on the $edge edge, $count expected"
+    }
+  }
+}
+
+# Routing layers: settings, and no signal wire above them
+if {[dict get $settings MAX_ROUTING_LAYER] ne "Metal5"} {
+  fail "signal routing ends on [dict get $settings MAX_ROUTING_LAYER], Metal5 expected"
+}
+set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
+      break
+    }
+  }
+}
+if {$high_wires > 0} {
+  fail "$high_wires signal nets have wires above Metal5"
+}
+
+# Scan: every flop a scan flop, every clock gate opened by test_mode, chains once stitched
+set plain 0
+set scan 0
+set chain_heads {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dfrbp* $master] || [string match sg13g2_dfrbpq* $master]} {
+    incr plain
+  } elseif {[string match sg13g2_sdfrbp* $master]} {
+    incr scan
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+      lappend chain_heads $inst
+    }
+  }
+}
+puts "$scan scan flops, $plain plain flops"
+if {$plain > 0} {
+  fail "$plain flops were not replaced by scan flops"
+}
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $test_mode_net} {
+    fail "clock gate [$inst getName] is not opened by test_mode"
+  }
+}
+if {[llength $chain_heads] == 0} {
+  puts "scan chains not stitched yet"
+} elseif {[llength $chain_heads] != $scan} {
+  fail "[expr {$scan - [llength $chain_heads]}] scan flops are left out of the chains"
+}
+
+if {[llength $failures] > 0} {
+  error "[llength $failures] floorplan and scan targets missed"
+}
+puts "floorplan and scan targets met"
