@@ -8,7 +8,7 @@ module calib (
   input  logic        clk,
   input  logic        rst_n,
 
-  // mbist: no configuration access while the macro is held for BIST
+  // mbist: configuration accesses wait while BIST runs
   input  logic        memory_hold,
 
   // event request; energy follows three cycles after the request cycle

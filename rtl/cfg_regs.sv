@@ -113,12 +113,15 @@ module cfg_regs #(
   logic [1:0]  decode_errors;
   logic        foreign_packet;
   logic        queue_full;
+  logic        cal_refused;
 
-  assign local_write   = word_header && header_local && header_operation == 2'd0 && address_mapped;
-  assign local_read    = word_header && header_local && header_operation == 2'd1 && address_mapped;
+  // A calibration access decoded while BIST runs is refused, because the test owns the macros.
+  assign cal_refused   = header_address[11] && address_mapped && bist_active;
+  assign local_write   = word_header && header_local && header_operation == 2'd0 && address_mapped && !cal_refused;
+  assign local_read    = word_header && header_local && header_operation == 2'd1 && address_mapped && !cal_refused;
   assign local_command = word_header && header_local && header_operation == 2'd2;
   assign command_known = header_address >= 12'h001 && header_address <= 12'h004;
-  assign bist_allowed  = line_status[2:0] == 3'b000 && !bist_active;
+  assign bist_allowed  = line_status == 4'b0000 && !bist_active;
   assign data_taken    = word_data && write_waiting;
 
   always_comb begin
@@ -132,6 +135,7 @@ module cfg_regs #(
       if (header_local) begin
         if (header_operation == 2'd3
             || (header_operation != 2'd2 && !address_mapped)
+            || (header_operation != 2'd2 && cal_refused)
             || (header_operation == 2'd2 && !command_known)
             || (header_operation == 2'd2 && header_address == 12'h003 && !bist_allowed)
             || (local_read && queue_full)) begin
@@ -163,21 +167,22 @@ module cfg_regs #(
   // register writes
   logic        register_write;
   logic [15:0] write_data;
-  logic [15:0] coinc_limited;
+  logic [6:0]  coinc_limited;
 
-  localparam logic [15:0] COINC_MIN = 16'd10;
-  localparam logic [15:0] COINC_MAX = 16'(4 * WINDOW_DEPTH);
+  localparam logic [6:0] COINC_MIN = 7'd10;
+  localparam logic [6:0] COINC_MAX = 7'(4 * WINDOW_DEPTH);
 
   assign register_write = data_taken;
   assign write_data     = cfg_word[15:0];
 
+  // Only the field [6:0] is written, and then limited.
   always_comb begin
-    if (write_data < COINC_MIN) begin
+    if (write_data[6:0] < COINC_MIN) begin
       coinc_limited = COINC_MIN;
-    end else if (write_data > COINC_MAX) begin
+    end else if (write_data[6:0] > COINC_MAX) begin
       coinc_limited = COINC_MAX;
     end else begin
-      coinc_limited = write_data;
+      coinc_limited = write_data[6:0];
     end
   end
 
@@ -194,7 +199,7 @@ module cfg_regs #(
     end else if (register_write) begin
       case (write_address)
         12'h002: event_enable <= write_data[0];
-        12'h003: coinc_time   <= coinc_limited[6:0];
+        12'h003: coinc_time   <= coinc_limited;
         12'h004: thresh0      <= write_data[11:0];
         12'h005: thresh1      <= write_data[11:0];
         12'h006: thresh2      <= write_data[11:0];
@@ -214,12 +219,23 @@ module cfg_regs #(
   assign command_lane_reset   = local_command && header_address == 12'h001;
   assign command_clear_status = local_command && header_address == 12'h004;
 
+  // DATAPATH_CLEAR waits until no pass, drain or line packet is active, so that a line packet
+  // on the pins is never cut short.
+  logic command_clear;
+  logic clear_pending;
+  logic line_active;
+
+  assign command_clear = local_command && header_address == 12'h002;
+  assign line_active   = line_status[2:0] != 3'b000;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_pending  <= 1'b0;
       datapath_clear <= 1'b0;
       bist_start     <= 1'b0;
     end else begin
-      datapath_clear <= local_command && header_address == 12'h002;
+      clear_pending  <= (command_clear || clear_pending) && line_active;
+      datapath_clear <= (command_clear || clear_pending) && !line_active;
       bist_start     <= local_command && header_address == 12'h003 && bist_allowed;
     end
   end
@@ -501,6 +517,6 @@ module cfg_regs #(
   assign readback_data    = head_value;
 
   assign busy = (queue_count != '0 && !head_ready) || cal_busy || cal_write_waiting
-             || lane_reset_request || datapath_clear || bist_start;
+             || lane_reset_request || clear_pending || datapath_clear || bist_start;
 
 endmodule

@@ -18,6 +18,8 @@ module cordoba_core #(
   input  logic       line_trig,
   input  logic [3:0] chip_id,
   input  logic       test_mode,
+
+  // scan ports, connected once the chains are stitched
   input  logic       scan_en,
   input  logic [7:0] scan_in,
   output logic       out_clk,
@@ -225,12 +227,13 @@ module cordoba_core #(
 
   // The window and the counters report their own work. Inside the merge an event is out of
   // sight for up to five cycles between its pop and its calibrated energy, which the linger
-  // of fifteen cycles covers.
+  // of fifteen cycles covers. A command waiting in cfg_regs (a DATAPATH_CLEAR held until the
+  // line packet ends) shows as cfg_busy and keeps every unit it reaches clocked.
   assign event_activity = fifo_pending || !fifo_empty || cal0_req_valid || cal1_req_valid
                        || ev_valid || window_busy || hit_valid || bin_valid || counter_busy
                        || cfg_word_valid || cfg_busy || datapath_clear;
   assign line_activity  = (trigger_pad != trigger_sync) || line_status[0] || drain_active
-                       || sweep_active || cfg_word_valid || datapath_clear || bist_busy;
+                       || sweep_active || cfg_word_valid || cfg_busy || datapath_clear || bist_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -256,7 +259,7 @@ module cordoba_core #(
 
   assign event_need = event_activity || (event_linger != '0);
   assign line_need  = line_activity || (line_linger != '0);
-  assign bist_need  = cfg_word_valid || bist_start || bist_busy;
+  assign bist_need  = cfg_word_valid || cfg_busy || bist_start || bist_busy;
 
   assign clock_need[GATE_MERGE]   = event_need;
   assign clock_need[GATE_CAL0]    = event_need;
@@ -455,7 +458,7 @@ module cordoba_core #(
   calib u_calib0 (
     .clk         (cal0_clk),
     .rst_n       (core_rst_n),
-    .memory_hold (collar_hold),
+    .memory_hold (bist_active),
     .req_valid   (cal0_req_valid),
     .req_pixel   (cal0_req_pixel),
     .req_energy  (cal0_req_energy),
@@ -479,7 +482,7 @@ module cordoba_core #(
   calib u_calib1 (
     .clk         (cal1_clk),
     .rst_n       (core_rst_n),
-    .memory_hold (collar_hold),
+    .memory_hold (bist_active),
     .req_valid   (cal1_req_valid),
     .req_pixel   (cal1_req_pixel),
     .req_energy  (cal1_req_energy),
@@ -1427,5 +1430,37 @@ module cordoba_core #(
     .bist_b_din  (tdi1_bist_b_din),
     .bist_b_bm   (tdi1_bist_b_bm)
   );
+
+  // clock gate checks: every input that a gated unit must take finds its clock running
+  logic trigger_sync_previous;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trigger_sync_previous <= 1'b0;
+    end else begin
+      trigger_sync_previous <= trigger_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(!fifo_empty || datapath_clear) || clock_enable[GATE_MERGE]);
+      assert (!(cal0_req_valid || cal0_cfg_req) || clock_enable[GATE_CAL0]);
+      assert (!(cal1_req_valid || cal1_cfg_req) || clock_enable[GATE_CAL1]);
+      assert (!(ev_valid || window_busy || datapath_clear) || clock_enable[GATE_WINDOW]);
+      assert (!(hit_valid || bin_valid || datapath_clear) || clock_enable[GATE_BINNER]);
+      assert (!(bin_valid || swap || closed_rd_valid || sweep_valid || counter_busy
+                || datapath_clear) || clock_enable[GATE_COUNTER]);
+      assert (!(trigger_sync != trigger_sync_previous || datapath_clear || bist_sweep_request
+                || line_status[0] || sweep_active) || clock_enable[GATE_LINE]);
+      assert (!(lookahead_valid || corrected_valid || sweep_valid || drain_active
+                || datapath_clear) || clock_enable[GATE_TDI]);
+      assert (!(cfg_word_valid || readback_take || cal0_cfg_ack || cal1_cfg_ack
+                || fifo_lost != '0 || event_lost != '0 || event_bad != '0 || event_accepted != '0
+                || cfg_lane1_error || window_full_forced || ignored_trigger || saturation
+                || discarded) || clock_enable[GATE_CFG]);
+      assert (!(bist_start || bist_busy || datapath_clear) || clock_enable[GATE_BIST]);
+    end
+  end
 
 endmodule

@@ -210,21 +210,33 @@ module lane_fifo (
   logic [3:0] read_pointer;
   logic [3:0] read_pointer_next;
 
+  logic [7:0] read_select;
+
   assign read_pointer_next = read_pointer + 4'd1;
   assign fifo_empty        = clear || (write_gray_seen == read_gray);
-  assign fifo_entry        = entry_data[read_pointer[2:0]];
+
+  // The head is picked by a one-hot select register, which keeps the wide read mux shallow.
+  always_comb begin
+    fifo_entry = '0;
+    for (int i = 0; i < 8; i++) begin
+      fifo_entry = fifo_entry | ({57{read_select[i]}} & entry_data[i]);
+    end
+  end
   assign fifo_pending      = !clear && ((write_gray_core != read_gray) || (lost_toggle_core != lost_toggle_seen));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
+      read_select  <= 8'h01;
     end else if (clear) begin
       read_pointer <= '0;
       read_gray    <= '0;
+      read_select  <= 8'h01;
     end else if (fifo_pop && !fifo_empty) begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_select  <= {read_select[6:0], read_select[7]};
     end
   end
 

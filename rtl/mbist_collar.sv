@@ -4,6 +4,9 @@
 // with a solid data background and a full bit mask. Read data is compared in two registered
 // steps, four bits a group and then the groups, and any mismatch sets the sticky fail flag.
 // The single-port kind takes every operation on its one port and skips the upper 256 addresses.
+// The hierarchy is kept, so that synthesis cannot merge the eight collars' registers into one
+// set far from the macros.
+(* keep_hierarchy *)
 module mbist_collar #(
   parameter bit TWO_PORT   = 1'b1,
   parameter int ADDR_WIDTH = 9
