@@ -10,7 +10,10 @@ Rows S1 to S9 were found while the specification was written, by working cases t
 interface and the planned split into units.
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
-run (``test=NAME``) or flow run that must show it. None of these runs has happened yet.
+run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
+workload, idle, partial, config, coinc, counters, boundary, trigger, resets, bist, errors, and
+resets again with ``reset_step_ns`` 4.35, ``lane_phase_ns`` 13.3 and ``lane_skew_ns`` 4.0. The
+flow has run through placement. Netlist, routed and sign-off runs have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +32,9 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - high
      - Column 0's row 7 sums go from the adder into a 64-bit holding register, and the drain
        serves columns 1 to 63. The budget of the RTL comes to 23 cycles in the worst phase.
-     - ``test=trigger`` at each output clock phase (``FIGURE trigger_latency_cycles``) on RTL and
-       on the final netlist
-     - not yet run
+     - ``test=trigger`` at each output clock phase and ``test=workload``
+       (``FIGURE trigger_latency_cycles``), on RTL and on the final netlist
+     - Passes in the RTL bench, 23 cycles in the worst phase. Netlist not yet run.
    * - B2
      - A launch in the middle of the output half period leaves 17.39 - 7.0 - 8.695 - 1.044 =
        0.65 ns for the difference between data and clock paths. The 5% derates on the two pad
@@ -41,24 +44,27 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - Data is launched half a core cycle (4.35 ns) after each forwarded edge by a divided clock
        taken from the core clock's falling edge, which leaves about 5.0 ns at setup and 4.3 ns at
        hold.
-     - signoff timing func slow and fast, output setup and hold on the routed chip
-     - not yet run
+     - Placement run, output lane one corner at a time, then signoff timing func slow and fast
+       on the routed chip
+     - In the placement run the output lane has +2.87 ns of setup slack at the slow corner and
+       +3.76 ns of hold slack at the fast corner, one corner loaded, propagated clocks (estimate
+       before the clock tree). The routed chip is not timed yet.
    * - B3
      - A 40 um channel between two facing macro pin edges is all halo and holds no rows for the
        read-modify-write logic, the read registers and the BIST collars.
      - medium
      - Macros stay unrotated, the two macros of each count buffer sit against the north and south
-       core edges with 510 um between their pin edges, and facing pin edges are at least 120 um
+       core edges with 471 um between their pin edges, and facing pin edges are at least 120 um
        apart.
-     - floorplan check (keep-outs, channel widths), global route without overflow
-     - not yet run
+     - Floorplan check (keep-outs, channel widths) and global route of the placement run
+     - The floorplan check passes, and global route has 0 overflow.
    * - B4
      - Rotated count macros would turn their Metal4 supply bars parallel to the Metal5 straps,
        which then cannot reach them.
      - medium
      - Macros are placed R0 or MX only, and the horizontal Metal5 straps then cross the bars.
-     - signoff ``macros`` and ``grid`` checks, floorplan check (orientation)
-     - not yet run
+     - Floorplan check (orientation) of the placement run, then signoff ``macros`` and ``grid``
+     - The floorplan check passes. Sign-off checks not yet run.
    * - B5
      - The locked limit of 64,000 cells lets synthesis reach 96,000 before the size check fails,
        three times the planned size.
@@ -66,26 +72,26 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - None. The limit is a ceiling at twice the estimate, since synthesis settings alone move the
        count by half. The planned size of about 32,000 is reached by choosing ``WINDOW_DEPTH`` at
        the first synthesis and is tracked in the README's table of targets.
-     - cell count in the run table for each depth tried
-     - not yet run
+     - Cell count of the first synthesis at the chosen depth, in the run table
+     - Not yet run.
    * - L1
      - The latency fault of B1, found on its own: the drain's first free read slot comes 7 cycles
        after row 7's add, for 29 to 32 cycles.
      - high
      - As B1.
      - As B1.
-     - not yet run
+     - Passes in the RTL bench. Netlist not yet run.
    * - L2
      - A hit read one cycle before the swap is written two cycles later. The pass's first read of
        the same pixel (0,7) meets that write on the other port, the macro has no conflict
        handling, and the hit is lost and then cleared.
      - medium
-     - The first closed-buffer read waits three cycles after the swap, overlapped with the output
-       phase alignment, or takes the pending writes by forwarding. Counter forwarding compares the
-       buffer as well as the address.
+     - ``bin_counter`` forwards the pending writes into the closed buffer to the pass's reads, so
+       the first read may come right after the swap. A hit is counted in the buffer that is open
+       when it reaches the counter. Counter forwarding compares the buffer as well as the address.
      - ``test=boundary``: hits on pixels (0,7) and (0,6) in the last cycles before a trigger at
        each output clock phase, conservation against the model
-     - not yet run
+     - Passes in the RTL bench.
    * - L3
      - A BIST start during a pass raised BIST_EN while the line processor still had MEN high,
        which the macro datasheet forbids. The drain then read March data, and the output framed
@@ -95,7 +101,7 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
        side of a BIST_EN change, ignores and counts triggers, and leaves the event path stopped
        until calibration is reloaded and a DATAPATH_CLEAR has run.
      - ``test=bist``: BIST requested during a pass, trigger during BIST
-     - not yet run
+     - Passes in the RTL bench.
    * - L4
      - No reset cleared the count buffers or TDI slots. After power-up the first nine packets
        carried unknown counts under a valid CRC, and a clear in mid-pass left stale counts and
@@ -105,16 +111,16 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
        events dropped and triggers ignored and counted meanwhile, and an incomplete flag on any
        line that has not crossed all eight rows since the sweep.
      - ``test=resets`` from a random memory start and with a clear in mid-pass, checked against
-       the model, gate-level simulation from random memory
-     - not yet run
+       the model, at both settings, then gate-level simulation from random memory
+     - Passes in the RTL bench. Gate-level simulation not yet run.
    * - L5
      - In shift mode the output launch flops still ran on a divided clock. They captured on one
        shift edge in four and broke any chain through them.
      - medium
      - In test mode a clock mux puts the launch flops on ``core_clk``, and the limits hold every
        clock in shift mode to 40 ns.
-     - scan shift simulation through every chain on the final netlist, signoff timing shift
-     - not yet run
+     - Scan shift simulation through every chain on the final netlist, signoff timing shift
+     - Not yet run. The chains are not stitched yet.
    * - O1
      - With a coincidence time of 15 ns, hit A at (31,3) and hit B at (32,3) 5 ns later but one
        lane cycle on reach the core 2 or 3 cycles apart. Two idle core cycles moved the reference
@@ -125,7 +131,7 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
        and travels down the pipeline with the events.
      - ``test=coinc``: neighbor pairs just inside and just outside the coincidence time, sparse
        and at full load, at several lane-to-core phases
-     - not yet run
+     - Passes in the RTL bench.
    * - O2
      - The neighbor test accepted the same pixel. Two photons on one pixel within the
        coincidence time became one hit of twice the energy, about 3% of events at full load with
@@ -133,7 +139,7 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - medium
      - A neighbor is another pixel, and a second hit on the same pixel takes its own entry.
      - ``test=coinc``: repeated hits on one pixel within the coincidence time
-     - not yet run
+     - Passes in the RTL bench.
    * - O3
      - Hits of one charge cloud on the same lane are stamped at least one lane cycle apart. A
        coincidence time under 20 ns did not merge them while the same split across the lanes was
@@ -142,14 +148,14 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - Event times are arrival times, the coincidence time starts at 25 ns, and the *Cordoba-TDI
        interface* states what a delayed word does to coincidence.
      - ``test=coinc``: same-lane and cross-lane pairs at 25 ns
-     - not yet run
+     - Passes in the RTL bench.
    * - O4
      - Forwarding compared only buffer and address. A bin 1 hit followed by a bin 3 hit on the same
        pixel took the bins 0 and 1 word as its base and wrote it into the bins 2 and 3 macro.
      - medium
      - Forwarding compares the macro (bin pair) too.
      - ``test=counters``: back-to-back hits on one pixel in every pair of bins and around a swap
-     - not yet run
+     - Passes in the RTL bench.
    * - S1
      - The unit split gave bits 19:10 and the valid bit to the rising-edge capture flops. The
        pins hold each half from 4.0 ns after its edge until the next edge, and a rising-edge flop
@@ -161,9 +167,10 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
        the configuration bit, and the word is complete at the rising edge that ends its lane
        cycle, as ``lane_rx`` now does. The *Cordoba-TDI interface* now names the capture edge of
        each half.
-     - every bench run with lane traffic, ``test=config`` and ``test=workload`` first (timing
-       cannot show it, since either assignment meets the same constraints)
-     - not yet run
+     - Every bench run with lane traffic, ``test=config`` and ``test=workload`` first, and
+       ``test=resets`` with ``lane_phase_ns`` 13.3 and ``lane_skew_ns`` 4.0 (timing cannot show
+       it, since either assignment meets the same constraints)
+     - Passes in the RTL bench.
    * - S2
      - ``WINDOW_DEPTH`` 16, COINC_TIME 64 (160 ns), both lanes sending non-neighboring hits in
        every lane cycle. When lane cycle k reaches the FIFO head, R is 8k and the window still
@@ -176,8 +183,9 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - Open. Either the window is built with four entries beyond ``WINDOW_DEPTH``, or the
        COINC_TIME limit becomes 4 x (``WINDOW_DEPTH`` - 4). Until then WINDOW_FULL counts each
        such eviction, and the *Cordoba-TDI specification* states the effect.
-     - ``test=coinc`` at full load with COINC_TIME at its limit, WINDOW_FULL read back
-     - not yet run
+     - ``test=coinc`` and ``test=errors`` at full load with COINC_TIME at its limit, WINDOW_FULL
+       read back
+     - Passes in the RTL bench.
    * - S3
      - At 20 kHz the 65,536th trigger after the sweep, 3.3 s into a scan, brings a 16-bit L back
        to 0. An incomplete flag computed as L < 7 then marks the next seven complete lines as
@@ -187,47 +195,47 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
        passes since the sweep that stops at 7.
      - None yet. The top-level bench cannot reach 65,536 triggers within its time limit. A
        unit bench of ``line_proc`` has to show the wrap.
-     - not yet run
+     - Not yet run.
    * - S4
      - The host sends BIST_START as its first packet after ``rst_n``. It is decoded while the zero
        sweep still writes both ports of the six buffer and TDI macros. BIST_EN then rises with MEN
        high and the March test can fail a good macro. A hit that left the window just before
        BIST_START can likewise reach the counter's write port in the guard cycle.
      - medium
-     - BIST_START is also ignored and counted in CFG_ERRORS during a sweep or a BIST. At the
+     - BIST_START is also refused and counted in CFG_ERRORS during a sweep or a BIST. At the
        start the event path after the FIFO is cleared, and every functional MEN stays low for one
        cycle before BIST_EN rises.
      - ``test=bist``: BIST_START during the sweep after reset and during traffic
-     - not yet run
+     - Passes in the RTL bench.
    * - S5
      - The host sends BIST_START and reloads calibration straight away. The 1,024 writes take
        about 41 us and fall inside the BIST run of about 45 us, where the functional port is
        ignored. The memories keep the March end pattern, and the clear starts the event path
        with wrong gains.
      - medium
-     - A calibration access during BIST waits until the test ends. Two writes are held and land
-       after it, and further writes are dropped and counted in CFG_ERRORS. The host waits for
+     - A calibration read or write that arrives during BIST is refused and counted in CFG_ERRORS,
+       and accesses already in flight when BIST starts complete after it. The host waits for
        BIST_RESULT bit 8 before reloading, as the *Cordoba-TDI integration notes* say.
      - ``test=bist``: calibration write during BIST, CFG_ERRORS and calibration read back
-     - not yet run
+     - Passes in the RTL bench.
    * - S6
      - A DATAPATH_CLEAR decoded 100 cycles after a trigger's acceptance sweeps the TDI slot that
        the drain is still reading. The line packet then carries zero counts for most columns
        under a valid CRC, or stops short of 258 words.
      - medium
-     - The clear ends a line packet in progress after the word on the pins, without its CRC
-       word, so a cleared line cannot pass for a good one. The host discards line packets shorter
-       than 258 words, as the *Cordoba-TDI integration notes* say.
-     - ``test=resets``: clear in mid-pass, short packet and the next line checked against the
-       model
-     - not yet run
+     - A DATAPATH_CLEAR that arrives while a pass, drain or line packet is active is held until
+       none is, and then acts. The line packet completes with its CRC word, and its counts are
+       those of the line.
+     - ``test=resets``: clear in mid-pass, the complete packet and the next line checked against
+       the model
+     - Passes in the RTL bench.
    * - S7
      - CLEAR_STATUS takes effect in the same cycle as a LOST_EVENTS increment. The *Cordoba-TDI
        interface* gave no outcome, and the model and the RTL could differ by one.
      - low
      - The clear wins, and the increment of that cycle is lost.
      - ``test=errors``: CLEAR_STATUS under traffic (the exact cycle is not targeted)
-     - not yet run
+     - Passes in the RTL bench.
    * - S8
      - EVENTS is 0x0001FFFF. The host reads EVENTS_LO (0xFFFF), two more events are accepted,
        and EVENTS_HI then reads 0x0002. The host computes 0x0002FFFF.
@@ -235,7 +243,7 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - None in the chip. The host reads EVENTS_HI, EVENTS_LO and EVENTS_HI again and repeats when
        the two HI values differ, as the *Cordoba-TDI integration notes* say.
      - ``test=counters`` reads the pair after traffic
-     - not yet run
+     - Passes in the RTL bench.
    * - S9
      - A readback header carries only address bits 9:0. Reads of DEVICE (0x000) and of CAL0
        pixel 0 offset (0x800) return the same header.
@@ -243,4 +251,4 @@ run (``test=NAME``) or flow run that must show it. None of these runs has happen
      - None. Readbacks leave in the order of their requests, and the host matches them by order,
        as the *Cordoba-TDI integration notes* say.
      - ``test=config``: reads of 0x000 and 0x800 in one sequence
-     - not yet run
+     - Passes in the RTL bench.

@@ -33,11 +33,11 @@ in the neighbouring ``logs`` and ``reports`` folders. The placed database is als
     signoff run signoff/cordoba_chip.toml --early build/flow/cordoba_chip_placed.odb
 
 ORFS copies the SDC away from its folder, so ``flow.mk`` gives it ``cordoba_func.sdc`` with the
-shared file read in. A change to the constraints therefore starts again from synthesis, which takes
-about a minute. A change to ``flow/synth.tcl`` or ``flow/config.mk`` does the same, a change to
-``flow/scan_replace.tcl`` restarts at the floorplan, and a change to a later hook script restarts
-at its own stage. A whole run from synthesis to the checked placement takes about 8 minutes on 4
-threads.
+common functional file read in. A change to the constraints therefore starts again from synthesis,
+which takes about a minute. A change to ``flow/synth.tcl`` or ``flow/config.mk`` does the same, a
+change to ``flow/scan_replace.tcl`` restarts at the floorplan, and a change to a later hook script
+restarts at its own stage. A whole run from synthesis to the checked placement takes about 8 minutes
+on 4 threads.
 
 Stages and scripts
 ------------------
@@ -87,9 +87,9 @@ by 1,594 um. The pad rows then hold the 32 north pads in 3,344 um.
 The macros are placed by ``flow/macro_place.tcl`` from the core outline that the database holds,
 as the *Cordoba-TDI specification* describes in its section Floorplan. The count buffers sit
 flush with the core corners, the TDI macros 80 um apart in the middle of the south edge, and the
-calibration macros 60 um below the north edge and 120 um in from the count buffers. That leaves
-474 um between the facing pin edges of each count buffer and 515 um between the calibration and
-TDI macros. No row lies within 20 um of a macro.
+calibration macros 60 um below the north edge and 120 um in from the count buffers. The floorplan
+check of the placement run measures 471 um between the facing pin edges of each count buffer and
+512 um between the calibration and TDI macros. No row lies within 20 um of a macro.
 
 The grid has a TopMetal1 and TopMetal2 ring fed by the core supply pads, straps of both layers
 at 75.6 um, Metal1 rails, and Metal5 straps at 20 um over every macro. The Metal5 straps cross
@@ -126,12 +126,12 @@ time.
 Checks
 ------
 
-The flow stops with an error on a constraint that matches nothing (``require`` in the shared
-constraints), on an unconnected supply pin or grid shape after the grid and after placement, and
-on an unconstrained endpoint after placement, where only the open scan data pins and the
-forwarded clock port are left out. ``scripts/check_floorplan.tcl`` then checks the utilization at
-the floorplan against the 53% target (within two points), macro orientation, pins facing the core,
-halos, channels of at least 120 um in front of pin edges, keep-outs, the edge of every pad, the
-signal layers, and scan replacement. Stitched chains are counted once they exist. The check fails
-when a database is missing, and it was seen to fail on a copy of the placed database with
+The flow stops with an error on a constraint that matches nothing (``require`` in the common
+functional constraints), on an unconnected supply pin or grid shape after the grid and after
+placement, and on an unconstrained endpoint after placement, where only the open scan data pins and
+the forwarded clock port are left out. ``scripts/check_floorplan.tcl`` then checks the utilization
+at the floorplan against the 53% target (within two points), macro orientation, pins facing the
+core, halos, channels of at least 120 um in front of pin edges, keep-outs, the edge of every pad,
+the signal layers, and scan replacement. Stitched chains are counted once they exist. The check
+fails when a database is missing, and it was seen to fail on a copy of the placed database with
 ``u_bin_a0`` turned to R90.

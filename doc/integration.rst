@@ -11,7 +11,7 @@ Board
 -----
 
 The module board puts the readout flex to the north and the backplane connector to the south, and
-the pads follow it. The die is planned at about 4.08 by 1.63 mm, with its long edges north and
+the pads follow it. The die is 3.984 by 1.594 mm, with its long edges north and
 south.
 
 ======= ========================================================== =================================
@@ -29,7 +29,7 @@ The core supply (VDD, VSS) is 1.2 V and the I/O supply (IOVDD, IOVSS) 3.3 V. All
 3.3 V I/O cells. The inputs have no pull resistors, and the straps and any input that is not driven
 in use have to be tied on the board. The outputs are 16 mA drivers, timed into a load of 10 pF.
 The core's full-load power has not been measured yet. The on-chip grid is sized for up to about
-67 mW of full-load core power.
+69 mW of full-load core power.
 
 Straps and test pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -62,10 +62,13 @@ Bringing the chip up
    chip ID and the window depth.
 3. If a memory test is wanted, send BIST_START and read BIST_RESULT until bit 8 is set. Bit 9
    tells whether all eight macros passed, and bits 7:0 flag each failing macro. The test takes
-   about 45 us, and the calibration memories then hold the test pattern.
+   about 45 us, and the calibration memories then hold the test pattern. The chip refuses
+   BIST_START, and counts it in CFG_ERRORS, in the first 2.5 us after the release of ``rst_n``,
+   while the zero sweep runs, and while a line is being processed or sent.
 4. Load the calibration of both lanes, two 16-bit halves per pixel (gain in half 1, offset in half
-   0). The 1,024 writes take 2,048 lane cycles, about 41 us. Writes sent while the memory test runs
-   are held or dropped and counted in CFG_ERRORS, which is why step 3 waits for bit 8.
+   0). The 1,024 writes take 2,048 lane cycles, about 41 us. Calibration reads and writes sent
+   while the memory test runs are refused and counted in CFG_ERRORS, which is why step 3 waits
+   for bit 8.
 5. Write the thresholds, the coincidence time, the dead time and the scale, if the reset values do
    not fit.
 6. Set EVENT_EN (CTRL = 0x0001).
@@ -90,8 +93,9 @@ Line triggers must be at least about 9.2 us apart, which allows lines up to abou
 that comes earlier, or during a sweep or a memory test, is ignored and counted in IGNORED_TRIGGERS.
 LANE_RESET restarts the lane side alone, for instance after a fault on the flex. After its header
 both lanes stay idle for 16 lane cycles, since words sent in that time may be dropped.
-DATAPATH_CLEAR sent during a line packet ends that packet after the word on the pins, without its
-CRC word, and the host discards any line packet shorter than 258 words.
+DATAPATH_CLEAR sent during a pass, a drain or a line packet is held until the line packet has
+ended with its CRC word, and then acts. The chip takes events and triggers again 2.7 us after that
+end.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~

@@ -117,7 +117,7 @@ data word is skipped as well. A word whose bits 19:18 are ``00`` or ``11``, a da
 write header before it, a header that arrives while a write still waits for its data word (the
 write is then dropped and the new header starts a packet), a write or read to an address that is
 not in the map, and operation 3 are malformed and counted in CFG_ERRORS. Malformed packets change
-nothing else.
+nothing else. A write to a read-only register is ignored and is not counted as an error.
 
 Readback requests are queued in order, four deep. A read that finds the queue full is dropped and
 counted in CFG_ERRORS. The register value is taken when the read reaches the head of the queue.
@@ -130,9 +130,11 @@ Code   Name           Action
 ====== ============== =======================================================================
 0x001  LANE_RESET     Resets the lane receivers and the lane FIFO alone (see the reset table)
 0x002  DATAPATH_CLEAR Clears the event path, window, counters, line processor, TDI state and
-                      line number, keeps the registers, and runs the zero sweep
-0x003  BIST_START     Starts the memory BIST if no pass, drain or line packet is active;
-                      otherwise the command is ignored and counted in CFG_ERRORS
+                      line number, keeps the registers, and runs the zero sweep. While a pass,
+                      drain or line packet is active, the clear is held until none is, so the
+                      line packet completes with its CRC word
+0x003  BIST_START     Starts the memory BIST. While a pass, drain, line packet, sweep or BIST is
+                      active, the command is refused and counted in CFG_ERRORS
 0x004  CLEAR_STATUS   Sets every status counter to zero
 ====== ============== =======================================================================
 
@@ -150,9 +152,9 @@ Address Name             Type Reset   Contents
 0x000   DEVICE           RO   0xCD71  Device code
 0x001   CONFIG_INFO      RO   none    [11:8] chip_id, [4:0] WINDOW_DEPTH
 0x002   CTRL             RW   0x0000  [0] EVENT_EN: events are accepted only while set
-0x003   COINC_TIME       RW   0x0014  [6:0] coincidence time in 2.5 ns units. A written value is limited
-                                      to 10 (25 ns) to 4 x WINDOW_DEPTH (10 ns per entry), and the
-                                      limited value is stored and read back
+0x003   COINC_TIME       RW   0x0014  [6:0] coincidence time in 2.5 ns units. Bits 6:0 of the written
+                                      data are limited to 10 (25 ns) to 4 x WINDOW_DEPTH (10 ns per
+                                      entry), and the limited value is stored and read back
 0x004   THRESH0          RW   0x0040  [11:0] lower edge of bin 0
 0x005   THRESH1          RW   0x0100  [11:0] lower edge of bin 1
 0x006   THRESH2          RW   0x0200  [11:0] lower edge of bin 2
@@ -187,8 +189,12 @@ are not cleared by any reset, so the host loads them before it sets EVENT_EN.
 
 A calibration write takes the first cycle in which no event reads that lane's memory. An event
 whose read comes before that cycle uses the old value, and every later event uses the new one.
-A calibration read is served the same way. Register writes take effect in the cycle after the
-data word is decoded, and an event already in the pipeline may have used the old value.
+A calibration read is served the same way. A calibration read or write whose header arrives while
+BIST runs is refused and counted in CFG_ERRORS, and the data word of a refused write is skipped.
+An access that was already waiting when BIST started is served after the test ends.
+
+Register writes take effect in the cycle after the data word is decoded, and an event already in
+the pipeline may have used the old value.
 
 Output lane
 -----------
@@ -242,15 +248,16 @@ Line trigger
 
 A rising edge on ``line_trig`` is a trigger. It is accepted only when no pass, drain, line packet,
 sweep or BIST is active. Otherwise it is ignored and counted in IGNORED_TRIGGERS. An accepted
-trigger closes the counting buffer, opens the other one and starts the pass. Events that leave
-the coincidence window in the same cycle as the swap, or later, are counted in the newly opened
-buffer. Events near a trigger can therefore fall into either line, but every accepted event is
-counted exactly once.
+trigger closes the counting buffer, opens the other one and starts the pass. A hit is counted in
+the buffer that is open when it reaches the counter. Hits that left the coincidence window up to
+two cycles before the swap are therefore counted in the newly opened buffer. Events near a trigger
+can fall into either line, but every accepted event is counted exactly once.
 
 The trigger latency is counted from the core clock edge at which the trigger's pad register first
 samples it high to the rising edge of ``out_clk`` that starts the output cycle of count word 1
-(column 0, bin 0). It is fixed for each of the four output clock phases at acceptance and is at
-most 28 core cycles in the worst phase. The budget is in the specification.
+(column 0, bin 0). It is fixed for each of the four output clock phases at acceptance. It is 20,
+21, 22 or 23 core cycles by phase, within the specification's limit of 28 cycles. The budget and
+the phase table are in the *Cordoba-TDI specification*, section Trigger and latency.
 
 Event processing
 ----------------
@@ -270,23 +277,23 @@ Events therefore enter in order of their time stamps.
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds up to WINDOW_DEPTH entries (16 in this chip) in order of arrival. Each entry is a
-position, a 12-bit energy and a 16-bit time. Two hits are neighbors when they are on different
-pixels whose columns and rows each differ by at most one. A new event matches an entry when they
-are neighbors and ``(t_new - t_entry) mod 2^16`` is at most COINC_TIME. When it matches, it merges
-into the oldest matching entry: the entry takes the sum of both energies, limited to 4095, and the
+The window holds up to WINDOW_DEPTH entries (CONFIG_INFO bits 4:0) in order of arrival. Each entry
+is a position, a 12-bit energy and a 16-bit time. Two hits are neighbors when they are on different
+pixels whose columns and rows each differ by at most one. A new event matches an entry when they are
+neighbors and ``(t_new - t_entry) mod 2^16`` is at most COINC_TIME. When it matches, it merges into
+the oldest matching entry: the entry takes the sum of both energies, limited to 4095, and the
 position and time of the hit with the larger energy, comparing the new hit with the entry's
-accumulated energy (the entry's own position and time on a tie). Otherwise the
-event takes a new entry at the young end. A second hit on the same pixel never merges.
+accumulated energy (the entry's own position and time on a tie). Otherwise the event takes a new
+entry at the young end. A second hit on the same pixel never merges.
 
 Each cycle the window also compares every entry with its time reference R. An entry leaves for the
-binner when ``(R - t_entry) mod 2^16`` lies between COINC_TIME + 1 and COINC_TIME + 32768, that
-is, when the signed difference exceeds COINC_TIME. An entry younger than R stays. At most one entry
-leaves a cycle, the first to arrive first. R lags every event that has not yet reached the window, so an event never misses
-a partner that is within the coincidence time. When the window is full, a new event matches
-nothing and no entry has expired, the entry that arrived first is forced out to the binner and
-counted in WINDOW_FULL. Which entries expire in a given cycle depends on the lane-to-core clock
-phase, so the outcome of a full window is not predicted exactly.
+binner when ``(R - t_entry) mod 2^16`` lies between COINC_TIME + 1 and COINC_TIME + 32768, that is,
+when the signed difference exceeds COINC_TIME. An entry younger than R stays. At most one entry
+leaves a cycle, the first to arrive first. R lags every event that has not yet reached the window,
+so an event never misses a partner that is within the coincidence time. When the window is full, a
+new event matches nothing and no entry has expired, the entry that arrived first is forced out to
+the binner and counted in WINDOW_FULL. Which entries expire in a given cycle depends on the
+lane-to-core clock phase, so the outcome of a full window is not predicted exactly.
 
 Binning
 ~~~~~~~

@@ -12,7 +12,8 @@ The chip is one flat design in IHP SG13G2 with 64 pads, eight SRAM macros and ab
 standard cells. Its core clock runs at 115 MHz. What is seen at the pins, the register map and
 the arithmetic are fixed in the *Cordoba-TDI interface*, which wins where the two documents
 differ. This document explains how the chip meets that contract and derives its main sizes and
-margins. Nothing in it has been measured yet. The derived figures rest on the Liberty and LEF data
+margins. The figures measured so far come from the RTL testbench, from unit synthesis and from
+the placement run, and each names its source. The derived figures rest on the Liberty and LEF data
 of the kit, and those that come from a typical-corner table are marked as estimates.
 
 Data flow
@@ -124,13 +125,13 @@ partner reaches the window.
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds ``WINDOW_DEPTH`` entries (16 in this chip, 8 to 24 legal), each with a position, a
-12-bit energy and a 16-bit time. It is the one single-cycle loop of the design. The incoming event
-is registered and fanned out to all entries, which compare position and time in parallel, the oldest
-match takes the merge, and the entry array is updated in the same cycle. Entries are kept in arrival
-order, either as a compacting queue or as an age matrix that gives the same order. The rules for
-matching, merging, expiry and forced eviction are those of the *Cordoba-TDI interface*, section
-Coincidence window.
+The window holds ``WINDOW_DEPTH`` entries (8 to 24 legal, chosen in section Size), each with a
+position, a 12-bit energy and a 16-bit time. It is the one single-cycle loop of the design. The
+incoming event is registered and fanned out to all entries, which compare position and time in
+parallel, the oldest match takes the merge, and the entry array is updated in the same cycle.
+Entries are kept in arrival order, either as a compacting queue or as an age matrix that gives the
+same order. The rules for matching, merging, expiry and forced eviction are those of the
+*Cordoba-TDI interface*, section Coincidence window.
 
 Event times are arrival times. Two hits of one charge cloud on the same lane arrive at least one
 lane cycle apart, which is why the coincidence time starts at 25 ns. For example, a hit on
@@ -164,11 +165,13 @@ The read of hit 3 meets the write of hit 1 at the same address in cycle t+2. The
 conflict handling between its ports, and the read data of that cycle is undefined. This is why the
 second follower is forwarded as well.
 
-An accepted trigger swaps the buffers. Hits that leave the window in the swap cycle or later are
-counted in the newly opened buffer. Hits already between the window and the counter finish in the
-old buffer, and the last of their writes lands three cycles after the swap. ``bin_counter``
-forwards those writes to the pass, so that its first read of the closed buffer may come right after
-the swap.
+An accepted trigger swaps the buffers. A hit is counted in the buffer that is open when it reaches
+the counter, and in the swap cycle that is already the new one. A hit that left the window up to
+two cycles before the swap, and is still in the binner or on its way to the counter, thus lands in
+the new buffer. Hits whose read-modify-write started before the swap finish in the old buffer, and
+the last of their writes lands in the cycle after the swap. ``bin_counter`` forwards those writes
+to the pass, so that its first read of the closed buffer may come right after the swap. Each hit
+is counted exactly once.
 
 Line processing
 ~~~~~~~~~~~~~~~
@@ -213,8 +216,11 @@ Configuration and status
 
 ``cfg_regs`` decodes configuration packets from lane 0, holds the registers and status counters,
 runs the commands and keeps the readback queue of four. A register write takes effect in the cycle
-after its data word is decoded. When CLEAR_STATUS and a counter increment fall in the same cycle,
-the clear wins and that increment is lost.
+after its data word is decoded. Of a COINC_TIME write only bits 6:0 are used. They are limited to
+the range from 10 to 4 x ``WINDOW_DEPTH``, and the limited value is stored, so a write of 0x0085
+stores 10 and a write of 0x007F stores 4 x ``WINDOW_DEPTH``. A write to a read-only register is
+ignored and is not counted in CFG_ERRORS. When CLEAR_STATUS and a counter increment fall in the same
+cycle, the clear wins and that increment is lost.
 
 LINE_NUMBER holds L, the count of accepted triggers since the last sweep. It wraps from 0xFFFF to
 0, and the TDI slots use L mod 8. The incomplete flag of a line packet comes from a separate count
@@ -355,12 +361,23 @@ Lane reset request          core to lane Asynchronous assertion through ``u_lane
 Clock gating
 ~~~~~~~~~~~~
 
-At least 90% of flops sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``).
-Each unit has a coarse gate on the trunk near the clock root, and register banks with enables have
-their own gates. The enable of a coarse gate would otherwise come from control spread along a 3.4 mm
-core, and it would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops
-at the leaves of the tree. We therefore register each coarse enable one cycle early in a flop beside
-its gate, which leaves that path almost the whole period. In test mode all gates are forced open.
+At least 90% of flops must sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper
+``clock_gate``). ``cordoba_core`` has ten coarse gates on the trunk near the clock root, one each
+for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
+``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``. The six gates of the event path open
+while the FIFO holds an entry or one of the units reports work, including the ``busy`` outputs of
+``coinc_window`` and ``bin_counter``. The gates of ``line_proc`` and ``tdi_accum`` open for a
+trigger on its way, a pass, a drain, a sweep or BIST. Both groups stay open 15 cycles after the
+last work, and the ``cfg_regs`` and ``mbist`` gates follow configuration words, commands and the
+test. Synthesis adds gates of its own for register banks with enables. ``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
+
+The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
+would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops at the leaves
+of the tree. We therefore register each coarse enable one cycle early in a flop beside its gate,
+which leaves that path almost the whole period. In test mode all gates are forced open.
+
+In the placed netlist of the placement run, 4,234 of 4,393 flops (96.4%) are behind a gate. Of the
+other 159, 77 are on the ungated core clock and 41 on the lane clock.
 
 Modes
 ~~~~~
@@ -422,17 +439,20 @@ clears and leaves, its length and what happens at the ports.
      - Both lanes are ignored and their words are not counted. Words already in the FIFO are
        discarded without a count. STATUS bit 6 is set. Triggers and the output are unaffected.
    * - DATAPATH_CLEAR
-     - Acts in the cycle after its header is decoded. It clears in one core cycle and then runs
-       the zero sweep of 256 cycles. During BIST it clears the line state but starts no sweep and
-       leaves the event path stopped, since the test ends with its own sweep.
+     - Acts in the cycle after its header is decoded. If a pass, drain or line packet is active
+       then, ``cfg_regs`` holds the clear until none is, and it acts in the cycle after. It clears
+       in one core cycle and then runs the zero sweep of 256 cycles. During BIST it clears the line
+       state but starts no sweep and leaves the event path stopped, since the test ends with its
+       own sweep.
      - The event path after the FIFO (merge, calibration pipeline, window, binner, counter
        pipeline), the line processor, the TDI state, L and the stopped state after BIST.
      - Registers, status counters, the readback queue, BIST_RESULT, the calibration memories,
        the lane side and the FIFO.
-     - A line packet in progress ends after the word on the pins, without its CRC word, so a
-       cleared line cannot pass for a good one. The FIFO is still popped, and its events are
-       dropped and counted in LOST_EVENTS. Triggers are ignored and counted. Configuration
-       packets are decoded and readbacks are sent.
+     - While the clear is held, the pass, the drain and the line packet complete, and the packet
+       ends with its CRC word. Events are taken as usual, and their counts in the open buffer are
+       cleared when the clear acts. From then until the sweep ends, the FIFO is still popped, and
+       its events are dropped and counted in LOST_EVENTS. Triggers are ignored and counted
+       throughout. Configuration packets are decoded and readbacks are sent.
    * - BIST
      - Started by BIST_START. Clears the event path after the FIFO, holds all functional MEN
        inputs low for at least one cycle, and raises BIST_EN for a March test of all eight macros
@@ -443,12 +463,11 @@ clears and leaves, its length and what happens at the ports.
        and TDI macros are swept to zero. L returns to zero.
      - Registers, status counters, the readback queue, the lane side and the FIFO.
      - Events are dropped and counted in LOST_EVENTS, triggers are ignored and counted.
-       A calibration access waits until the test ends. Two writes are held, one in service and
-       one pending, and land after the test in order, while any further write is dropped and
-       counted in CFG_ERRORS. A calibration read holds the readback queue until the test ends.
-       Other configuration packets are served, and so are readbacks that no calibration read
-       holds up. After the sweep the event path stays stopped (STATUS bit 5) until a
-       DATAPATH_CLEAR.
+       A calibration read or write whose header arrives during the test is refused and counted
+       in CFG_ERRORS. Calibration accesses already in flight when the test starts complete after
+       it, and a calibration read among them holds the readback queue until then. Other
+       configuration packets are served, and so are readbacks that no calibration read holds up.
+       After the sweep the event path stays stopped (STATUS bit 5) until a DATAPATH_CLEAR.
 
 The minimum length of ``rst_n`` follows from its asynchronous assertion. No clock edge is needed
 to clear a flop. The pulse only has to exceed the insertion delay of the reset tree and the
@@ -466,14 +485,15 @@ side. A FIFO drop toggle that is crossing when LANE_RESET asserts can go uncount
 Resets together
 ~~~~~~~~~~~~~~~
 
-``rst_n`` overrides the other resets and restarts the chip from its start. LANE_RESET runs
-independently of DATAPATH_CLEAR and BIST, and both complete. A DATAPATH_CLEAR during BIST leaves
-the event path stopped, so the host sends it after BIST_RESULT bit 8 reads 1. A DATAPATH_CLEAR
-during the sweep that ends the test restarts that sweep and ends the stopped state. BIST_START is
-ignored and counted in CFG_ERRORS while a pass, drain, line packet, sweep or BIST is active. A
-second LANE_RESET during the first restarts the request, and a second DATAPATH_CLEAR during a
-sweep restarts the sweep. A trigger that would be accepted in the cycle in which DATAPATH_CLEAR
-takes effect is ignored and counted.
+``rst_n`` overrides the other resets and restarts the chip from its start, and a DATAPATH_CLEAR
+that is being held is dropped. LANE_RESET runs independently of DATAPATH_CLEAR and BIST, and both
+complete. A second DATAPATH_CLEAR while the first is held acts together with it, once. A
+DATAPATH_CLEAR during BIST leaves the event path stopped, so the host sends it after BIST_RESULT
+bit 8 reads 1. A DATAPATH_CLEAR during the sweep that ends the test restarts that sweep and ends
+the stopped state. BIST_START is refused and counted in CFG_ERRORS while a pass, drain, line
+packet, sweep or BIST is active. A second LANE_RESET during the first restarts the request, and a
+second DATAPATH_CLEAR during a sweep restarts the sweep. A trigger that would be accepted in the
+cycle in which DATAPATH_CLEAR takes effect is ignored and counted.
 
 First transfer after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,7 +517,8 @@ is served.
      - Lane words from the 16th lane cycle after the lane cycle that carried the LANE_RESET header.
        Words in between may be dropped without a count.
    * - DATAPATH_CLEAR
-     - Events and triggers from 2.7 us after the first edge of the DATAPATH_CLEAR header.
+     - Events and triggers from 2.7 us after the first edge of the DATAPATH_CLEAR header, or,
+       for a clear that was held, 2.7 us after the end of the line packet it waited for.
    * - BIST
      - Events and triggers from 2.7 us after the first edge of a DATAPATH_CLEAR header that was
        sent once BIST_RESULT bit 8 read 1. The host reloads the calibration memories before that
@@ -512,8 +533,9 @@ latency is counted from the core clock edge at which the pad register first samp
 high (edge 0) to the rising edge of ``out_clk`` that starts the output cycle of count word 1. It is
 fixed for each of the four output clock phases at acceptance, and the specification's limit is 28
 core cycles in the worst phase. The budget below is the one set by the RTL of ``line_proc``,
-``tdi_accum`` and ``out_tx``. The top-level trigger run, which measures it at the pins, has not
-been run yet.
+``tdi_accum`` and ``out_tx``. The RTL testbench measures the latency at the pins in
+``test=trigger`` and ``test=workload`` and finds 23 cycles in the worst phase
+(``FIGURE trigger_latency_cycles 23``). It has not been measured on a netlist yet.
 
 =========================================================================== ============
 Step                                                                        Core cycles
@@ -530,16 +552,17 @@ Output word register loads count word 1 at the rising ``out_clk`` edge      1
 Total, worst phase                                                          23
 =========================================================================== ============
 
-The latency depends only on where edge 0 falls against the output clock.
+The latency depends only on where edge 0 falls against the output clock. ``test=trigger`` sends two
+triggers at each phase and measures the values of this table.
 
-=============================================== =======
-Pad register samples the trigger                Latency
-=============================================== =======
-2 cycles before a rising ``out_clk`` edge       20
-1 cycle before a rising ``out_clk`` edge        23
-At a rising ``out_clk`` edge                    22
-1 cycle after a rising ``out_clk`` edge         21
-=============================================== =======
+===================================================== =======
+Pad register samples the trigger                      Latency
+===================================================== =======
+At a rising ``out_clk`` edge                          20
+1 cycle before a rising ``out_clk`` edge              21
+2 cycles before (or after) a rising ``out_clk`` edge  22
+1 cycle after a rising ``out_clk`` edge               23
+===================================================== =======
 
 The worst phase leaves 5 cycles below the limit. The line packet header enters the output word
 register 4 cycles before count word 1, 16 to 19 cycles after edge 0, which is at least 13 cycles
@@ -657,17 +680,18 @@ Die edge to core                                     340 um
 1P 256x32 macro                                      416.64 x 118.78 um, 0.0495 mm²
 2P 512x32 macro                                      685.49 x 219.77 um, 0.1507 mm²
 Macros (2 + 6)                                       1.003 mm²
-Standard cells after scan, clock tree and repair     0.70 mm² (estimate)
-Core area at 53% utilization                         3.21 mm²
-Core                                                 3,400 x 950 um
-Die at 2.5:1                                         4,080 x 1,630 um
+Standard cells after scan replacement                0.60 mm² (first synthesis)
+Core area at 53% utilization                         3.02 mm²
+Core                                                 3,304 x 914 um
+Die at 2.5:1                                         3,984 x 1,594 um
 ==================================================== =================================
 
-Macros count in the utilization. The die follows from (W - 680) x (W / 2.5 - 680) = 3.21 mm²,
-which gives 4,070 by 1,628 um, rounded up to 4,080 by 1,630 um. The outline is recomputed from the
-first synthesis, and its final figure joins the limits at RTL freeze. The die is set by the core,
-not by the pads. The north edge holds 32 pads of 80 um, 2,560 um, in a pad row of 3,440 um between
-the corner cells.
+Macros count in the utilization. The outline was recomputed from the first synthesis of the full
+RTL, whose standard cells after scan replacement and the macros take 1.60 mm². The die follows from
+(W - 680) x (W / 2.5 - 680) = 3.02 mm², which gives 3,984 by 1,594 um. The clock tree and repair
+buffers still have to fit in the margin that 53% leaves, and the placement run reached 54.6%
+after placement. The die is set by the core, not by the pads. The north edge holds 32 pads of
+80 um, 2,560 um, in a pad row of 3,344 um between the corner cells.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +736,7 @@ horizontal Metal5 straps cross them.
    * - ``u_bin_a0``, ``u_bin_a1``
      - R0 and MX
      - West end, against the north and the south core edge. Their pin edges face each other
-       510 um apart, with buffer A's read-modify-write logic between them.
+       471 um apart, with buffer A's read-modify-write logic between them.
    * - ``u_bin_b0``, ``u_bin_b1``
      - R0 and MX
      - East end, placed the same way with buffer B's logic.
@@ -721,14 +745,15 @@ horizontal Metal5 straps cross them.
      - South center, side by side against the south edge, with the TDI logic above them and the
        output packetizer beside the output pads.
 
-The center between the count buffers holds the merge, the window, the binner, the line processor
-and the BIST controller. Each end pair takes about 730 um of the core width with its halo, which
-leaves about 1,940 um for the center against 1,450 um for the TDI row with its halos. The gap
-between the two count macros of one end is 950 - 2 x 219.77 = 510 um. Macros have halos of at
-least 20 um, and a channel between two facing pin edges is at least 120 um so that rows remain for
-the logic at the pins. Events travel about 1.3 mm from the binner to the open buffer, and the
-closed buffer's data travels the same distance back to the line processor, each through one
-register stage. The counter loops stay inside their buffer's channel.
+The center between the count buffers holds the merge, the window, the binner, the line processor and
+the BIST controller. Each end pair takes about 730 um of the core width with its halo, which leaves
+about 1,890 um for the center against 1,450 um for the TDI row with its halos. The gap between the
+two count macros of one end is at most 914 - 2 x 219.77 = 474 um, and the floorplan check of the
+placement run measures 471 um between their pin edges and 512 um between the calibration and TDI
+macros. Macros have halos of 20 um, and a channel between two facing pin edges is at least 120 um so
+that rows remain for the logic at the pins. Events travel about 1.3 mm from the binner to the open
+buffer, and the closed buffer's data travels the same distance back to the line processor, each
+through one register stage. The counter loops stay inside their buffer's channel.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and Metal5 over them carries
 the macro supply straps.
@@ -743,12 +768,12 @@ level, and the whole static drop limit of 2% per core rail at 1.25 times full-lo
 it. That is 24 mV per rail, or 1.6% (19 mV) at full-load power.
 
 All six VDD pads sit near the two short ends of the die, while the densest logic is in the center.
-The current of the center therefore travels up to 1.7 mm along the horizontal TopMetal2 straps. For
-a uniform load I fed from both ends, the drop at the center is I x 0.0145 ohm x 3,400 um / (8 x W),
+The current of the center therefore travels up to 1.65 mm along the horizontal TopMetal2 straps. For
+a uniform load I fed from both ends, the drop at the center is I x 0.0145 ohm x 3,304 um / (8 x W),
 where W is the total TopMetal2 width across the core height. With straps of 2.2 um at a pitch of
 75.6 um and a 5 um ring, W is about 36 um, and the drop is 1.7 mV per 10 mA. Giving half the budget,
-12 mV, to the straps, this grid carries up to 70 mA at 1.25 times full load, which is a full-load
-core power of about 67 mW. A higher figure from the power runs calls for wider straps. VSS has a
+12 mV, to the straps, this grid carries up to 72 mA at 1.25 times full load, which is a full-load
+core power of about 69 mW. A higher figure from the power runs calls for wider straps. VSS has a
 pad near the north center and fares better.
 
 The current density limit is 70% of the DC limit in the technology LEF at 1.25 times full-load
@@ -769,19 +794,23 @@ idle and partial workloads.
 Size
 ----
 
-``WINDOW_DEPTH`` is the sizing parameter. Our estimate is about 30,000 cells at a depth of 16.
+``WINDOW_DEPTH`` is the sizing parameter, and the first synthesis of the whole chip chooses it
+within the legal range of 8 to 24. The window is the one part that grows with it. Unit synthesis
+of ``coinc_window`` gives 3,871 cells at a depth of 8, 7,328 at 16 and 10,792 at 24, about 450
+cells per entry, so the legal range spans about 6,900 cells of the chip. The chosen depth and the
+cell count of the whole chip at that depth are kept in the last two rows of the table and nowhere
+else.
 
-============================================ ================== =============
-Part                                         Estimate (cells)   Measured
-============================================ ================== =============
-Line processor multipliers                   12,000 to 14,000   not yet run
-Coincidence window at depth 16               3,000              not yet run
-BIST controller and collars                  2,500              not yet run
-Each other unit                              1,500 or less      not yet run
-Total at depth 16                            about 30,000       not yet run
-============================================ ================== =============
+============================================ ==================== ============================
+Part                                         Cells                Source
+============================================ ==================== ============================
+Coincidence window at depth 16               7,328                unit synthesis (measured)
+Coincidence window, each entry               about 450            unit synthesis (measured)
+Line processor                               about 16,000         unit synthesis (measured)
+BIST controller and collars                  2,500                estimate
+Each other unit                              2,000 or less        estimate
+Chosen ``WINDOW_DEPTH``                      not yet entered      first synthesis
+Whole chip at the chosen depth               not yet entered      first synthesis
+============================================ ==================== ============================
 
-The window grows by about 190 cells per entry (3,000 over 16). The whole legal range of 8 to 24 thus
-moves the total by about 1,500 cells either way. The count at the first synthesis fixes the depth
-that comes nearest 32,000, and the measured count is recorded then. The limit of 64,000 cells is a
-ceiling at twice the estimate, not the target.
+The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
