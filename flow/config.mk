@@ -40,9 +40,10 @@ export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA s
   sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog
 export DONT_BUFFER_PORTS = 1
 
-# Floorplan: die 3984 x 1594 um at 2.5 to 1, core 340 um inside the die edge for 53% at floorplan
-export DIE_AREA = 0 0 3984 1594
-export CORE_AREA = 340 340 3644 1254
+# Floorplan: die 3950 x 1580 um at 2.5 to 1, core 340 um inside the die edge for 53% at floorplan
+# with WINDOW_DEPTH 8
+export DIE_AREA = 0 0 3950 1580
+export CORE_AREA = 340 340 3610 1240
 export FLOORPLAN_UTILIZATION_TARGET = 53
 
 # Pad ring in the order of rtl/cordoba_chip.sv: north and south from west to east, east and west

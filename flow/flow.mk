@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-floorplan layout-image flow-clean stale-stages
+.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages
 
 # A stage result older than one of its own scripts is removed, so that make restarts there
 define remove_if_older
@@ -59,6 +59,12 @@ check-floorplan:
 	cd $(FLOW_ROOT) && FLOW_DB=$(PLACED_ODB) FLOW_FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb \
 	  openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
+
+global-route:
+	cd $(FLOW_ROOT) && FLOW_DB=$(PLACED_ODB) FLOW_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/3_8_global_route.log flow/global_route.tcl
+	grep -A9 'Final congestion report' $(FLOW_LOGS)/3_8_global_route.log
 
 layout-image:
 	printf 'read_db %s\nwrite_def %s\n' $(PLACED_ODB) $(FLOW_WORK)/cordoba_chip_placed.def > $(FLOW_WORK)/write_def.tcl

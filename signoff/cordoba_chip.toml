@@ -38,3 +38,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops and the test enables of the inferred clock gates are added at the floorplan; the other modes are covered by the scan shift simulation"
+
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad"]
+reason = "the 10 pF board load is above the output pads' 2.1 pF Liberty limit but inside their tables, which reach 15 pF"

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Timing is the slow corner after placement and repair with
+ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst`` and ``place.rst``.
+
+=== ============================ ============ ========= ======== ====== ======== ===== ==============
+Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
+=== ============================ ============ ========= ======== ====== ======== ===== ==============
+1   placement, stub core         not kept     not kept  not run  --     not run  --    --
+2   placement, floorplan check   -5.65 pre-   not kept  not run  --     not run  16    --
+    failed (utilization 50.7%)   repair
+3-6 placement, ABC buffers out,  -0.60 to     not kept  not run  0      not run  16    --
+    timing-driven placer         +0.09
+7   placement                    +0.17        0         not run  0      not run  16    3,304 x 914 um
+8   placement                    0.00         0         not run  --     not run  8     3,304 x 914 um
+9   placement, global route      +0.09        0         not run  0      not run  8     3,270 x 900 um
+=== ============================ ============ ========= ======== ====== ======== ===== ==============
+
+Hold is judged only after the clock tree. DRC has not run on any layout.
