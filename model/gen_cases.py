@@ -191,7 +191,9 @@ def paired_traffic(case, first, last, rate, bands, hot=(), lanes_columns=(range(
     """Neighbor pairs in consecutive lane cycles on each lane, with cross-lane pairs at columns 31/32.
 
     Hits inside a band around a trigger get a raw energy so small that every hit there is
-    discarded, so the lanes can stay busy through the trigger.
+    discarded, so the lanes can stay busy through the trigger. Lane 1 starts its pairs one lane
+    cycle after lane 0, and the first hit of a pair is the larger one, so the merged entries
+    arrive evenly and keep the earlier time. Full load then fits a window of eight entries.
     """
     rng = case.random
 
@@ -200,19 +202,25 @@ def paired_traffic(case, first, last, rate, bands, hot=(), lanes_columns=(range(
             return rng.randrange(1, low_energy + 1)
         return rng.randrange(16, 256)
 
+    def pair_energies(cycle):
+        return sorted([energy(cycle), energy(cycle + 1)], reverse=True)
+
     cycle = first
-    while cycle + 1 <= last:
-        if rng.random() < cross * rate and all(case.free(c, lane) for c in (cycle, cycle + 1) for lane in (0, 1)):
+    while cycle + 2 <= last:
+        spans = [(cycle + lane + offset, lane) for lane in (0, 1) for offset in (0, 1)]
+        if rng.random() < cross * rate and all(case.free(c, lane) for c, lane in spans):
             for c in (cycle, cycle + 1):
                 row = rng.randrange(8)
                 other = min(max(row + rng.choice((-1, 0, 1)), 0), 7)
-                case.event(c, 31, row, energy(c), rng.randrange(8))
-                case.event(c, 32, other, energy(c), rng.randrange(8))
+                energies = pair_energies(c)
+                case.event(c, 31, row, energies[0], rng.randrange(8))
+                case.event(c + 1, 32, other, energies[1], rng.randrange(8))
         else:
             for lane in (0, 1):
+                start = cycle + lane
                 if rng.random() >= rate:
                     continue
-                if not (case.free(cycle, lane) and case.free(cycle + 1, lane)):
+                if not (case.free(start, lane) and case.free(start + 1, lane)):
                     continue
                 columns = lanes_columns[lane]
                 hot_here = [pixel for pixel in hot if pixel[0] in columns]
@@ -222,8 +230,9 @@ def paired_traffic(case, first, last, rate, bands, hot=(), lanes_columns=(range(
                     column, row = rng.choice(columns), rng.randrange(8)
                 partner = neighbor_of(rng, column, row, columns)
                 first_hit, second_hit = ((column, row), partner) if rng.random() < 0.5 else (partner, (column, row))
-                case.event(cycle, first_hit[0], first_hit[1], energy(cycle), rng.randrange(8), lane)
-                case.event(cycle + 1, second_hit[0], second_hit[1], energy(cycle + 1), rng.randrange(8), lane)
+                energies = pair_energies(start)
+                case.event(start, first_hit[0], first_hit[1], energies[0], rng.randrange(8), lane)
+                case.event(start + 1, second_hit[0], second_hit[1], energies[1], rng.randrange(8), lane)
         cycle += 2
 
 
@@ -251,7 +260,7 @@ def sparse_background(case, first, last, pixels, spacing, rng):
 
 def case_workload():
     case = Case("workload", 101)
-    coinc = 20
+    coinc = 16
     hot = [(5, 3), (17, 6), (28, 1), (40, 2), (51, 5), (60, 7)]
     start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0xFFFF), (SCALE, 0x5000)])
     triggers = [start + 2500 * (index + 1) for index in range(9)]
@@ -306,7 +315,8 @@ def case_config():
                     FOREIGN_PACKETS, DISCARDED, BAD_EVENTS])
 
     # register writes and readbacks
-    for address, value in [(COINC_TIME, 5), (COINC_TIME, 0x7F), (COINC_TIME, 0xFF25), (THRESH0, 0xF123),
+    for address, value in [(COINC_TIME, 5), (COINC_TIME, 0x7F), (COINC_TIME, 0xFF25), (COINC_TIME, 0x1F),
+                           (COINC_TIME, 0x21), (THRESH0, 0xF123),
                            (THRESH1, 0x0FFF), (THRESH3, 0x0ABC), (CTRL, 0xFFFE), (DEAD_TIME, 0xBEEF),
                            (SCALE, 0x1234)]:
         case.write(address, value)
@@ -461,7 +471,7 @@ def case_coinc():
             loaded += 13
             pair(loaded, first, second, 2, (0, 5), (100, 60))
             loaded += 13
-    paired_traffic(case, cycle + 20, loaded + 20, 1.0, [], lanes_columns=(range(0, 6), range(48, 64)),
+    paired_traffic(case, cycle + 20, loaded + 20, 0.9, [], lanes_columns=(range(0, 6), range(48, 64)),
                    cross=0.0)
     cycle = loaded + 60
 
@@ -491,7 +501,7 @@ def case_coinc():
     # window overflow at the longest coincidence time
     case.at(triggers[-1] + 500)
     case.read(WINDOW_FULL)
-    case.write(COINC_TIME, 64)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
     overflow = cycle
     lane0 = [(column, row) for column in (0, 2, 4) for row in (0, 2, 4, 6)] + [(1, 1), (1, 5), (3, 3), (5, 7)]
@@ -517,16 +527,17 @@ def case_counters():
     cycle = start
     for repeat in range(6):
         for index in range(4):
+            # The lanes take turns, since unmerged hits on both lanes would overflow the window.
             for lane_pixels in (pixels_a[:4], pixels_a[4:]):
                 column, row = lane_pixels[(index + repeat) % 4]
                 offset = repeat % 3 if column < 32 else (repeat + 1) % 3
                 for step, bin_index in enumerate(DE_BRUIJN):
                     case.event(cycle + offset + step, column, row, energy[(bin_index + repeat) % 4], (step * 3) % 8)
-            cycle += 22
+                cycle += 22
     trigger = cycle + 100
     for step in range(-60, 12):
-        for column, row in swap_pixels:
-            case.event(trigger + step, column, row, energy[(step + column) % 4], (step * 5) % 8)
+        column, row = swap_pixels[step % 2]
+        case.event(trigger + step, column, row, energy[(step + column) % 4], (step * 5) % 8)
     case.trigger(trigger)
     cycle = trigger + 40
     for repeat in range(3):
@@ -575,11 +586,50 @@ def case_boundary():
 
 def case_trigger():
     case = Case("trigger", 108)
-    pixels = [(column, row) for column in range(0, 64, 3) for row in range(8)]
-    start = preamble(case, pixels, [(COINC_TIME, 12), (DEAD_TIME, 0x1000)])
-    triggers = [start + 200 + 520 * index for index in range(8)]
+    designed = [(column, (column // 6) % 8) for column in range(0, 64, 6)]
+    pixels = [(column, row) for column in range(3, 32, 6) for row in range(8)]
+    thresholds = [(THRESH0, 0x10), (THRESH1, 0x40), (THRESH2, 0x80), (THRESH3, 0xC0)]
+    energy = [0x20, 0x50, 0x90, 0xD0]
+
+    # Each line has its own dead time and scale, chosen so that the Booth digits of SCALE and the
+    # carries of the gain and scaling products vary between lines.
+    settings = [(0x0000, 0xB20A), (0x2F41, 0x2163), (0x8000, 0x88EA), (0xFFFF, 0x248A),
+                (0x1000, 0xBE62), (0xC3A5, 0x99F9), (0x5A5A, 0x2E9F), (0xE001, 0x7754)]
+    registers = thresholds + [(COINC_TIME, 12), (DEAD_TIME, settings[0][0]), (SCALE, settings[0][1])]
+    start = preamble(case, designed + pixels, registers, style="unit")
+    triggers = [start + 1000 * (index + 1) for index in range(8)]
     bands = bands_for(triggers, 12)
     rng = case.random
+
+    # settings for the next line after each line packet
+    for index, trigger in enumerate(triggers[:-1]):
+        case.at(trigger + model.PACKET_END[1] + 4)
+        case.write(DEAD_TIME, settings[index + 1][0])
+        case.write(SCALE, settings[index + 1][1])
+
+    # Lane 0 carries a few counts on each of its pixels, lane 1 hundreds on one pixel a line, since
+    # a wrong low bit of the gain shows only in a count of several hundred.
+    for index, trigger in enumerate(triggers):
+        first = start if index == 0 else triggers[index - 1] + model.GUARD_AFTER + 10
+        slots = [[cycle for cycle in range(first, trigger - 30) if cycle % 4 == 0],
+                 [cycle for cycle in range(first, trigger - 30) if cycle % 2 == 1]]
+        hits = []
+        for column, row in designed:
+            if column < 32:
+                counts = [rng.randrange(0, 4), rng.randrange(0, 4), rng.randrange(1, 9), rng.randrange(0, 4)]
+            elif (column // 6) % 5 == index % 5:
+                counts = [rng.randrange(10, 30), rng.randrange(10, 30), rng.randrange(250, 380), rng.randrange(10, 30)]
+            else:
+                continue
+            for bin_index, count in enumerate(counts):
+                hits.extend([(column, row, bin_index)] * count)
+        rng.shuffle(hits)
+        for column, row, bin_index in hits:
+            lane = 1 if column >= 32 else 0
+            while not case.free(slots[lane][0], lane):
+                slots[lane].pop(0)
+            case.event(slots[lane].pop(0), column, row, energy[bin_index], rng.randrange(8))
+
     cycle = start
     while cycle < triggers[-1]:
         if not any(low - 10 <= cycle <= high for low, high in bands):
@@ -826,7 +876,7 @@ def case_errors():
     read_all(case, [EVENTS_LO, DISCARDED, SATURATIONS, CFG_ERRORS])
 
     # window overflow
-    case.write(COINC_TIME, 64)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
     overflow = cycle
     lane0 = [(column, row) for column in (10, 14, 18, 22) for row in (0, 2, 4, 6)]

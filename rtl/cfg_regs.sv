@@ -5,7 +5,7 @@
 // leave as registered pulses, the lane reset stretched to eight core cycles. Calibration halves
 // are reached through calib, writes first, then the read at the head of the queue.
 module cfg_regs #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // same cycle at most one entry leaves for the binner: the oldest one that has expired against
 // the time reference, or entry 0 when the window is full and the unmatched event needs its place.
 module coinc_window #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

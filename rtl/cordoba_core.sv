@@ -6,7 +6,7 @@
 // coarse clock gate whose enable is registered beside the gate one cycle before it is needed.
 // The eight macros take their functional ports from the units and their BIST ports from a collar.
 module cordoba_core #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic       core_clk,
   input  logic       rst_n,
