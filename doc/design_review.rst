@@ -1,13 +1,12 @@
 Cordoba-TDI design review
 =========================
 
-The architecture was reviewed before any design work, against the requirements alone, by
-reviewers who had no part in it. Three reviews ran side by side, and each hunted one kind of fault
+The architecture was reviewed before any design work, against the requirements alone. Three reviews ran side by side, and each hunted one kind of fault
 across the whole chip: the budgets (rows B), limits, errors and mode changes (rows L), and
 ordinary operation (rows O). The first review of ordinary operation stopped early with the latency
 fault of B1 as its one readable finding, and a second one ran on the corrected architecture.
-Rows S1 to S9 were found while the specification was written, by working cases through the
-interface and the planned split into units.
+Rows S1 to S10 were found while the specification was written, by working cases through the
+interface and the planned split into units, and row S11 in the placement run.
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
 run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
@@ -252,3 +251,21 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
        as the *Cordoba-TDI integration notes* say.
      - ``test=config``: reads of 0x000 and 0x800 in one sequence
      - Passes in the RTL bench.
+   * - S10
+     - A DATAPATH_CLEAR is held until a line packet ends. A trigger that the line processor
+       accepts in the cycle in which the packet ends, one cycle before the clear acts, starts a
+       pass that the clear then wipes, and it is counted neither as a line nor in
+       IGNORED_TRIGGERS.
+     - low
+     - Open. The host sends no trigger while a clear it has sent is pending, as the *Cordoba-TDI
+       integration notes* ask. The fix is to block acceptance while a clear is pending.
+     - No test targets that cycle.
+     - Not covered.
+   * - S11
+     - The bin_counter logic is placed in the centre of the die, away from its count-buffer
+       macros at the two ends, so the 1.3 mm paths to the buffers rest on repair buffers.
+     - medium
+     - Open. Placement regions per buffer, or a split of bin_counter per buffer, come with the
+       clock tree work.
+     - Placement run 9 (placed.png in the run records), core setup +0.09 ns.
+     - Seen in placement; not fixed.

@@ -95,7 +95,8 @@ LANE_RESET restarts the lane side alone, for instance after a fault on the flex.
 both lanes stay idle for 16 lane cycles, since words sent in that time may be dropped.
 DATAPATH_CLEAR sent during a pass, a drain or a line packet is held until the line packet has
 ended with its CRC word, and then acts. The chip takes events and triggers again 2.7 us after that
-end.
+end. The host sends no trigger while such a clear is held, since a trigger accepted in the cycle
+in which the packet ends would start a pass that the clear wipes without a count.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~
