@@ -35,7 +35,7 @@ early:
 signoff:
 	signoff run $(CONFIG) -j $(CORES)
 
-ci: model mutants place check-floorplan early
+ci: model mutants place check-floorplan global-route early
 
 clean:
 	rm -rf build/*
