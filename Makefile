@@ -5,7 +5,7 @@ CORES ?= 8
 PYTHON ?= python3
 
 
-.PHONY: all test bench mutants coverage model vectors early check-floorplan signoff ci clean
+.PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean
 
 all: place
 
@@ -29,13 +29,26 @@ vectors:
 # physical flow
 -include flow/flow.mk
 
+# own checks
+xcheck-reset:
+	scripts/xcheck_reset.sh
+
+gated-share:
+	CHECK_DB=$(PLACED_ODB) openroad -no_splash -threads 4 -exit scripts/gated_share.tcl
+
+chip-report:
+	CHECK_DB=$(PLACED_ODB) openroad -no_splash -threads 4 -exit scripts/chip_report.tcl
+
+own-checks: xcheck-reset gated-share chip-report
+
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(CORES) --out build/signoff/early
 
 signoff:
 	signoff run $(CONFIG) -j $(CORES)
+	$(MAKE) own-checks
 
-ci: model mutants place check-floorplan global-route early
+ci: model mutants place check-floorplan global-route xcheck-reset gated-share early
 
 clean:
 	rm -rf build/*

@@ -266,22 +266,18 @@ if {$high_wires > 0} {
   fail "$high_wires signal nets have wires above Metal5"
 }
 
-# Scan: every flop a scan flop, every clock gate opened by test_mode, chains once stitched
+# Scan: every flop a scan flop, every clock gate opened by test_mode
 set plain 0
-set scan 0
-set chain_heads {}
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_dfrbp* $master] || [string match sg13g2_dfrbpq* $master]} {
     incr plain
   } elseif {[string match sg13g2_sdfrbp* $master]} {
-    incr scan
-    if {[[$inst findITerm SCD] getNet] ne "NULL"} {
-      lappend chain_heads $inst
-    }
+    lappend scan_flops $inst
   }
 }
-puts "$scan scan flops, $plain plain flops"
+puts "[llength $scan_flops] scan flops, $plain plain flops"
 if {$plain > 0} {
   fail "$plain flops were not replaced by scan flops"
 }
@@ -291,10 +287,136 @@ foreach inst [$block getInsts] {
     fail "clock gate [$inst getName] is not opened by test_mode"
   }
 }
-if {[llength $chain_heads] == 0} {
-  puts "scan chains not stitched yet"
-} elseif {[llength $chain_heads] != $scan} {
-  fail "[expr {$scan - [llength $chain_heads]}] scan flops are left out of the chains"
+
+# Scan chains: traced from each scan-in pad through buffers to the next scan data pin
+proc scan_successors {net test_mode_net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdfrbp* $master] && $pin eq "SCD"} {
+      lappend found $inst
+    } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
+      lappend found $inst
+    } elseif {[string match sg13g2_mux2_* $master] && $pin eq "A1" && [[$inst findITerm S] getNet] eq $test_mode_net} {
+      lappend found $inst
+    } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_successors $output $test_mode_net]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list $inverted [$net getName]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list $inverted [$inst getName]]
+    }
+  }
+  return [list $inverted none]
+}
+
+proc pad_net {name pin} {
+  set pad [[ord::get_db_block] findInst $name]
+  if {$pad eq "NULL"} {
+    return NULL
+  }
+  return [[$pad findITerm $pin] getNet]
+}
+
+set chain_lengths {}
+set chained 0
+set lockups 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set lane [expr {$chain < 4 ? "lane0_data_$chain" : "lane1_data_[expr {$chain - 4}]"}]
+  set net [pad_net u_pad_$lane p2c]
+  set out_net [pad_net u_pad_out_data_$chain c2p]
+  set flops {}
+  set previous_group ""
+  set pending_latch ""
+  set ended 0
+  while {$net ne "NULL"} {
+    set next [scan_successors $net $test_mode_net]
+    if {[llength $next] != 1} {
+      fail "scan chain $chain from $lane has [llength $next] scan successors after [llength $flops] flops"
+      break
+    }
+    set inst [lindex $next 0]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      if {[[$inst findITerm X] getNet] ne $out_net || [[$inst findITerm S] getNet] ne $test_mode_net} {
+        fail "scan chain $chain ends in [$inst getName], which is not the test_mode mux of out_data\[$chain\]"
+      }
+      set ended 1
+      break
+    }
+    if {$master eq "sg13g2_dllrq_1"} {
+      set reset_net [[$inst findITerm RESET_B] getNet]
+      set tie [expr {$reset_net eq "NULL" ? "NULL" : [$reset_net getFirstOutput]}]
+      if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+        fail "lockup latch [$inst getName] has RESET_B not tied high"
+      }
+      set pending_latch $inst
+      incr lockups
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set group [clock_group [$inst findITerm CLK]]
+    if {$previous_group ne "" && $group ne $previous_group} {
+      if {$pending_latch eq ""} {
+        fail "scan chain $chain passes from clock group {$previous_group} to {$group} at [$inst getName] without a lockup latch"
+      } elseif {[lindex $previous_group 0] < [lindex $group 0]} {
+        fail "scan chain $chain passes from a rising-edge to a falling-edge flop at [$inst getName]"
+      } else {
+        set gate_group [clock_group [$pending_latch findITerm GATE_N]]
+        set expected [expr {[lindex $previous_group 0] == [lindex $group 0] ? $previous_group : $group}]
+        if {$gate_group ne $expected} {
+          fail "lockup latch [$pending_latch getName] is clocked from {$gate_group}, {$expected} expected"
+        }
+      }
+    } elseif {$pending_latch ne ""} {
+      fail "lockup latch [$pending_latch getName] lies inside one clock group"
+    }
+    set pending_latch ""
+    set previous_group $group
+    lappend flops $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {!$ended} {
+    fail "scan chain $chain does not reach out_data\[$chain\]"
+  } elseif {[llength $flops] > 0 && [string match *u_stage1 [[lindex $flops end] getName]]} {
+    fail "scan chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  lappend chain_lengths [llength $flops]
+  incr chained [llength $flops]
+}
+puts "scan chains of [join $chain_lengths {, }] flops with $lockups lockup latches"
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+if {$shortest == 0 || $longest > 1.05 * $shortest} {
+  fail "scan chains of $shortest to $longest flops are not balanced within 5%"
+}
+if {$chained != [llength $scan_flops]} {
+  fail "[expr {[llength $scan_flops] - $chained}] scan flops are left out of the chains"
 }
 
 if {[llength $failures] > 0} {
