@@ -463,7 +463,17 @@ def case_coinc():
         case.event(cycle, 13, 4, 200, 0)
         cycle += 13 + repeat % 3
 
-    # the same pairs in full-load traffic
+    # A far column in the row of entry 5 must not merge with it.
+    for repeat in range(4):
+        case.event(cycle, 0, 0, 100, 7)
+        case.event(cycle, 48, 0, 100, 7)
+        case.event(cycle + 1, 3, 0, 100, 6)
+        case.event(cycle + 1, 51, 0, 100, 7)
+        case.event(cycle + 2, 5, 2, 100, 6)
+        case.event(cycle + 2, 56, 6, 100, 7)
+        case.event(cycle + 3, 20, 6, 100, 0)
+        cycle += 13
+
     loaded = cycle + 30
     for repeat in range(6):
         for first, second in pair_kinds:
@@ -584,6 +594,12 @@ def case_boundary():
     return case
 
 
+# Counts for a line's lane 1 pixel whose bin 2 product needs the carry from bit 3 of the scale
+# adder at its bit 7, found with booth_model.py at that line's dead time and scale. Pixel (42, 7)
+# takes them instead of (48, 0), whose row 0 sum would leave the TDI after the last line.
+CARRY_COUNTS = {(3, 42): [27, 24, 362, 10], (3, 48): [0, 0, 0, 0]}
+
+
 def case_trigger():
     case = Case("trigger", 108)
     designed = [(column, (column // 6) % 8) for column in range(0, 64, 6)]
@@ -615,7 +631,9 @@ def case_trigger():
                  [cycle for cycle in range(first, trigger - 30) if cycle % 2 == 1]]
         hits = []
         for column, row in designed:
-            if column < 32:
+            if (index, column) in CARRY_COUNTS:
+                counts = CARRY_COUNTS[(index, column)]
+            elif column < 32:
                 counts = [rng.randrange(0, 4), rng.randrange(0, 4), rng.randrange(1, 9), rng.randrange(0, 4)]
             elif (column // 6) % 5 == index % 5:
                 counts = [rng.randrange(10, 30), rng.randrange(10, 30), rng.randrange(250, 380), rng.randrange(10, 30)]

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import booth_model
 import cordoba_model as model
 import gen_cases
 
@@ -202,6 +203,25 @@ def test_checks_catch_faults():
     packets = tdi_run()
     packets[7][1 + 4 * 3 + 2] += 999
     expect_failure(check_tdi, packets)
+
+
+def test_booth_model():
+    rng = random.Random(3)
+    for a_width, b_width in ((18, 16), (16, 16), (16, 15)):
+        for _ in range(200):
+            a = rng.randrange(1 << a_width)
+            b = rng.randrange(1 << b_width)
+            assert booth_model.multiply(a, b, a_width, b_width) == a * b
+
+    # the trigger case's carry counts reach the scale adder's bit 7 term
+    dead_time, scale = 0xFFFF, 0x248A
+    counts = gen_cases.CARRY_COUNTS[(3, 42)]
+    x = min((sum(counts) * dead_time) >> 16, 0x7FFF)
+    f3 = model.exp_factor((x * model.exp_factor((x * model.exp_factor(x)) >> 14)) >> 14)
+    gain = (f3 * scale) >> 14
+    expected = model.correct_counts(counts, dead_time, scale)[2]
+    assert booth_model.multiply(gain, counts[2], 18, 16) >> 14 == expected
+    assert booth_model.multiply(gain, counts[2], 18, 16, forced=(2, 7, 1)) >> 14 != expected
 
 
 def main():
