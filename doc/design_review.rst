@@ -53,7 +53,7 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
        read-modify-write logic, the read registers and the BIST collars.
      - medium
      - Macros stay unrotated, the two macros of each count buffer sit against the north and south
-       core edges with 471 um between their pin edges, and facing pin edges are at least 120 um
+       core edges with 460 um between their pin edges, and facing pin edges are at least 120 um
        apart.
      - Floorplan check (keep-outs, channel widths) and global route of the placement run
      - The floorplan check passes, and global route has 0 overflow.

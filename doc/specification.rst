@@ -680,18 +680,18 @@ Die edge to core                                     340 um
 1P 256x32 macro                                      416.64 x 118.78 um, 0.0495 mm²
 2P 512x32 macro                                      685.49 x 219.77 um, 0.1507 mm²
 Macros (2 + 6)                                       1.003 mm²
-Standard cells after scan replacement                0.60 mm² (first synthesis)
-Core area at 53% utilization                         3.02 mm²
-Core                                                 3,304 x 914 um
-Die at 2.5:1                                         3,984 x 1,594 um
+Standard cells after scan replacement                0.55 mm² (synthesis at depth 8)
+Core area at 53% utilization                         2.94 mm²
+Core                                                 3,270 x 900 um
+Die at 2.5:1                                         3,950 x 1,580 um
 ==================================================== =================================
 
-Macros count in the utilization. The outline was recomputed from the first synthesis of the full
-RTL, whose standard cells after scan replacement and the macros take 1.60 mm². The die follows from
-(W - 680) x (W / 2.5 - 680) = 3.02 mm², which gives 3,984 by 1,594 um. The clock tree and repair
-buffers still have to fit in the margin that 53% leaves, and the placement run reached 54.6%
-after placement. The die is set by the core, not by the pads. The north edge holds 32 pads of
-80 um, 2,560 um, in a pad row of 3,344 um between the corner cells.
+Macros count in the utilization. The outline was recomputed from the synthesis at the chosen
+window depth, whose standard cells after scan replacement and the macros take 1.56 mm². The die
+follows from (W - 680) x (W / 2.5 - 680) = 2.94 mm², which gives 3,950 by 1,580 um. The clock tree
+and repair buffers still have to fit in the margin that 53% leaves. Placement run 9 reached 52.8%
+at the floorplan and 53.8% after placement. The die is set by the core, not by the pads. The north edge holds 32 pads of
+80 um, 2,560 um, in a pad row of 3,310 um between the corner cells.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +736,7 @@ horizontal Metal5 straps cross them.
    * - ``u_bin_a0``, ``u_bin_a1``
      - R0 and MX
      - West end, against the north and the south core edge. Their pin edges face each other
-       471 um apart, with buffer A's read-modify-write logic between them.
+       460 um apart, with buffer A's read-modify-write logic between them.
    * - ``u_bin_b0``, ``u_bin_b1``
      - R0 and MX
      - East end, placed the same way with buffer B's logic.
@@ -748,8 +748,8 @@ horizontal Metal5 straps cross them.
 The center between the count buffers holds the merge, the window, the binner, the line processor and
 the BIST controller. Each end pair takes about 730 um of the core width with its halo, which leaves
 about 1,890 um for the center against 1,450 um for the TDI row with its halos. The gap between the
-two count macros of one end is at most 914 - 2 x 219.77 = 474 um, and the floorplan check of the
-placement run measures 471 um between their pin edges and 512 um between the calibration and TDI
+two count macros of one end is at most 900 - 2 x 219.77 = 460 um, and the floorplan check of
+placement run 9 measures 460 um between their pin edges and 501 um between the calibration and TDI
 macros. Macros have halos of 20 um, and a channel between two facing pin edges is at least 120 um so
 that rows remain for the logic at the pins. Events travel about 1.3 mm from the binner to the open
 buffer, and the closed buffer's data travels the same distance back to the line processor, each
@@ -769,7 +769,7 @@ it. That is 24 mV per rail, or 1.6% (19 mV) at full-load power.
 
 All six VDD pads sit near the two short ends of the die, while the densest logic is in the center.
 The current of the center therefore travels up to 1.65 mm along the horizontal TopMetal2 straps. For
-a uniform load I fed from both ends, the drop at the center is I x 0.0145 ohm x 3,304 um / (8 x W),
+a uniform load I fed from both ends, the drop at the center is I x 0.0145 ohm x 3,270 um / (8 x W),
 where W is the total TopMetal2 width across the core height. With straps of 2.2 um at a pitch of
 75.6 um and a 5 um ring, W is about 36 um, and the drop is 1.7 mV per 10 mA. Giving half the budget,
 12 mV, to the straps, this grid carries up to 72 mA at 1.25 times full load, which is a full-load
@@ -809,8 +809,8 @@ Coincidence window, each entry               about 450            unit synthesis
 Line processor                               about 16,000         unit synthesis (measured)
 BIST controller and collars                  2,500                estimate
 Each other unit                              2,000 or less        estimate
-Chosen ``WINDOW_DEPTH``                      not yet entered      first synthesis
-Whole chip at the chosen depth               not yet entered      first synthesis
+Chosen ``WINDOW_DEPTH``                      8                    first synthesis sweep
+Whole chip at the chosen depth               32,162 logic cells   first synthesis (measured)
 ============================================ ==================== ============================
 
 The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
