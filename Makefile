@@ -48,7 +48,7 @@ signoff:
 	signoff run $(CONFIG) -j $(CORES)
 	$(MAKE) own-checks
 
-ci: model mutants place check-floorplan global-route xcheck-reset gated-share early
+ci: model mutants coverage place check-floorplan global-route xcheck-reset gated-share early
 
 clean:
 	rm -rf build/*

@@ -54,8 +54,9 @@ class Case:
             lane = 1 if column >= 32 else 0
         self.put(cycle, lane, 0, model.event_word(column, row, energy, fine))
 
-    def burst(self, cycle, column, row, energy, fine, count):
-        lane = 1 if column >= 32 else 0
+    def burst(self, cycle, column, row, energy, fine, count, lane=None):
+        if lane is None:
+            lane = 1 if column >= 32 else 0
         while count > 0:
             length = min(count, 0xFFFF)
             for offset in range(length):
@@ -840,13 +841,64 @@ def preamble_body(case, pixels, registers):
     return case.cursor + 12
 
 
+# Dead-time spread
+
+SPREAD_ENERGY = [0x20, 0x50, 0x90, 0xD0]
+SPREAD_BUDGET = 170000
+
+
+def exp_rows(x):
+    """The EXP table rows that the three iterations read for the dead-time product x."""
+    f1 = model.exp_factor(x)
+    y2 = (x * f1) >> 14
+    y3 = (x * model.exp_factor(y2)) >> 14
+    return {x >> 10, y2 >> 10, y3 >> 10}
+
+
+def spread_totals(dead_time, budget):
+    """Pixel totals m, at most budget hits together, whose EXP rows are new at the lowest cost.
+
+    The first choice is the one that adds the most rows per hit to the rows that an empty pixel
+    and a clamped product already read, and so on while the budget lasts.
+    """
+    costs = {}
+    for m in range(1, 1 << 16):
+        x = min((m * dead_time) >> 16, 0x7FFF)
+        costs.setdefault(x, m)
+    rows = {x: exp_rows(x) for x in costs}
+    covered = exp_rows(0) | exp_rows(0x7FFF)
+    totals = []
+    spent = 0
+    while True:
+        best = None
+        for x, m in costs.items():
+            new = len(rows[x] - covered)
+            if new and spent + m <= budget and (best is None or new * best[1] > best[0] * m):
+                best = (new, m, x)
+        if best is None:
+            return sorted(totals, reverse=True), covered
+        totals.append(best[1])
+        spent += best[1]
+        covered |= rows[best[2]]
+
+
+def spread_bursts(case, cycle, column, total, fine):
+    """Sends total hits to row 7 of column, split over the four bins so that no count saturates."""
+    for bin_index, energy in enumerate(SPREAD_ENERGY):
+        count = total // 4 + (1 if bin_index < total % 4 else 0)
+        if count:
+            cycle = case.burst(cycle, column, 7, energy, fine, count)
+    return cycle
+
+
 def case_errors():
     case = Case("errors", 111)
     thresholds = [(THRESH0, 0x10), (THRESH1, 0x40), (THRESH2, 0x80), (THRESH3, 0xC0)]
     background = [(column, row) for column in range(10, 30, 2) for row in range(0, 8, 2)] + \
                  [(column, row) for column in range(36, 62, 2) for row in range(0, 8, 2)]
-    start = preamble(case, [(5, 7), (5, 6)] + background, thresholds + [(COINC_TIME, 12), (DEAD_TIME, 0xFFFF)],
-                     style="unit")
+    spread = [(column, 7) for column in range(0, 64, 2)]
+    start = preamble(case, [(5, 7), (5, 6)] + background + spread,
+                     thresholds + [(COINC_TIME, 12), (DEAD_TIME, 0xFFFF)], style="unit")
     rng = case.random
 
     # early triggers
@@ -864,10 +916,28 @@ def case_errors():
         case.event(cycle + index, 5, 7, 0x50, index % 8)
     cycle = case.burst(cycle + 1000, 5, 7, 0x90, 3, 65540)
     second = cycle + 60
+
+    # Lane 1 meanwhile carries events outside its columns, which never reach the window, until
+    # BAD_EVENTS saturates.
+    case.burst(first + 500, 12, 2, 0x50, 3, 65600, lane=1)
+
     case.trigger(second)
     case.trigger(second + 300)
     case.at(second + 520)
-    read_all(case, [SATURATIONS, IGNORED_TRIGGERS])
+    read_all(case, [SATURATIONS, IGNORED_TRIGGERS, BAD_EVENTS])
+    case.command(CLEAR_STATUS)
+
+    # Dead-time spread on row 7, so that the three EXP iterations read many table rows. One lane
+    # at a time keeps the window below its depth.
+    totals, _ = spread_totals(0xFFFF, SPREAD_BUDGET)
+    columns = [column for pair in zip(range(0, 32, 2), range(32, 64, 2)) for column in pair]
+    cycle = case.cursor + 20
+    for column, total in zip(columns, sorted(totals)):
+        cycle = spread_bursts(case, cycle, column, total, 5)
+    third = cycle + 60
+    case.trigger(third)
+    case.at(third + model.PACKET_END[1] + 20)
+    read_all(case, [SATURATIONS, DISCARDED, LINE_NUMBER])
 
     # foreign and malformed packets
     case.write(THRESH0, 0x0011, chip_id=0x3)

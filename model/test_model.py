@@ -29,6 +29,23 @@ def check_exp_table(table, exp_factor):
     assert exp_factor(0x1FFFF) == 0xFFFF
 
 
+def check_exp_row_bound(exp_factor):
+    # x never exceeds 0x7FFF, so the three iterations read no table row above 31, 52 and 72 and
+    # EXP never reaches its 0xFFFF limit
+    highest = [0, 0, 0]
+    largest = 0
+    for x in range(0x8000):
+        f1 = exp_factor(x)
+        y2 = (x * f1) >> 14
+        f2 = exp_factor(y2)
+        y3 = (x * f2) >> 14
+        f3 = exp_factor(y3)
+        highest = [max(highest[0], x >> 10), max(highest[1], y2 >> 10), max(highest[2], y3 >> 10)]
+        largest = max(largest, f1, f2, f3)
+    assert highest == [31, 52, 72], highest
+    assert largest < 0xFFFF, largest
+
+
 def check_dead_time(correct):
     assert correct([1, 2, 3, 4], 0, 0x4000) == [1, 2, 3, 4]
     assert correct([10, 0, 0, 0], 0, 0x8000) == [20, 0, 0, 0]
@@ -51,6 +68,22 @@ def check_crc(crc16):
 
 def test_exp_table():
     check_exp_table(model.EXP_TABLE, model.exp_factor)
+
+
+def test_exp_row_bound():
+    check_exp_row_bound(model.exp_factor)
+
+
+def check_spread(totals, rows):
+    # the errors case's spread reaches 33 rows beyond those of an empty pixel and a clamped product
+    assert sum(totals) <= gen_cases.SPREAD_BUDGET
+    assert all(total // 4 + 1 < 0xFFFF for total in totals)
+    assert len(rows) >= 37, sorted(rows)
+    assert max(rows) <= 72
+
+
+def test_dead_time_spread():
+    check_spread(*gen_cases.spread_totals(0xFFFF, gen_cases.SPREAD_BUDGET))
 
 
 def test_dead_time():
@@ -182,6 +215,8 @@ def test_checks_catch_faults():
     shifted[64] += 1
     expect_failure(check_exp_table, shifted, model.exp_factor)
     expect_failure(check_dead_time, lambda counts, dead_time, scale: model.correct_counts(counts, dead_time, 0x4000))
+    expect_failure(check_exp_row_bound, lambda y: min(2 * model.exp_factor(y), 0xFFFF))
+    expect_failure(check_spread, *gen_cases.spread_totals(0xFFFF, gen_cases.SPREAD_BUDGET // 4))
 
     def crc_wrong_preset(words):
         return model.crc16(words) ^ 0x1234

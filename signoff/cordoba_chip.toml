@@ -47,3 +47,8 @@ reason = "scan flops and the test enables of the inferred clock gates are added 
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad"]
 reason = "the 10 pF board load is above the output pads' 2.1 pF Liberty limit but inside their tables, which reach 15 pF"
+
+[[coverage.exclude]]
+module = "exp_unit"
+text = ["7'd73: entry", "7'd74: entry", "7'd75: entry", "7'd76: entry", "7'd77: entry", "7'd78: entry", "7'd79: entry", "7'd80: entry", "7'd81: entry", "7'd82: entry", "7'd83: entry", "7'd84: entry", "7'd85: entry", "7'd86: entry", "7'd87: entry", "7'd88: entry", "7'd89: entry", "7'd90: entry", "7'd91: entry", "7'd92: entry", "7'd93: entry", "7'd94: entry", "7'd95: entry", "7'd96: entry", "7'd97: entry", "7'd98: entry", "7'd99: entry", "7'd100: entry", "7'd101: entry", "7'd102: entry", "7'd103: entry", "7'd104: entry", "7'd105: entry", "7'd106: entry", "7'd107: entry", "7'd108: entry", "7'd109: entry", "7'd110: entry", "7'd111: entry", "7'd112: entry", "7'd113: entry", "7'd114: entry", "7'd115: entry", "7'd116: entry", "7'd117: entry", "7'd118: entry", "7'd119: entry", "7'd120: entry", "7'd121: entry", "7'd122: entry", "7'd123: entry", "7'd124: entry", "7'd125: entry", "7'd126: entry", "7'd127: entry"]
+reason = "x is at most 0x7FFF, so the three EXP iterations never read a row above 31, 52 and 72. The model's self-checks test this bound for every x."
