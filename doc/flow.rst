@@ -28,7 +28,8 @@ Target                     What it does
                            corners, to ``4_cts.odb``, with the clock and output lane reports
 ``make route``             Global and detailed routing, antenna repair and fill cells, to
                            ``5_route.odb``, with the same reports
-``make finish``            Metal fill, final report and GDS, to ``6_final.odb``
+``make finish``            Final report and GDS, to ``6_final.odb`` and ``6_final.gds``
+``make sealring``          The kit's seal ring in the top cell, to ``6_final_sealed.gds``
 ``make routed-image``      A picture of the routed design, ``build/flow/cordoba_chip_routed.png``
 ========================== =====================================================================
 
@@ -144,6 +145,11 @@ every chain is written to ``3_scan_chains.txt`` in the reports folder for the sc
 simulation. ``cordoba_shift.sdc`` times the scan inputs and outputs against ``core_clk`` at a
 quarter of the 40 ns period.
 
+The functional constraints hold ``scan_en`` and ``test_mode`` constant, and the resizer leaves
+such nets alone, so the stitching script also gives both a tree of buffers with at most eight
+loads on each net (``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8`` above). Without it the
+scan enable reached all 4,190 flops from its pad on one net.
+
 Clock tree and routing
 ----------------------
 
@@ -169,7 +175,7 @@ routing. It derates Metal2 by 0.65, Metal3 by 0.5 and the layers above by 0.15, 
 Metal2 and Metal3 slows the detailed router more than it saves wire. The macro abstracts carry
 no antenna areas, so the same script puts an ``sg13g2_antennanp`` diode beside every macro input
 and beside every gate that a macro output drives (3,240 diodes). The stock antenna repair at
-global routing is skipped, since it ran for over 20 minutes on this design without converging,
+global routing is skipped, since it ran for over 20 minutes on this design without finishing,
 and the detailed router makes one round of antenna repair of its own. Fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the decap cells break Metal1 spacing.
 

@@ -80,8 +80,30 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# Routing layers
+# Clock tree
+# The fanout limit of 8 in the cell library binds the tree too, so leaf clusters hold at most 8
+# sinks and the root is buffered every 100 um. Timing is repaired in our own hook, once the
+# constraints have been read again with the tree in place.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+
+# Antennas
+# The stock repair at global routing ran for over 20 minutes here without finishing,
+# so the macro pins get diodes from route_setup.tcl and the detailed router repairs once.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Fill without decap cells, which break Metal1 spacing on this kit
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

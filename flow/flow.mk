@@ -10,10 +10,11 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
 FLOW_SDC = $(FLOW_WORK)/cordoba_func_flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages
+.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages \
+  cts route finish sealring routed-image
 
 # A stage result older than one of its own scripts is removed, so that make restarts there
 define remove_if_older
@@ -25,7 +26,10 @@ stale-stages:
 	$(call remove_if_older,1_1_yosys_canonicalize.rtlil,$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl)
 	$(call remove_if_older,2_1_floorplan.odb,$(FLOW_ROOT)/flow/scan_replace.tcl)
 	$(call remove_if_older,2_4_floorplan_pdn.odb,$(FLOW_ROOT)/flow/pdn_check.tcl)
+	$(call remove_if_older,3_3_place_gp.odb,$(FLOW_ROOT)/flow/scan_stitch.tcl)
 	$(call remove_if_older,3_6_place_repair_timing.odb,$(FLOW_ROOT)/flow/place_report.tcl)
+	$(call remove_if_older,4_1_cts.odb,$(FLOW_ROOT)/flow/cts_repair.tcl)
+	$(call remove_if_older,5_1_grt.odb,$(FLOW_ROOT)/flow/route_setup.tcl)
 
 # Any name in the SDC that matches nothing stops the flow
 define check_sdc_names
@@ -71,6 +75,43 @@ layout-image:
 	openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/layout_image.log $(FLOW_WORK)/write_def.tcl
 	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd layout=$(FLOW_WORK)/cordoba_chip_placed.def \
 	  -rd png=$(FLOW_WORK)/cordoba_chip_placed.png
+
+# The tree starts from the repaired placement, which the stock flow leaves aside
+cts: $(FLOW_SDC) stale-stages
+	$(ORFS) place_repair_timing
+	@if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
+	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report CLOCK_REPORT_DB=4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_slow LANE_CORNER=slow LANE_STAGE=4_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_fast LANE_CORNER=fast LANE_STAGE=4_cts
+
+route: cts
+	$(ORFS) route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=5_4_clock_report CLOCK_REPORT_DB=5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_slow LANE_CORNER=slow LANE_STAGE=5_route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_fast LANE_CORNER=fast LANE_STAGE=5_route
+
+finish: route
+	$(ORFS) finish
+
+# Seal ring in the top cell of the final GDS, around the die
+# The kit's script hands its width to the cell's Y extent and its height to the X extent, so the
+# die height goes in as the width.
+DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_ROOT)/flow/config.mk))
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+sealring: $(FLOW_RESULTS)/6_final_sealed.gds
+
+$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd input=$< -rd output=$@
+
+routed-image:
+	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cordoba_chip_routed.def > $(FLOW_WORK)/write_routed_def.tcl
+	openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/routed_image.log $(FLOW_WORK)/write_routed_def.tcl
+	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd layout=$(FLOW_WORK)/cordoba_chip_routed.def \
+	  -rd png=$(FLOW_WORK)/cordoba_chip_routed.png
 
 flow-clean:
 	$(ORFS) clean_all

@@ -1,8 +1,6 @@
 # Placement checks and reports: constraints, supplies, slow-corner setup
 
-# Unconstrained endpoints
-# Scan data pins stay open until the chains are stitched and are left out here, as are the ports
-# of forwarded clocks.
+# Unconstrained endpoints, apart from the ports of forwarded clocks
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -15,7 +13,7 @@ set unconstrained {}
 set file [open $listing]
 foreach line [split [read $file] "\n"] {
   set pin [string trim $line]
-  if {$pin eq "" || [string match Warning* $pin] || [string match */SCD $pin] || $pin in $clock_ports} {
+  if {$pin eq "" || [string match Warning* $pin] || $pin in $clock_ports} {
     continue
   }
   lappend unconstrained $pin

@@ -1,0 +1,24 @@
+# Timing repair on the built tree, at the slow and fast corners
+
+# The constraints are read again with the tree in place, so that the divided clocks and the
+# port budgets take the tree's latency.
+set ::clock_tree_built 1
+source $::env(CORDOBA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 3 -format end >> $report
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format end >> $report
+}
