@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is the slow corner after placement and repair with
-ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst`` and ``place.rst``.
+ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst`` and ``route_trial.rst`` (run 10, extracted
+parasitics, one corner at a time).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -15,6 +16,9 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
 7   placement                    +0.17        0         not run  0      not run  16    3,304 x 914 um
 8   placement                    0.00         0         not run  --     not run  8     3,304 x 914 um
 9   placement, global route      +0.09        0         not run  0      not run  8     3,270 x 900 um
+10  routed trial, stitched       0.00         0         -0.248   0      router 0 8     3,270 x 900 um
+    scan, tree, seal ring        (core +1.69)           fast
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
-Hold is judged only after the clock tree. DRC has not run on any layout.
+Hold is judged only after the clock tree. The kit's DRC deck has not run on any layout; run 10's
+DRC column is the router's own checker.
