@@ -334,6 +334,8 @@ class Chip:
         self.word_gates = []
         self.lane_resets = []
         self.pending_clear = None
+        self.clear_holds = []
+        self.lane_flushes = []
         self.sweeps = []
         self.bists = []
         self.stops = []
@@ -530,9 +532,11 @@ class Chip:
             self.fail("trigger at %d near rst_n" % cycle)
         if held == 1:
             return
-        busy = [self.line_busy(low, high), interval_state(self.sweeps + self.bists, low, high)]
-        if self.pending_clear is not None and self.pending_clear[0] - 2 <= high and low <= self.pending_clear[1] + 2:
-            self.fail("trigger at %d near a waiting DATAPATH_CLEAR" % cycle)
+        for flush_start, flush_end in self.lane_flushes:
+            if flush_start <= high and low <= flush_end:
+                self.fail("trigger at %d while a lane reset flushes the window" % cycle)
+        # A DATAPATH_CLEAR blocks triggers from its decode, while it waits and acts, to its sweep's end.
+        busy = [self.line_busy(low, high), interval_state(self.sweeps + self.bists + self.clear_holds, low, high)]
         if None in busy:
             self.fail("trigger at %d may or may not be accepted" % cycle)
         if 1 in busy:
@@ -917,6 +921,7 @@ class Chip:
                 stop.end_min = start[0]
                 stop.end_max = start[1]
         self.pending_clear = (cycle, start[1])
+        self.clear_holds.append(Interval(decode[0], decode[1], start[0] + SWEEP_LENGTH[0], served))
         self.start_sweep(start[0], start[1], served)
 
     def bist_start(self, cycle, decode):

@@ -47,6 +47,7 @@ module cfg_regs #(
   // commands, registered
   output logic        lane_reset_request,
   output logic        datapath_clear,
+  output logic        clear_requested,
   output logic        bist_start,
 
   // calibration access through calib, each request held until its acknowledge
@@ -227,6 +228,9 @@ module cfg_regs #(
 
   assign command_clear = local_command && header_address == 12'h002;
   assign line_active   = line_status[2:0] != 3'b000;
+
+  // A trigger taken now would start a pass that the clear wipes, so line_proc ignores it.
+  assign clear_requested = command_clear || clear_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -104,6 +104,7 @@ module cordoba_core #(
   logic [15:0] dead_time;
   logic [15:0] scale;
   logic        datapath_clear;
+  logic        clear_requested;
   logic        bist_start;
   logic        cfg_busy;
 
@@ -598,6 +599,7 @@ module cordoba_core #(
     .dead_time          (dead_time),
     .scale              (scale),
     .datapath_clear     (datapath_clear),
+    .clear_requested    (clear_requested),
     .bist_active        (bist_active),
     .bist_sweep_request (bist_sweep_request),
     .drain_active       (drain_active),
@@ -730,6 +732,7 @@ module cordoba_core #(
     .event_accepted     (event_accepted),
     .lane_reset_request (lane_reset_request),
     .datapath_clear     (datapath_clear),
+    .clear_requested    (clear_requested),
     .bist_start         (bist_start),
     .cal0_req           (cal0_cfg_req),
     .cal1_req           (cal1_cfg_req),

@@ -15,6 +15,7 @@ module line_proc (
   input  logic [15:0] dead_time,
   input  logic [15:0] scale,
   input  logic        datapath_clear,
+  input  logic        clear_requested,
   input  logic        bist_active,
   input  logic        bist_sweep_request,
 
@@ -89,7 +90,8 @@ module line_proc (
   end
 
   assign trig_rise = trig_sync & ~trig_previous;
-  assign idle      = ~(pass_busy | drain_active | packet_active | sweep_active | bist_active | datapath_clear);
+  assign idle      = ~(pass_busy | drain_active | packet_active | sweep_active | bist_active
+                      | clear_requested | datapath_clear);
   assign accept    = trig_rise & idle;
 
   // The header must load at an output word edge, where out_phase turns 0. The delay is the
