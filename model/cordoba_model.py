@@ -104,6 +104,7 @@ CLEAR_SERVED = 135
 BIST_LENGTH = (2200, 3000)
 LANE_RESET_SERVED = 16
 LANE_RESET_BEFORE = 2
+LANE_FLUSH = 10
 RESET_MIN_CORE_CYCLES = 5
 # The window estimate also counts entries up to three lane cycles past the coincidence time,
 # because the reference trails the newest event and one entry leaves per cycle.
@@ -875,7 +876,11 @@ class Chip:
     def command(self, cycle, code):
         decode = (cycle + CFG_DELAY[0], cycle + CFG_DELAY[1])
         if code == LANE_RESET:
+            # The window is flushed into the open buffer before the FIFO's core side restarts.
+            if self.window:
+                self.lane_flushes.append((decode[0], decode[1] + LANE_FLUSH))
             self.commit_window(math.inf)
+            self.recent_exits = []
             self.word_gates.append((cycle - LANE_RESET_BEFORE, cycle - LANE_RESET_BEFORE,
                                     cycle - LANE_RESET_BEFORE, cycle + LANE_RESET_SERVED))
             self.lane_resets.append(Interval(decode[0], decode[1], decode[0] + 3, cycle + LANE_RESET_SERVED))

@@ -15,6 +15,9 @@ module coinc_window #(
   // COINC_TIME, already limited to 10 .. 4 x WINDOW_DEPTH
   input  logic [6:0]  coinc_time,
 
+  // lane reset: every entry expires, one a cycle; no event arrives while it is high
+  input  logic        flush,
+
   // event and reference from event_merge flops, one a cycle, compared as they arrive and registered
   input  logic        ev_valid,
   input  logic [5:0]  ev_col,
@@ -98,7 +101,8 @@ module coinc_window #(
   // a single carry chain: the entry is not after the event and not before the window start.
   // Expiry reads the difference to the reference as signed, since entries can be younger
   // than the reference: an entry leaves when (R - t_entry) mod 2^16 lies in
-  // COINC_TIME + 1 .. COINC_TIME + 32768.
+  // COINC_TIME + 1 .. COINC_TIME + 32768. A flush marks every place as expired here, a cycle
+  // ahead like the compare, so that it adds nothing to the loop.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       place_col[i]  = entry_col[i];
@@ -127,7 +131,7 @@ module coinc_window #(
       not_before = 16'(place_time[i] - arriving_window_start) < 16'h8000;
 
       arriving_near[i] = col_near && row_near && !same_pixel && not_after && not_before;
-      arriving_old[i]  = 16'(arriving_expiry_limit - place_time[i]) < 16'h8000;
+      arriving_old[i]  = flush || 16'(arriving_expiry_limit - place_time[i]) < 16'h8000;
     end
   end
 

@@ -134,6 +134,8 @@ module cordoba_core #(
   logic [1:0]  event_lost;
   logic [1:0]  event_bad;
 
+  logic        merge_busy;
+  logic        window_flush;
   logic        ev_valid;
   logic [5:0]  ev_col;
   logic [2:0]  ev_row;
@@ -396,6 +398,7 @@ module cordoba_core #(
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .lane_reset_request (lane_reset_request),
+    .core_events_held   (merge_busy || window_busy),
     .fifo_empty         (fifo_empty),
     .fifo_entry         (fifo_entry),
     .fifo_pop           (fifo_pop),
@@ -437,8 +440,13 @@ module cordoba_core #(
     .ev_row          (ev_row),
     .ev_energy       (ev_energy),
     .ev_time         (ev_time),
-    .ref_time        (ref_time)
+    .ref_time        (ref_time),
+    .busy            (merge_busy)
   );
+
+  // After a lane reset the window is flushed once the merge holds no older event, so that an
+  // arriving event never meets an entry that is leaving in the same cycle.
+  assign window_flush = lane_in_reset && !merge_busy;
 
   // calibration and its macros
   logic        cal0_men;
@@ -512,6 +520,7 @@ module cordoba_core #(
     .rst_n              (core_rst_n),
     .clear              (datapath_clear),
     .coinc_time         (coinc_time),
+    .flush              (window_flush),
     .ev_valid           (ev_valid),
     .ev_col             (ev_col),
     .ev_row             (ev_row),

@@ -55,7 +55,10 @@ module event_merge #(
   output logic [2:0]  ev_row,
   output logic [11:0] ev_energy,
   output logic [15:0] ev_time,
-  output logic [15:0] ref_time
+  output logic [15:0] ref_time,
+
+  // an entry or event anywhere between the pop and ev_valid
+  output logic        busy
 );
 
   localparam int REFERENCE_DELAY = CALIB_LATENCY + 3;
@@ -225,5 +228,12 @@ module event_merge #(
   end
 
   assign ref_time = {reference_cycle[REFERENCE_DELAY-1], 3'b000};
+
+  always_comb begin
+    busy = entry_valid || held_valid || ev_valid;
+    for (int s = 0; s < CALIB_LATENCY; s++) begin
+      busy = busy || (|wait_valid[s]);
+    end
+  end
 
 endmodule

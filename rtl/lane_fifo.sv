@@ -4,7 +4,8 @@
 // stamps it with the lane cycle count. Pointers cross as Gray codes through two-stage
 // synchronizers; the lane cycle count crosses the same way for the core's time reference, and a
 // dropped event word on a full FIFO crosses as a toggle. The core side shows empty and drops
-// nothing while the lane side is in reset or a lane reset has been requested.
+// nothing while the lane side is in reset or a lane reset has been requested, and after that
+// until the window has flushed the entries from before the reset.
 module lane_fifo (
   input  logic        test_mode,
 
@@ -22,6 +23,9 @@ module lane_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        lane_reset_request,
+
+  // events from before a lane reset still in the merge or the window
+  input  logic        core_events_held,
 
   // head entry = {lane_cycle[12:0], l0_valid, l0_config, l0_word, l1_valid, l1_config, l1_word},
   // shown while fifo_empty is low and removed at the edge that ends a cycle with fifo_pop high
@@ -134,6 +138,8 @@ module lane_fifo (
 
   // lane side status and the core side clear
   logic lane_ready;
+  logic lane_hold;
+  logic flush_pending;
   logic clear;
 
   sync_2ff u_ready_sync (
@@ -143,7 +149,19 @@ module lane_fifo (
     .q     (lane_ready)
   );
 
-  assign clear         = lane_reset_request || !lane_ready;
+  assign lane_hold = lane_reset_request || !lane_ready;
+
+  // The core side stays cleared until the window holds nothing from before the lane reset, so
+  // that an old entry can never meet a hit stamped by the restarted lane cycle count.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= lane_hold || (flush_pending && core_events_held);
+    end
+  end
+
+  assign clear         = lane_hold || flush_pending;
   assign lane_in_reset = clear;
 
   // pointer, time and toggle synchronizers
