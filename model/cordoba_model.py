@@ -505,9 +505,14 @@ class Chip:
         self.core_reset.append(Interval(cycle, cycle, release, release + 1))
         self.power_up()
         self.pending_clear = None
+        for interval in self.clear_holds + self.sweeps:
+            interval.end_min = min(interval.end_min, cycle)
+            interval.end_max = min(interval.end_max, cycle)
         for stop in self.stops:
             if stop.end_max == math.inf:
                 stop.end_min = stop.end_max = cycle
+        # The calibration memories power up unknown, so the path stays stopped until a clear.
+        self.stops.append(Interval(cycle, cycle))
         self.epoch = served
         settle = math.ceil(length * CORE_CYCLE) + 3
         for address in STATUS_COUNTERS + [EVENTS_LO]:

@@ -146,8 +146,16 @@ def cal_words(rng, lane, pixel, style):
     return rng.randrange(0x180, 0x281), rng.randrange(-24, 9)
 
 
+def start_path(case, reset_cycle=0):
+    """DATAPATH_CLEAR after the reset sweep and calibration, then EVENT_EN once its sweep ends."""
+    case.at(reset_cycle + 130)
+    clear = case.command(DATAPATH_CLEAR)
+    case.at(clear + model.CLEAR_SERVED)
+    case.write(CTRL, 1)
+
+
 def preamble(case, pixels, registers, style="random", reset_length=15):
-    """rst_n, registers, calibration for the given pixels, then EVENT_EN."""
+    """rst_n, registers, calibration for the given pixels, the clear, then EVENT_EN."""
     case.reset(0, reset_length)
     case.at(12)
     for address, value in registers:
@@ -159,8 +167,7 @@ def preamble(case, pixels, registers, style="random", reset_length=15):
         gain, offset = cal_words(case.random, lane, pixel, style)
         case.cal(lane, pixel, gain, offset)
         calibration[(column, row)] = (gain, offset)
-    case.at(130)
-    case.write(CTRL, 1)
+    start_path(case)
     case.calibration = calibration
     return case.cursor + 12
 
@@ -396,7 +403,7 @@ def case_config():
         lane = 1 if column >= 32 else 0
         case.cal(lane, ((column & 31) << 3) | row, 0x0100, 0)
     case.at(case.cursor + 8)
-    case.write(CTRL, 1)
+    start_path(case)
     start = case.cursor + 40
     rng = case.random
     for index in range(40):
@@ -682,10 +689,10 @@ def case_resets():
     def traffic(first, last):
         sparse_background(case, first, last, exact, 3, rng)
 
-    def reinit():
+    def reinit(reset_cycle):
         for address, value in registers:
             case.write(address, value)
-        case.write(CTRL, 1)
+        start_path(case, reset_cycle)
 
     # rst_n at its minimum length in traffic, a read in the first served lane cycle
     traffic(start, start + 300)
@@ -698,7 +705,7 @@ def case_resets():
     case.at(served)
     case.read(DEVICE)
     case.at(served + 30)
-    reinit()
+    reinit(reset)
     case.at(reset + 140)
     case.command(CLEAR_STATUS)
     cycle = case.cursor + 20
@@ -748,7 +755,7 @@ def case_resets():
     cycle += 3
     for extra in range(4):
         case.at(cycle + 10)
-        reinit()
+        reinit(cycle)
         case.at(cycle + 140)
         case.command(CLEAR_STATUS)
         traffic(case.cursor + 10, case.cursor + 150)
@@ -835,8 +842,7 @@ def preamble_body(case, pixels, registers):
         gain, offset = cal_words(case.random, lane, ((column & 31) << 3) | row, "random")
         case.cal(lane, ((column & 31) << 3) | row, gain, offset)
         calibration[(column, row)] = (gain, offset)
-    case.at(130)
-    case.write(CTRL, 1)
+    start_path(case)
     case.calibration = calibration
     return case.cursor + 12
 

@@ -5,7 +5,7 @@
 // upper half). The first three elements use port A of the two-port macros, the next two port B,
 // and the last reads both ports. Functional MEN is held low two cycles on each side of every
 // BIST_EN change, and at the end the zero sweep is requested and the event path stays stopped
-// until the next datapath clear.
+// until the next datapath clear, as it does from reset.
 module mbist (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,7 +15,8 @@ module mbist (
   input  logic       datapath_clear,
   input  logic       line_busy,
 
-  // STATUS bits 4 and 5, BIST_RESULT, and the zero sweep request at the end
+  // STATUS bits 4 and 5, BIST_RESULT, and the zero sweep request at the end; the path is
+  // stopped from reset too, since the calibration memories power up unknown
   output logic       bist_active,
   output logic       path_stopped,
   output logic [9:0] result,
@@ -105,7 +106,7 @@ module mbist (
       second_op        <= 1'b0;
       first_cycle      <= 1'b0;
       done             <= 1'b0;
-      path_stopped     <= 1'b0;
+      path_stopped     <= 1'b1;
       collar_clear     <= 1'b0;
       collar_hold      <= 1'b0;
       collar_bist_en   <= 1'b0;
