@@ -128,11 +128,14 @@ Commands
 ====== ============== =======================================================================
 Code   Name           Action
 ====== ============== =======================================================================
-0x001  LANE_RESET     Resets the lane receivers and the lane FIFO alone (see the reset table)
+0x001  LANE_RESET     Resets the lane receivers and the lane FIFO alone and flushes the
+                      coincidence window into the open buffer (see the reset table)
 0x002  DATAPATH_CLEAR Clears the event path, window, counters, line processor, TDI state and
                       line number, keeps the registers, and runs the zero sweep. While a pass,
                       drain or line packet is active, the clear is held until none is, so the
-                      line packet completes with its CRC word
+                      line packet completes with its CRC word. Triggers are ignored and
+                      counted from the decode of the header until the sweep ends. Ends the
+                      stopped state of the event path after rst_n or BIST
 0x003  BIST_START     Starts the memory BIST. While a pass, drain, line packet, sweep or BIST is
                       active, the command is refused and counted in CFG_ERRORS
 0x004  CLEAR_STATUS   Sets every status counter to zero
@@ -159,11 +162,13 @@ Address Name             Type Reset   Contents
 0x005   THRESH1          RW   0x0100  [11:0] lower edge of bin 1
 0x006   THRESH2          RW   0x0200  [11:0] lower edge of bin 2
 0x007   THRESH3          RW   0x0300  [11:0] lower edge of bin 3
-0x008   DEAD_TIME        RW   0x0000  [15:0] dead time tau, see the arithmetic
+0x008   DEAD_TIME        RW   0x0000  [15:0] dead time over line period, 2^32 x tau / T_line, rewritten
+                                      whenever the line period changes (see the arithmetic)
 0x009   SCALE            RW   0x4000  [15:0] global scale, unsigned, 1.0 = 0x4000
 0x010   STATUS           RO   none    [0] pass active, [1] drain active, [2] packet active, [3] sweep
-                                      active, [4] BIST active, [5] event path stopped after BIST,
-                                      [6] lane side in reset
+                                      active, [4] BIST active, [5] event path stopped (from rst_n
+                                      and after BIST until DATAPATH_CLEAR), [6] lane side in reset
+                                      or window flush after a lane reset
 0x011   BIST_RESULT      RO   0x0000  [7:0] failed macro flags (u_cal0, u_cal1, u_bin_a0, u_bin_a1,
                                       u_bin_b0, u_bin_b1, u_tdi0, u_tdi1 from bit 0), [8] done,
                                       [9] all passed
@@ -185,7 +190,15 @@ Address Name             Type Reset   Contents
 A calibration address holds one half of a pixel's 32-bit word. Half 1 is the gain (word bits
 31:16) and half 0 the offset (bits 15:0). The lane-local pixel index is
 ``pixel = {column[4:0], row[2:0]}``. The calibration memories power up with unknown contents and
-are not cleared by any reset, so the host loads them before it sets EVENT_EN.
+are not cleared by any reset. After ``rst_n`` the event path is therefore stopped (STATUS bit 5),
+and events are dropped and counted in LOST_EVENTS, until the host has started it:
+
+1. Load the calibration memories of both lanes.
+2. Send DATAPATH_CLEAR, at least 2.5 us after ``rst_n`` so that the reset sweep has ended, and
+   wait 2.7 us for its sweep.
+3. Set EVENT_EN.
+
+After BIST the host reloads the calibration memories and runs steps 2 and 3 the same way.
 
 A calibration write takes the first cycle in which no event reads that lane's memory. An event
 whose read comes before that cycle uses the old value, and every later event uses the new one.
@@ -247,7 +260,9 @@ Line trigger
 ------------
 
 A rising edge on ``line_trig`` is a trigger. It is accepted only when no pass, drain, line packet,
-sweep or BIST is active. Otherwise it is ignored and counted in IGNORED_TRIGGERS. An accepted
+sweep or BIST is active and no DATAPATH_CLEAR is decoded, held or acting. Otherwise it is ignored
+and counted in IGNORED_TRIGGERS. Every trigger edge is thus either counted in LINE_NUMBER or in
+IGNORED_TRIGGERS. An accepted
 trigger closes the counting buffer, opens the other one and starts the pass. A hit is counted in
 the buffer that is open when it reaches the counter. Hits that left the coincidence window up to
 two cycles before the swap are therefore counted in the newly opened buffer. Events near a trigger
@@ -290,7 +305,9 @@ Each cycle the window also compares every entry with its time reference R. An en
 binner when ``(R - t_entry) mod 2^16`` lies between COINC_TIME + 1 and COINC_TIME + 32768, that is,
 when the signed difference exceeds COINC_TIME. An entry younger than R stays. At most one entry
 leaves a cycle, the first to arrive first. R lags every event that has not yet reached the window,
-so an event never misses a partner that is within the coincidence time. When the window is full, a
+so an event never misses a partner that is within the coincidence time. LANE_RESET flushes the
+window: every entry leaves as it stands, one per cycle, and is counted in the open buffer, before
+any word from after the reset is taken, so no entry merges with a later hit. When the window is full, a
 new event matches nothing and no entry has expired, the entry that arrived first is forced out to
 the binner and counted in WINDOW_FULL. Which entries expire in a given cycle depends on the
 lane-to-core clock phase, so the outcome of a full window is not predicted exactly.
@@ -315,7 +332,7 @@ Dead-time correction and scaling
 The pass reads each pixel's four counts ``b0..b3`` from the closed buffer and clears them. With
 all values unsigned integers and ``>>`` a truncating shift::
 
-    m  = b0 + b1 + b2 + b3                         18 bits
+    m  = b0 + b1 + b2 + b3                         18 bits, the pixel's count in one line
     x  = min((m * DEAD_TIME) >> 16, 0x7FFF)        x / 65536 is the dead-time product, below 0.5
     f1 = EXP(x)
     f2 = EXP((x * f1) >> 14)
@@ -331,6 +348,14 @@ linear interpolation in a table ``T[i] = round(16384 x e^(i/64))`` for i = 0 to 
     EXP  = min(T[i] + (((T[i+1] - T[i]) * frac) >> 10), 0xFFFF)
 
 With DEAD_TIME at 0 and SCALE at 0x4000, every corrected count equals the raw count.
+
+Since m counts one line period T_line, m / T_line is the measured rate and the dead-time product is
+m x tau / T_line. The formula above makes it m x DEAD_TIME / 2^32, so DEAD_TIME is
+round(2^32 x tau / T_line), and the host rewrites it whenever the line period changes. A 16-bit
+DEAD_TIME reaches tau / T_line up to 1.5 x 10^-5 (0.76 ns at 20 kHz). A pixel that measures
+500,000 counts/s behind tau = 200 ns has a product of 0.1 at every line rate (tau / T_line = 0.004
+and m = 25 at 20 kHz, 0.002 and m = 50 at 10 kHz), which lies outside that range. The *Cordoba-TDI
+specification*, section Line processing, works this example.
 
 TDI accumulation
 ~~~~~~~~~~~~~~~~

@@ -112,15 +112,36 @@ first on a tie. A calibration memory is read only in event cycles. At full load 
 one event per lane cycle, which is one read per 2.3 core cycles. A configuration access takes the
 first cycle without an event read and waits no more than a few cycles.
 
-``event_merge`` also produces the time reference R of the window in each cycle and carries it down
-the same pipeline as the events. R at the window thus stays behind any event that has not yet
-reached it. While the FIFO holds an entry, R is that entry's lane cycle with a fine time of zero.
-While the FIFO is empty, R is the synchronized lane cycle count minus two. An entry carries the
-count from before its write edge, one less than the count after it, and the count and the write
-pointer cross in separate synchronizers that can differ by a core cycle. An offset of one would
-just suffice, and the second lane cycle is margin. If the lane side stamped words earlier than it
-writes them, the offset would have to grow by the difference, or an entry could expire before its
-partner reaches the window.
+``event_merge`` also produces the time reference R of the window. In every cycle it samples the
+lane cycle of the FIFO head, or the synchronized lane cycle count minus two while the FIFO is
+empty, with a fine time of zero, and delays the sample by ``CALIB_LATENCY`` + 3 = 6 cycles. An
+entry popped in cycle p sends its first event to the window input in cycle p + 5 and its second
+in p + 6. The window registers the event and R together, so its match and its expiry test in one
+cycle use an event and an R that reached its input in the same cycle.
+
+R at the window input in cycle c was sampled in cycle c - 6, and it never passes the time of an
+event that has not yet reached the input. Entries popped in cycle c - 7 or earlier have both
+their events through by c - 1. Any other event was, at the sample, in the head entry, behind it in
+the FIFO, or not yet visible to the core. In the first two cases its lane cycle is at least the
+sampled one. The tightest case is the second event of a two-event entry popped at the sample,
+which reaches the input together with its own lane cycle as R. A two-event entry holds the pop for
+a cycle, which only delays the entries behind it. In the third case R comes from the count. An
+entry carries the count from before its write edge, one less than the count after it, and the
+count and the write pointer cross in separate synchronizers that differ by at most a core cycle.
+While the entry is not yet visible, the core sees a count at most one above its stamp, so R is at
+least one lane cycle behind it. The lane-to-core phase only moves the cycle in which an entry
+becomes visible, and none of these bounds. An entry therefore never expires while a partner
+within the coincidence time is still on its way. This also keeps the window clear of its one
+hazard, an entry that matches and expires in the same cycle, which would lose the arriving event.
+If the lane side stamped words earlier than it writes them, the offset of two would have to grow
+by the difference.
+
+For example, at COINC_TIME 10 (25 ns) hit A at lane cycle k with fine time 0 and its neighbor B
+on the same lane in lane cycle k + 1 are 8 units apart and merge. A expires only when R reaches
+lane cycle k + 2. That R is sampled either with an entry after B at the FIFO head, so that B was
+popped earlier and reached the window first, or from a count of k + 4, two lane cycles after B's
+write, by which time B is visible and has been popped, since R comes from the count only while the
+FIFO is empty.
 
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
@@ -166,12 +187,20 @@ conflict handling between its ports, and the read data of that cycle is undefine
 second follower is forwarded as well.
 
 An accepted trigger swaps the buffers. A hit is counted in the buffer that is open when it reaches
-the counter, and in the swap cycle that is already the new one. A hit that left the window up to
+the counter, and in the swap cycle s that is already the new one. A hit that left the window up to
 two cycles before the swap, and is still in the binner or on its way to the counter, thus lands in
-the new buffer. Hits whose read-modify-write started before the swap finish in the old buffer, and
-the last of their writes lands in the cycle after the swap. ``bin_counter`` forwards those writes
-to the pass, so that its first read of the closed buffer may come right after the swap. Each hit
-is counted exactly once.
+the new buffer. Hits whose read-modify-write started before the swap finish in the old buffer. The
+last of them reads in cycle s - 1 and writes in s + 1.
+
+The pass reads the closed buffer through the same pipeline of each macro as the hits, with the
+same forwarding of the two operations ahead of it. Its first read, of pixel (0,7), comes 1 to 4
+cycles after the swap, by output clock phase. A read in s + 1 takes the hit of s - 1 from the
+second forwarding register and finds older hits in the macro. A read in s + 2 or later finds
+every hit in the macro, since the write of s + 1 has landed. The clear of a word is the read's own
+write, two cycles after the read and so after the last hit's write, and it zeroes a count that the
+pass has already taken. The closed buffer takes no hit until the next swap, which comes only after
+the pass. No hit is therefore dropped or left for the buffer's next period, and each hit is
+counted exactly once.
 
 Line processing
 ~~~~~~~~~~~~~~~
@@ -182,6 +211,18 @@ each word on port B behind the read. The dead-time pipeline takes at most 12 cyc
 multiply in a single cycle and the arithmetic of the *Cordoba-TDI interface*, section Dead-time
 correction and scaling, bit for bit. The multiplies get no stages beyond these 12, and
 their speed has to come from the arithmetic structure.
+
+The bin total m of a pixel is its count in one line period T_line, so m / T_line is its measured
+rate and the dead-time product of the paralyzable model is m x tau / T_line. The arithmetic forms
+x = (m x DEAD_TIME) >> 16 and reads x / 65536 as that product, so the product is
+m x DEAD_TIME / 2^32 and DEAD_TIME stands for 2^32 x tau / T_line. The host computes it from the
+dead time and the line period and rewrites it whenever the line period changes. Note that a 16-bit
+DEAD_TIME then reaches a tau / T_line of only 1.5 x 10^-5, which is 0.76 ns at 20 kHz. For example,
+a pixel that measures 500,000 counts/s behind a dead time of 200 ns has a product of 0.1 at every
+line rate, with m = 25 at 20 kHz and m = 50 at 10 kHz. It needs tau / T_line = 0.004 and 0.002,
+which a scale of 65536 would turn into DEAD_TIME 262 (0x0106) and 131 (0x0083). With the shift of
+16 these settings give x = 0 and no correction, and the scale of 2^32 needs far more than 16 bits.
+The correction therefore cannot serve the sensor's dead time until x is formed without the shift.
 
 The corrected counts of row r in pass L are added to TDI slot (L - r) mod 8. Row 0 overwrites its
 slot without reading it, and row 7 completes its slot. The slot that pass L completes, (L - 7)
@@ -421,7 +462,9 @@ clears and leaves, its length and what happens at the ports.
        lane domain on the second or third ``lane_clk`` rising edge. The zero sweep then takes 256
        core cycles.
      - All flops. Registers return to their reset values, and the status counters, readback
-       queue, BIST_RESULT and L return to zero. The sweep zeroes the count and TDI macros.
+       queue, BIST_RESULT and L return to zero. The sweep zeroes the count and TDI macros. The
+       event path starts stopped (STATUS bit 5), as after BIST, and its events are dropped and
+       counted in LOST_EVENTS until the host has loaded calibration and sent DATAPATH_CLEAR.
      - The calibration memories. A calibration write that the reset cuts short can leave its
        word corrupted.
      - Lane words and triggers are ignored and not counted. ``out_clk``, ``out_frame`` and
@@ -430,14 +473,18 @@ clears and leaves, its length and what happens at the ports.
      - ``cfg_regs`` raises the lane reset request for 8 core cycles (69.6 ns, which holds at least
        three ``lane_clk`` rising edges). The request asserts the reset of the lane domain through
        ``u_lane_rst`` and the core side of the FIFO in the same cycle. The lane side is
-       released on the second or third ``lane_clk`` rising edge after the request ends, and the
-       core side three core cycles after it sees the lane side out of reset.
+       released on the second or third ``lane_clk`` rising edge after the request ends. The
+       core side is released four core cycles after the lane side, or one cycle after the window
+       is empty if that comes later.
      - Lane receivers, the lane cycle count (event times restart at zero), both sides of the FIFO
-       with the entries and pointer values in flight.
-     - All core registers, counters, window entries, counts, passes, drains and packets. Window
-       entries expire against the restarted reference and are counted as usual.
+       with the entries and pointer values in flight, and the window. Once the merge holds no
+       event from before the request, every window entry leaves for the binner as it stands, one
+       per cycle and oldest first, and is counted in the open buffer as usual. Since the core side
+       of the FIFO is released only after that, no entry merges with a hit from after the reset.
+     - All core registers, counters, counts, passes, drains and packets.
      - Both lanes are ignored and their words are not counted. Words already in the FIFO are
-       discarded without a count. STATUS bit 6 is set. Triggers and the output are unaffected.
+       discarded without a count. STATUS bit 6 is set until the core side is released. Triggers
+       and the output are unaffected.
    * - DATAPATH_CLEAR
      - Acts in the cycle after its header is decoded. If a pass, drain or line packet is active
        then, ``cfg_regs`` holds the clear until none is, and it acts in the cycle after. It clears
@@ -445,14 +492,16 @@ clears and leaves, its length and what happens at the ports.
        state but starts no sweep and leaves the event path stopped, since the test ends with its
        own sweep.
      - The event path after the FIFO (merge, calibration pipeline, window, binner, counter
-       pipeline), the line processor, the TDI state, L and the stopped state after BIST.
+       pipeline), the line processor, the TDI state, L and the stopped state after ``rst_n`` or
+       BIST.
      - Registers, status counters, the readback queue, BIST_RESULT, the calibration memories,
        the lane side and the FIFO.
      - While the clear is held, the pass, the drain and the line packet complete, and the packet
        ends with its CRC word. Events are taken as usual, and their counts in the open buffer are
        cleared when the clear acts. From then until the sweep ends, the FIFO is still popped, and
-       its events are dropped and counted in LOST_EVENTS. Triggers are ignored and counted
-       throughout. Configuration packets are decoded and readbacks are sent.
+       its events are dropped and counted in LOST_EVENTS. Triggers are ignored and counted from
+       the cycle in which the header is decoded, while the clear is held and acts, and until the
+       sweep ends. Configuration packets are decoded and readbacks are sent.
    * - BIST
      - Started by BIST_START. Clears the event path after the FIFO, holds all functional MEN
        inputs low for at least one cycle, and raises BIST_EN for a March test of all eight macros
@@ -476,7 +525,11 @@ synchronizers then release each domain on its clock. A domain whose clock is sto
 reset, and the core accepts no FIFO entry while the lane side is in reset. The lane reset request
 lasts 8 core cycles so that the lane domain sees it for at least three lane cycles, and the core
 side of the FIFO stays in reset until the lane side is out, so that neither side reads a pointer
-that the other is still clearing.
+that the other is still clearing. It also stays in reset until the window has flushed its entries
+from before the reset. At ``WINDOW_DEPTH`` 8 the flush starts no later than 6 cycles after the
+request begins and the window is empty at most 10 cycles after that, so the core side is released
+within 19 core cycles of the request and the lane words of the 16th lane cycle after the header
+are still served.
 
 When a reset asserts during a FIFO transfer, in any cycle of it, the entry is discarded whole and
 not delivered in part, since both pointers restart from zero and the core side waits for the lane
@@ -492,8 +545,9 @@ DATAPATH_CLEAR during BIST leaves the event path stopped, so the host sends it a
 bit 8 reads 1. A DATAPATH_CLEAR during the sweep that ends the test restarts that sweep and ends
 the stopped state. BIST_START is refused and counted in CFG_ERRORS while a pass, drain, line
 packet, sweep or BIST is active. A second LANE_RESET during the first restarts the request, and a
-second DATAPATH_CLEAR during a sweep restarts the sweep. A trigger that would be accepted in the
-cycle in which DATAPATH_CLEAR takes effect is ignored and counted.
+second DATAPATH_CLEAR during a sweep restarts the sweep. No trigger is accepted while a
+DATAPATH_CLEAR is decoded, held or acting. Such a trigger is ignored and counted in
+IGNORED_TRIGGERS, so every trigger edge either starts a line (LINE_NUMBER) or is counted.
 
 First transfer after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +563,9 @@ is served.
      - Served from
    * - ``rst_n``
      - Lane words from the fourth ``lane_clk`` rising edge after the pin rises. Their configuration
-       packets are decoded, and their events are dropped and counted until EVENT_EN is set.
+       packets are decoded, and their events are dropped and counted until the path has been
+       started. Events from 2.7 us after the first edge of a DATAPATH_CLEAR header that the host
+       sends once the calibration memories are loaded, with EVENT_EN set.
        Triggers that the pad register first samples high 280 or more core cycles after the pin
        rises (the synchronizer, the start of the sweep and its 256 cycles). ``out_clk`` toggles
        within four core cycles of the core domain's release.
@@ -528,7 +584,8 @@ Trigger and latency
 -------------------
 
 A rising edge on ``line_trig`` passes the pad register and a two-stage synchronizer, and
-``line_proc`` accepts it when no pass, drain, line packet, sweep or BIST is active. The trigger
+``line_proc`` accepts it when no pass, drain, line packet, sweep or BIST is active and no
+DATAPATH_CLEAR is decoded, held or acting. The trigger
 latency is counted from the core clock edge at which the pad register first samples the trigger
 high (edge 0) to the rising edge of ``out_clk`` that starts the output cycle of count word 1. It is
 fixed for each of the four output clock phases at acceptance, and the specification's limit is 28

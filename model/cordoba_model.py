@@ -132,6 +132,9 @@ def exp_factor(y):
 def correct_counts(counts, dead_time, scale):
     if any(count is None for count in counts):
         return [None] * 4
+    # m is the count of one line period, and x / 65536 = m * DEAD_TIME / 2^32 is the product of
+    # the measured rate and the dead time when DEAD_TIME = round(2^32 * tau / T_line). The host
+    # rewrites DEAD_TIME whenever the line period changes.
     m = sum(counts)
     x = min((m * dead_time) >> 16, 0x7FFF)
     f1 = exp_factor(x)
