@@ -162,7 +162,7 @@ Address Name             Type Reset   Contents
 0x005   THRESH1          RW   0x0100  [11:0] lower edge of bin 1
 0x006   THRESH2          RW   0x0200  [11:0] lower edge of bin 2
 0x007   THRESH3          RW   0x0300  [11:0] lower edge of bin 3
-0x008   DEAD_TIME        RW   0x0000  [15:0] dead time over line period, 2^32 x tau / T_line, rewritten
+0x008   DEAD_TIME        RW   0x0000  [15:0] dead time over line period, 2^20 x tau / T_line, rewritten
                                       whenever the line period changes (see the arithmetic)
 0x009   SCALE            RW   0x4000  [15:0] global scale, unsigned, 1.0 = 0x4000
 0x010   STATUS           RO   none    [0] pass active, [1] drain active, [2] packet active, [3] sweep
@@ -333,7 +333,7 @@ The pass reads each pixel's four counts ``b0..b3`` from the closed buffer and cl
 all values unsigned integers and ``>>`` a truncating shift::
 
     m  = b0 + b1 + b2 + b3                         18 bits, the pixel's count in one line
-    x  = min((m * DEAD_TIME) >> 16, 0x7FFF)        x / 65536 is the dead-time product, below 0.5
+    x  = min((m * DEAD_TIME) >> 4, 0x7FFF)         x / 65536 is the dead-time product, below 0.5
     f1 = EXP(x)
     f2 = EXP((x * f1) >> 14)
     f3 = EXP((x * f2) >> 14)                       f / 16384 is the correction factor
@@ -350,11 +350,12 @@ linear interpolation in a table ``T[i] = round(16384 x e^(i/64))`` for i = 0 to 
 With DEAD_TIME at 0 and SCALE at 0x4000, every corrected count equals the raw count.
 
 Since m counts one line period T_line, m / T_line is the measured rate and the dead-time product is
-m x tau / T_line. The formula above makes it m x DEAD_TIME / 2^32, so DEAD_TIME is
-round(2^32 x tau / T_line), and the host rewrites it whenever the line period changes. A 16-bit
-DEAD_TIME reaches tau / T_line up to 1.5 x 10^-5 (0.76 ns at 20 kHz). A pixel that measures
-500,000 counts/s behind tau = 200 ns has a product of 0.1 at every line rate (tau / T_line = 0.004
-and m = 25 at 20 kHz, 0.002 and m = 50 at 10 kHz), which lies outside that range. The *Cordoba-TDI
+m x tau / T_line. The formula above makes it m x DEAD_TIME / 2^20, so DEAD_TIME is
+round(2^20 x tau / T_line), and the host rewrites it whenever the line period changes. A 16-bit
+DEAD_TIME reaches tau / T_line up to 0.0625 (3.1 us at 20 kHz) in steps of 2^-20 of the line
+period (0.05 ns at 20 kHz). A pixel that measures 500,000 counts/s behind tau = 200 ns has a
+product of 0.1 at every line rate. At 20 kHz m is 25 and DEAD_TIME is 4194 (0x1062), at 10 kHz m is
+50 and DEAD_TIME is 2097 (0x0831), and both give x = 6553. The *Cordoba-TDI
 specification*, section Line processing, works this example.
 
 TDI accumulation

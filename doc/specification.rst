@@ -214,15 +214,14 @@ their speed has to come from the arithmetic structure.
 
 The bin total m of a pixel is its count in one line period T_line, so m / T_line is its measured
 rate and the dead-time product of the paralyzable model is m x tau / T_line. The arithmetic forms
-x = (m x DEAD_TIME) >> 16 and reads x / 65536 as that product, so the product is
-m x DEAD_TIME / 2^32 and DEAD_TIME stands for 2^32 x tau / T_line. The host computes it from the
-dead time and the line period and rewrites it whenever the line period changes. Note that a 16-bit
-DEAD_TIME then reaches a tau / T_line of only 1.5 x 10^-5, which is 0.76 ns at 20 kHz. For example,
-a pixel that measures 500,000 counts/s behind a dead time of 200 ns has a product of 0.1 at every
-line rate, with m = 25 at 20 kHz and m = 50 at 10 kHz. It needs tau / T_line = 0.004 and 0.002,
-which a scale of 65536 would turn into DEAD_TIME 262 (0x0106) and 131 (0x0083). With the shift of
-16 these settings give x = 0 and no correction, and the scale of 2^32 needs far more than 16 bits.
-The correction therefore cannot serve the sensor's dead time until x is formed without the shift.
+x = (m x DEAD_TIME) >> 4 and reads x / 65536 as that product, so the product is
+m x DEAD_TIME / 2^20 and DEAD_TIME stands for 2^20 x tau / T_line. The host computes it from the
+dead time and the line period and rewrites it whenever the line period changes. A 16-bit
+DEAD_TIME reaches a tau / T_line of 0.0625, which is 3.1 us at 20 kHz and 12.5 us at 5 kHz, in
+steps of 0.05 ns at 20 kHz. For example, a pixel that measures 500,000 counts/s behind a dead time
+of 200 ns has a product of 0.1 at every line rate, with m = 25 at 20 kHz and m = 50 at 10 kHz.
+It needs tau / T_line = 0.004 and 0.002, so DEAD_TIME is 4194 (0x1062) at 20 kHz and 2097
+(0x0831) at 10 kHz, and both give x = 6553 (0.09999).
 
 The corrected counts of row r in pass L are added to TDI slot (L - r) mod 8. Row 0 overwrites its
 slot without reading it, and row 7 completes its slot. The slot that pass L completes, (L - 7)

@@ -129,14 +129,18 @@ def exp_factor(y):
     return min(EXP_TABLE[i] + (((EXP_TABLE[i + 1] - EXP_TABLE[i]) * frac) >> 10), 0xFFFF)
 
 
+def dead_time_product(m, dead_time):
+    return min((m * dead_time) >> 4, 0x7FFF)
+
+
 def correct_counts(counts, dead_time, scale):
     if any(count is None for count in counts):
         return [None] * 4
-    # m is the count of one line period, and x / 65536 = m * DEAD_TIME / 2^32 is the product of
-    # the measured rate and the dead time when DEAD_TIME = round(2^32 * tau / T_line). The host
+    # m is the count of one line period, and x / 65536 = m * DEAD_TIME / 2^20 is the product of
+    # the measured rate and the dead time when DEAD_TIME = round(2^20 * tau / T_line). The host
     # rewrites DEAD_TIME whenever the line period changes.
     m = sum(counts)
-    x = min((m * dead_time) >> 16, 0x7FFF)
+    x = dead_time_product(m, dead_time)
     f1 = exp_factor(x)
     f2 = exp_factor((x * f1) >> 14)
     f3 = exp_factor((x * f2) >> 14)

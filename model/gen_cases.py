@@ -270,7 +270,7 @@ def case_workload():
     case = Case("workload", 101)
     coinc = 16
     hot = [(5, 3), (17, 6), (28, 1), (40, 2), (51, 5), (60, 7)]
-    start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0xFFFF), (SCALE, 0x5000)])
+    start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0010), (SCALE, 0x5000)])
     triggers = [start + 2500 * (index + 1) for index in range(9)]
     paired_traffic(case, start, triggers[-1] + 40, 1.0, bands_for(triggers, coinc), hot=hot)
     for trigger in triggers:
@@ -300,7 +300,7 @@ def case_idle():
 def case_partial():
     case = Case("partial", 103)
     coinc = 20
-    start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x8000), (SCALE, 0x4000)])
+    start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0008), (SCALE, 0x4000)])
     triggers = [start + 10000 * (index + 1) for index in range(3)]
     paired_traffic(case, start, triggers[-1] + 40, 0.25, bands_for(triggers, coinc))
     for trigger in triggers:
@@ -605,7 +605,7 @@ def case_boundary():
 # Counts for a line's lane 1 pixel whose bin 2 product needs the carry from bit 3 of the scale
 # adder at its bit 7, found with booth_model.py at that line's dead time and scale. Pixel (42, 7)
 # takes them instead of (48, 0), whose row 0 sum would leave the TDI after the last line.
-CARRY_COUNTS = {(3, 42): [27, 24, 362, 10], (3, 48): [0, 0, 0, 0]}
+CARRY_COUNTS = {(3, 42): [27, 24, 166, 10], (3, 48): [0, 0, 0, 0]}
 
 
 def case_trigger():
@@ -617,8 +617,8 @@ def case_trigger():
 
     # Each line has its own dead time and scale, chosen so that the Booth digits of SCALE and the
     # carries of the gain and scaling products vary between lines.
-    settings = [(0x0000, 0xB20A), (0x2F41, 0x2163), (0x8000, 0x88EA), (0xFFFF, 0x248A),
-                (0x1000, 0xBE62), (0xC3A5, 0x99F9), (0x5A5A, 0x2E9F), (0xE001, 0x7754)]
+    settings = [(0x0000, 0xB20A), (0x0003, 0x2163), (0x0008, 0x88EA), (0x003B, 0x248A),
+                (0x0001, 0xBE62), (0x000C, 0x99F9), (0x0006, 0x2E9F), (0x000E, 0x7754)]
     registers = thresholds + [(COINC_TIME, 12), (DEAD_TIME, settings[0][0]), (SCALE, settings[0][1])]
     start = preamble(case, designed + pixels, registers, style="unit")
     triggers = [start + 1000 * (index + 1) for index in range(8)]
@@ -869,7 +869,7 @@ def spread_totals(dead_time, budget):
     """
     costs = {}
     for m in range(1, 1 << 16):
-        x = min((m * dead_time) >> 16, 0x7FFF)
+        x = model.dead_time_product(m, dead_time)
         costs.setdefault(x, m)
     rows = {x: exp_rows(x) for x in costs}
     covered = exp_rows(0) | exp_rows(0x7FFF)
@@ -904,7 +904,7 @@ def case_errors():
                  [(column, row) for column in range(36, 62, 2) for row in range(0, 8, 2)]
     spread = [(column, 7) for column in range(0, 64, 2)]
     start = preamble(case, [(5, 7), (5, 6)] + background + spread,
-                     thresholds + [(COINC_TIME, 12), (DEAD_TIME, 0xFFFF)], style="unit")
+                     thresholds + [(COINC_TIME, 12), (DEAD_TIME, 0x0010)], style="unit")
     rng = case.random
 
     # early triggers
@@ -935,7 +935,7 @@ def case_errors():
 
     # Dead-time spread on row 7, so that the three EXP iterations read many table rows. One lane
     # at a time keeps the window below its depth.
-    totals, _ = spread_totals(0xFFFF, SPREAD_BUDGET)
+    totals, _ = spread_totals(0x0010, SPREAD_BUDGET)
     columns = [column for pair in zip(range(0, 32, 2), range(32, 64, 2)) for column in pair]
     cycle = case.cursor + 20
     for column, total in zip(columns, sorted(totals)):

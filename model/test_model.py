@@ -50,7 +50,7 @@ def check_dead_time(correct):
     assert correct([1, 2, 3, 4], 0, 0x4000) == [1, 2, 3, 4]
     assert correct([10, 0, 0, 0], 0, 0x8000) == [20, 0, 0, 0]
     assert correct([0, 1000, 65535, 0], 0xFFFF, 0x4000) == [0, 3127, 65535, 0]
-    assert correct([100, 200, 300, 400], 0x4000, 0x4000) == [100, 200, 301, 401]
+    assert correct([100, 200, 300, 400], 0x0004, 0x4000) == [100, 200, 301, 401]
 
 
 def check_crc(crc16):
@@ -83,7 +83,7 @@ def check_spread(totals, rows):
 
 
 def test_dead_time_spread():
-    check_spread(*gen_cases.spread_totals(0xFFFF, gen_cases.SPREAD_BUDGET))
+    check_spread(*gen_cases.spread_totals(0x0010, gen_cases.SPREAD_BUDGET))
 
 
 def test_dead_time():
@@ -249,9 +249,9 @@ def test_booth_model():
             assert booth_model.multiply(a, b, a_width, b_width) == a * b
 
     # the trigger case's carry counts reach the scale adder's bit 7 term
-    dead_time, scale = 0xFFFF, 0x248A
+    dead_time, scale = 0x003B, 0x248A
     counts = gen_cases.CARRY_COUNTS[(3, 42)]
-    x = min((sum(counts) * dead_time) >> 16, 0x7FFF)
+    x = model.dead_time_product(sum(counts), dead_time)
     f3 = model.exp_factor((x * model.exp_factor((x * model.exp_factor(x)) >> 14)) >> 14)
     gain = (f3 * scale) >> 14
     expected = model.correct_counts(counts, dead_time, scale)[2]

@@ -290,7 +290,7 @@ module line_proc (
     end
   end
 
-  // 2: x = min((m * DEAD_TIME) >> 16, 0x7FFF)
+  // 2: x = min((m * DEAD_TIME) >> 4, 0x7FFF)
   logic [33:0] dead_product;
   logic [14:0] x_stage [2:7];
 
@@ -305,7 +305,7 @@ module line_proc (
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
-      x_stage[2] <= (|dead_product[33:31]) ? 15'h7FFF : dead_product[30:16];
+      x_stage[2] <= (|dead_product[33:19]) ? 15'h7FFF : dead_product[18:4];
     end
   end
 
