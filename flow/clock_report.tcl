@@ -5,7 +5,7 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
 # Routed wires are extracted, placed ones estimated
-if {[grt::have_routes] || [string match 5_* $stage]} {
+if {[grt::have_routes] || [regexp {^[56]_} $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/${stage}_clock_report.spef

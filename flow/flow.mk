@@ -8,13 +8,14 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
 
 # ORFS copies the SDC away from its folder, so it gets one with the shared file read in
 FLOW_SDC = $(FLOW_WORK)/cordoba_func_flow.sdc
+FLOW_TREE_SDC = $(FLOW_WORK)/cordoba_func_flow_tree.sdc
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_TREE_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
 .PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages \
-  cts route finish sealring routed-image
+  cts route eco finish sealring routed-image
 
 # A stage result older than one of its own scripts is removed, so that make restarts there
 define remove_if_older
@@ -40,6 +41,10 @@ endef
 $(FLOW_SDC): $(FLOW_ROOT)/constraints/cordoba_func.sdc $(FLOW_ROOT)/constraints/cordoba_functional.tcl
 	mkdir -p $(FLOW_WORK)
 	sed -e '/^source /r $(FLOW_ROOT)/constraints/cordoba_functional.tcl' -e '/^source /d' $< > $@
+
+# From the tree on, the flow adds its own exception for the forwarded clock
+$(FLOW_TREE_SDC): $(FLOW_SDC) $(FLOW_ROOT)/constraints/cordoba_flow.tcl
+	cat $^ > $@
 
 synth: $(FLOW_SDC) stale-stages
 	$(ORFS) synth
@@ -77,7 +82,7 @@ layout-image:
 	  -rd png=$(FLOW_WORK)/cordoba_chip_placed.png
 
 # The tree starts from the repaired placement, which the stock flow leaves aside
-cts: $(FLOW_SDC) stale-stages
+cts: $(FLOW_SDC) $(FLOW_TREE_SDC) stale-stages
 	$(ORFS) place_repair_timing
 	@if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
 	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
@@ -92,8 +97,23 @@ route: cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_slow LANE_CORNER=slow LANE_STAGE=5_route
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_fast LANE_CORNER=fast LANE_STAGE=5_route
 
-finish: route
-	$(ORFS) finish
+# Timing ECO on the routed database, in a variant of its own so that the routed stage is kept
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
+
+eco: route
+	for folder in results logs reports objects; do \
+	  rm -rf $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
+	  cp -a $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT) $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
+	done
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+
+finish: eco
+	$(ORFS_ECO) finish
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_2_clock_report CLOCK_REPORT_DB=6_final.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_slow LANE_CORNER=slow LANE_STAGE=6_final
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_fast LANE_CORNER=fast LANE_STAGE=6_final
 
 # Seal ring in the top cell of the final GDS, around the die
 # The kit's script hands its width to the cell's Y extent and its height to the X extent, so the
@@ -101,9 +121,9 @@ finish: route
 DIE_SIZE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_ROOT)/flow/config.mk))
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-sealring: $(FLOW_RESULTS)/6_final_sealed.gds
+sealring: $(ECO_RESULTS)/6_final_sealed.gds
 
-$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd input=$< -rd output=$@
 

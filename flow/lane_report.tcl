@@ -11,7 +11,7 @@ set prefix [string index $stage 0]
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(RESULTS_DIR)/[expr {$prefix == 3 ? "3_place" : $stage}].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$prefix == 5} {
+if {$prefix >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {

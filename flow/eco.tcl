@@ -1,0 +1,115 @@
+# Timing ECO on the routed database, with extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# Sign-off's own extraction is read where it exists, one file a corner. Otherwise the flow's
+# rules are extracted once and serve both corners.
+proc read_parasitics {} {
+  set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+  if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
+    read_spef -corner slow $spef_dir/slow.spef
+    read_spef -corner fast $spef_dir/fast.spef
+    return "sign-off"
+  }
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_input.spef
+  read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+  return "flow"
+}
+set source [read_parasitics]
+utl::info FLW 920 "ECO parasitics from the $source extraction."
+
+set report $::env(REPORTS_DIR)/5_eco_timing.rpt
+proc record {report label} {
+  set stream [open $report a]
+  puts $stream $label
+  close $stream
+  foreach corner {slow fast} {
+    report_worst_slack -max -corner $corner -digits 3 >> $report
+    report_worst_slack -min -corner $corner -digits 3 >> $report
+  }
+  report_tns -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+file delete $report
+record $report "Before the ECO"
+
+set locations {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair
+# Electrical faults and hold first, with the margin that the tree stage used, then setup without
+# giving hold back
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -skip_last_gasp -verbose
+
+# Legalize only what changed
+# Unchanged cells are locked, so that only new and resized cells move.
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
+      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins were added or moved are taken up
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 921 "ECO touched [dict size $touched] nets."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Timing after the ECO, extracted again
+read_parasitics
+record $report "After the ECO"
+puts [exec cat $report]
