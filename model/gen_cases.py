@@ -510,7 +510,7 @@ def case_coinc():
         case.trigger(trigger)
 
     # window overflow at the longest coincidence time
-    case.at(triggers[-1] + 500)
+    case.at(reference_pairs(case, triggers[-1] + 500))
     case.read(WINDOW_FULL)
     case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
@@ -977,6 +977,40 @@ def case_errors():
     case.end = case.cursor + 10
     case.options = {"window_full_from": overflow}
     return case
+
+
+# Directed stimulus
+
+def reference_pairs(case, cycle):
+    """Neighbor pairs 20 ns apart at COINC_TIME 10 and 80 ns apart at COINC_TIME 32, each next to a
+    pair one unit further apart, on one lane and across the lanes, at many lane-to-core phases.
+
+    Every pixel is on row 7, so each pair shows in the packet of its own pass. A merged pair counts
+    once in bin 1 (100 + 60), and a pair left apart counts twice in bin 0.
+    """
+    kinds = [((27, 7), (28, 7)), ((24, 7), (25, 7)), ((31, 7), (32, 7))]
+
+    def pairs(cycle, gap, fine_after):
+        for repeat in range(8):
+            for first, second in kinds:
+                for fine in (0, fine_after):
+                    case.event(cycle, first[0], first[1], 100, 0)
+                    case.event(cycle + gap, second[0], second[1], 60, fine)
+                    cycle += 13 + (repeat + fine) % 3
+        return cycle
+
+    case.at(cycle)
+    case.write(COINC_TIME, 10)
+    cycle = pairs(case.cursor + 40, 1, 3)
+    first = cycle + 60
+    case.trigger(first)
+
+    case.at(first + 30)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
+    cycle = pairs(case.cursor + 40, 4, 1)
+    second = max(cycle + 60, first + 520)
+    case.trigger(second)
+    return second + 500
 
 
 CASES = [case_workload, case_idle, case_partial, case_config, case_coinc, case_counters, case_boundary,
