@@ -588,7 +588,7 @@ def case_boundary():
         cycle += 3
     for index, trigger in enumerate(triggers):
         case.trigger(trigger, phase=index % 4)
-    case.at(triggers[-1] + 500)
+    case.at(swap_stream(case, triggers[-1] + 500))
     read_all(case, [LOST_EVENTS, SATURATIONS, DISCARDED, EVENTS_LO])
     case.end = case.cursor + 10
     case.options = {"allow_floating": boundary}
@@ -1012,6 +1012,38 @@ def reference_pairs(case, cycle):
     case.trigger(second)
     return second + 500
 
+
+SWAP_ENERGY = [0x20, 0x50, 0x90, 0xD0]
+SWAP_SPACING = 487
+SWAP_ROUNDS = 6
+
+
+def swap_stream(case, cycle):
+    """Pixel (0,7) takes nine hits early in a line and then one hit in every lane cycle through
+    the trigger. Six rounds of four triggers, one at each output clock phase, then two flush
+    triggers.
+
+    Fine times 7 and 0 in turn let two entries expire at one step of the reference, so hits reach
+    the counter back to back as well as 2 and 3 cycles apart. With triggers 487 lane cycles apart,
+    each round moves the acceptance by about 6.4 ns against the lane cycles, and every other round
+    swaps the fine times, so that across the rounds a hit meets every cycle near the swap at each
+    phase. Trigger i counts in bin i mod 4, so that its conservation group spans lines L and L + 1
+    only, and the word of line L + 2, which reads the same buffer again, stays exact.
+    """
+    pixel = (0, 7)
+    count = 4 * SWAP_ROUNDS
+    triggers = [cycle + SWAP_SPACING * (index + 1) for index in range(count + 2)]
+    for index, trigger in enumerate(triggers[:count]):
+        energy = raw_for(case, pixel, SWAP_ENERGY[index % 4])
+        for hit in range(9):
+            case.event(trigger - 120 + 3 * hit, pixel[0], pixel[1], energy, hit % 8)
+        swapped = (index // 4) % 2
+        for step in range(-24, 7):
+            case.event(trigger + step, pixel[0], pixel[1], energy, 7 if (step + swapped) % 2 == 0 else 0)
+        case.trigger(trigger, phase=index % 4)
+    for trigger in triggers[count:]:
+        case.trigger(trigger)
+    return triggers[-1] + 500
 
 CASES = [case_workload, case_idle, case_partial, case_config, case_coinc, case_counters, case_boundary,
          case_trigger, case_resets, case_bist, case_errors]
