@@ -759,6 +759,7 @@ def case_resets():
             break
         cycle = case.cursor + 40 + extra * 3
         case.reset(cycle, (5, 8, 10)[extra])
+    lane_reset_window(case, case.cursor + 40)
     case.end = case.cursor + 10
     case.options = {"sacrificial": sacrificial}
     return case
@@ -1011,6 +1012,41 @@ def reference_pairs(case, cycle):
     second = max(cycle + 60, first + 520)
     case.trigger(second)
     return second + 500
+
+
+# Lane-local time of about 51.2 us, so that the stamps before and after a LANE_RESET meet
+LANE_RESET_HOLD = 0xA00 + 10
+
+
+def lane_reset_window(case, cycle):
+    """A lane 1 hit stamped about 0x5000 sits in the window when LANE_RESET arrives. Its neighbor
+    comes at the same lane-local time after the reset, one unit later, between two triggers.
+
+    The reset must flush the old hit into the line that is open at the reset. An entry left in the
+    window looks younger than the restarted reference, stays until the lane time reaches 0x5000
+    again, merges with the neighbor (150 + 140 is bin 1) and is counted a line later.
+    """
+    old, new = (44, 7), (45, 7)
+    case.at(cycle)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
+    for column, row in (old, new):
+        case.cal(1, ((column & 31) << 3) | row, 0x0100, 0)
+    start = case.config(model.header_word(case.chip_id, OP_COMMAND, LANE_RESET), at=case.cursor + 40)
+
+    # The header follows the hit by three lane cycles, which keeps the hit served and still in
+    # the window at the longest coincidence time.
+    hit = start + LANE_RESET_HOLD
+    case.event(hit, old[0], old[1], 150, 2)
+    reset = case.config(model.header_word(case.chip_id, OP_COMMAND, LANE_RESET), at=hit + 3)
+    first = reset + 200
+    case.trigger(first)
+    neighbor = reset + LANE_RESET_HOLD + 1
+    case.event(neighbor, new[0], new[1], 140, 3)
+    second = neighbor + 200
+    case.trigger(second)
+    case.at(second + 520)
+    read_all(case, [LINE_NUMBER, WINDOW_FULL, EVENTS_LO])
+    case.write(COINC_TIME, 12)
 
 
 SWAP_ENERGY = [0x20, 0x50, 0x90, 0xD0]
