@@ -90,6 +90,42 @@ def test_dead_time():
     check_dead_time(model.correct_counts)
 
 
+# DEAD_TIME is round(65536 tau / T_line), so one pixel rate gives one corrected rate at every line
+# rate. A pixel at 500,000 counts/s with tau 200 ns gives m = 25 at 20 kHz and m = 50 at 10 kHz,
+# and the paralyzable inversion of m tau / T = 0.1 is a factor of 1.118 (559,000 counts/s).
+DEAD_TIME_RATE = 500000
+DEAD_TIME_TAU = 200e-9
+DEAD_TIME_LINES = (20000, 10000)
+DEAD_TIME_TRUE = 559000
+
+
+def dead_time_setting(line_rate):
+    return int(round(65536 * DEAD_TIME_TAU * line_rate))
+
+
+def corrected_rate(correct, line_rate, dead_time):
+    m = DEAD_TIME_RATE // line_rate
+    return correct([m, 0, 0, 0], dead_time, 0x4000)[0] * line_rate
+
+
+def check_dead_time_setting(correct):
+    # Truncation costs up to one count a line, which is the bound at the faster line rate.
+    bound = max(DEAD_TIME_LINES)
+    assert [dead_time_setting(rate) for rate in DEAD_TIME_LINES] == [262, 131]
+    rates = [corrected_rate(correct, rate, dead_time_setting(rate)) for rate in DEAD_TIME_LINES]
+    assert abs(rates[0] - rates[1]) <= bound, rates
+    assert all(abs(rate - DEAD_TIME_TRUE) <= bound for rate in rates), rates
+
+    # one DEAD_TIME for both line rates must not agree
+    fixed = dead_time_setting(DEAD_TIME_LINES[0])
+    old = [corrected_rate(correct, rate, fixed) for rate in DEAD_TIME_LINES]
+    assert abs(old[0] - old[1]) > bound, old
+
+
+def test_dead_time_setting():
+    check_dead_time_setting(model.correct_counts)
+
+
 def test_crc():
     check_crc(model.crc16)
 
@@ -215,6 +251,8 @@ def test_checks_catch_faults():
     shifted[64] += 1
     expect_failure(check_exp_table, shifted, model.exp_factor)
     expect_failure(check_dead_time, lambda counts, dead_time, scale: model.correct_counts(counts, dead_time, 0x4000))
+    expect_failure(check_dead_time_setting,
+                   lambda counts, dead_time, scale: model.correct_counts(counts, dead_time_setting(20000), scale))
     expect_failure(check_exp_row_bound, lambda y: min(2 * model.exp_factor(y), 0xFFFF))
     expect_failure(check_spread, *gen_cases.spread_totals(0xFFFF, gen_cases.SPREAD_BUDGET // 4))
 
