@@ -517,7 +517,7 @@ def case_coinc():
         case.trigger(trigger)
 
     # window overflow at the longest coincidence time
-    case.at(triggers[-1] + 500)
+    case.at(reference_pairs(case, triggers[-1] + 500))
     case.read(WINDOW_FULL)
     case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
@@ -595,7 +595,7 @@ def case_boundary():
         cycle += 3
     for index, trigger in enumerate(triggers):
         case.trigger(trigger, phase=index % 4)
-    case.at(triggers[-1] + 500)
+    case.at(swap_stream(case, triggers[-1] + 500))
     read_all(case, [LOST_EVENTS, SATURATIONS, DISCARDED, EVENTS_LO])
     case.end = case.cursor + 10
     case.options = {"allow_floating": boundary}
@@ -766,6 +766,7 @@ def case_resets():
             break
         cycle = case.cursor + 40 + extra * 3
         case.reset(cycle, (5, 8, 10)[extra])
+    lane_reset_window(case, case.cursor + 40)
     case.end = case.cursor + 10
     case.options = {"sacrificial": sacrificial}
     return case
@@ -984,6 +985,107 @@ def case_errors():
     case.options = {"window_full_from": overflow}
     return case
 
+
+# Directed stimulus
+
+def reference_pairs(case, cycle):
+    """Neighbor pairs 20 ns apart at COINC_TIME 10 and 80 ns apart at COINC_TIME 32, each next to a
+    pair one unit further apart, on one lane and across the lanes, at many lane-to-core phases.
+
+    Every pixel is on row 7, so each pair shows in the packet of its own pass. A merged pair counts
+    once in bin 1 (100 + 60), and a pair left apart counts twice in bin 0.
+    """
+    kinds = [((27, 7), (28, 7)), ((24, 7), (25, 7)), ((31, 7), (32, 7))]
+
+    def pairs(cycle, gap, fine_after):
+        for repeat in range(8):
+            for first, second in kinds:
+                for fine in (0, fine_after):
+                    case.event(cycle, first[0], first[1], 100, 0)
+                    case.event(cycle + gap, second[0], second[1], 60, fine)
+                    cycle += 13 + (repeat + fine) % 3
+        return cycle
+
+    case.at(cycle)
+    case.write(COINC_TIME, 10)
+    cycle = pairs(case.cursor + 40, 1, 3)
+    first = cycle + 60
+    case.trigger(first)
+
+    case.at(first + 30)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
+    cycle = pairs(case.cursor + 40, 4, 1)
+    second = max(cycle + 60, first + 520)
+    case.trigger(second)
+    return second + 500
+
+
+# Lane-local time of about 51.2 us, so that the stamps before and after a LANE_RESET meet
+LANE_RESET_HOLD = 0xA00 + 10
+
+
+def lane_reset_window(case, cycle):
+    """A lane 1 hit stamped about 0x5000 sits in the window when LANE_RESET arrives. Its neighbor
+    comes at the same lane-local time after the reset, one unit later, between two triggers.
+
+    The reset must flush the old hit into the line that is open at the reset. An entry left in the
+    window looks younger than the restarted reference, stays until the lane time reaches 0x5000
+    again, merges with the neighbor (150 + 140 is bin 1) and is counted a line later.
+    """
+    old, new = (44, 7), (45, 7)
+    case.at(cycle)
+    case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
+    for column, row in (old, new):
+        case.cal(1, ((column & 31) << 3) | row, 0x0100, 0)
+    start = case.config(model.header_word(case.chip_id, OP_COMMAND, LANE_RESET), at=case.cursor + 40)
+
+    # The header follows the hit by three lane cycles, which keeps the hit served and still in
+    # the window at the longest coincidence time.
+    hit = start + LANE_RESET_HOLD
+    case.event(hit, old[0], old[1], 150, 2)
+    reset = case.config(model.header_word(case.chip_id, OP_COMMAND, LANE_RESET), at=hit + 3)
+    first = reset + 200
+    case.trigger(first)
+    neighbor = reset + LANE_RESET_HOLD + 1
+    case.event(neighbor, new[0], new[1], 140, 3)
+    second = neighbor + 200
+    case.trigger(second)
+    case.at(second + 520)
+    read_all(case, [LINE_NUMBER, WINDOW_FULL, EVENTS_LO])
+    case.write(COINC_TIME, 12)
+
+
+SWAP_ENERGY = [0x20, 0x50, 0x90, 0xD0]
+SWAP_SPACING = 487
+SWAP_ROUNDS = 6
+
+
+def swap_stream(case, cycle):
+    """Pixel (0,7) takes nine hits early in a line and then one hit in every lane cycle through
+    the trigger. Six rounds of four triggers, one at each output clock phase, then two flush
+    triggers.
+
+    Fine times 7 and 0 in turn let two entries expire at one step of the reference, so hits reach
+    the counter back to back as well as 2 and 3 cycles apart. With triggers 487 lane cycles apart,
+    each round moves the acceptance by about 6.4 ns against the lane cycles, and every other round
+    swaps the fine times, so that across the rounds a hit meets every cycle near the swap at each
+    phase. Trigger i counts in bin i mod 4, so that its conservation group spans lines L and L + 1
+    only, and the word of line L + 2, which reads the same buffer again, stays exact.
+    """
+    pixel = (0, 7)
+    count = 4 * SWAP_ROUNDS
+    triggers = [cycle + SWAP_SPACING * (index + 1) for index in range(count + 2)]
+    for index, trigger in enumerate(triggers[:count]):
+        energy = raw_for(case, pixel, SWAP_ENERGY[index % 4])
+        for hit in range(9):
+            case.event(trigger - 120 + 3 * hit, pixel[0], pixel[1], energy, hit % 8)
+        swapped = (index // 4) % 2
+        for step in range(-24, 7):
+            case.event(trigger + step, pixel[0], pixel[1], energy, 7 if (step + swapped) % 2 == 0 else 0)
+        case.trigger(trigger, phase=index % 4)
+    for trigger in triggers[count:]:
+        case.trigger(trigger)
+    return triggers[-1] + 500
 
 CASES = [case_workload, case_idle, case_partial, case_config, case_coinc, case_counters, case_boundary,
          case_trigger, case_resets, case_bist, case_errors]
