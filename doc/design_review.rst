@@ -6,7 +6,8 @@ across the whole chip: the budgets (rows B), limits, errors and mode changes (ro
 ordinary operation (rows O). The first review of ordinary operation stopped early with the latency
 fault of B1 as its one readable finding, and a second one ran on the corrected architecture.
 Rows S1 to S10 were found while the specification was written, by working cases through the
-interface and the planned split into units, and row S11 in the placement run.
+interface and the planned split into units, and row S11 in the placement run. Rows R1 to R5 come
+from a second reading of the plan against the requirements.
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
 run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
@@ -257,10 +258,11 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
        pass that the clear then wipes, and it is counted neither as a line nor in
        IGNORED_TRIGGERS.
      - low
-     - Open. The host sends no trigger while a clear it has sent is pending, as the *Cordoba-TDI
-       integration notes* ask. The fix is to block acceptance while a clear is pending.
-     - No test targets that cycle.
-     - Not covered.
+     - Fixed. While a clear is decoded, held or acting, no trigger is accepted, and such a
+       trigger is counted in IGNORED_TRIGGERS.
+     - ``test=trigger``: 13 rounds with a trigger from 6 cycles before to 6 after the packet
+       end, and the trigger balance (edges = lines + IGNORED_TRIGGERS) in every run
+     - Failed at -3 cycles before the fix; passes in the RTL bench.
    * - S11
      - The bin_counter logic is placed in the centre of the die, away from its count-buffer
        macros at the two ends, so the 1.3 mm paths to the buffers rest on repair buffers.
@@ -269,3 +271,51 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
        clock tree work.
      - Placement run 9 (placed.png in the run records), core setup +0.09 ns.
      - Seen in placement; not fixed.
+   * - R1
+     - The window's time reference lags the lane count by a fixed offset that ignores the FIFO,
+       calibration, gain multiply and merge. At COINC_TIME 10, hits 20 ns apart on neighbors of
+       one lane would leave the window before the second reaches it and be counted apart.
+     - high
+     - Already handled. The reference is sampled with each pop and delayed by the same six
+       cycles as the events, so it reaches the compare with the event it belongs to and never
+       passes an event still in flight (the *Cordoba-TDI specification*, section Event merge).
+     - ``test=coinc``: pairs 20 ns and 80 ns apart beside pairs one unit further, on one lane
+       and across lanes, at several lane phases
+     - Passes in the RTL bench. A reference one lane cycle early fails it.
+   * - R2
+     - A LANE_RESET restarts the lane time while the window keeps its entries. An entry stamped
+       near 0x5000 then looks newer than the reference, stays about 51 us, and merges with a
+       hit after the reset or is counted a line late.
+     - high
+     - Fixed. A lane reset flushes every entry into the open buffer, one a cycle, before the
+       core side of the FIFO is released.
+     - ``test=resets`` (both runs): a hit stamped about 0x5000 at the reset and its neighbor
+       after it
+     - Failed before the fix; passes in the RTL bench.
+   * - R3
+     - The latency budget lets the pass read column 0 one cycle after the swap, before the last
+       write of a hit in flight has reached the macro.
+     - high
+     - Already handled. The pass reads through the same forwarding registers as the hits, so a
+       write still in flight at the swap is forwarded into the first closed-buffer read at every
+       output phase (the *Cordoba-TDI specification*, section Binning and counting).
+     - ``test=boundary``: a hit on one pixel in every lane cycle around 24 triggers, six at each
+       output phase
+     - Passes in the RTL bench. Dropping the second forwarded write fails it.
+   * - R4
+     - The dead-time product uses the count of one line as a rate. The arithmetic also divided
+       by 2^32, so no realistic dead time could be set in 16 bits.
+     - high
+     - Fixed. x = (m x DEAD_TIME) >> 4, and DEAD_TIME = round(2^20 x tau / T_line), rewritten by
+       the host when the line period changes (4194 at 20 kHz and 2097 at 10 kHz for 200 ns).
+     - ``model/test_model.py``: equal corrected rates at 20 and 10 kHz, near the paralyzable
+       559,000 counts/s
+     - Failed before the fix; passes. The RTL follows the model in every bench run.
+   * - R5
+     - After ``rst_n`` the event path opened before calibration was loaded, so lines were binned
+       with unknown gains and reported complete with a valid CRC.
+     - high
+     - Fixed. The path is stopped from ``rst_n`` until the host has loaded calibration and
+       issued DATAPATH_CLEAR, as after BIST.
+     - ``test=resets`` (both runs): events after reset and before the clear are lost and counted
+     - Failed before the fix; passes in the RTL bench.
