@@ -866,7 +866,15 @@ Line processor                               about 16,000         unit synthesis
 BIST controller and collars                  2,500                estimate
 Each other unit                              2,000 or less        estimate
 Chosen ``WINDOW_DEPTH``                      8                    first synthesis sweep
-Whole chip at the chosen depth               32,162 logic cells   first synthesis (measured)
+Whole chip at the chosen depth               31,792 logic cells   synthesis of the frozen RTL
 ============================================ ==================== ============================
 
 The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that formed the dead-time product with a shift of 4, which
+closed the second reading of the plan (the *Cordoba-TDI design review*, rows R1 to R5 and S10).
+The first full pass of the layout is built from it. A later RTL change needs a reason from a
+report, a review row or a failing test, and the commit that makes it names that reason.

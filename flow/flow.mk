@@ -14,23 +14,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_TREE_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages \
+.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff \
   cts route eco finish sealring routed-image
 
-# A stage result older than one of its own scripts is removed, so that make restarts there
-define remove_if_older
-	@if [ -e $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_RESULTS)/$(1))" ]; then \
-	  echo "$(1) is older than its scripts, removed"; rm -f $(FLOW_RESULTS)/$(1); fi
-endef
-
-stale-stages:
-	$(call remove_if_older,1_1_yosys_canonicalize.rtlil,$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl)
-	$(call remove_if_older,2_1_floorplan.odb,$(FLOW_ROOT)/flow/scan_replace.tcl)
-	$(call remove_if_older,2_4_floorplan_pdn.odb,$(FLOW_ROOT)/flow/pdn_check.tcl)
-	$(call remove_if_older,3_3_place_gp.odb,$(FLOW_ROOT)/flow/scan_stitch.tcl)
-	$(call remove_if_older,3_6_place_repair_timing.odb,$(FLOW_ROOT)/flow/place_report.tcl)
-	$(call remove_if_older,4_1_cts.odb,$(FLOW_ROOT)/flow/cts_repair.tcl)
-	$(call remove_if_older,5_1_grt.odb,$(FLOW_ROOT)/flow/route_setup.tcl)
+# Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
+stale-stages: $(FLOW_SDC) $(FLOW_TREE_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	STAGE_FIRST="$(FLOW_SDC) $(FLOW_TREE_SDC)" $(FLOW_ROOT)/flow/stage_inputs.sh $(FLOW_RESULTS) \
+	  $(wildcard $(ECO_RESULTS))
 
 # Any name in the SDC that matches nothing stops the flow
 define check_sdc_names
@@ -103,6 +94,9 @@ ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(OR
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
 
 eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/eco.tcl
 	for folder in results logs reports objects; do \
 	  rm -rf $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
 	  cp -a $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT) $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
@@ -136,3 +130,21 @@ routed-image:
 flow-clean:
 	$(ORFS) clean_all
 
+
+# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
+HANDOFF_DIR = $(FLOW_ROOT)/build/handoff
+HANDOFF_GDS = $(ECO_RESULTS)/6_final_filled.gds
+
+handoff: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cordoba_chip.gds
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/cordoba_chip.spef
+	for mode in func shift bist; do \
+	  sed -e '/^source /r $(FLOW_ROOT)/constraints/cordoba_functional.tcl' -e '/^source /d' \
+	    $(FLOW_ROOT)/constraints/cordoba_$$mode.sdc > $(HANDOFF_DIR)/cordoba_chip_$$mode.sdc; \
+	done
+	ls -l $(HANDOFF_DIR)

@@ -3,10 +3,21 @@ include = "signoff/cordoba_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant; its timing ECO writes the final stages under variant_eco
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/cordoba_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cordoba_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cordoba_chip/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/cordoba_chip/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final_filled.gds"
+
+# full load: the workload run while its events are offered
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 # pad cells take their timing and models from the kit's I/O library
 [[corner]]
