@@ -1,0 +1,14 @@
+// Clock gate model for the Liberty-derived cell models, which leave out its state table
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+  reg    enable_latched;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
