@@ -223,3 +223,141 @@ wrong clock, a latch whose reset is not tied high, a rising to falling edge step
 ends on a synchronizer's first stage. The check fails when a database is missing. It was seen to
 fail on a copy of the placed database with ``u_bin_a0`` turned to R90, and on a copy with the first
 lockup latch removed and its flops joined directly.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` shifts a pattern through all eight chains of a chip database at once.
+OpenROAD writes the netlist from the database without the physical-only cells (pad fillers, bond
+pads, corners, fill, taps and diodes), and ``scripts/scan_shift_trace.tcl`` first follows every
+chain of ``3_scan_chains.txt`` through the database. Each listed element must take its scan input
+from the element before it, through buffers only, the first one from its ``lane0_data`` or
+``lane1_data`` pad and the output mux from the last one, and the listing must hold every scan
+flop. Icarus then runs ``scripts/scan_shift_tb.v`` on the netlist with the kit's cell and SRAM
+models. The run copy of the cell models drops their specify blocks, which made the run six times
+slower, and gives flop outputs 100 ps, because with zero delay a flop behind a clock gate or tree
+buffer samples its neighbours' new values.
+
+The bench holds ``test_mode`` and ``scan_en`` high, resets the chip and clocks ``core_clk`` at
+40 ns with ``lane_clk`` low. A pseudo-random pattern of twice the longest chain plus 100 bits goes
+in on the eight scan inputs, then ``scan_en`` falls for one clock, and the unload shifts a fresh
+pattern in behind the captured bits. Scan inputs change 10 ns before the rising edge and outputs
+are strobed 5 ns before it. A falling-edge flop at the head of a chain and a rising-edge one then
+both take a bit at their next edge, so every chain returns its input delayed by exactly its flop
+count. Lockup latches open in the half period in which their neighbours hold and add no shift
+cycle. The script takes the chain lengths from the listing. The check fails when a chain's output
+differs from its delayed input at any load or unload bit, or when the trace finds a problem. For
+a failing chain the bench also reports the delay at which the chain does match. Captured bits
+that differ from the loaded pattern, and captured unknowns, are reported but not judged.
+
+The inputs come from ``SCAN_DB`` (default ``6_final.odb``) and ``SCAN_CHAINS``, and the run takes
+under four minutes on one thread. On ``3_place.odb`` it gave:
+
+======= ====== ======== ============ ================ ================
+Chain   Flops  Lockups  Load checked Captured changed Captured unknown
+======= ====== ======== ============ ================ ================
+0       523    4        626 bits     213              88
+1       524    0        625 bits     237              7
+2       524    0        625 bits     219              50
+3       524    0        625 bits     176              11
+4       523    0        626 bits     263              23
+5       524    0        625 bits     221              36
+6       524    1        625 bits     192              81
+7       524    0        625 bits     262              0
+======= ====== ======== ============ ================ ================
+
+Every chain returned the pattern at its listed length with no miss, and so did the 100 or 101
+unload bits behind the captured ones. ``scripts/make_bad_scan_inputs.sh`` writes two faulty
+inputs. With the tenth flop of chain 3 left out of the listing, chain 3 missed 310 of 626 load
+bits and matched only at a delay of 524, and the trace reported the broken link. With the scan
+inputs of two neighbouring flops of chain 2 swapped in a copy of the database, so that one of
+them feeds itself, chain 2 matched only at 523 and the trace found the flop that drives its own
+scan input. The captured unknowns come from the SRAM outputs and whatever they feed, since the
+macro models start unknown.
+
+Power ratios
+------------
+
+``scripts/power_ratio.sh`` measures standard-cell power in the idle and partial-load runs of the
+testbench against the full-load run (``+test=idle``, ``+test=partial`` and ``+test=workload``),
+on the netlist written from the database. Verilator builds the testbench with cell models that
+Yosys derives from the typical Liberty, a clock gate model of our own (the Liberty state table
+gives none), plain pad models and the kit's SRAM models. ``scripts/power_ratio_top.sv`` wraps the
+testbench, dumps SAIF from the ``dut`` instance over a window, and counts the core cycles in
+which each macro port has its ``MEN`` asserted, and those without a read or write.
+
+The window of a loaded run runs from its first to its last line trigger, which is 8 line periods
+of the workload and 2 of the partial run (400 us each, lane cycles 4580 to 24580 and 12080 to
+32080). The idle run has no trigger, so its window runs from lane cycle 400, after the
+configuration, to 3800 and covers the register reads. Each run goes once to the end, where it
+must print ``BENCH PASS``, and once more up to the end of its window with the dump on, because
+Verilator's SAIF counts until the run ends. Its SAIF also counts the time before the dump as low
+time, and it writes some flat names with a slash that OpenSTA's reader refuses, so
+``scripts/power_ratio_window.awk`` takes the lead time off and drops those names. OpenROAD then
+reads the database, the SDC and the SPEF (``POWER_SPEF``, or with ``POWER_SPEF=`` empty it
+estimates placement parasitics), the SAIF scoped to ``power_ratio_top/bench/dut``, and reports
+power at the typical corner. Macros and pads fall into their own groups of ``report_power`` by
+their Liberty cell class, so standard-cell power is the sum of the sequential, combinational and
+clock groups.
+
+The check fails when idle power is above 15% or partial power above 45% of full load, when any
+SRAM is selected in the idle window, when a partial-load SRAM port is selected in a cycle without
+a read or write, or when less than 95% of the pins take their activity from the SAIF. On
+``3_place.odb`` with placement parasitics, all figures estimates, it gave:
+
+================ ========= ========== ====================================
+Run              Power     Of full    SRAM ports selected
+================ ========= ========== ====================================
+``workload``     16.95 mW  100%
+``partial``      9.26 mW   54.6%      calibration 12.1 to 12.2%, count
+                                      buffers 3.9 to 4.3%, TDI 2.2%, never
+                                      without access
+``idle``         0.93 mW   5.5%       none
+================ ========= ========== ====================================
+
+That run fails, on the partial ratio and on the annotation, since only 28.7% of the pins took
+their activity from the SAIF. Verilator's SAIF holds the nets that survive its own optimization,
+and most cell pins inside the netlist are not among them, so OpenSTA propagates default activity
+to the rest. The partial figure is therefore not yet a measurement of the design. The SRAM select
+counts come from the simulation itself and do not depend on the annotation.
+
+Current density
+---------------
+
+``scripts/current_density.sh`` reads the grid analysis current files of a sign-off run
+(``build/signoff/cordoba_chip/ir/VDD.current.csv`` and ``VSS.current.csv`` by default, in
+amperes, one row per segment or via) and judges the supply current density at 1.25 times the
+analysed current against ``DCCURRENTDENSITY`` of the technology LEF, which is 1 mA/um on Metal1,
+2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on TopMetal1 and TopMetal2, and 0.4, 1.4 and 10 mA
+per cut on Via1 to Via4, TopVia1 and TopVia2. ``scripts/current_density_shapes.tcl`` writes the
+supply wires, via arrays with their cut counts, and the supply pins of macros, pads and bond pads
+from the database, and ``scripts/current_density.py`` gives each wire row the width of the shape
+that holds it across its direction. Via rows are summed over their array and divided by its cuts,
+since the analysis may give an array one resistor or one for each cut. Rows whose nodes lie just
+off a shape (links into a via landing or a cell's supply pin) take the narrower side of the shape
+nearest to them, within 1.5 um, and nodes of a via row may lie up to 5 um from their array. The
+check prints the worst five with net, layer and location, and fails at 70% of the limit or above,
+and on a missing or empty file, an unknown header, or a row that cannot be parsed or placed on a
+shape.
+
+The sign-off current files exist only after a sign-off run on the routed chip. The parser was
+tried on files of the same columns from ``analyze_power_grid -enable_em -em_outfile`` on
+``3_place.odb``, with vectorless activity, the real pads as sources and placement parasitics
+(205 mW in total, pads included). That gave 307% of the limit on a Metal1 followpin of VDD at
+(1752.3, 820.3) um and 214% on VSS, all five worst on 0.44 um Metal1 rails. The figure says
+nothing about full load yet, because vectorless activity is not the workload. The check was seen
+to fail on an empty current file, a missing one, and a row with a unit after the current.
+
+Running the checks
+------------------
+
+==================================================== =================================================
+Command                                              Inputs
+==================================================== =================================================
+``scripts/scan_shift.sh``                            ``SCAN_DB``, ``SCAN_CHAINS``
+``scripts/power_ratio.sh``                           ``POWER_DB``, ``POWER_SDC``, ``POWER_SPEF``
+``scripts/current_density.sh``                       ``CURRENT_DB``, ``CURRENT_DIR``, ``CURRENT_NETS``
+==================================================== =================================================
+
+Each input defaults to the final stage (``6_final.odb``, ``6_final.sdc``, ``6_final.spef``) under
+the flow's results folder, and each script writes only under ``build/checks/``.
