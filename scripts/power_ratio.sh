@@ -49,9 +49,14 @@ done
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
+# The flow may rewrite the database during the run, so the netlist and the power runs both read
+# one copy of it.
+cp "$database" "$work/cordoba_chip.odb" || fail "cannot copy $database"
+snapshot=$work/cordoba_chip.odb
+
 # Netlist without physical-only cells
 cat > "$work/write_netlist.tcl" <<TCL
-read_db $database
+read_db $snapshot
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [\$lib getMasters] {
@@ -71,7 +76,7 @@ yosys -q -p "read_liberty -ignore_miss_func $stdcell_liberty; write_verilog -noa
   > "$work/cells.log" 2>&1 || fail "cell models not written, see $work/cells.log"
 
 # Bench on the netlist, with the kit's SRAM models
-timeout 1800 verilator --binary --timing -j 4 --trace-saif -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+timeout 1800 verilator --binary --timing -j ${POWER_JOBS:-4} --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --top-module power_ratio_top -Mdir "$work/obj" tb/cordoba_tb.sv scripts/power_ratio_top.sv \
   "$work/cordoba_chip_power.v" "$work/sg13g2_stdcell_liberty.v" scripts/power_ratio_clock_gate.v \
   scripts/power_ratio_pads.v "${memories[@]}" > "$work/build.log" 2>&1 ||
@@ -128,7 +133,7 @@ for run in workload idle partial; do
   grep -q "^(DURATION $(((to_ns - from_ns) * 1000)))" "$work/${run}_window.saif" || fail "$run SAIF has no DURATION line"
   rm -f "$work/$run.saif"
 
-  POWER_DB=$database POWER_SDC=$constraints POWER_SPEF=$parasitics POWER_SAIF=$work/${run}_window.saif \
+  POWER_DB=$snapshot POWER_SDC=$constraints POWER_SPEF=$parasitics POWER_SAIF=$work/${run}_window.saif \
     POWER_SCOPE=power_ratio_top/bench/dut timeout 900 openroad -no_splash -threads 4 -exit scripts/power_ratio.tcl \
     > "$work/${run}_power.log" 2>&1
   status=$?

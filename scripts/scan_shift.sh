@@ -38,6 +38,13 @@ done
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
+# The flow may rewrite its outputs during the run, so every step reads one copy of them
+cp "$database" "$work/cordoba_chip.odb" || fail "cannot copy $database"
+cp "$chains" "$work/scan_chains.txt" || fail "cannot copy $chains"
+source_database=$database
+database=$work/cordoba_chip.odb
+chains=$work/scan_chains.txt
+
 # Chain lengths from the listing, flops only: a lockup latch opens on the half period in which its
 # neighbours hold, so it adds no shift cycle.
 lengths=$(awk '
@@ -108,7 +115,7 @@ summary=$(sed -nE 's/^scan_shift cycles ([0-9]+) failing_chains ([0-9]+)$/\1 \2/
 read -r cycles failing <<< "$summary"
 [ -n "${failing:-}" ] || fail "no summary line in $work/sim.log"
 changed=$(awk '/^chain [0-7] length/ { changed += $16; unknown += $18 } END { print changed " changed and " unknown " unknown" }' "$work/sim.log")
-figure="$((8 - failing)) of 8 chains shift with their listed length over $cycles cycles, $problems trace problems, capture left $changed bits ($database)"
+figure="$((8 - failing)) of 8 chains shift with their listed length over $cycles cycles, $problems trace problems, capture left $changed bits ($source_database)"
 [ "$problems" -eq 0 ] || fail "$figure; $(grep -m1 '^chain [0-7]: ' "$work/trace.log")"
 [ "$failing" -eq 0 ] || fail "$figure"
 echo "PASS scan_shift: $figure"
