@@ -250,25 +250,27 @@ differs from its delayed input at any load or unload bit, or when the trace find
 a failing chain the bench also reports the delay at which the chain does match. Captured bits
 that differ from the loaded pattern, and captured unknowns, are reported but not judged.
 
-The inputs come from ``SCAN_DB`` (default ``6_final.odb``) and ``SCAN_CHAINS``, and the run takes
-under four minutes on one thread. On ``3_place.odb`` it gave:
+The inputs come from ``SCAN_DB`` (default ``6_final.odb``) and ``SCAN_CHAINS``, which the script
+copies before it starts, and the run takes under four minutes on one thread. On the current
+``3_place.odb`` it gave:
 
 ======= ====== ======== ============ ================ ================
 Chain   Flops  Lockups  Load checked Captured changed Captured unknown
 ======= ====== ======== ============ ================ ================
-0       523    4        626 bits     213              88
-1       524    0        625 bits     237              7
-2       524    0        625 bits     219              50
-3       524    0        625 bits     176              11
-4       523    0        626 bits     263              23
-5       524    0        625 bits     221              36
-6       524    1        625 bits     192              81
-7       524    0        625 bits     262              0
+0       523    4        626 bits     212              49
+1       524    0        625 bits     271              10
+2       524    0        625 bits     220              57
+3       524    0        625 bits     211              4
+4       524    0        625 bits     260              3
+5       524    0        625 bits     231              30
+6       524    1        625 bits     195              103
+7       524    0        625 bits     253              0
 ======= ====== ======== ============ ================ ================
 
 Every chain returned the pattern at its listed length with no miss, and so did the 100 or 101
 unload bits behind the captured ones. ``scripts/make_bad_scan_inputs.sh`` writes two faulty
-inputs. With the tenth flop of chain 3 left out of the listing, chain 3 missed 310 of 626 load
+inputs, which were tried on the placed database of the previous flow run (chains of 523 and 524
+flops, which also passed). With the tenth flop of chain 3 left out of the listing, chain 3 missed 310 of 626 load
 bits and matched only at a delay of 524, and the trace reported the broken link. With the scan
 inputs of two neighbouring flops of chain 2 swapped in a copy of the database, so that one of
 them feeds itself, chain 2 matched only at 523 and the trace found the flop that drives its own
@@ -302,8 +304,9 @@ clock groups.
 
 The check fails when idle power is above 15% or partial power above 45% of full load, when any
 SRAM is selected in the idle window, when a partial-load SRAM port is selected in a cycle without
-a read or write, or when less than 95% of the pins take their activity from the SAIF. On
-``3_place.odb`` with placement parasitics, all figures estimates, it gave:
+a read or write, or when less than 95% of the pins take their activity from the SAIF. On the
+placed database of the previous flow run, with placement parasitics and so all figures estimates,
+it gave:
 
 ================ ========= ========== ====================================
 Run              Power     Of full    SRAM ports selected
@@ -315,11 +318,15 @@ Run              Power     Of full    SRAM ports selected
 ``idle``         0.93 mW   5.5%       none
 ================ ========= ========== ====================================
 
-That run fails, on the partial ratio and on the annotation, since only 28.7% of the pins took
-their activity from the SAIF. Verilator's SAIF holds the nets that survive its own optimization,
-and most cell pins inside the netlist are not among them, so OpenSTA propagates default activity
-to the rest. The partial figure is therefore not yet a measurement of the design. The SRAM select
-counts come from the simulation itself and do not depend on the annotation.
+That run failed on the partial ratio and on the annotation, since only 28.7% of the pins took
+their activity from the SAIF, and OpenSTA propagated default activity to the rest. The partial
+figure is therefore not yet a measurement of the design. Verilator leaves names that begin with
+an underscore out of its dump, and most of the netlist's nets are named so, which is why the build
+now passes ``--trace-underscore``. That build has not yet run on a database that matched its
+netlist. On the current ``3_place.odb`` all three runs end in ``BENCH FAIL`` (the workload's
+packet 0 word 6 reads 0000 where the model expects 0001), because the netlist comes from newer RTL
+than this branch's testbench and vectors. The SRAM select counts come from the simulation itself
+and do not depend on the annotation.
 
 Current density
 ---------------
@@ -341,12 +348,13 @@ and on a missing or empty file, an unknown header, or a row that cannot be parse
 shape.
 
 The sign-off current files exist only after a sign-off run on the routed chip. The parser was
-tried on files of the same columns from ``analyze_power_grid -enable_em -em_outfile`` on
-``3_place.odb``, with vectorless activity, the real pads as sources and placement parasitics
-(205 mW in total, pads included). That gave 307% of the limit on a Metal1 followpin of VDD at
-(1752.3, 820.3) um and 214% on VSS, all five worst on 0.44 um Metal1 rails. The figure says
-nothing about full load yet, because vectorless activity is not the workload. The check was seen
-to fail on an empty current file, a missing one, and a row with a unit after the current.
+tried on files of the same columns from ``analyze_power_grid -enable_em -em_outfile`` on the
+current ``3_place.odb``, with vectorless activity, the real pads as sources and placement
+parasitics (190 mW in total, pads included), given through ``CURRENT_FILE_PATTERN``. That gave
+260% of the limit on a Metal1 followpin of VDD at (2054.4, 631.3) um and 206% on VSS, with all
+five worst on 0.44 um Metal1 rails. The figure says nothing about full load yet, because
+vectorless activity is not the workload. The check was seen to fail on an empty current file, a
+missing one, and a row with a unit after the current.
 
 Running the checks
 ------------------
