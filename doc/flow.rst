@@ -322,8 +322,10 @@ That run failed on the partial ratio and on the annotation, since only 28.7% of 
 their activity from the SAIF, and OpenSTA propagated default activity to the rest. The partial
 figure is therefore not yet a measurement of the design. Verilator leaves names that begin with
 an underscore out of its dump, and most of the netlist's nets are named so, which is why the build
-now passes ``--trace-underscore``. That build has not yet run on a database that matched its
-netlist. On the current ``3_place.odb`` all three runs end in ``BENCH FAIL`` (the workload's
+now passes ``--trace-underscore``. With it, the idle window of the current ``3_place.odb`` gave
+activity to 96.1% of the pins (126,109 of 131,259) and 0.91 mW of standard-cell power, from a
+hand-run dump and ``scripts/power_ratio.tcl``. The rest are mostly the names with a slash. On the
+current ``3_place.odb`` all three runs end in ``BENCH FAIL`` (the workload's
 packet 0 word 6 reads 0000 where the model expects 0001), because the netlist comes from newer RTL
 than this branch's testbench and vectors. The SRAM select counts come from the simulation itself
 and do not depend on the annotation.
