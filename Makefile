@@ -5,7 +5,8 @@ CORES ?= 8
 PYTHON ?= python3
 
 
-.PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean
+.PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
+  scan-shift power-ratio current-density final-checks signoff-run
 
 all: place
 
@@ -44,9 +45,35 @@ own-checks: xcheck-reset gated-share chip-report
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(CORES) --out build/signoff/early
 
-signoff:
-	signoff run $(CONFIG) -j $(CORES)
-	$(MAKE) own-checks
+# the routed chip: sign-off, then the checks that it leaves to the project
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/full
+
+scan-shift:
+	SCAN_DB=$(FINAL_ODB) SCAN_CHAINS=$(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)/3_scan_chains.txt \
+	  scripts/scan_shift.sh
+
+power-ratio:
+	POWER_DB=$(FINAL_ODB) POWER_SDC=$(ECO_RESULTS)/6_final.sdc POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  scripts/power_ratio.sh
+
+current-density:
+	CURRENT_DB=$(FINAL_ODB) CURRENT_DIR=$(SIGNOFF_OUT)/ir scripts/current_density.sh
+
+final-checks: xcheck-reset scan-shift power-ratio current-density
+	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/gated_share.tcl
+	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/chip_report.tcl
+
+signoff-run:
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) --out $(SIGNOFF_OUT)
+
+# Every stage from a clean checkout to the filled GDS and the hand-off views, then sign-off and the
+# project's own checks. A check that misses still lets the others run, and make fails at the end.
+signoff: finish sealring metal-fill handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	exit $$status
 
 ci: model mutants coverage place check-floorplan global-route xcheck-reset gated-share early
 

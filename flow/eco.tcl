@@ -32,8 +32,12 @@ proc record {report label} {
   puts $stream $label
   close $stream
   foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner -digits 3 >> $report
-    report_worst_slack -min -corner $corner -digits 3 >> $report
+    foreach check {max min} {
+      set stream [open $report a]
+      puts $stream "$corner $check"
+      close $stream
+      report_checks -path_delay $check -scenes $corner -format slack_only >> $report
+    }
   }
   report_tns -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
@@ -55,6 +59,38 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -verbose
+
+# Hold endpoints that the repair leaves
+# The resizer gives up on some input and register paths (RSZ-0064) although their setup has
+# nanoseconds to spare. Each gets a delay cell at its pin while its slow-corner setup keeps 0.5 ns.
+# Path slacks come in seconds.
+set delay_cells 0
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $::env(HOLD_SLACK_MARGIN) \
+                    -group_path_count 500 -endpoint_path_count 1] {
+  lappend hold_pins [get_full_name [$path_end pin]]
+}
+set targets {}
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  set setup [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
+  if {[llength $setup] == 0 || [[lindex $setup 0] slack] < 0.5e-9} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  lappend targets [list $name [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# Each query ends the path objects of the one before, and so does an edit, so the names are
+# collected first
+foreach target $targets {
+  lassign $target pin x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+  incr delay_cells
+}
+utl::info FLW 922 "ECO delay cells at hold endpoints: $delay_cells."
 
 # Legalize only what changed
 # Unchanged cells are locked, so that only new and resized cells move.

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   $(FLOW_ARGS)
 
 .PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff \
-  cts route eco finish sealring routed-image
+  cts route eco finish sealring metal-fill routed-image
 
 # Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
 stale-stages: $(FLOW_SDC) $(FLOW_TREE_SDC)
@@ -120,6 +120,13 @@ sealring: $(ECO_RESULTS)/6_final_sealed.gds
 $(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 	  -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd input=$< -rd output=$@
+
+# Metal and active fill inside the seal ring, to the kit's density rules
+metal-fill: $(ECO_RESULTS)/6_final_filled.gds
+
+$(ECO_RESULTS)/6_final_filled.gds: $(ECO_RESULTS)/6_final_sealed.gds $(FLOW_ROOT)/flow/metal_fill.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(FLOW_ROOT)/flow/metal_fill.py \
+	  -rd input=$< -rd output=$@
 
 routed-image:
 	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cordoba_chip_routed.def > $(FLOW_WORK)/write_routed_def.tcl
