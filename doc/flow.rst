@@ -28,8 +28,18 @@ Target                     What it does
                            corners, to ``4_cts.odb``, with the clock and output lane reports
 ``make route``             Global and detailed routing, antenna repair and fill cells, to
                            ``5_route.odb``, with the same reports
-``make finish``            Final report and GDS, to ``6_final.odb`` and ``6_final.gds``
+``make eco``               Timing ECO on the routed database (``flow/eco.tcl``), in the variant
+                           ``base_eco``
+``make finish``            Final report and GDS of the ECO variant, to ``6_final.odb`` and
+                           ``6_final.gds``, with the clock and output lane reports
 ``make sealring``          The kit's seal ring in the top cell, to ``6_final_sealed.gds``
+``make metal-fill``        Active, poly and metal fill to the density rules, to
+                           ``6_final_filled.gds``
+``make handoff``           The hand-off views in ``build/handoff/``: GDS, abstract LEF, Liberty
+                           timing models at the slow, typical and fast corners, netlist, SPEF and
+                           the SDC of each mode
+``make signoff``           All of the above from a clean checkout, then the full sign-off run and
+                           the project's own checks on the final database
 ``make routed-image``      A picture of the routed design, ``build/flow/cordoba_chip_routed.png``
 ========================== =====================================================================
 
@@ -41,11 +51,14 @@ in the neighbouring ``logs`` and ``reports`` folders. The placed database is als
     signoff run signoff/cordoba_chip.toml --early build/flow/cordoba_chip_placed.odb
 
 ORFS copies the SDC away from its folder, so ``flow.mk`` gives it ``cordoba_func.sdc`` with the
-common functional file read in. A change to the constraints therefore starts again from synthesis,
-which takes about a minute. A change to ``flow/synth.tcl`` or ``flow/config.mk`` does the same, a
-change to ``flow/scan_replace.tcl`` restarts at the floorplan, and a change to a later hook script
-restarts at its own stage. A whole run from synthesis to the checked placement takes about 8 minutes
-on 4 threads.
+common functional file read in. ORFS judges its stages by file dates, which a new checkout resets.
+``flow/stage_inputs.sh`` therefore keeps a hash of each stage's inputs beside its results, touches
+the results of every stage whose inputs are unchanged, in stage order, and removes the first
+changed stage and all after it. A change to the RTL, the constraints, ``flow/synth.tcl`` or
+``flow/config.mk`` starts again from synthesis, a change to a floorplan script from the floorplan,
+and a change to a later hook script from its own stage. A whole run from synthesis to the checked
+placement takes about 15 minutes on 4 threads, and the tree, routing and ECO about an hour more on
+6 to 8 threads.
 
 Stages and scripts
 ------------------
@@ -153,6 +166,14 @@ scan enable reached all 4,190 flops from its pad on one net.
 Clock tree and routing
 ----------------------
 
+Before the tree, ``flow/clock_gate_split.tcl`` clones each coarse clock gate (``u_gate_*`` in
+``cordoba_core``) once for every 800 um band that its sinks cover and gives each clone the sinks
+of its band. The counter, BIST and line processor gates reach both ends of the core, and one gate
+then needed a sub-tree across the die that clocked their registers up to 2.5 ns after the
+ungated ones. The clones share the enable and the test enable, so they open and close together,
+and equivalence proves them as enables. No separate trunk is laid, so the tree builder's root tree
+from the west pad takes that role.
+
 The tree is built from the repaired placement. The cell library limits every pin to a fanout of
 8, clock pins included, so leaf clusters hold at most 8 sinks (``CTS_CLUSTER_SIZE``) within
 60 um, and the tree builder places a buffer at least every 100 um (``CTS_BUF_DISTANCE``). The
@@ -161,8 +182,9 @@ again with ``::clock_tree_built`` set, propagates every clock and repairs setup 
 slow and fast corners, with 50 ps of hold margin, followed by detailed placement.
 
 With both corners in one session the forwarded ``out_clk`` takes a latency that mixes them, so
-the repair and the stage reports show a false setup miss of about 4 ns on ``out_data``. The
-figures that count come from ``flow/lane_report.tcl``, which loads one corner at a time and
+the stage reports show a false setup miss of about 3 to 4 ns on ``out_data``. From the tree on the
+flow therefore reads ``constraints/cordoba_flow.tcl`` as well, which takes the output lane out of
+the flow's repair. The figures that count come from ``flow/lane_report.tcl``, which loads one corner at a time and
 writes ``4_output_lane_slow.rpt`` and ``4_output_lane_fast.rpt`` (``5_`` after routing).
 ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock over all its
 registers and macros, the late figures from the slow corner and the early ones from the fast
@@ -178,6 +200,15 @@ and beside every gate that a macro output drives (3,240 diodes). The stock anten
 global routing is skipped, since it ran for over 20 minutes on this design without finishing,
 and the detailed router makes one round of antenna repair of its own. Fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the decap cells break Metal1 spacing.
+
+The timing ECO (``flow/eco.tcl``) starts from the routed and filled database in a variant of its
+own, so that the routed stage is kept. It extracts the parasitics (or reads the sign-off run's
+SPEF files from ``ECO_SPEF_DIR``), removes the fill cells, repairs slew, capacitance and hold at
+both corners and then setup, and puts an ``sg13g2_dlygate4sd1_1`` at each hold endpoint that the
+resizer leaves (RSZ-0064) where slow-corner setup keeps 0.5 ns. Unchanged cells are locked
+during legalisation, the wires of every net whose pins were added or moved are taken up, and the
+routers finish those nets incrementally. Antennas are checked and repaired once more, the fill
+cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and after.
 
 Constraints
 -----------

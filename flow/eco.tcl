@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
@@ -18,9 +20,9 @@ proc read_parasitics {} {
     define_process_corner -ext_model_index 0 X
     set ::process_corner_defined 1
   }
+  # The extraction annotates the timer directly. Read back from its own SPEF, the fast-corner hold
+  # slack of the lane inputs came out 0.2 ns better than with the extraction alone.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco_input.spef
-  read_spef $::env(RESULTS_DIR)/5_eco_input.spef
   return "flow"
 }
 set source [read_parasitics]
@@ -45,9 +47,18 @@ proc record {report label} {
 file delete $report
 record $report "Before the ECO"
 
+# Place, size and connections of every cell, to find what the repair changed
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
 set locations {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set locations [$inst getName] [cell_state $inst]
 }
 
 remove_fillers
@@ -73,7 +84,10 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $::e
 }
 set targets {}
 foreach name $hold_pins {
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
   set setup [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
   if {[llength $setup] == 0 || [[lindex $setup 0] slack] < 0.5e-9} {
     continue
@@ -98,7 +112,7 @@ set fixed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
-      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      && [dict get $locations $name] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -108,12 +122,11 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins were added or moved are taken up
+# Wires of every net whose pins were added, moved or reconnected are taken up
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
 stale-stages: $(FLOW_SDC) $(FLOW_TREE_SDC)
 	@mkdir -p $(FLOW_RESULTS)
 	STAGE_FIRST="$(FLOW_SDC) $(FLOW_TREE_SDC)" $(FLOW_ROOT)/flow/stage_inputs.sh $(FLOW_RESULTS) \
-	  $(wildcard $(ECO_RESULTS))
+	  $(ECO_RESULTS)
 
 # Any name in the SDC that matches nothing stops the flow
 define check_sdc_names
@@ -96,7 +96,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb
 	for folder in results logs reports objects; do \
 	  rm -rf $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
 	  cp -a $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT) $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \

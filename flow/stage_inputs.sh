@@ -5,17 +5,19 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$1
-shift
-variants=("$results" "$@")
+eco_results=${2:-}
 
 # Inputs of each stage beyond the previous stage's result
+# Stages 1 to 5 are those of the flow variant, and stage 6 is the timing ECO and finish, in the ECO
+# variant. The ECO variant starts as a copy of the flow variant, so a change before stage 6 removes
+# it whole.
 declare -A inputs=(
   [1]="rtl/*.sv flow/config.mk flow/synth.tcl constraints/cordoba_func.sdc constraints/cordoba_functional.tcl"
   [2]="flow/scan_replace.tcl flow/pad_ring.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl"
   [3]="flow/scan_stitch.tcl flow/place_report.tcl"
   [4]="flow/clock_gate_split.tcl flow/cts_repair.tcl constraints/cordoba_flow.tcl"
-  [5]="flow/route_setup.tcl flow/eco.tcl"
-  [6]="flow/clock_report.tcl flow/lane_report.tcl"
+  [5]="flow/route_setup.tcl"
+  [6]="flow/eco.tcl flow/clock_report.tcl flow/lane_report.tcl"
 )
 
 chain=""
@@ -24,28 +26,41 @@ for stage in 1 2 3 4 5 6; do
   files=$(cd "$root" && ls ${inputs[$stage]})
   chain=$( (echo "$chain"; cd "$root" && cat $files) | sha1sum | cut -c1-40)
   stamp=$results/stage_$stage.inputs
+  folder=$results
+  if [ "$stage" = 6 ]; then
+    folder=$eco_results
+  fi
 
   # STAGE_RECORD=1 takes the present results as built from the present inputs
   if [ -n "${STAGE_RECORD:-}" ]; then
     echo "$chain" > "$stamp"
     continue
   fi
+
   if [ "$changed" = 0 ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$chain" ]; then
     # the flow's constraint copies and the clock period that synthesis reads come first
     if [ "$stage" = 1 ]; then
       touch ${STAGE_FIRST:-} "$results/clock_period.txt" 2> /dev/null || true
     fi
-    for folder in "${variants[@]}"; do
+    if [ -n "$folder" ] && [ -d "$folder" ]; then
       find "$folder" -maxdepth 1 -name "${stage}_*" -exec touch {} +
-    done
+      if [ "$stage" = 6 ]; then
+        find "$folder" -maxdepth 1 -name "5_route.*" -exec touch {} +
+      fi
+    fi
     continue
   fi
-  if [ "$changed" = 0 ] && ls "$results"/${stage}_* > /dev/null 2>&1; then
+  if [ "$changed" = 0 ]; then
     echo "stage $stage: inputs changed, stages $stage to 6 are rebuilt"
   fi
   changed=1
-  for folder in "${variants[@]}"; do
-    find "$folder" -maxdepth 1 -name "[${stage}-6]_*" -delete
-  done
+  if [ "$stage" -le 5 ]; then
+    find "$results" -maxdepth 1 -name "[${stage}-5]_*" -delete
+    if [ -n "$eco_results" ]; then
+      rm -rf "$eco_results"
+    fi
+  elif [ -n "$eco_results" ] && [ -d "$eco_results" ]; then
+    find "$eco_results" -maxdepth 1 \( -name "6_*" -o -name "5_route.*" \) -delete
+  fi
   echo "$chain" > "$stamp"
 done
