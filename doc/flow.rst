@@ -30,6 +30,9 @@ Target                     What it does
                            ``5_route.odb``, with the same reports
 ``make finish``            Final report and GDS, to ``6_final.odb`` and ``6_final.gds``
 ``make sealring``          The kit's seal ring in the top cell, to ``6_final_sealed.gds``
+``make fill``              Activ, GatPoly and metal fill in the sealed GDS, to
+                           ``6_final_filled.gds``
+``make density``           The kit's density rules on the filled GDS, into ``build/flow/density``
 ``make routed-image``      A picture of the routed design, ``build/flow/cordoba_chip_routed.png``
 ========================== =====================================================================
 
@@ -206,6 +209,46 @@ every clock propagated, setup with only the slow corner loaded and hold with onl
 into ``3_output_lane_slow.rpt`` and ``3_output_lane_fast.rpt``. With both corners in one session
 the forwarded clock's latency mixes them, which is why sign-off also times it one corner at a
 time.
+
+Fill
+----
+
+The kit's density rules (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, over the
+whole die and in every 800 um window at a 400 um step) are met by ``flow/metal_fill.py``, which
+adds fill to the sealed GDS. The kit's own ``filler.py`` is not used, because its Activ and GatPoly
+step does not finish on a die of this size and its metal step leaves Metal1 and Activ short. Every
+fill shape is a plain box on datatype 22 in the top cell, so LVS does not see it::
+
+    PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+      klayout -n sg13g2 -zz -r flow/metal_fill.py -rd input=6_final_sealed.gds -rd output=6_final_filled.gds
+
+The script works in tiles of 200 um, cut back at their edges by half a fill spacing so that fill
+from two tiles never meets. Fill stays 6 um inside the seal ring opening. Without a seal ring in
+the input it keeps 45 um free at the die edge, with the corners cut. Pads, I/O fillers and bond
+pads take no fill at all. The SRAMs take none below Metal5, and no placed cell has an Activ or
+GatPoly fill shape over it, which keeps fill out of the cells as sign-off requires.
+
+========== ==================================== ============================================
+Layer      Fill                                 Spacing to drawn shapes (rule)
+========== ==================================== ============================================
+Activ      4.0 um squares                       0.42 Activ, 1.1 Cont and GatPoly, 1.0 NWell
+                                                and nBuLay edges and TRANS, 1.5 PWell:block
+                                                edges, 1.5 placed cells (AFil.c1, c, d, e, i)
+GatPoly    4.4 um squares over Activ squares,   1.1 Activ, GatPoly, Cont, pSD, nSD:block,
+           4.4 x 1.4 um bars elsewhere          SalBlock, TRANS, NWell edges (GFil.d, e, f)
+Metal1-5   2, 3 or 4 um squares, then           0.42 own metal, 1.0 TRANS (MFil.c)
+           2 x 1 um bars
+TopMetal   5 x 5 or 5 x 10 um bars, 3 um apart  3.0 own metal, 4.9 TRANS (TM1Fil.c, TM2Fil.c)
+========== ==================================== ============================================
+
+Where both device layers are allowed, each Activ square sits inside a GatPoly square with 0.2 um
+to spare, which meets the end cap rule GFil.j and counts for both densities. No merged fill
+shape is wider than 5 um (AFil.a, GFil.a, MFil.a2). The metal pattern is chosen per tile: the
+sparsest of the three square patterns that brings the tile to 45% (Metal1, Metal2, TopMetal1,
+TopMetal2) or 38% (Metal3 to Metal5), with the bars added where squares fall short, as they do
+between the Metal1 rails. Metal3 to Metal5 aim lower because the SRAMs and pads, which get no
+fill, are dense on those layers already. A tile whose routing is dense therefore gets little fill,
+so the global density stays under its 60% limit after routing too.
 
 Checks
 ------

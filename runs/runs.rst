@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is the slow corner after placement and repair with
-ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst`` and ``route_trial.rst`` (run 10, extracted
-parasitics, one corner at a time).
+ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``, ``route_trial.rst`` (run 10, extracted
+parasitics, one corner at a time) and ``fill_trial.rst`` (fill and the kit's density check on the
+placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
