@@ -212,6 +212,7 @@ def fill_tile(tile):
     # GatPoly, Cont, pSD, nSD:block, SalBlock, TRANS and the edges of NWell and
     # nBuLay (GFil.d, e, f). Every placed cell is kept out with the widest of
     # these spacings, so only shapes of the top cell itself are looked at.
+    # Each tile is cut back by half a fill spacing, so fill never meets across a tile edge.
     device = region.sized(-um(0.4)) - (pads + macros + cells).sized(um(1.5))
     if not device.is_empty():
         activ = top_shapes(halo, (1, 0), (1, 20))
