@@ -51,15 +51,14 @@ shapes at the window edges, so both versions show width and enclosure markers th
 Window                    Markers, no fill  Markers, filled   Filler rules (AFil, GFil, MnFil, TMnFil)
 ========================= ================= ================= ======================================
 Lower left corner         1,748             1,926             178, all within 1 um of a window edge
-Core, standard cells      not finished      2,012             113, all within 1 um of a window edge
+Core, standard cells      1,899             2,012             113, all within 1 um of a window edge
 ========================= ================= ================= ======================================
 
-In the corner window every rule other than the filler rules has the same count with and without
-fill. The filler markers are minimum widths (AFil.a1, M5Fil.a1, TM1Fil.a, TM2Fil.a) and end caps
-(GFil.j) of fill shapes that the cut made narrow. In the core window every marker of the filled
-run, filler rules and others, lies within 1 um of the window edge. The remaining markers in both
-windows come from the cut and from the layout under the fill (Pad.fR at the bond pads, vias and
-TopMetal in the pad cells).
+In both windows every rule other than the filler rules has the same count with and without fill,
+so the fill adds no spacing marker to any drawn shape. The filler markers are minimum widths
+(AFil.a1, M1Fil.a1, M5Fil.a1, TM1Fil.a, TM2Fil.a) and end caps (GFil.j) of fill shapes that the cut
+made narrow. The markers common to both versions come from the cut and from the layout under the
+fill (Pad.fR at the bond pads, vias and TopMetal in the pad cells), and are not judged here.
 
 Not checked
 -----------
