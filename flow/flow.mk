@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   $(FLOW_ARGS)
 
 .PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff \
-  cts route eco finish sealring metal-fill routed-image
+  cts route eco finish sealring metal-fill density routed-image
 
 # Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
 stale-stages: $(FLOW_SDC) $(FLOW_TREE_SDC)
@@ -126,7 +126,12 @@ metal-fill: $(ECO_RESULTS)/6_final_filled.gds
 
 $(ECO_RESULTS)/6_final_filled.gds: $(ECO_RESULTS)/6_final_sealed.gds $(FLOW_ROOT)/flow/metal_fill.py
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(FLOW_ROOT)/flow/metal_fill.py \
-	  -rd input=$< -rd output=$@
+	  -rd input=$< -rd output=$@ > $(FLOW_LOGS)/6_fill.log 2>&1
+
+# The kit's density rules alone, on the filled GDS
+density: $(ECO_RESULTS)/6_final_filled.gds
+	python3 $(KLAYOUT_KIT)/tech/drc/run_drc.py --path=$< --topcell=cordoba_chip --density_only \
+	  --density_thr=$(NUM_CORES) --run_dir=$(FLOW_WORK)/density
 
 routed-image:
 	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cordoba_chip_routed.def > $(FLOW_WORK)/write_routed_def.tcl
