@@ -62,7 +62,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Repair
 # Electrical faults and hold first, with the margin that the tree stage used, then setup without
@@ -74,11 +73,12 @@ repair_timing -setup -skip_last_gasp -verbose
 # Hold endpoints that the repair leaves
 # The resizer gives up on some input and register paths (RSZ-0064) although their setup has
 # nanoseconds to spare. Each gets a delay cell at its pin while its slow-corner setup keeps 0.5 ns.
+# Hold is judged at both corners, since the lane inputs miss it at the slow one too.
 # Path slacks come in seconds.
 set delay_cells 0
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $::env(HOLD_SLACK_MARGIN) \
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
                     -group_path_count 500 -endpoint_path_count 1] {
   lappend hold_pins [get_full_name [$path_end pin]]
 }
@@ -122,29 +122,27 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins were added, moved or reconnected are taken up
-set touched {}
+# Wires
+# An incremental detailed route over the kept wires gave 260,000 shorts and spacing faults, and the
+# router's reader refuses its own off-grid jogs at macro and pad pins (DRT-1010). Every signal
+# wire is therefore taken up, and the chip is routed again from a new global route.
+set changed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $locations $name] || [dict get $locations $name] ne [cell_state $inst]} {
+    incr changed
   }
 }
-dict for {name net} $touched {
+utl::info FLW 921 "ECO changed or added $changed cells."
+foreach net [[ord::get_db_block] getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 921 "ECO touched [dict size $touched] nets."
 
-global_route -end_incremental
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if {[check_antennas]} {
   repair_antennas

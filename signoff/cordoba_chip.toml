@@ -55,6 +55,45 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and the test enables of the inferred clock gates are added at the floorplan; the other modes are covered by the scan shift simulation"
 
+# Crossings between lane_clk and core_clk, and from the asynchronous pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane_fifo.lane_time_gray", "u_core.u_lane_fifo.lost_toggle", "u_core.u_lane_fifo.read_gray", "u_core.u_lane_fifo.write_gray"]
+reason = "the FIFO pointers and the lane cycle count cross in Gray code and the lost-word flags as toggles, each bit through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane_fifo.g_entry[*].stored"]
+reason = "a FIFO word is read only after its write pointer has passed the synchroniser, and it is held from its write until the read pointer has crossed back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_trig"]
+stages = 3
+reason = "the trigger pad register is the first stage of a three-stage synchroniser ahead of the edge detect"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n reaches the core and lane domains only through their reset synchronisers, which release on an edge of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers are bypassed so that rst_n resets every flop directly, and shift runs with rst_n held high"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_cfg_regs.lane_reset_request", "u_core.u_lane_rst.u_sync.u_stage2"]
+reason = "the lane reset request enters the lane domain's reset synchroniser, and the lane reset's release reaches the core through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["chip_id"]
+reason = "chip_id is a board strap, fixed before rst_n is released"
+
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad"]
 reason = "the 10 pF board load is above the output pads' 2.1 pF Liberty limit but inside their tables, which reach 15 pF"
