@@ -78,12 +78,21 @@ cts: $(FLOW_SDC) $(FLOW_TREE_SDC) stale-stages
 	@if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
 	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/4_cts_clocks.rpt
+
+# Clock and output lane reports of a stage, rerun only when its database changes
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
+
+$(FLOW_REPORTS)/4_cts_clocks.rpt: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report CLOCK_REPORT_DB=4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_slow LANE_CORNER=slow LANE_STAGE=4_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_fast LANE_CORNER=fast LANE_STAGE=4_cts
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/5_route_clocks.rpt
+
+$(FLOW_REPORTS)/5_route_clocks.rpt: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=5_4_clock_report CLOCK_REPORT_DB=5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_slow LANE_CORNER=slow LANE_STAGE=5_route
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_fast LANE_CORNER=fast LANE_STAGE=5_route
@@ -105,6 +114,11 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb
 
 finish: eco
 	$(ORFS_ECO) finish
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final_clocks.rpt
+
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
+
+$(ECO_REPORTS)/6_final_clocks.rpt: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_2_clock_report CLOCK_REPORT_DB=6_final.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_slow LANE_CORNER=slow LANE_STAGE=6_final
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_fast LANE_CORNER=fast LANE_STAGE=6_final
