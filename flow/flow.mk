@@ -148,7 +148,7 @@ density: $(ECO_RESULTS)/6_final_filled.gds
 	  --density_thr=$(NUM_CORES) --run_dir=$(FLOW_WORK)/density
 
 routed-image:
-	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cordoba_chip_routed.def > $(FLOW_WORK)/write_routed_def.tcl
+	printf 'read_db %s\nwrite_def %s\n' $(ECO_RESULTS)/6_final.odb $(FLOW_WORK)/cordoba_chip_routed.def > $(FLOW_WORK)/write_routed_def.tcl
 	openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/routed_image.log $(FLOW_WORK)/write_routed_def.tcl
 	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd layout=$(FLOW_WORK)/cordoba_chip_routed.def \
 	  -rd png=$(FLOW_WORK)/cordoba_chip_routed.png

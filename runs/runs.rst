@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is the slow corner after placement and repair with
-ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``, ``route_trial.rst`` (run 10, extracted
-parasitics, one corner at a time) and ``fill_trial.rst`` (fill and the kit's density check on the
-placed chip).
+ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
+``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
+11 and 12), ``route_full.rst`` (run 14) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -19,7 +19,18 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
 9   placement, global route      +0.09        0         not run  0      not run  8     3,270 x 900 um
 10  routed trial, stitched       0.00         0         -0.248   0      router 0 8     3,270 x 900 um
     scan, tree, seal ring        (core +1.69)           fast
+11  clock tree, no gate clones   -0.573       -5.85     +0.046   --     --       8     3,270 x 900 um
+    (one corner at a time)
+12  clock tree, coarse gates     -0.148       -0.67     +0.046   --     --       8     3,270 x 900 um
+    cloned by band
+13  routed rehearsal of run 11   0.00         0         -0.242   0      router 0 8     3,270 x 900 um
+    (ECO stopped on script                              fast
+    faults, then lost)
+14  full pass, ECO, fill, full   -0.639       -1.54     func     0      router 0 8     3,270 x 900 um
+    sign-off run (sign-off's                            passes;          DRC not
+    figures, func mode)                                 shift            done
+                                                        -2.89
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
-Hold is judged only after the clock tree. The kit's DRC deck has not run on any layout; run 10's
-DRC column is the router's own checker.
+Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
+deck runs inside sign-off, and in run 14 it had not finished when the records were written.

@@ -55,6 +55,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and the test enables of the inferred clock gates are added at the floorplan; the other modes are covered by the scan shift simulation"
 
+# lockup latches that the scan stitching puts where a chain changes clock edge or domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high) between chain sections on different clock edges or domains; transparent only in shift"
+
 # Crossings between lane_clk and core_clk, and from the asynchronous pins
 [[crossing]]
 scheme = "synchroniser"
