@@ -203,13 +203,17 @@ and the detailed router makes one round of antenna repair of its own. Fill cells
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the decap cells break Metal1 spacing.
 
 The timing ECO (``flow/eco.tcl``) starts from the routed and filled database in a variant of its
-own, so that the routed stage is kept. It extracts the parasitics (or reads the sign-off run's
-SPEF files from ``ECO_SPEF_DIR``), removes the fill cells, repairs slew, capacitance and hold at
-both corners and then setup, and puts an ``sg13g2_dlygate4sd1_1`` at each hold endpoint that the
-resizer leaves (RSZ-0064) where slow-corner setup keeps 0.5 ns. Unchanged cells are locked
-during legalisation, the wires of every net whose pins were added or moved are taken up, and the
-routers finish those nets incrementally. Antennas are checked and repaired once more, the fill
-cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and after.
+own, so that the routed stage is kept. It reads the flow constraints again, extracts the
+parasitics (or reads the sign-off run's SPEF files from ``ECO_SPEF_DIR``), removes the fill cells,
+repairs slew, capacitance and hold at both corners and then setup, and puts an
+``sg13g2_dlygate4sd1_1`` at each hold endpoint that the resizer leaves (RSZ-0064) where slow-corner
+setup keeps 0.5 ns. Unchanged cells are locked during legalisation. An incremental detailed route
+over the kept wires failed twice: the router could not read its own off-grid jogs at macro and
+pad pins (DRT-1010), and with those nets taken up it reported 260,000 shorts over the kept wires.
+The ECO therefore takes up every signal wire and routes the chip again from a new global route,
+which costs about 30 minutes on 10 threads. Antennas are checked and repaired once more, the fill
+cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and after. The reroute changes
+the parasitics that the repair saw, so a second round against sign-off's SPEF is the next step.
 
 Constraints
 -----------

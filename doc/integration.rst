@@ -70,10 +70,13 @@ Bringing the chip up
    while the memory test runs are refused and counted in CFG_ERRORS, which is why step 3 waits
    for bit 8.
 5. Write the thresholds, the coincidence time, the dead time and the scale, if the reset values do
-   not fit.
-6. Set EVENT_EN (CTRL = 0x0001).
-7. Send DATAPATH_CLEAR and wait 2.7 us. The clear empties both count buffers and the TDI slots and
-   starts the line number at zero, and the first line thus begins at a known point.
+   not fit. DEAD_TIME is round(2^20 x tau / T_line) and is written again whenever the line period
+   changes.
+6. Send DATAPATH_CLEAR and wait 2.7 us. The event path is stopped from ``rst_n`` until this clear,
+   so no event is counted with calibration that was not loaded. The clear empties both count
+   buffers and the TDI slots and starts the line number at zero, and the first line thus begins at
+   a known point.
+7. Set EVENT_EN (CTRL = 0x0001).
 8. Send line triggers. The first seven line packets carry the incomplete flag, since their object
    lines have not yet crossed all eight rows.
 
