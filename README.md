@@ -55,7 +55,9 @@ Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rt
 specification's section RTL freeze says), the testbench with its twelve runs (`tb/`, cases in
 `tests/cases/`), constraints for the `func`, `shift` and `bist` modes (`constraints/`), the flow
 from synthesis to a filled, sealed GDS with a scripted timing ECO (`flow/`), the project's own
-checks (`scripts/`), and a full sign-off run on the result. The review rows R1 to R5 and S10 of
+checks (`scripts/`), a full sign-off run on the result, and the hand-off views (GDS, abstract LEF,
+Liberty at three corners, netlist, SPEF and the SDC of each mode), which `make handoff` built from
+run 14. The review rows R1 to R5 and S10 of
 `doc/design_review.rst` are fixed or shown to be handled, each with its bench run.
 
 Open (each miss is a row of `signoff/pending`):
