@@ -39,7 +39,10 @@ Sign-off
     FAIL  routing      top_layer: 42 port pins on TopMetal2 bond pads
     FAIL  rtl          115 window registers differ or go unmatched
 
-The DRC check had not finished when these records were written. The lockup latches were listed
+The DRC check's density deck found one marker, Metal2 at 34.26% of the die against the 35%
+minimum (M2.j). A second fill with a Metal2 tile target of 52% in place of 45% reached only
+34.30% (``make density``), because the free space in the tiles bounds the fill, so the target
+was left at 45%. The main deck had not finished when these records were written. The lockup latches were listed
 under ``[[allow]]`` after the run, and that entry has not been run yet. Each other miss stands in
 ``signoff/pending`` with its figure and cause.
 

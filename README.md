@@ -47,7 +47,7 @@ the clean-checkout CI run of commit `1bf6af9`, which has the same RTL and vector
 | BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 14, gatesim |
 | Scan shift on the final netlist | pass | 8 of 8 chains, 0 misses | `make scan-shift` |
 | LVS | clean | 25 of 25 items pass | sign-off run 14, lvs |
-| DRC and density | clean | not finished in run 14; density passed on the placed trial fill | `runs/fill_trial.rst` |
+| DRC and density | clean | density: Metal2 34.26% against 35% (M2.j), every other density rule met; main deck not finished at this stop | sign-off run 14, drc |
 
 ## What is closed and what is open
 
@@ -72,7 +72,8 @@ Open (each miss is a row of `signoff/pending`):
 - 42 port pins sit on TopMetal2 bond pads, which the routing check counts as nets above Metal5.
 - The RTL comparison reports 115 window registers as different or unmatched, while equivalence of
   the two netlists and the bench on both pass; the cause is not shown yet.
-- The DRC of run 14 had not finished. The lockup latches were listed under `[[allow]]` after the
+- Metal2 density is 34.26% against the 35% minimum over the die. The main DRC deck of run 14 had
+  not finished at this stop. The lockup latches were listed under `[[allow]]` after the
   run and that entry has not been run yet.
 - The core clock skew of the tree (about 2.6 ns over all pins) comes from two levels of clock
   gates in the line processor; no trunk was laid (`runs/clock_tree.rst`).
