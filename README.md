@@ -13,8 +13,8 @@ The chip is **not signed off**. The RTL is frozen, and the chip has been taken t
 flow to a routed, filled GDS with seal ring. A full `signoff run` in all three modes at the slow,
 typical and fast corners (run 14, layout of commit `df4e767`) passed 20 checks, including the bench
 on both netlists, equivalence, LVS, IR drop and power, and missed in seven. Each miss stands in
-`signoff/pending` with its figure and cause. The kit's DRC inside that run had not finished when
-these figures were written.
+`signoff/pending` with its figure and cause. The kit's DRC inside that run found Metal2 under its
+density minimum, and its main deck had not finished when these figures were written.
 
 ## Targets
 
