@@ -268,8 +268,8 @@ the buffer that is open when it reaches the counter. Hits that left the coincide
 two cycles before the swap are therefore counted in the newly opened buffer. Events near a trigger
 can fall into either line, but every accepted event is counted exactly once.
 
-The trigger latency is counted from the core clock edge at which the trigger's pad register first
-samples it high to the rising edge of ``out_clk`` that starts the output cycle of count word 1
+The trigger latency is counted from the core clock edge at which the first stage of the trigger's synchronizer
+first samples it high to the rising edge of ``out_clk`` that starts the output cycle of count word 1
 (column 0, bin 0). It is fixed for each of the four output clock phases at acceptance. It is 20,
 21, 22 or 23 core cycles by phase, within the specification's limit of 28 cycles. The budget and
 the phase table are in the *Cordoba-TDI specification*, section Trigger and latency.

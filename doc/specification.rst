@@ -393,7 +393,7 @@ Lane cycle count            lane to core Gray code, ``sync_2ff`` per bit
 FIFO drop toggles           lane to core Toggle per lane, ``sync_2ff``
 Lane side in reset          lane to core ``sync_2ff``, resets to "in reset"
 Lane reset request          core to lane Asynchronous assertion through ``u_lane_rst``
-``line_trig``               pin to core  Pad register, then ``sync_2ff`` and edge detect
+``line_trig``               pin to core  ``sync_2ff``, retiming register, edge detect
 ``rst_n``                   pin to all   ``reset_sync`` per domain
 ``chip_id``, ``test_mode``  pin to core  Static while ``rst_n`` is high
 =========================== ============ ================================================
@@ -407,7 +407,8 @@ for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bi
 ``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``. The six gates of the event path open
 while the FIFO holds an entry or one of the units reports work, including the ``busy`` outputs of
 ``coinc_window`` and ``bin_counter``. The gates of ``line_proc`` and ``tdi_accum`` open for a
-trigger on its way, a pass, a drain, a sweep or BIST. Both groups stay open 15 cycles after the
+trigger on its way (the synchronizer output differs from the retiming register, one cycle before
+the edge detect sees the edge, which is the cycle that the registered enable needs), a pass, a drain, a sweep or BIST. Both groups stay open 15 cycles after the
 last work, and the ``cfg_regs`` and ``mbist`` gates follow configuration words, commands and the
 test. Synthesis adds gates of its own for register banks with enables. ``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
 
@@ -565,7 +566,7 @@ is served.
        packets are decoded, and their events are dropped and counted until the path has been
        started. Events from 2.7 us after the first edge of a DATAPATH_CLEAR header that the host
        sends once the calibration memories are loaded, with EVENT_EN set.
-       Triggers that the pad register first samples high 280 or more core cycles after the pin
+       Triggers that the first synchronizer stage samples high 280 or more core cycles after the pin
        rises (the synchronizer, the start of the sweep and its 256 cycles). ``out_clk`` toggles
        within four core cycles of the core domain's release.
    * - LANE_RESET
@@ -582,10 +583,10 @@ is served.
 Trigger and latency
 -------------------
 
-A rising edge on ``line_trig`` passes the pad register and a two-stage synchronizer, and
+A rising edge on ``line_trig`` passes a two-stage synchronizer and a retiming register, and
 ``line_proc`` accepts it when no pass, drain, line packet, sweep or BIST is active and no
 DATAPATH_CLEAR is decoded, held or acting. The trigger
-latency is counted from the core clock edge at which the pad register first samples the trigger
+latency is counted from the core clock edge at which the first synchronizer stage samples the trigger
 high (edge 0) to the rising edge of ``out_clk`` that starts the output cycle of count word 1. It is
 fixed for each of the four output clock phases at acceptance, and the specification's limit is 28
 core cycles in the worst phase. The budget below is the one set by the RTL of ``line_proc``,
@@ -596,7 +597,7 @@ core cycles in the worst phase. The budget below is the one set by the RTL of ``
 =========================================================================== ============
 Step                                                                        Core cycles
 =========================================================================== ============
-Pad register to the second synchronizer stage                               2
+First synchronizer stage to the retiming register                           2
 Edge detect, acceptance and swap register                                   1
 Swap to the first closed-buffer read (``bin_counter`` forwards its writes)  1
 Output phase alignment, worst phase (0 to 3)                                3
@@ -612,7 +613,7 @@ The latency depends only on where edge 0 falls against the output clock. ``test=
 triggers at each phase and measures the values of this table.
 
 ===================================================== =======
-Pad register samples the trigger                      Latency
+First stage samples the trigger                       Latency
 ===================================================== =======
 At a rising ``out_clk`` edge                          20
 1 cycle before a rising ``out_clk`` edge              21

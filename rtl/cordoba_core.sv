@@ -60,24 +60,26 @@ module cordoba_core #(
     .rst_out_n (lane_rst_n)
   );
 
-  // line trigger pad register and synchronizer
-  logic trigger_pad;
+  // line trigger: a two-stage synchronizer, whose first stage sits at the pad, and a retiming
+  // register for the edge detect in line_proc. The clock wake-up compares the synchronizer
+  // output with the retiming register, so no stage ahead of the synchronizer output feeds logic.
+  logic trigger_resolved;
   logic trigger_sync;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      trigger_pad <= 1'b0;
-    end else begin
-      trigger_pad <= line_trig;
-    end
-  end
 
   sync_2ff u_trigger_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (trigger_pad),
-    .q     (trigger_sync)
+    .d     (line_trig),
+    .q     (trigger_resolved)
   );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trigger_sync <= 1'b0;
+    end else begin
+      trigger_sync <= trigger_resolved;
+    end
+  end
 
   // interconnect
   logic [19:0] l0_word;
@@ -235,7 +237,7 @@ module cordoba_core #(
   assign event_activity = fifo_pending || !fifo_empty || cal0_req_valid || cal1_req_valid
                        || ev_valid || window_busy || hit_valid || bin_valid || counter_busy
                        || cfg_word_valid || cfg_busy || datapath_clear;
-  assign line_activity  = (trigger_pad != trigger_sync) || line_status[0] || drain_active
+  assign line_activity  = (trigger_resolved != trigger_sync) || line_status[0] || drain_active
                        || sweep_active || cfg_word_valid || cfg_busy || datapath_clear || bist_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -75,8 +75,8 @@ reason = "a FIFO word is read only after its write pointer has passed the synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["line_trig"]
-stages = 3
-reason = "the trigger pad register is the first stage of a three-stage synchroniser ahead of the edge detect"
+stages = 2
+reason = "line_trig enters a two-stage synchroniser (sync_2ff); its output feeds the clock wake-up and a retiming register ahead of the edge detect, and no earlier stage feeds logic"
 
 [[crossing]]
 scheme = "reset"
