@@ -879,3 +879,10 @@ The RTL is frozen at the commit that formed the dead-time product with a shift o
 closed the second reading of the plan (the *Cordoba-TDI design review*, rows R1 to R5 and S10).
 The first full pass of the layout is built from it. A later RTL change needs a reason from a
 report, a review row or a failing test, and the commit that makes it names that reason.
+
+Changes since the freeze:
+
+- The line unit's clock wake-up compares the trigger synchronizer's output with a retiming
+  register. Reason: sign-off's crossings check of run 14 found the trigger pad register, the
+  first synchronizer stage, feeding the clock enables (item ``synchroniser/line_trig``). The
+  cycle timing at the pins is unchanged (``test=trigger``, latency 20 to 23 by phase).
