@@ -175,12 +175,27 @@ ungated ones. The clones share the enable and the test enable, so they open and 
 and equivalence proves them as enables. No separate trunk is laid, so the tree builder's root tree
 from the west pad takes that role.
 
+``flow/pre_cts.tcl`` runs that script, then ``flow/shift_delays.tcl``, then ``repair_design`` on
+placement parasitics and detailed placement. In shift mode the tester's inputs have 0 ns of hold
+budget at the pins while the core clock reaches the flops 2.9 ns (slow) and 1.3 ns (fast) after
+its pin, so ``shift_delays.tcl`` puts chains of ``sg13g2_dlygate4sd3_1`` (0.63 ns slow, 0.27 ns
+fast in run 14) next to the pads where the functional paths leave room: five on ``scan_en``,
+which func and bist hold at 0, four on ``rst_n`` and three on ``line_trig``, all marked
+dont_touch, since the repair after the tree removed 18 of them in a first try. The scan inputs
+get none: the cell library's SCD checks do not depend on SCE, so a chain in front of a chain's
+first SCD pin also lengthens a timed func path, and six cells broke the func max-delay bound
+from ``lane0_data[3]`` by 0.39 ns at the tree stage. ``chip_id`` and the lane inputs' functional
+branches get none either, since their func setup kept only 1.05 and 0.78 ns in run 14.
+The ``repair_design`` pass buffers the enables that the gate clones share, which spanned
+the die unbuffered in run 14 (3.0 ns of slew at sign-off).
+
 The tree is built from the repaired placement. The cell library limits every pin to a fanout of
 8, clock pins included, so leaf clusters hold at most 8 sinks (``CTS_CLUSTER_SIZE``) within
 60 um, and the tree builder places a buffer at least every 100 um (``CTS_BUF_DISTANCE``). The
 stock repair after the tree is skipped. ``flow/cts_repair.tcl`` instead reads the constraints
 again with ``::clock_tree_built`` set, propagates every clock and repairs setup and hold on the
-slow and fast corners, with 50 ps of hold margin, followed by detailed placement.
+slow and fast corners, with 50 ps of hold margin and 0.2 ns of setup margin (run 14 read worse
+routed than at this stage), followed by detailed placement.
 
 With both corners in one session the forwarded ``out_clk`` takes a latency that mixes them, so
 the stage reports show a false setup miss of about 3 to 4 ns on ``out_data``. From the tree on the
@@ -207,7 +222,10 @@ own, so that the routed stage is kept. It reads the flow constraints again, extr
 parasitics (or reads the sign-off run's SPEF files from ``ECO_SPEF_DIR``), removes the fill cells,
 repairs slew, capacitance and hold at both corners and then setup, and puts an
 ``sg13g2_dlygate4sd1_1`` at each hold endpoint that the resizer leaves (RSZ-0064) where slow-corner
-setup keeps 0.5 ns. Unchanged cells are locked during legalisation. An incremental detailed route
+setup keeps 0.5 ns. The resizer's hold cells also go only where setup keeps 0.5 ns, and setup is
+repaired to 0.2 ns of margin: in run 14 two hold cells (1.26 ns) landed on the worst
+``bin_counter`` setup path, which this two-corner session showed at +0.93 ns and sign-off, after
+the reroute, at -0.64 ns. Unchanged cells are locked during legalisation. An incremental detailed route
 over the kept wires failed twice: the router could not read its own off-grid jogs at macro and
 pad pins (DRT-1010), and with those nets taken up it reported 260,000 shorts over the kept wires.
 The ECO therefore takes up every signal wire and routes the chip again from a new global route,

@@ -76,6 +76,4 @@ foreach gate [$block getInsts] {
   }
 }
 
-global_connect
-detailed_placement
 utl::info FLW 931 "Cloned coarse clock gates: $clones."

@@ -88,7 +88,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # The fanout limit of 8 in the cell library binds the tree too, so leaf clusters hold at most 8
 # sinks and the root is buffered every 100 um. Timing is repaired in our own hook, once the
 # constraints have been read again with the tree in place.
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_gate_split.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100

@@ -9,6 +9,8 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Setup is repaired to 0.2 ns of margin, since the routed chip read worse than this stage in run 14
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper
 detailed_placement
 check_placement -verbose

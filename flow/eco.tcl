@@ -65,10 +65,12 @@ remove_fillers
 
 # Repair
 # Electrical faults and hold first, with the margin that the tree stage used, then setup without
-# giving hold back
+# giving hold back. Hold cells go only where setup keeps 0.5 ns: in run 14 the hold repair put two
+# delay cells (1.26 ns) on the worst bin_counter setup path, which this two-corner session showed
+# with 0.93 ns to spare and sign-off, after the reroute, at -0.64 ns.
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.5 -verbose
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -verbose
 
 # Hold endpoints that the repair leaves
 # The resizer gives up on some input and register paths (RSZ-0064) although their setup has
