@@ -68,28 +68,35 @@ else:
     log(f"seal ring found, fill kept {seal_margin} um inside it")
 
 # Cell outlines by kind
-# Pads, their fillers and bond pads keep every fill out. SRAMs keep out the
-# device layers and Metal1 to Metal4, which they use themselves. Standard cells
-# keep out the device layers only, since no device layer may be drawn over a
-# placed cell.
-pad_name = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad")
+# Bond pads keep every fill out, and the I/O cells, corners and pad fillers every
+# fill but Metal2's. SRAMs keep out the device layers and Metal1 to Metal4, which
+# they use themselves. Standard cells keep out the device layers only, since no
+# device layer may be drawn over a placed cell.
+# The pad ring is close to a third of the die, and its cells draw about 10% of
+# their area in Metal2 (run 14): kept out whole, they left the die at 34.26%
+# Metal2 against the 35% minimum (M2.j). Metal2 fill therefore enters them,
+# kept from their own Metal2 by the fill spacing.
+pad_name = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)")
+bond_name = re.compile(r"bondpad")
 macro_name = re.compile(r"RM_IHPSG13_")
 skip_name = re.compile(r"VIA_|sealring")
 
 
 def outlines(box):
-    pads, macros, cells = [], [], []
+    pads, bonds, macros, cells = [], [], [], []
     for instance in top.each_overlapping_inst(box):
         name = instance.cell.name
         if skip_name.match(name):
             continue
         if pad_name.match(name):
             pads.append(pya.Polygon(instance.bbox()))
+        elif bond_name.match(name):
+            bonds.append(pya.Polygon(instance.bbox()))
         elif macro_name.match(name):
             macros.append(pya.Polygon(instance.bbox()))
         else:
             cells.append(pya.Polygon(instance.bbox()))
-    return pya.Region(pads), pya.Region(macros), pya.Region(cells)
+    return pya.Region(pads), pya.Region(bonds), pya.Region(macros), pya.Region(cells)
 
 
 # Fill cells
@@ -186,7 +193,8 @@ def fill_to_target(tile, number, free, metal):
             narrow_fill[number].place(remaining)
 
 
-pad_cells = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*"]
+pad_cells = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"]
+bond_cells = ["bondpad*"]
 macro_cells = ["RM_IHPSG13_*"]
 
 
@@ -202,7 +210,7 @@ def top_shapes(box, *pairs):
 
 def fill_tile(tile):
     halo = tile.enlarged(um(HALO), um(HALO))
-    pads, macros, cells = outlines(halo)
+    pads, bonds, macros, cells = outlines(halo)
     region = inside & pya.Region(tile)
     trans = shapes_in(halo, (26, 0))
 
@@ -213,7 +221,7 @@ def fill_tile(tile):
     # nBuLay (GFil.d, e, f). Every placed cell is kept out with the widest of
     # these spacings, so only shapes of the top cell itself are looked at.
     # Each tile is cut back by half a fill spacing, so fill never meets across a tile edge.
-    device = region.sized(-um(0.4)) - (pads + macros + cells).sized(um(1.5))
+    device = region.sized(-um(0.4)) - (pads + bonds + macros + cells).sized(um(1.5))
     if not device.is_empty():
         activ = top_shapes(halo, (1, 0), (1, 20))
         poly = top_shapes(halo, (5, 0))
@@ -235,11 +243,11 @@ def fill_tile(tile):
 
     # Metal:filler keeps 0.42 from the metal of its layer (MFil.c) and 1.0 from
     # TRANS. The gap between passes keeps merged fill under 5 um (MFil.a2).
-    # Pads, and SRAMs below Metal5, are kept out whole.
+    # Bond pads, pads but on Metal2, and SRAMs below Metal5 are kept out whole.
     no_metal_fill = shapes_in(halo, (160, 0))
     for name, number in metal_layers:
-        skip = pad_cells if number == 67 else pad_cells + macro_cells
-        blocked = pads if number == 67 else pads + macros
+        skip = bond_cells + ([] if number == 10 else pad_cells) + ([] if number == 67 else macro_cells)
+        blocked = bonds + (pads if number != 10 else pya.Region()) + (macros if number != 67 else pya.Region())
         metal = shapes_in(halo, (number, 0), (number, 2), (number, 24), skip=skip)
         keepout = (blocked.sized(um(0.5)) + metal.sized(um(0.42)) + trans.sized(um(1.0)) + no_metal_fill
                    + shapes_in(halo, (number, NOFILL)))
@@ -248,8 +256,8 @@ def fill_tile(tile):
     # TopMetal:filler is 5 to 10 um wide and keeps 3.0 from TopMetal and from
     # other fill, and 4.9 from TRANS (TM1Fil.a, a1, b, c, d).
     for name, number in top_layers:
-        metal = shapes_in(halo, (number, 0), (number, 2), (number, 24), skip=pad_cells)
-        keepout = (pads.sized(um(3.0)) + metal.sized(um(3.0)) + trans.sized(um(4.9)) + no_metal_fill
+        metal = shapes_in(halo, (number, 0), (number, 2), (number, 24), skip=pad_cells + bond_cells)
+        keepout = ((pads + bonds).sized(um(3.0)) + metal.sized(um(3.0)) + trans.sized(um(4.9)) + no_metal_fill
                    + shapes_in(halo, (number, NOFILL)))
         fill_to_target(tile, number, region.sized(-um(1.5)) - keepout, metal)
 
@@ -267,6 +275,24 @@ for row in range(rows):
 for fill in ([pair, activ_only, poly_only] + [kind for kinds in metal_fill.values() for _, kind in kinds]
              + list(narrow_fill.values())):
     fill.commit()
+
+# Fill to fill spacing
+# Fill of one layer keeps the kit's fill spacing within a pattern and across tiles, but two bars
+# in neighbouring free areas, cut apart by a bevelled keep-out corner, can face each other closer
+# than that: run 14 had 52 such pairs on Metal2, 30 on Metal3, 5 on Metal4 and 1 on Metal5 (M2Fil.b
+# to M5Fil.b, 0.42 um). Both shapes of each such pair are removed.
+fill_space = {number: 0.42 for _, number in metal_layers}
+fill_space.update({number: 3.0 for _, number in top_layers})
+for name, number in metal_layers + top_layers:
+    shapes = top.shapes(layer(number, FILLER))
+    fill = pya.Region(shapes)
+    close = fill.space_check(um(fill_space[number]))
+    if close.is_empty():
+        continue
+    removed = fill.interacting(close.polygons(1))
+    shapes.clear()
+    shapes.insert(fill - removed)
+    log(f"{name}: {removed.count()} fill shapes closer than {fill_space[number]} um to another removed")
 
 # Fill added, against the die area the kit's deck divides by
 die_area = die.area()
