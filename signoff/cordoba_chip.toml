@@ -12,6 +12,12 @@ synth = "build/flow/results/ihp-sg13g2/cordoba_chip/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final_filled.gds"
 
+# The kit's extra rules are left out, as a release run leaves them out for a design of over 10,000
+# cells. In run 14's second full run two of their decks (front-end rules and latch-up, flat and
+# single-threaded) were still running after 100 minutes. The main and density decks run.
+[decks]
+extra_rules = false
+
 # full load: the workload run while its events are offered
 [power]
 mode = "func"
