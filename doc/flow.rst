@@ -232,6 +232,15 @@ The ECO therefore takes up every signal wire and routes the chip again from a ne
 which costs about 30 minutes on 10 threads. Antennas are checked and repaired once more, the fill
 cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and after. The reroute changes
 the parasitics that the repair saw, so a second round against sign-off's SPEF is the next step.
+In run 15 the antenna repair after the reroute put 60 diodes on one net driven by an
+``sg13g2_inv_1``, whose slew then broke the limit (3.78 ns); electrical repair runs before the
+reroute, so a later round would have to repeat it after the diodes.
+
+After ``make finish``, ``flow/supply_connect.tcl`` joins the supply pins of dont_touch cells on
+the final database. ``global_connect`` leaves such cells alone, so the twelve delay cells of
+``shift_delays.tcl`` reached sign-off with VDD and VSS on no net in run 15 (grid and ir checks).
+Their pins already touch the rails in the layout, so only the database's connections change, and
+the database is written only when a pin was joined.
 
 Constraints
 -----------

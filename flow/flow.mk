@@ -114,6 +114,8 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb
 
 finish: eco
 	$(ORFS_ECO) finish
+	FINAL_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_splash -threads $(NUM_CORES) -exit \
+	  -log $(FLOW_LOGS)/6_supply_connect.log $(FLOW_ROOT)/flow/supply_connect.tcl
 	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final_clocks.rpt
 
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
