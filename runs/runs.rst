@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -30,7 +30,13 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     sign-off run (sign-off's                            passes;          DRC not
     figures, func mode)                                 shift            done
                                                         -2.89
+15  second full pass: trigger    -0.488       -6.23     func     0      router 0 8     3,270 x 900 um
+    wake-up, tester-input                               passes;         kit's
+    delays, pad-ring fill, full                         shift           main and
+    sign-off run (func mode)                            -2.96           density
+                                                                        decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
-deck runs inside sign-off, and in run 14 it had not finished when the records were written.
+deck runs inside sign-off, and in run 14 it had not finished when the records were written. In
+run 15 the kit's main and density decks found no marker; its extra rules were left out.

@@ -9,76 +9,84 @@ lines leave with a CRC-16 on an 8-bit DDR output lane. The chip is one flat desi
 
 ![Routed chip](runs/routed.png)
 
-The chip is **not signed off**. The RTL is frozen, and the chip has been taken through the whole
-flow to a routed, filled GDS with seal ring. A full `signoff run` in all three modes at the slow,
-typical and fast corners (run 14, layout of commit `df4e767`) passed 20 checks, including the bench
-on both netlists, equivalence, LVS, IR drop and power, and missed in seven. Each miss stands in
-`signoff/pending` with its figure and cause. The kit's DRC inside that run found Metal2 under its
-density minimum, and its main deck had not finished when these figures were written.
+The chip is **not signed off**. The RTL is frozen (one change since, with its reason, in the
+specification's section RTL freeze), and the chip has been taken through the whole flow twice to a
+routed, filled GDS with seal ring. The latest full `signoff run`, in all three modes at the slow,
+typical and fast corners, is that of run 15 (`runs/second_pass.rst`): the layout built by the flow
+of commit `0878334` from the RTL of commit `4e5468c`, judged with the configuration of commit
+`42253cd`. It passed 20 checks, among them the bench on both netlists, equivalence, crossings,
+LVS and the kit's main and density DRC decks, and missed in the rest. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
-Layout and sign-off figures are from run 14 (`runs/route_full.rst`), built from commit `df4e767`
-with the frozen RTL of commit `70d56b1`. Bench, mutant, coverage, placement and CI figures are from
-the clean-checkout CI run of commit `1bf6af9`, which has the same RTL and vectors.
+Layout and sign-off figures are from run 15's first full sign-off run. Bench, mutant and coverage
+figures are from the same run and from `make mutants coverage` on commit `4e5468c`; placement and
+CI figures from the clean-checkout CI run of commit `0878334` (9 of 9 steps).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained input | 100 Mevents/s | 100.000 | RTL bench, test=workload (`FIGURE mevents_per_s`) |
 | Lost events at full load | 0 | 0 | RTL bench, test=workload |
 | Trigger to first count word | at most 28 core cycles | 23 in the worst phase (20, 21, 22, 23) | RTL bench, test=trigger and test=workload |
-| Routed setup, functional mode | no negative slack | -0.639 ns at 4 of 9,732 endpoints (slow corner) | sign-off run 14, slack |
-| Routed hold, functional mode | no negative slack | met at every corner | sign-off run 14, slack |
-| Scan shift mode timing | no negative slack | hold -2.89 ns (4,212 endpoints), removal -1.52 ns, output setup -0.58 ns | sign-off run 14, slack |
-| Size | about 32,000 logic cells | 31,792 | sign-off run 14, size |
-| Utilization | 53% | 52.8% at floorplan, 54.3% placed, 58.1% routed | floorplan check, chip report |
-| Global route | no overflow | 0 overflow, 7.7% used (placed); 0 router violations routed | `make global-route`, run 14 |
+| Routed setup, functional mode | no negative slack | -0.488 ns at 20 of 9,731 endpoints (slow corner), met at typical and fast | sign-off run 15, slack |
+| Routed hold, functional mode | no negative slack | +0.167 slow, +0.085 typical, +0.045 ns fast | sign-off run 15, slack |
+| Scan shift mode timing | no negative slack | hold -2.96 ns slow (155 endpoints: scan inputs, chip_id), removal met, output setup -0.296 ns | sign-off run 15, slack |
+| Size | about 32,000 logic cells | 31,905 | sign-off run 15, size |
+| Utilization | 53% | 54% placed, 58.1% routed | flow logs, sign-off run 15 |
+| Global route | no overflow | 0 overflow, 13.3% used; 0 router violations routed | run 15 |
 | Scan chains | 8, balanced within 5% | 523 to 524 flops, 5 lockup latches | floorplan check |
-| Flops behind clock gates | at least 90% | 96.2% | `make gated-share`, final database |
+| Flops behind clock gates | at least 90% | 96.2% | `make gated-share`, placed database |
 | No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset` (synthesized netlist) |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | `make mutants` |
-| Coverage | 90% lines and branches | 96.8% lines, 91.8% branches | `make coverage` |
-| Idle standard-cell power | at most 15% of full load | 11.8% (2.97 of 25.20 mW, typical) | `make power-ratio`, final netlist with its SPEF |
-| Partial-load standard-cell power | at most 45% of full load | 71.7% (18.07 mW), missed | `make power-ratio` |
-| SRAM selects | none at idle, only on access at partial load | none at idle; 2.2 to 12.2% of cycles at partial load, none without access | `make power-ratio` |
-| Static IR drop per core rail | 1.6% at full load | 0.68% VDD, 0.60% VSS, fed at the pads | sign-off run 14, ir |
-| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.6% (Metal5, VSS) | `make current-density` on the run's current files |
-| Core clock skew and insertion | reported | 1.10 to 3.00 ns, skew 1.90 ns (placement parasitics); 1.40 to 3.96 ns over all pins extracted | chip report, `6_final_clocks.rpt` |
-| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 14, gatesim |
-| Scan shift on the final netlist | pass | 8 of 8 chains, 0 misses | `make scan-shift` |
-| LVS | clean | 25 of 25 items pass | sign-off run 14, lvs |
-| DRC and density | clean | density: Metal2 34.26% against 35% (M2.j), every other density rule met; main deck not finished at this stop | sign-off run 14, drc |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | sign-off run 15, mutants |
+| Coverage | 90% lines and branches | 96.8% lines, 91.8% branches | sign-off run 15, coverage |
+| Idle standard-cell power | at most 15% of full load | 11.9% (of 25.61 mW, typical) | `make power-ratio`, run 15's final netlist with its SPEF |
+| Partial-load standard-cell power | at most 45% of full load | 71.9%, missed | `make power-ratio` |
+| Chip power at full load | reported | 30.99 mW (clock 12.97, flops 8.99, pads 4.52, macros 1.37) | sign-off run 15, power |
+| Static IR drop per core rail | 1.6% at full load | 0.68% VDD, 0.60% VSS in run 14; run 15's first sign-off run could not count 12 cells (below) | sign-off, ir |
+| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.6% (Metal5, VSS), run 14 | `make current-density` |
+| Core clock skew and insertion | reported | 1.40 to 3.94 ns late over all pins, skew 2.54 ns | `6_final_clocks.rpt`, run 15 |
+| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 15, gatesim |
+| Scan shift on the final netlist | pass | 8 of 8 chains over 1,773 cycles | `make scan-shift`, run 15 |
+| LVS | clean | 25 of 25 items pass | sign-off run 15, lvs |
+| DRC and density | clean | 0 markers in the kit's main and density decks (Metal2 46.1%); extra rules left out | sign-off run 15, drc |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen as the
-specification's section RTL freeze says), the testbench with its twelve runs (`tb/`, cases in
-`tests/cases/`), constraints for the `func`, `shift` and `bist` modes (`constraints/`), the flow
-from synthesis to a filled, sealed GDS with a scripted timing ECO (`flow/`), the project's own
-checks (`scripts/`), a full sign-off run on the result, and the hand-off views (GDS, abstract LEF,
-Liberty at three corners, netlist, SPEF and the SDC of each mode), which `make handoff` built from
-run 14. The review rows R1 to R5 and S10 of
-`doc/design_review.rst` are fixed or shown to be handled, each with its bench run.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the
+testbench with its twelve runs (`tb/`, cases in `tests/cases/`), constraints for the `func`,
+`shift` and `bist` modes (`constraints/`), the flow from synthesis to a filled, sealed GDS with a
+scripted timing ECO (`flow/`), the project's own checks (`scripts/`), full sign-off runs on the
+results of runs 14 and 15, and the hand-off views (GDS, abstract LEF, Liberty at three corners,
+netlist, SPEF and the SDC of each mode), which `make handoff` builds. Since run 14 the trigger
+crossing, the scan lockup latches (listed under `[[allow]]`), shift-mode removal and the DRC
+density are closed. The review rows R1 to R5 and S10 of `doc/design_review.rst` are fixed or shown
+to be handled, each with its bench run.
 
 Open (each miss is a row of `signoff/pending`):
-- Functional setup misses by 0.64 ns at four bin counter paths, and 26 pins break the slew limit
-  (the coarse gate clones share one enable net across the die), after the ECO rerouted the whole
-  chip against parasitics that it had not seen. A second ECO round against sign-off's SPEF is next.
-- Scan shift mode is not repaired by the flow: hold misses on 4,212 scan data pins, removal on the
-  bypassed resets, one output and the shift-mode port skew.
-- The trigger pad register, the first synchroniser stage, also wakes the line unit through a clock
-  enable (crossings). The fix is in the RTL and needs a new layout.
-- Partial-load power is 71.7% of full load against 45%.
+- Functional and BIST setup miss by 0.49 ns at 20 paths (calibration energy registers, bin
+  counter), after the ECO's full reroute; a round against sign-off's parasitics has not run.
+- Shift mode: hold misses at the eight scan inputs' first flops, at `chip_id` paths and a few lane
+  inputs, whose functional paths leave no room for delay; one output setup (-0.296 ns at
+  `out_frame`); core clock port skew 1.63 ns against 1.2 ns.
+- Electrical: 3.78 ns of slew on one net that the ECO's antenna repair loaded with 60 diodes after
+  its electrical repair, and macro outputs up to 76.9 fF against 64 fF. One antenna net at a ratio
+  of 234 against 200. Clock slew 203 ps against 150 ps at one lockup latch.
+- Run 15's first sign-off run found the 12 delay cells' supply pins on no net (grid, ir), since
+  global_connect leaves dont_touch cells alone. `flow/supply_connect.tcl` now joins them on the
+  final database in `make finish`; the second run on the joined database is recorded in
+  `runs/second_pass.rst` only if it finished.
+- Partial-load power is 71.9% of full load against 45%.
 - 42 port pins sit on TopMetal2 bond pads, which the routing check counts as nets above Metal5.
-- The RTL comparison reports 115 window registers as different or unmatched, while equivalence of
-  the two netlists and the bench on both pass; the cause is not shown yet.
-- Metal2 density is 34.26% against the 35% minimum over the die. The main DRC deck of run 14 had
-  not finished at this stop. The lockup latches were listed under `[[allow]]` after the
-  run and that entry has not been run yet.
-- The core clock skew of the tree (about 2.6 ns over all pins) comes from two levels of clock
-  gates in the line processor; no trunk was laid (`runs/clock_tree.rst`).
-- The count-buffer logic is placed in the centre of the die, away from its macros (review row
-  S11). Eight mutants survive; four change no pin in functional mode.
+- The RTL comparison pairs 115 window registers wrongly: synthesis maps the window's arrays as
+  memories and names their registers four entries to a row. Equivalence of the two netlists and
+  the bench on both pass.
+- The kit's extra DRC rules are left out, as at a release; in a second run on run 14's layout two
+  of their decks ran over three hours without finishing and were stopped.
+- The core clock skew (2.5 ns over all pins) comes from two levels of clock gates in the line
+  processor; no trunk was laid (`runs/clock_tree.rst`). The count-buffer logic is placed in the
+  centre of the die, away from its macros (review row S11). Eight mutants survive; four change no
+  pin in functional mode.
 
 ## Tools
 
