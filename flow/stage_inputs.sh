@@ -20,6 +20,18 @@ declare -A inputs=(
   [6]="flow/eco.tcl flow/supply_connect.tcl flow/clock_report.tcl flow/lane_report.tcl"
 )
 
+# Kept results get dates one second apart in stage order and, within a stage, in name order
+# (3_1 ... 3_6, then 3_place), from five minutes ago on, after the sources' own dates. One touch of
+# a whole stage gave its files dates in directory order, so make took a later step as older than
+# an earlier one and built placement again.
+tick=$(( $(date +%s) - 300 ))
+stamp_in_order() {
+  if [ -e "$1" ]; then
+    tick=$((tick + 1))
+    touch -d "@$tick" "$1"
+  fi
+}
+
 chain=""
 changed=0
 for stage in 1 2 3 4 5 6; do
@@ -40,13 +52,23 @@ for stage in 1 2 3 4 5 6; do
   if [ "$changed" = 0 ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$chain" ]; then
     # the flow's constraint copies and the clock period that synthesis reads come first
     if [ "$stage" = 1 ]; then
-      touch ${STAGE_FIRST:-} "$results/clock_period.txt" 2> /dev/null || true
+      for file in ${STAGE_FIRST:-} "$results/clock_period.txt"; do
+        stamp_in_order "$file"
+      done
     fi
     if [ -n "$folder" ] && [ -d "$folder" ]; then
-      find "$folder" -maxdepth 1 -name "${stage}_*" -exec touch {} +
+      # in the ECO variant its routed database comes before the stages made from it
       if [ "$stage" = 6 ]; then
-        find "$folder" -maxdepth 1 -name "5_route.*" -exec touch {} +
+        for file in $(find "$folder" -maxdepth 1 -name "5_route.*" | sort); do
+          stamp_in_order "$file"
+        done
       fi
+      # 3_6 (the repair after placement) reads 3_place.sdc, and flow.mk copies it to 3_place.odb
+      for file in $(find "$folder" -maxdepth 1 -name "${stage}_*" | sort \
+                    | awk '/3_6_/ {late = late $0 "\n"; next} /3_place\.odb/ {last = $0; next} {print}
+                           END {printf "%s", late; if (last != "") print last}'); do
+        stamp_in_order "$file"
+      done
     fi
     continue
   fi

@@ -81,8 +81,13 @@ at 4 endpoints to -0.488 ns at 20, now on the calibration unit's energy register
 The supply pins of the delay cells are joined on the final database by ``flow/supply_connect.tcl``,
 a scripted stage of ``make finish``. Adding it to the ECO stage's inputs made make take that stage
 up again, and the ECO, finish and fill were rebuilt from the same routed database with the same
-result counts (255 hold buffers, 585 cells changed). A second full run with ``--record`` followed;
-its outcome is in the README and in ``runs/runs.rst``.
+result counts (255 hold buffers, 585 cells changed). Two later calls of ``make finish`` then
+started placement and synthesis again, because ``flow/stage_inputs.sh`` touched each kept stage's
+files in one call, in directory order, so that a later step (3_6) looked older than an earlier one
+(3_5, and 3_place.sdc, which it reads). Both were stopped before they wrote a result. The script
+now dates kept results one second apart in stage and name order, 3_6 after 3_place.sdc and
+3_place.odb last; ``make -n finish`` then lists only the supply stage. A second full run with
+``--record`` followed on the joined database.
 
 Own checks
 ----------
