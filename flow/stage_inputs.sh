@@ -52,24 +52,31 @@ for stage in 1 2 3 4 5 6; do
   if [ "$changed" = 0 ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$chain" ]; then
     # the flow's constraint copies and the clock period that synthesis reads come first
     if [ "$stage" = 1 ]; then
-      for file in ${STAGE_FIRST:-} "$results/clock_period.txt"; do
+      for file in ${STAGE_FIRST:-} "$results/clock_period.txt" "$eco_results/clock_period.txt"; do
         stamp_in_order "$file"
       done
     fi
-    if [ -n "$folder" ] && [ -d "$folder" ]; then
-      # in the ECO variant its routed database comes before the stages made from it
-      if [ "$stage" = 6 ]; then
-        for file in $(find "$folder" -maxdepth 1 -name "5_route.*" | sort); do
+    # The ECO variant holds copies of stages 1 to 5, which the finish step's make also judges
+    folders=$folder
+    if [ "$stage" -le 5 ] && [ -n "$eco_results" ]; then
+      folders="$folder $eco_results"
+    fi
+    for folder in $folders; do
+      if [ -n "$folder" ] && [ -d "$folder" ]; then
+        # in the ECO variant its routed database comes before the stages made from it
+        if [ "$stage" = 6 ]; then
+          for file in $(find "$folder" -maxdepth 1 -name "5_route.*" | sort); do
+            stamp_in_order "$file"
+          done
+        fi
+        # 3_6 (the repair after placement) reads 3_place.sdc, and flow.mk copies it to 3_place.odb
+        for file in $(find "$folder" -maxdepth 1 -name "${stage}_*" | sort \
+                      | awk '/3_6_/ {late = late $0 "\n"; next} /3_place\.odb/ {last = $0; next} {print}
+                             END {printf "%s", late; if (last != "") print last}'); do
           stamp_in_order "$file"
         done
       fi
-      # 3_6 (the repair after placement) reads 3_place.sdc, and flow.mk copies it to 3_place.odb
-      for file in $(find "$folder" -maxdepth 1 -name "${stage}_*" | sort \
-                    | awk '/3_6_/ {late = late $0 "\n"; next} /3_place\.odb/ {last = $0; next} {print}
-                           END {printf "%s", late; if (last != "") print last}'); do
-        stamp_in_order "$file"
-      done
-    fi
+    done
     continue
   fi
   if [ "$changed" = 0 ]; then
