@@ -84,10 +84,14 @@ up again, and the ECO, finish and fill were rebuilt from the same routed databas
 result counts (255 hold buffers, 585 cells changed). Two later calls of ``make finish`` then
 started placement and synthesis again, because ``flow/stage_inputs.sh`` touched each kept stage's
 files in one call, in directory order, so that a later step (3_6) looked older than an earlier one
-(3_5, and 3_place.sdc, which it reads). Both were stopped before they wrote a result. The script
+(3_5, and 3_place.sdc, which it reads). Both were stopped; they rewrote only synthesis's canonical RTL file, from the same RTL. A third call rebuilt the ECO variant's own copies
+of synthesis and placement, whose dates the script had left alone, up to the tree; it was stopped
+there, and the variant's routed and final databases (5_route, 6_*) were not touched. The script
 now dates kept results one second apart in stage and name order, 3_6 after 3_place.sdc and
-3_place.odb last; ``make -n finish`` then lists only the supply stage. A second full run with
-``--record`` followed on the joined database.
+3_place.odb last; ``make -n finish`` then lists only the supply stage, and the ECO variant's stage copies are
+dated in order as well. Seal ring and fill were then made again from the final GDS by the same
+commands as ``make sealring metal-fill``, and a second full run with ``--record`` followed on the
+joined database.
 
 Own checks
 ----------

@@ -74,8 +74,9 @@ Open (each miss is a row of `signoff/pending`):
   of 234 against 200. Clock slew 203 ps against 150 ps at one lockup latch.
 - Run 15's first sign-off run found the 12 delay cells' supply pins on no net (grid, ir), since
   global_connect leaves dont_touch cells alone. `flow/supply_connect.tcl` now joins them on the
-  final database in `make finish`; the second run on the joined database is recorded in
-  `runs/second_pass.rst` only if it finished.
+  final database in `make finish`. A second full run on the joined database, with `--record`,
+  was started for commit `6113f38`; until its figures are written here, the figures above are
+  those of the first run, and `runs/signoff.csv`, which the record check reads, is not committed.
 - Partial-load power is 71.9% of full load against 45%.
 - 42 port pins sit on TopMetal2 bond pads, which the routing check counts as nets above Metal5.
 - The RTL comparison pairs 115 window registers wrongly: synthesis maps the window's arrays as
