@@ -39,4 +39,5 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
 deck runs inside sign-off, and in run 14 it had not finished when the records were written. In
-run 15 the kit's main and density decks found no marker; its extra rules were left out.
+run 15 the kit's main and density decks found no marker; its extra rules were left out. Run 15's
+second sign-off run ended SIGNOFF OPEN, every miss on the pending list.

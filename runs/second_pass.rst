@@ -93,8 +93,22 @@ dated in order as well. Seal ring and fill were then made again from the final G
 commands as ``make sealring metal-fill``, and a second full run with ``--record`` followed on the
 joined database.
 
+The second full run (commit ``6113f38``, 46 minutes) ended::
+
+    SIGNOFF OPEN  23 passed; open: rtl, routing, antenna, slack, clocks, electrical
+    PASS  grid (11 of 11), ir (VDD 0.69%, VSS 0.62% against 1.6%), drc (the kit's main and
+          density decks, 0 markers; 817 markers where a bond pad meets its I/O cell are the kit's
+          and not counted), lvs (25 of 25), and the checks that passed in the first run
+
+Every item that misses stands in ``signoff/pending``; the slack, clock, electrical and antenna
+figures equal the first run's. The run was made with ``--record`` and wrote
+``runs/signoff.csv``, which later runs' record check compares with.
+
 Own checks
 ----------
 
 On the final database of the first finish: scan shift passes (8 of 8 chains over 1,773 cycles);
-power ratio misses (idle 11.9%, partial 71.9% of 25.61 mW at typical, limit 45%).
+power ratio misses (idle 11.9%, partial 71.9% of 25.61 mW at typical, limit 45%). On the joined
+database: current density 31.9% of the DC limit (Metal5 of VSS, from the second run's current
+files, limit 70%), 96.2% of flops behind clock gates, utilization 58.1%, core clock insertion
+1.10 to 3.00 ns and skew 1.90 ns over register sinks (placement parasitics).

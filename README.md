@@ -14,15 +14,19 @@ specification's section RTL freeze), and the chip has been taken through the who
 routed, filled GDS with seal ring. The latest full `signoff run`, in all three modes at the slow,
 typical and fast corners, is that of run 15 (`runs/second_pass.rst`): the layout built by the flow
 of commit `0878334` from the RTL of commit `4e5468c`, judged with the configuration of commit
-`42253cd`. It passed 20 checks, among them the bench on both netlists, equivalence, crossings,
-LVS and the kit's main and density DRC decks, and missed in the rest. Each miss stands in
-`signoff/pending` with its figure and cause.
+`42253cd`, and again on the same layout after a scripted stage joined twelve delay cells' supply
+pins (commit `6113f38`). That second run ended SIGNOFF OPEN: 23 checks pass, among them the bench
+on both netlists, equivalence, crossings, grid, IR, LVS and the kit's main and density DRC decks,
+and the six that miss (slack, clocks, electrical, antenna, routing, rtl) do so only in items that
+stand in `signoff/pending`, each with its figure and cause. `runs/signoff.csv` holds that run's
+main figures, written by `signoff run --record`, for the record check.
 
 ## Targets
 
-Layout and sign-off figures are from run 15's first full sign-off run. Bench, mutant and coverage
-figures are from the same run and from `make mutants coverage` on commit `4e5468c`; placement and
-CI figures from the clean-checkout CI run of commit `0878334` (9 of 9 steps).
+Layout and sign-off figures are from run 15's second full sign-off run (
+commit `6113f38`, the same figures as its first run apart from grid and IR, which that run could
+not judge). Bench, mutant and coverage figures are from the same run; placement and CI figures
+from the clean-checkout CI run of commit `60927d5` (9 of 9 steps).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -33,19 +37,19 @@ CI figures from the clean-checkout CI run of commit `0878334` (9 of 9 steps).
 | Routed hold, functional mode | no negative slack | +0.167 slow, +0.085 typical, +0.045 ns fast | sign-off run 15, slack |
 | Scan shift mode timing | no negative slack | hold -2.96 ns slow (155 endpoints: scan inputs, chip_id), removal met, output setup -0.296 ns | sign-off run 15, slack |
 | Size | about 32,000 logic cells | 31,905 | sign-off run 15, size |
-| Utilization | 53% | 54% placed, 58.1% routed | flow logs, sign-off run 15 |
+| Utilization | 53% | 54% placed, 58.1% routed | flow logs, chip report of run 15 |
 | Global route | no overflow | 0 overflow, 13.3% used; 0 router violations routed | run 15 |
 | Scan chains | 8, balanced within 5% | 523 to 524 flops, 5 lockup latches | floorplan check |
-| Flops behind clock gates | at least 90% | 96.2% | `make gated-share`, placed database |
+| Flops behind clock gates | at least 90% | 96.2% (4,031 of 4,191) | `make gated-share`, run 15's final database |
 | No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset` (synthesized netlist) |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | sign-off run 15, mutants |
 | Coverage | 90% lines and branches | 96.8% lines, 91.8% branches | sign-off run 15, coverage |
 | Idle standard-cell power | at most 15% of full load | 11.9% (of 25.61 mW, typical) | `make power-ratio`, run 15's final netlist with its SPEF |
 | Partial-load standard-cell power | at most 45% of full load | 71.9%, missed | `make power-ratio` |
 | Chip power at full load | reported | 30.99 mW (clock 12.97, flops 8.99, pads 4.52, macros 1.37) | sign-off run 15, power |
-| Static IR drop per core rail | 1.6% at full load | 0.68% VDD, 0.60% VSS in run 14; run 15's first sign-off run could not count 12 cells (below) | sign-off, ir |
-| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.6% (Metal5, VSS), run 14 | `make current-density` |
-| Core clock skew and insertion | reported | 1.40 to 3.94 ns late over all pins, skew 2.54 ns | `6_final_clocks.rpt`, run 15 |
+| Static IR drop per core rail | 1.6% at full load | 0.69% VDD, 0.62% VSS, fed at the pads | sign-off run 15, ir |
+| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.9% (Metal5, VSS) | `make current-density` on run 15's current files |
+| Core clock skew and insertion | reported | 1.40 to 3.94 ns late over all pins extracted, skew 2.54 ns; 1.10 to 3.00 ns, skew 1.90 ns over register sinks on placement parasitics | `6_final_clocks.rpt`, chip report, run 15 |
 | BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 15, gatesim |
 | Scan shift on the final netlist | pass | 8 of 8 chains over 1,773 cycles | `make scan-shift`, run 15 |
 | LVS | clean | 25 of 25 items pass | sign-off run 15, lvs |
@@ -57,7 +61,9 @@ Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rt
 testbench with its twelve runs (`tb/`, cases in `tests/cases/`), constraints for the `func`,
 `shift` and `bist` modes (`constraints/`), the flow from synthesis to a filled, sealed GDS with a
 scripted timing ECO (`flow/`), the project's own checks (`scripts/`), full sign-off runs on the
-results of runs 14 and 15, and the hand-off views (GDS, abstract LEF, Liberty at three corners,
+results of runs 14 and 15 (run 15 twice: grid and IR pass once `flow/supply_connect.tcl` joins
+the delay cells' supply pins, which global_connect leaves alone on dont_touch cells), and the
+hand-off views (GDS, abstract LEF, Liberty at three corners,
 netlist, SPEF and the SDC of each mode), which `make handoff` builds. Since run 14 the trigger
 crossing, the scan lockup latches (listed under `[[allow]]`), shift-mode removal and the DRC
 density are closed. The review rows R1 to R5 and S10 of `doc/design_review.rst` are fixed or shown
@@ -72,11 +78,6 @@ Open (each miss is a row of `signoff/pending`):
 - Electrical: 3.78 ns of slew on one net that the ECO's antenna repair loaded with 60 diodes after
   its electrical repair, and macro outputs up to 76.9 fF against 64 fF. One antenna net at a ratio
   of 234 against 200. Clock slew 203 ps against 150 ps at one lockup latch.
-- Run 15's first sign-off run found the 12 delay cells' supply pins on no net (grid, ir), since
-  global_connect leaves dont_touch cells alone. `flow/supply_connect.tcl` now joins them on the
-  final database in `make finish`. A second full run on the joined database, with `--record`,
-  was started for commit `6113f38`; until its figures are written here, the figures above are
-  those of the first run, and `runs/signoff.csv`, which the record check reads, is not committed.
 - Partial-load power is 71.9% of full load against 45%.
 - 42 port pins sit on TopMetal2 bond pads, which the routing check counts as nets above Metal5.
 - The RTL comparison pairs 115 window registers wrongly: synthesis maps the window's arrays as
