@@ -323,9 +323,10 @@ class Chip:
     between two lines (its count words then form conservation groups).
     """
 
-    def __init__(self, sacrificial=(), window_full_from=math.inf, allow_floating=()):
+    def __init__(self, sacrificial=(), window_full_from=math.inf, allow_floating=(), assume_room=False):
         self.sacrificial = set(sacrificial)
         self.window_full_from = window_full_from
+        self.assume_room = assume_room
         self.allow_floating = set(allow_floating)
         self.chip_id = 0
         self.cal_parts = {}
@@ -765,7 +766,9 @@ class Chip:
         occupancy = len(self.window) + len(self.recent_exits)
         self.max_occupancy = max(self.max_occupancy, occupancy)
         matches = [entry for entry in self.window if neighbors((entry.column, entry.row), position)]
-        if occupancy >= WINDOW_DEPTH - 1 and not matches:
+        # With assume_room the case predicts no forced eviction, and the bench holds the chip to
+        # that by reading WINDOW_FULL as 0.
+        if occupancy >= WINDOW_DEPTH - 1 and not matches and not self.assume_room:
             if new.cycle < self.window_full_from:
                 self.fail("window may overflow at %d (estimate %d)" % (new.cycle, occupancy))
             if not self.chaos:

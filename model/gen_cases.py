@@ -268,7 +268,8 @@ def sparse_background(case, first, last, pixels, spacing, rng):
 
 def case_workload():
     case = Case("workload", 101)
-    coinc = 16
+    case.options = {"assume_room": True}
+    coinc = 4 * model.WINDOW_DEPTH
     hot = [(5, 3), (17, 6), (28, 1), (40, 2), (51, 5), (60, 7)]
     start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0010), (SCALE, 0x5000)])
     triggers = [start + 2500 * (index + 1) for index in range(9)]
@@ -299,7 +300,8 @@ def case_idle():
 
 def case_partial():
     case = Case("partial", 103)
-    coinc = 20
+    case.options = {"assume_room": True}
+    coinc = 4 * model.WINDOW_DEPTH
     start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0008), (SCALE, 0x4000)])
     triggers = [start + 10000 * (index + 1) for index in range(3)]
     paired_traffic(case, start, triggers[-1] + 40, 0.25, bands_for(triggers, coinc))
