@@ -27,9 +27,16 @@ East    ``chip_id[3:0]``, ``test_mode``, ``scan_en``               VDD, VSS
 
 The core supply (VDD, VSS) is 1.2 V and the I/O supply (IOVDD, IOVSS) 3.3 V. All signal pads are
 3.3 V I/O cells. The inputs have no pull resistors, and the straps and any input that is not driven
-in use have to be tied on the board. The outputs are 16 mA drivers, timed into a load of 10 pF.
-The core's full-load power has not been measured yet. The on-chip grid is sized for up to about
-69 mW of full-load core power.
+in use have to be tied on the board. The outputs are 16 mA drivers, timed into a load of 10 pF
+on every output pin. Their Liberty limit is 2.1 pF, below that load, and sign-off holds them to the
+range of their delay tables (up to 15 pF) instead. The inputs are timed from a ``sg13g2_buf_4``
+driver.
+
+Sign-off of run 15 gives 30.99 mW for the whole chip at full load at the typical corner (clock
+12.97 mW, flops 8.99 mW, pads 4.52 mW, macros 1.37 mW), of which the core rails carry 26.5 mW.
+Fed from the six VDD and six VSS pads, the static drop at that power is 0.69% on VDD and 0.62% on
+VSS, so about 0.87% and 0.78% at 1.25 times full load (scaled from these figures, not a run of
+its own), against 2% per rail.
 
 Straps and test pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -69,13 +76,13 @@ Bringing the chip up
    0). The 1,024 writes take 2,048 lane cycles, about 41 us. Calibration reads and writes sent
    while the memory test runs are refused and counted in CFG_ERRORS, which is why step 3 waits
    for bit 8.
-5. Write the thresholds, the coincidence time, the dead time and the scale, if the reset values do
-   not fit. DEAD_TIME is round(2^20 x tau / T_line) and is written again whenever the line period
-   changes.
-6. Send DATAPATH_CLEAR and wait 2.7 us. The event path is stopped from ``rst_n`` until this clear,
+5. Send DATAPATH_CLEAR and wait 2.7 us. The event path is stopped from ``rst_n`` until this clear,
    so no event is counted with calibration that was not loaded. The clear empties both count
    buffers and the TDI slots and starts the line number at zero, and the first line thus begins at
-   a known point.
+   a known point. It leaves the registers alone.
+6. Write DEAD_TIME for the line period in use, round(2^20 x tau / T_line), and the thresholds, the
+   coincidence time and the scale if the reset values do not fit. DEAD_TIME must be written again
+   whenever the line period changes.
 7. Set EVENT_EN (CTRL = 0x0001).
 8. Send line triggers. The first seven line packets carry the incomplete flag, since their object
    lines have not yet crossed all eight rows.
@@ -133,3 +140,74 @@ BAD_EVENTS           Events outside their lane's columns, which points to a wiri
 EVENTS_LO and EVENTS_HI together count the accepted events. Since a carry can fall between the two
 reads, the host reads EVENTS_HI, EVENTS_LO and EVENTS_HI again, and repeats when the two values of
 EVENTS_HI differ.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``. Every view comes from the release
+database, which is the final database of the ECO variant (``6_final.odb`` with its
+``6_final.sdc``). For run 15 that is the variant ``r15_eco``.
+
+=============================== =================================================================
+File                            Contents
+=============================== =================================================================
+``cordoba_chip.gds``            layout with seal ring and fill (``6_final_filled.gds``)
+``cordoba_chip.lef``            abstract of the chip, pins and blockages on every occupied layer
+``cordoba_chip.v``              final netlist without physical-only cells
+``cordoba_chip_slow.lib``       timing model at 1.08 V, 125 C
+``cordoba_chip_typ.lib``        timing model at 1.20 V, 25 C
+``cordoba_chip_fast.lib``       timing model at 1.32 V, -40 C
+``cordoba_chip_CORNER.spef``    parasitics of each corner
+``cordoba_chip_MODE.sdc``       constraints of the ``func``, ``shift`` and ``bist`` modes
+=============================== =================================================================
+
+Each timing model is written in an OpenROAD session that has only its own corner loaded, since
+with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF of a
+corner is the one read for its model. With ``HANDOFF_SPEF`` set to sign-off's extraction of that
+corner it is that extraction, otherwise the flow's single extraction of the final database, which
+is then the same file for all three corners.
+
+Timing at the pins
+------------------
+
+The figures below are from the full sign-off run on run 15's layout (second run, same layout as
+the first, after the delay cells' supply pins were joined). They are worst slacks over the pins,
+with the output pins loaded by 10 pF.
+
+====== ======================= ============= ============= ============= ===============================
+Mode   Check                   Slow          Typical       Fast          Worst pin or path
+====== ======================= ============= ============= ============= ===============================
+func   output setup            +0.359 ns     +2.263 ns     +3.230 ns     ``out_data[3]``
+func   output hold             +3.223 ns     +3.480 ns     +3.675 ns     ``out_frame``
+func   lane port skew          0.421 ns      0.272 ns      0.181 ns      limit 0.6 ns
+func   output port skew        0.116 ns      0.086 ns      0.065 ns      limit 1.043 ns
+func   internal setup          -0.488 ns     met           met           calibration energy registers
+func   internal hold           +0.167 ns     +0.085 ns     +0.045 ns
+shift  output setup            -0.296 ns     +3.107 ns     +4.883 ns     ``out_frame``
+shift  output hold             +7.080 ns     +4.195 ns     +2.808 ns     ``out_frame``
+shift  hold from inputs        -2.964 ns     -1.934 ns     -1.338 ns     ``lane0_data[1]`` and scan inputs
+shift  core clock port skew    1.627 ns      1.037 ns      0.700 ns      limit 1.2 ns
+bist   output setup and hold   as ``func``   as ``func``   as ``func``
+====== ======================= ============= ============= ============= ===============================
+
+In ``shift`` the hold misses lie at the first flops behind the scan inputs and ``chip_id``.
+
+What is not signed off
+----------------------
+
+The chip is not signed off. The last full sign-off run on run 15's layout ended SIGNOFF OPEN, and
+the open items are these:
+
+* functional and BIST setup, -0.488 ns at 20 internal endpoints at the slow corner
+* shift-mode hold from the scan inputs and ``chip_id`` (-2.964 ns), shift output setup at
+  ``out_frame`` (-0.296 ns) and the shift core clock port skew (1.627 ns against 1.2 ns)
+* slew of 3.78 ns against 2.507 ns on one net loaded with antenna diodes, macro outputs up to
+  76.9 fF against 64 fF, and clock slew of 203 ps against 150 ps at one lockup latch
+* one antenna net at a ratio of 234 against 200
+* partial-load standard-cell power at 71.9% of full load against 45%
+* the RTL comparison of 115 coincidence window registers, which synthesis renames
+* the kit's extra DRC rules, which were not run
+
+The IR and current-density maps of the release layout have not been generated yet. The figures
+above come from sign-off's own analysis, and the current density of 31.9% of the DC limit
+(Metal5, VSS) at 1.25 times full load from ``make current-density`` on sign-off's current files.

@@ -11,9 +11,14 @@ set_propagated_clock [all_clocks]
 # rules are extracted once and serve both corners.
 proc read_parasitics {} {
   set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-  if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-    read_spef -corner slow $spef_dir/slow.spef
-    read_spef -corner fast $spef_dir/fast.spef
+  set slow_spef $spef_dir/slow_1p08V_125C.spef
+  set fast_spef $spef_dir/fast_1p32V_m40C.spef
+  if {$spef_dir ne ""} {
+    if {![file exists $slow_spef] || ![file exists $fast_spef]} {
+      utl::error FLW 923 "ECO_SPEF_DIR $spef_dir has no $slow_spef and $fast_spef."
+    }
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
     return "sign-off"
   }
   if {![info exists ::process_corner_defined]} {

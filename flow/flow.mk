@@ -170,7 +170,6 @@ handoff: $(HANDOFF_GDS)
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cordoba_chip.gds
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/cordoba_chip.spef
 	for mode in func shift bist; do \
 	  sed -e '/^source /r $(FLOW_ROOT)/constraints/cordoba_functional.tcl' -e '/^source /d' \
 	    $(FLOW_ROOT)/constraints/cordoba_$$mode.sdc > $(HANDOFF_DIR)/cordoba_chip_$$mode.sdc; \

@@ -1,20 +1,34 @@
-# Hand-off views of the final chip at one corner: Liberty timing model, and at the slow corner
-# the abstract LEF and the netlist
-# Each corner runs in a session of its own, since with several corners loaded a timing model
-# takes the slow corner's delays.
+# Hand-off views of the release database at one corner
+# make runs this once for each corner, since with several corners loaded a timing model takes the
+# slow corner's delays.
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+set release $::env(RESULTS_DIR)/6_final.odb
+
+# Views of this corner alone
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set pad_corner [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
+
+read_db $release
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Parasitics of this corner: sign-off's extraction where it is given, else the flow's
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+  set spef $::env(HANDOFF_SPEF)
+} else {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+}
+read_spef $spef
 set_propagated_clock [all_clocks]
+write_spef $out/cordoba_chip_$corner.spef
 
 write_timing_model -library_name cordoba_chip_$corner -cell_name cordoba_chip $out/cordoba_chip_$corner.lib
 
+# Layout views once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/cordoba_chip.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/cordoba_chip.v
