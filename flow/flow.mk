@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_TREE_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff \
+.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff clock-trunk-trial \
   cts route eco finish sealring metal-fill density routed-image
 
 # Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
@@ -175,3 +175,11 @@ handoff: $(HANDOFF_GDS)
 	    $(FLOW_ROOT)/constraints/cordoba_$$mode.sdc > $(HANDOFF_DIR)/cordoba_chip_$$mode.sdc; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# Clock trunk trial on the placed stage of a variant, and the same report on its own tree
+# (CLOCK_TRUNK_TRIAL = stock or trunk; CLOCK_TRUNK_STAGE sets the trunk's stage length in um)
+CLOCK_TRUNK_TRIAL ?= trunk
+CLOCK_TRUNK_STAGE ?= 250
+clock-trunk-trial:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_trunk_trial.tcl RUN_LOG_NAME_STEM=4_trunk_trial_$(CLOCK_TRUNK_TRIAL) \
+	  CLOCK_TRUNK_TRIAL=$(CLOCK_TRUNK_TRIAL) CLOCK_TRUNK_STAGE=$(CLOCK_TRUNK_STAGE)

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -35,6 +35,9 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     delays, pad-ring fill, full                         shift           main and
     sign-off run (func mode)                            -2.96           density
                                                                         decks 0
+16  clock trunk trials on run    not judged   --        --       --     --       8     3,270 x 900 um
+    15's placement (core_clk
+    skew 2.64 ns against 2.85)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
