@@ -404,13 +404,25 @@ Clock gating
 At least 90% of flops must sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate``). ``cordoba_core`` has ten coarse gates on the trunk near the clock root, one each
 for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
-``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``. The six gates of the event path open
-while the FIFO holds an entry or one of the units reports work, including the ``busy`` outputs of
-``coinc_window`` and ``bin_counter``. The gates of ``line_proc`` and ``tdi_accum`` open for a
-trigger on its way (the synchronizer output differs from the retiming register, one cycle before
-the edge detect sees the edge, which is the cycle that the registered enable needs), a pass, a drain, a sweep or BIST. Both groups stay open 15 cycles after the
-last work, and the ``cfg_regs`` and ``mbist`` gates follow configuration words, commands and the
-test. Synthesis adds gates of its own for register banks with enables. ``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
+``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``. Each gate of the event path opens one
+cycle ahead of its own unit's work, seen in the stage in front of it, so it needs no linger. The
+merge runs while the FIFO holds an entry or one is on its way, while its own pipeline holds an
+event, and while the window holds entries, because the window expires them against the merge's
+time reference. Each ``calib`` unit runs for an event word of its lane at the FIFO head and for the
+three cycles of the request. The window runs while the merge or the window is busy, the binner
+for a leaving hit and the cycle after it, and ``bin_counter`` for a hit or bin on its way, for its
+own pipeline and for the line side. A configuration word or a command waiting in ``cfg_regs`` opens
+all six, which covers the datapath clear and the calibration accesses.
+
+The gates of ``line_proc`` and ``tdi_accum`` open for a trigger on its way (the synchronizer output
+differs from the retiming register, one cycle before the edge detect sees the edge, which is the
+cycle that the registered enable needs), a pass, a drain, a sweep or BIST, and stay open 15 cycles
+after the last work. The ``cfg_regs`` gate opens one cycle ahead of every status pulse it counts
+(a pop, a FIFO drop, a leaving hit, the counter's update stage) and for configuration words,
+commands, readback and the test. The ``mbist`` gate follows configuration words, commands and the
+test. Synthesis adds gates of its own for register banks with enables, among them the
+coincidence-window entries, which are written only when they shift, take an event or merge one.
+``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
 
 The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
 would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops at the leaves
@@ -886,3 +898,10 @@ Changes since the freeze:
   register. Reason: sign-off's crossings check of run 14 found the trigger pad register, the
   first synchronizer stage, feeding the clock enables (item ``synchroniser/line_trig``). The
   cycle timing at the pins is unchanged (``test=trigger``, latency 20 to 23 by phase).
+- Each event-path gate opens from its own unit's stages instead of one shared enable with a
+  15-cycle linger, and the ``cfg_regs`` gate no longer follows every other gate's enable. The
+  window entries and the window's event register are written only when their contents change, so
+  that synthesis can gate them. Reason: run 15's power report put partial load at 71.9% of the
+  25.61 mW full load against the limit of 45%, with every event-path gate held open at 25%
+  traffic. Ports, register map and cycle timing at the pins are unchanged (``test=workload``
+  100 Mevents/s with no event lost, trigger latency at most 23 cycles).

@@ -35,6 +35,9 @@ module coinc_window #(
   // pulse for WINDOW_FULL, in the hit's cycle
   output logic        window_full_forced,
 
+  // hit_valid one cycle ahead, for the binner's clock gate
+  output logic        hit_pending,
+
   // entries or an event held; with busy low the clock may stop while ev_valid and clear are low
   output logic        busy
 );
@@ -57,10 +60,12 @@ module coinc_window #(
   end
 
   always_ff @(posedge clk) begin
-    event_col    <= ev_col;
-    event_row    <= ev_row;
-    event_energy <= ev_energy;
-    event_time   <= ev_time;
+    if (ev_valid) begin
+      event_col    <= ev_col;
+      event_row    <= ev_row;
+      event_energy <= ev_energy;
+      event_time   <= ev_time;
+    end
   end
 
   // entries
@@ -275,12 +280,28 @@ module coinc_window #(
     end
   end
 
+  // An entry keeps its fields unless it shifts, takes a new event or merges one, so only
+  // those cycles write it. Places that stay empty keep stale fields, which no valid bit selects.
+  logic [DEPTH-1:0] position_write;
+  logic [DEPTH-1:0] energy_write;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      energy_write[i]   = shift[i] || (first_empty[i] && allocate) || merge_select[i];
+      position_write[i] = shift[i] || (first_empty[i] && allocate) || (merge_select[i] && takeover[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_col[i]    <= next_col[i];
-      entry_row[i]    <= next_row[i];
-      entry_energy[i] <= next_energy[i];
-      entry_time[i]   <= next_time[i];
+      if (position_write[i]) begin
+        entry_col[i]  <= next_col[i];
+        entry_row[i]  <= next_row[i];
+        entry_time[i] <= next_time[i];
+      end
+      if (energy_write[i]) begin
+        entry_energy[i] <= next_energy[i];
+      end
     end
     entry_near <= next_near;
     entry_old  <= next_old;
@@ -311,6 +332,8 @@ module coinc_window #(
       window_full_forced <= forced && !clear;
     end
   end
+
+  assign hit_pending = leave && !clear;
 
   assign busy = event_valid || (|entry_valid) || hit_valid || window_full_forced;
 

@@ -150,6 +150,7 @@ module cordoba_core #(
   logic [2:0]  hit_row;
   logic [11:0] hit_energy;
   logic        window_full_forced;
+  logic        hit_pending;
   logic        window_busy;
 
   logic        bin_valid;
@@ -219,63 +220,72 @@ module cordoba_core #(
   localparam int GATE_BIST    = 9;
   localparam int GATES        = 10;
 
-  logic             event_activity;
+  logic             event_control;
   logic             line_activity;
-  logic [3:0]       event_linger;
   logic [3:0]       line_linger;
-  logic             event_need;
   logic             line_need;
   logic             bist_need;
-  logic             cfg_follow;
+  logic             cal0_head_event;
+  logic             cal1_head_event;
+  logic             cal0_request_previous;
+  logic             cal1_request_previous;
   logic [GATES-1:0] clock_need;
   logic [GATES-1:0] clock_enable;
 
-  // The window and the counters report their own work. Inside the merge an event is out of
-  // sight for up to five cycles between its pop and its calibrated energy, which the linger
-  // of fifteen cycles covers. A command waiting in cfg_regs (a DATAPATH_CLEAR held until the
-  // line packet ends) shows as cfg_busy and keeps every unit it reaches clocked.
-  assign event_activity = fifo_pending || !fifo_empty || cal0_req_valid || cal1_req_valid
-                       || ev_valid || window_busy || hit_valid || bin_valid || counter_busy
-                       || cfg_word_valid || cfg_busy || datapath_clear;
-  assign line_activity  = (trigger_resolved != trigger_sync) || line_status[0] || drain_active
-                       || sweep_active || cfg_word_valid || cfg_busy || datapath_clear || bist_busy;
+  // Each event unit's enable looks one cycle ahead through the stage in front of it, so it
+  // needs no linger. A configuration word or a command waiting in cfg_regs (a DATAPATH_CLEAR
+  // held until the line packet ends, a calibration access) shows as event_control one cycle
+  // before the clear or the calibration request arrives.
+  assign event_control = cfg_word_valid || cfg_busy || datapath_clear;
+  assign line_activity = (trigger_resolved != trigger_sync) || line_status[0] || drain_active
+                      || sweep_active || cfg_word_valid || cfg_busy || datapath_clear || bist_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      event_linger <= '1;
-      line_linger  <= '1;
-    end else begin
-      if (event_activity) begin
-        event_linger <= '1;
-      end else if (event_linger != '0) begin
-        event_linger <= event_linger - 4'd1;
-      end
-      if (line_activity) begin
-        line_linger <= '1;
-      end else if (line_linger != '0) begin
-        line_linger <= line_linger - 4'd1;
-      end
+      line_linger <= '1;
+    end else if (line_activity) begin
+      line_linger <= '1;
+    end else if (line_linger != '0) begin
+      line_linger <= line_linger - 4'd1;
     end
   end
 
-  // Status pulses reach cfg_regs one cycle after their unit was clocked, so the configuration
-  // clock follows every other unit's enable by one cycle.
-  assign cfg_follow = (|clock_enable[GATE_TDI:GATE_MERGE]) || clock_enable[GATE_BIST];
+  assign line_need = line_activity || (line_linger != '0);
+  assign bist_need = cfg_word_valid || cfg_busy || bist_start || bist_busy;
 
-  assign event_need = event_activity || (event_linger != '0);
-  assign line_need  = line_activity || (line_linger != '0);
-  assign bist_need  = cfg_word_valid || cfg_busy || bist_start || bist_busy;
+  // calibration requests one cycle ahead, from the FIFO head's event words
+  assign cal0_head_event = !fifo_empty && fifo_entry[43] && !fifo_entry[42];
+  assign cal1_head_event = !fifo_empty && fifo_entry[21] && !fifo_entry[20];
 
-  assign clock_need[GATE_MERGE]   = event_need;
-  assign clock_need[GATE_CAL0]    = event_need;
-  assign clock_need[GATE_CAL1]    = event_need;
-  assign clock_need[GATE_WINDOW]  = event_need;
-  assign clock_need[GATE_BINNER]  = event_need;
-  assign clock_need[GATE_COUNTER] = event_need || line_need;
+  // A request takes three calibration cycles, so the request is kept one cycle longer here.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cal0_request_previous <= 1'b0;
+      cal1_request_previous <= 1'b0;
+    end else begin
+      cal0_request_previous <= cal0_req_valid;
+      cal1_request_previous <= cal1_req_valid;
+    end
+  end
+
+  // The merge keeps running while the window holds entries, because its time reference
+  // pipeline must stay fresh for the entries to expire. Once the window is empty, only an
+  // arriving event reads the reference, and fifo_pending starts the merge in time for that.
+  assign clock_need[GATE_MERGE]   = fifo_pending || !fifo_empty || merge_busy || window_busy || event_control;
+  assign clock_need[GATE_CAL0]    = cal0_head_event || cal0_req_valid || cal0_request_previous || event_control;
+  assign clock_need[GATE_CAL1]    = cal1_head_event || cal1_req_valid || cal1_request_previous || event_control;
+  assign clock_need[GATE_WINDOW]  = merge_busy || window_busy || event_control;
+  assign clock_need[GATE_BINNER]  = hit_pending || hit_valid || event_control;
+  assign clock_need[GATE_COUNTER] = hit_valid || bin_valid || counter_busy || line_need || event_control;
   assign clock_need[GATE_LINE]    = line_need;
   assign clock_need[GATE_TDI]     = line_need;
-  assign clock_need[GATE_CFG]     = event_need || line_need || bist_need || cfg_follow || readback_valid;
   assign clock_need[GATE_BIST]    = bist_need;
+
+  // The configuration clock runs one cycle ahead of every status pulse it counts: merge
+  // pulses follow a pop, fifo_lost follows fifo_pending, WINDOW_FULL and discards follow a
+  // leaving hit, and saturation follows the counter's update stage.
+  assign clock_need[GATE_CFG] = event_control || line_need || bist_need || readback_valid
+                             || fifo_pending || !fifo_empty || hit_pending || hit_valid || counter_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -534,6 +544,7 @@ module cordoba_core #(
     .hit_row            (hit_row),
     .hit_energy         (hit_energy),
     .window_full_forced (window_full_forced),
+    .hit_pending        (hit_pending),
     .busy               (window_busy)
   );
 
@@ -1447,20 +1458,29 @@ module cordoba_core #(
 
   // clock gate checks: every input that a gated unit must take finds its clock running
   logic trigger_sync_previous;
+  logic cal0_request_before;
+  logic cal1_request_before;
 
+  // a calibration request forms its energy two cycles later
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       trigger_sync_previous <= 1'b0;
+      cal0_request_before   <= 1'b0;
+      cal1_request_before   <= 1'b0;
     end else begin
       trigger_sync_previous <= trigger_sync;
+      cal0_request_before   <= cal0_request_previous;
+      cal1_request_before   <= cal1_request_previous;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!(!fifo_empty || datapath_clear) || clock_enable[GATE_MERGE]);
-      assert (!(cal0_req_valid || cal0_cfg_req) || clock_enable[GATE_CAL0]);
-      assert (!(cal1_req_valid || cal1_cfg_req) || clock_enable[GATE_CAL1]);
+      assert (!(!fifo_empty || merge_busy || window_busy || datapath_clear) || clock_enable[GATE_MERGE]);
+      assert (!(cal0_req_valid || cal0_request_previous || cal0_request_before || cal0_cfg_req)
+                || clock_enable[GATE_CAL0]);
+      assert (!(cal1_req_valid || cal1_request_previous || cal1_request_before || cal1_cfg_req)
+                || clock_enable[GATE_CAL1]);
       assert (!(ev_valid || window_busy || datapath_clear) || clock_enable[GATE_WINDOW]);
       assert (!(hit_valid || bin_valid || datapath_clear) || clock_enable[GATE_BINNER]);
       assert (!(bin_valid || swap || closed_rd_valid || sweep_valid || counter_busy
