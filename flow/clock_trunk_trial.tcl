@@ -1,5 +1,7 @@
 # Trial of the clock trunk on a placed stage, against the flow's own tree of the same placement
-# Both report clock arrival by gate group at the slow corner on placement parasitics.
+# (CLOCK_TRUNK_TRIAL: stock, trunk, folded for the trunk with one level of gates, clustered for
+# that with each gate cloned into small clusters)
+# Each reports clock arrival by gate group at the slow corner on placement parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(CLOCK_TRUNK_TRIAL) eq "stock"} {
@@ -7,6 +9,12 @@ if {$::env(CLOCK_TRUNK_TRIAL) eq "stock"} {
 } else {
   load_design 3_place.odb 3_place.sdc
   source $::env(FLOW_DIR)/clock_gate_split.tcl
+  if {$::env(CLOCK_TRUNK_TRIAL) in {folded clustered}} {
+    source $::env(FLOW_DIR)/clock_gate_fold.tcl
+  }
+  if {$::env(CLOCK_TRUNK_TRIAL) eq "clustered"} {
+    source $::env(FLOW_DIR)/clock_gate_cluster.tcl
+  }
   source $::env(FLOW_DIR)/clock_trunk.tcl
   repair_clock_inverters
   set_dont_use $::env(DONT_USE_CELLS)

@@ -52,8 +52,38 @@ its own that the builder, given the gate outputs as separate roots, does not bal
 other levels. The latest registers (line processor, two levels) stay at 4.2 ns mean with the
 trunk, so neither target (0.5 ns of skew, 2.5 ns of insertion) is within reach of a trunk alone.
 
-What would reach them is one gate level everywhere: each fine gate fed from its band's tap, with
-the coarse enable folded into the fine enables (or a gate held open in front of the ungated
-registers), so that every register sees tap, one gate and one leaf tree. That changes the
-netlist's gate structure and was not tried. The trunk script is kept, with the trial target, and
-the flow still builds the stock tree with band clones. No routed run used the trunk.
+Two further trials followed that diagnosis, on the same placement and the 500 um trunk.
+``flow/clock_gate_fold.tcl`` moves every fine gate behind a coarse gate onto the coarse gate's own
+clock and feeds it the AND of the two enables (69 fine gates), so every register sees at most one
+gate. The two enables are latched in the same low phase, and the test enable of both gates comes
+from one source (checked through its buffer tree), so the gated clock carries the same pulses in
+every mode. ``flow/clock_gate_cluster.tcl`` then clones every gate with more than 16 registers,
+halving its registers along the longer side of their box until each clone drives one close group
+(236 clones). ``make clock-trunk-trial CLOCK_TRUNK_TRIAL=folded`` and ``=clustered`` run them::
+
+    [INFO FLW-0950] Fine clock gates moved to their coarse gate's clock: 69.
+    [INFO FLW-0960] Clock gate clones by cluster: 236.
+    [INFO FLW-0941] Leaf trees on 321 clock nets.
+
+========================================== ====== ================== ================== ==================
+Group                                      Pins   Trunk, 500 um      One gate level     One level, gates
+                                                                                        in clusters of 16
+========================================== ====== ================== ================== ==================
+0, ungated                                 80     2.15 / 2.33 / 2.41 2.17 / 2.42 / 2.53 2.16 / 2.72 / 2.82
+1, gate on the trunk (all groups)          3,543  2.49 to 4.78       2.49 to 4.11       2.57 to 3.70
+All core_clk register pins                 3,623  2.15 to 4.78       2.17 to 4.11       2.16 to 3.70
+Skew                                              2.64               1.94               1.53
+========================================== ====== ================== ================== ==================
+
+One gate level and small gate clusters take the skew from 2.85 ns (stock tree) to 1.53 ns and the
+latest register from 4.71 ns to 3.70 ns. Both targets are still missed. What remains is the trunk
+itself, about 2 ns from the pad to a tap at the slow corner (the ungated registers sit one leaf
+tree below it), and the spread of the leaf trees that the tree builder hangs below each gate,
+about 1 ns between clusters. Reaching 0.5 ns of skew and 2.5 ns of insertion needs a faster trunk
+(a wider wire on Metal5 at a non-default rule, fewer and larger stages) and leaf trees built
+together with their gates rather than one root at a time.
+
+The fold also costs power that these trials did not measure: the leaf trees in front of the fine
+gates run on every cycle where the coarse gate used to stop them. Sign-off's equivalence check
+has not been run on a folded netlist. None of the trials was routed, and the flow still builds the
+stock tree with band clones (``flow/pre_cts.tcl``).

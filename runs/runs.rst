@@ -37,7 +37,8 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
                                                                         decks 0
 16  clock trunk trials on run    not judged   --        --       --     --       8     3,270 x 900 um
     15's placement (core_clk
-    skew 2.64 ns against 2.85)
+    skew 1.53 ns at best,
+    against 2.85)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
