@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 
 .PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
-  scan-shift power-ratio current-density final-checks signoff-run
+  scan-shift power-ratio current-density ir-maps final-checks signoff-run
 
 all: place
 
@@ -60,7 +60,11 @@ power-ratio:
 current-density:
 	CURRENT_DB=$(FINAL_ODB) CURRENT_DIR=$(SIGNOFF_OUT)/ir scripts/current_density.sh
 
-final-checks: xcheck-reset scan-shift power-ratio current-density
+# Drop and current-density pictures from sign-off's IR analysis, into the hand-off folder
+ir-maps:
+	$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --odb $(FINAL_ODB) $(SIGNOFF_OUT)/ir build/handoff/maps
+
+final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps
 	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/gated_share.tcl
 	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/chip_report.tcl
 
