@@ -39,9 +39,15 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     15's placement (core_clk
     skew 1.53 ns at best,
     against 2.85)
+17  placement of the RTL with    -1.59        -6.74     not run  --     --       8     3,270 x 900 um
+    per-unit event gates (run
+    15 same stage: -1.65, -7.17)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
 deck runs inside sign-off, and in run 14 it had not finished when the records were written. In
 run 15 the kit's main and density decks found no marker; its extra rules were left out. Run 15's
-second sign-off run ended SIGNOFF OPEN, every miss on the pending list.
+second sign-off run ended SIGNOFF OPEN, every miss on the pending list. Run 17 placed the RTL of
+commit ``7026d64`` with the flow of run 15 (utilization 52.8% at floorplan, 54.2% placed, chains
+of 524 to 525 flops, 96.0% of flops gated); its WNS and TNS are those of the placement's repair
+report with ideal clocks, as for run 15's placement beside it.

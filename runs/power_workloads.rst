@@ -1,0 +1,43 @@
+Power of the three workloads
+============================
+
+``scripts/power_ratio.sh`` runs the bench's ``workload``, ``partial`` and ``idle`` cases on a chip
+netlist, dumps the activity of each over its window (whole line periods of steady traffic, or the
+configured chip between cycles 400 and 3800 for idle) and reports power at the typical corner with
+that activity. Full load is 100 Mevents/s at 20 kHz lines with every hit paired at COINC_TIME 32,
+partial load the same traffic at 25% and 5 kHz, and idle has no events or triggers. The cases are
+those of commit ``7b0361e``. Figures are in mW. "Cells" is the standard-cell sum (clock,
+sequential and combinational) that the ratio check judges.
+
+Run 15's routed layout (RTL of commit ``4e5468c``, the flow's SPEF of the final database):
+
+======== ====== ====== ========== ============= ===== ===== ===== ==================
+Workload Total  Clock  Sequential Combinational Macro Pad   Cells Cells / full load
+======== ====== ====== ========== ============= ===== ===== ===== ==================
+full     31.66  13.28  8.98       3.45          1.33  4.62  25.71 100%
+partial  22.31  10.86  6.46       1.08          0.15  3.77  18.40 71.6%
+idle     6.82   2.22   0.72       0.11          0.00  3.77  3.05  11.9%
+======== ====== ====== ========== ============= ===== ===== ===== ==================
+
+The same script on the placed databases, before and after the RTL change to the event-path clock
+gates (commit ``7026d64``). These are estimates: the parasitics come from placement, and there is
+no clock tree yet, so the clock column holds only the gates and the clock pins of the flops.
+
+======== ======================== ========================
+Workload Run 15 placed (4e5468c)  Run 17 placed (7026d64)
+         cells, of full load      cells, of full load
+======== ======================== ========================
+full     13.17 (sequential 9.03)  12.47 (sequential 8.39)
+partial  8.27, 62.8%              5.56, 44.6%
+idle     0.91, 6.9%               0.87, 7.0%
+======== ======================== ========================
+
+The new gating takes partial load from 62.8% to 44.6% of full load at placement, against the
+limit of 45%, mostly in the flops' clock pins (sequential 6.50 to 4.06 mW). On run 15's routed
+layout the clock tree added about 12 mW at full load and 10 mW at partial load. With the new
+gating the coarse gates close between events, so more of the tree below them stops at partial
+load, but how much is not known until the new RTL is routed. The routed ratio of the new RTL has not been measured.
+
+The SRAM select counts are the same in every run: none selected in idle, and in partial only on
+access cycles (the calibration memories 12.1% and 12.2% of the cycles, count buffers 3.8% to 4.3%,
+TDI memories 2.2%). The check passed on run 17's placement and failed on both run 15 databases.
