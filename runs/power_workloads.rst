@@ -32,12 +32,28 @@ partial  8.27, 62.8%              5.56, 44.6%
 idle     0.91, 6.9%               0.87, 7.0%
 ======== ======================== ========================
 
-The new gating takes partial load from 62.8% to 44.6% of full load at placement, against the
-limit of 45%, mostly in the flops' clock pins (sequential 6.50 to 4.06 mW). On run 15's routed
-layout the clock tree added about 12 mW at full load and 10 mW at partial load. With the new
-gating the coarse gates close between events, so more of the tree below them stops at partial
-load, but how much is not known until the new RTL is routed. The routed ratio of the new RTL has not been measured.
+The new gating takes partial load from 62.8% to 44.6% of full load at placement, mostly in the
+flops' clock pins (sequential 6.50 to 4.06 mW). The placed figures leave out the clock tree, which
+dominates, so the same script was run on the clock-tree stage of both (``4_cts.odb``, the stock
+tree with band clones, placement parasitics; estimates). On run 15 that stage gives the same ratio
+as the routed layout (71.6%), so it predicts the routed figure well.
+
+======== =================================== ===================================
+Workload Run 15 tree (4e5468c)               Run 17 tree (7026d64)
+         total / clock / sequential / cells  total / clock / sequential / cells
+======== =================================== ===================================
+full     31.83 / 13.43 / 9.01 / 25.85        29.99 / 12.27 / 8.37 / 24.00
+partial  22.45 / 10.99 / 6.47 / 18.52, 71.6% 16.15 / 7.12 / 4.04 / 12.21, 50.9%
+idle     6.87 / 2.26 / 0.73 / 3.09, 11.9%    6.95 / 2.38 / 0.70 / 3.17, 13.2%
+======== =================================== ===================================
+
+With its tree the new RTL reaches 50.9% at partial load, against the limit of 45%, and idle rises
+to 13.2%, inside its limit of 15%. The clock tree is still 7.1 of the 12.2 mW at partial load.
+About 2.4 mW of it runs in idle too (the tree in front of the coarse gates and the ungated
+registers), and the rest follows the gates that stay open between events. Which gates those are
+has not been measured. The routed ratio of the new RTL has not been measured.
 
 The SRAM select counts are the same in every run: none selected in idle, and in partial only on
 access cycles (the calibration memories 12.1% and 12.2% of the cycles, count buffers 3.8% to 4.3%,
-TDI memories 2.2%). The check passed on run 17's placement and failed on both run 15 databases.
+TDI memories 2.2%). The check passed on run 17's placement and failed on its clock-tree stage and on every run 15
+database.

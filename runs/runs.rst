@@ -39,9 +39,10 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     15's placement (core_clk
     skew 1.53 ns at best,
     against 2.85)
-17  placement of the RTL with    -1.59        -6.74     not run  --     --       8     3,270 x 900 um
-    per-unit event gates (run
-    15 same stage: -1.65, -7.17)
+17  placement and clock tree of  -1.59        -6.74     +0.045   --     --       8     3,270 x 900 um
+    the RTL with per-unit event  placed;      placed    fast,
+    gates (run 15 same stages:   -0.247       -0.247    tree
+    -1.65, -7.17; tree -0.610)   tree         tree
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -50,4 +51,7 @@ run 15 the kit's main and density decks found no marker; its extra rules were le
 second sign-off run ended SIGNOFF OPEN, every miss on the pending list. Run 17 placed the RTL of
 commit ``7026d64`` with the flow of run 15 (utilization 52.8% at floorplan, 54.2% placed, chains
 of 524 to 525 flops, 96.0% of flops gated); its WNS and TNS are those of the placement's repair
-report with ideal clocks, as for run 15's placement beside it.
+report with ideal clocks, as for run 15's placement beside it. Its clock tree (``make cts``, the
+flow of run 15) gave core_clk 2.23 to 4.55 ns, skew 2.32 ns, and -0.247 ns of slow setup after the
+tree's repair, against 2.85 ns and -0.610 ns for run 15's tree (``4_cts_clocks.rpt`` and
+``4_cts_timing.rpt``, placement parasitics).

@@ -52,8 +52,8 @@ clean-checkout CI run of commit `9275dc5` (RTL of commit `7026d64`), placement f
 | No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset` (synthesized netlist) |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | CI of `9275dc5`, mutants |
 | Coverage | 90% lines and branches | 96.8% lines, 91.9% branches | CI of `9275dc5`, coverage |
-| Idle standard-cell power | at most 15% of full load | 11.9% of 25.71 mW (run 15 routed, typical); 7.0% at placement with the new gating (run 17, estimate) | `make power-ratio`, `runs/power_workloads.rst` |
-| Partial-load standard-cell power | at most 45% of full load | 71.6% on run 15's routed layout, missed; 44.6% at placement without a clock tree with the new gating (run 17, estimate), not yet routed | `make power-ratio`, `runs/power_workloads.rst` |
+| Idle standard-cell power | at most 15% of full load | 11.9% of 25.71 mW (run 15 routed, typical); 13.2% of 24.00 mW at the clock-tree stage with the new gating (run 17, estimate) | `make power-ratio`, `runs/power_workloads.rst` |
+| Partial-load standard-cell power | at most 45% of full load | 71.6% on run 15's routed layout, missed; 50.9% at the clock-tree stage with the new gating (run 17, estimate), missed, not yet routed | `make power-ratio`, `runs/power_workloads.rst` |
 | Chip power at full load | reported | 30.99 mW (clock 12.97, flops 8.99, pads 4.52, macros 1.37) | sign-off run 15, power |
 | Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.69% VDD, 0.62% VSS, fed at the pads; 0.87% and 0.78% scaled to 1.25 x (`runs/ir_maps.rst`) | sign-off run 15, ir; `make ir-maps` |
 | Supply current density at 1.25 x full load | under 70% of the DC limit | 31.9% (Metal5, VSS, map in `runs/ir_maps.rst`) | `make current-density` on run 15's current files |
@@ -99,7 +99,8 @@ Open (each miss is a row of `signoff/pending`):
 - The kit's extra DRC rules are left out; on run 14's layout two of their decks ran over three
   hours without finishing.
 - No release run (`make signoff` from a clean checkout, then `signoff run --release`) has been
-  made.
+  made, and no sign-off run has judged the new goals on the top metals' signal wire length and
+  the die area (the die, 3,950 x 1,580 um, lies inside the die-area goal by construction).
 
 ## Tools
 
