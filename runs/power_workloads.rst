@@ -50,8 +50,31 @@ idle     6.87 / 2.26 / 0.73 / 3.09, 11.9%    6.95 / 2.38 / 0.70 / 3.17, 13.2%
 With its tree the new RTL reaches 50.9% at partial load, against the limit of 45%, and idle rises
 to 13.2%, inside its limit of 15%. The clock tree is still 7.1 of the 12.2 mW at partial load.
 About 2.4 mW of it runs in idle too (the tree in front of the coarse gates and the ungated
-registers), and the rest follows the gates that stay open between events. Which gates those are
-has not been measured. The routed ratio of the new RTL has not been measured.
+registers), and the rest follows the gates that stay open between events. The toggle counts of
+the coarse gates' outputs in the SAIF of run 17's tree stage show which, as the share of core
+cycles in which each gate passes a pulse:
+
+============= ========= ============
+Coarse gate   Full load Partial load
+============= ========= ============
+merge         100%      95.9%
+window        100%      94.6%
+configuration 100%      71.8%
+counter       99.6%     50.9%
+cal0, cal1    100%      30.9%, 31.1%
+binner        83.6%     23.7%
+line, TDI     18.1%     4.5%
+BIST          0%        0%
+============= ========= ============
+
+The merge and window gates stay open at partial load. An entry lives for COINC_TIME (32 units of
+2.5 ns, about nine core cycles) plus the reference lag, and at one event every 4.6 cycles the
+window is almost never empty, so it stays busy, and the merge runs with it to keep the time
+reference fresh. The next step is to open the window's gate only in the cycles in which an entry
+is inserted or expires (the expiry can be seen a cycle ahead from the reference), and to give the
+reference its own small gate, so that the merge's pipeline stops between events. The
+configuration gate follows every status pulse and would gain from counting in the units instead.
+The routed ratio of the new RTL has not been measured.
 
 The SRAM select counts are the same in every run: none selected in idle, and in partial only on
 access cycles (the calibration memories 12.1% and 12.2% of the cycles, count buffers 3.8% to 4.3%,
