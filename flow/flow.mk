@@ -1,6 +1,6 @@
 # Physical flow targets, included from the top Makefile
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-flow=/var/cache/cordoba/build/flow
+flow=build/flow
 results=$flow/results/ihp-sg13g2/cordoba_chip/base
 database=${POWER_DB:-$results/6_final.odb}
 constraints=${POWER_SDC:-$results/6_final.sdc}
@@ -174,6 +174,16 @@ echo "idle selects: $(head -1 "$work/idle_selects.txt")"
 echo "partial selects: $(head -1 "$work/partial_selects.txt")"
 read -r idle_selected idle_without < <(tail -1 "$work/idle_selects.txt")
 read -r partial_selected partial_without < <(tail -1 "$work/partial_selects.txt")
+
+# The three workloads' reports, macro select counts and activity go into the hand-off folder before
+# the limits are judged, so that a miss still leaves them there
+handoff=${POWER_HANDOFF:-build/handoff/power}
+mkdir -p "$handoff" || fail "cannot make $handoff"
+for run in workload idle partial; do
+  cp "$work/${run}_power.log" "$handoff/${run}_power.rpt" || fail "cannot copy the $run power report"
+  gzip -c "$work/${run}_window.saif" > "$handoff/${run}_activity.saif.gz" || fail "cannot copy the $run activity"
+done
+cp "$work/idle_selects.txt" "$work/partial_selects.txt" "$handoff/" || fail "cannot copy the select counts"
 
 # Ratios
 awk -v full=$workload_mw 'BEGIN { exit !(full > 0) }' || fail "full-load power is $workload_mw mW"
