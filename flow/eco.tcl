@@ -7,30 +7,8 @@ source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Sign-off's own extraction is read where it exists, one file a corner. Otherwise the flow's
-# rules are extracted once and serve both corners.
-proc read_parasitics {} {
-  set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-  set slow_spef $spef_dir/slow_1p08V_125C.spef
-  set fast_spef $spef_dir/fast_1p32V_m40C.spef
-  if {$spef_dir ne ""} {
-    if {![file exists $slow_spef] || ![file exists $fast_spef]} {
-      utl::error FLW 923 "ECO_SPEF_DIR $spef_dir has no $slow_spef and $fast_spef."
-    }
-    read_spef -corner slow $slow_spef
-    read_spef -corner fast $fast_spef
-    return "sign-off"
-  }
-  if {![info exists ::process_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner_defined 1
-  }
-  # The extraction annotates the timer directly. Read back from its own SPEF, the fast-corner hold
-  # slack of the lane inputs came out 0.2 ns better than with the extraction alone.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  return "flow"
-}
-set source [read_parasitics]
+source $::env(FLOW_DIR)/eco_parasitics.tcl
+set source [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_before.spef]
 utl::info FLW 920 "ECO parasitics from the $source extraction."
 
 set report $::env(REPORTS_DIR)/5_eco_timing.rpt
@@ -51,6 +29,74 @@ proc record {report label} {
 }
 file delete $report
 record $report "Before the ECO"
+
+# Worst slow-corner setup slack at a pin, in seconds, or "" where nothing is timed to it.
+# find_timing_paths gives one path for each path group, so the worst is taken over all of them.
+proc worst_setup_slack {pin} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Shift-mode delay cells that the functional bounds cannot carry
+# flow/eco_shift.tcl put delay cells on the chain heads' SCD pins and on the register pins that
+# chip_id reaches, for shift-mode hold, without seeing those pins' functional bounds. Wherever a
+# pin so fed keeps less than 0.3 ns of setup slack here (slow corner), the cell next to it is taken
+# out, one pass at a time; the shift-mode hold that this gives back shows at sign-off.
+proc shift_cells_over_bound {margin} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match eco_shift_* $name]} {
+      continue
+    }
+    # Timer names throughout: the database escapes the brackets in register names
+    set net [get_nets -of_objects [get_pins $name/X]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match eco_shift_* [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set slack [worst_setup_slack $pin]
+      if {$slack ne "" && $slack < $margin * 1e-9} {
+        lappend over $name
+        break
+      }
+    }
+  }
+  return $over
+}
+set trimmed 0
+for {set pass 0} {$pass < 16} {incr pass} {
+  set over [shift_cells_over_bound 0.3]
+  if {[llength $over] == 0} {
+    break
+  }
+  foreach name $over {
+    # remove_buffers with a name that matches nothing strips every buffer, the clock tree too
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 926 "Shift-mode delay cell $name is gone."
+    }
+    $inst setDoNotTouch 0
+    remove_buffers $name
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      utl::error FLW 927 "Shift-mode delay cell $name was not removed."
+    }
+    incr trimmed
+  }
+}
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco_shift_* [$inst getName]]} {
+    incr kept
+  }
+}
+utl::info FLW 925 "Shift-mode delay cells taken out for functional setup: $trimmed, kept: $kept."
 
 # Place, size and connections of every cell, to find what the repair changed
 proc cell_state {inst} {
@@ -95,8 +141,8 @@ foreach name $hold_pins {
   if {$pin eq ""} {
     continue
   }
-  set setup [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
-  if {[llength $setup] == 0 || [[lindex $setup 0] slack] < 0.5e-9} {
+  set setup [worst_setup_slack $pin]
+  if {$setup eq "" || $setup < 0.5e-9} {
     continue
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -148,9 +194,34 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The shift-mode delay cells are dont_touch only against the timing repair above: the electrical
+# repair on the global route below stops (RSZ-3006) at a net whose load is dont_touch.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco_shift_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 source $::env(FLOW_DIR)/route_layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose
+
+# Antennas on the global route, before the last electrical repair
+# In run 15 the antenna repair came after detailed routing, where it could only add diodes, and it
+# hung 60 of them on an sg13g2_inv_1 (3.78 ns of slew) after the electrical repair had run. On the
+# global route the repair can use jumpers first, and the electrical repair that follows sees the
+# diodes' load.
+repair_antennas -iterations 3
+check_placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_repair.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_electrical_grt.rpt
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# What the router's own antenna check still finds is repaired with diodes as before; the
+# electrical check after the ECO shows what that costs.
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
@@ -164,6 +235,6 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Timing after the ECO, extracted again
-read_parasitics
+eco_read_parasitics $::env(RESULTS_DIR)/5_eco_after.spef
 record $report "After the ECO"
 puts [exec cat $report]
