@@ -28,8 +28,8 @@ Target                     What it does
                            corners, to ``4_cts.odb``, with the clock and output lane reports
 ``make route``             Global and detailed routing, antenna repair and fill cells, to
                            ``5_route.odb``, with the same reports
-``make eco``               Timing ECO on the routed database (``flow/eco.tcl``), in the variant
-                           ``base_eco``
+``make eco``               Shift-mode hold stage (``flow/eco_shift.tcl``), then the timing ECO
+                           (``flow/eco.tcl``) on the routed database, in the variant ``base_eco``
 ``make finish``            Final report and GDS of the ECO variant, to ``6_final.odb`` and
                            ``6_final.gds``, with the clock and output lane reports
 ``make sealring``          The kit's seal ring in the top cell, to ``6_final_sealed.gds``
@@ -93,6 +93,13 @@ File                             Role
                                  and macros
 ``flow/route_setup.tcl``         Routing tracks, layer capacities and antenna diodes at the
                                  macros, ahead of global routing
+``flow/eco_parasitics.tcl``      The ECO stages' parasitics: sign-off's SPEF files, or an
+                                 extraction written to SPEF and read back
+``flow/eco_shift.tcl``           Shift-mode hold on the routed database: delay cells at the
+                                 chain heads' scan inputs and at the registers that chip_id
+                                 reaches
+``flow/eco.tcl``                 The timing ECO: trims the shift-mode delay cells to the
+                                 functional bounds, repairs, and routes the chip again
 ``flow/layout_image.py``         KLayout picture of a DEF
 ``scripts/check_floorplan.tcl``  Holds the placed design and the settings to the floorplan and
                                  scan targets
@@ -217,24 +224,45 @@ global routing is skipped, since it ran for over 20 minutes on this design witho
 and the detailed router makes one round of antenna repair of its own. Fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the decap cells break Metal1 spacing.
 
-The timing ECO (``flow/eco.tcl``) starts from the routed and filled database in a variant of its
-own, so that the routed stage is kept. It reads the flow constraints again, extracts the
-parasitics (or reads the sign-off run's SPEF files from ``ECO_SPEF_DIR``), removes the fill cells,
-repairs slew, capacitance and hold at both corners and then setup, and puts an
-``sg13g2_dlygate4sd1_1`` at each hold endpoint that the resizer leaves (RSZ-0064) where slow-corner
-setup keeps 0.5 ns. The resizer's hold cells also go only where setup keeps 0.5 ns, and setup is
-repaired to 0.2 ns of margin: in run 14 two hold cells (1.26 ns) landed on the worst
-``bin_counter`` setup path, which this two-corner session showed at +0.93 ns and sign-off, after
-the reroute, at -0.64 ns. Unchanged cells are locked during legalisation. An incremental detailed route
-over the kept wires failed twice: the router could not read its own off-grid jogs at macro and
-pad pins (DRT-1010), and with those nets taken up it reported 260,000 shorts over the kept wires.
-The ECO therefore takes up every signal wire and routes the chip again from a new global route,
-which costs about 30 minutes on 10 threads. Antennas are checked and repaired once more, the fill
-cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and after. The reroute changes
-the parasitics that the repair saw, so a second round against sign-off's SPEF is the next step.
-In run 15 the antenna repair after the reroute put 60 diodes on one net driven by an
-``sg13g2_inv_1``, whose slew then broke the limit (3.78 ns); electrical repair runs before the
-reroute, so a later round would have to repeat it after the diodes.
+The ECO runs in two sessions on the routed and filled database, in a variant of its own so that
+the routed stage is kept. Both read their parasitics through ``flow/eco_parasitics.tcl``: sign-off's
+SPEF files where ``ECO_SPEF_DIR`` names them, or else an extraction with the kit's rules and the cut
+resistances that sign-off's extraction sets (22 ohm for Cont, 20 ohm for Via1 to Via4, 4 and 2.2
+ohm for the top vias), written to SPEF and read back at both corners. Until commit ``8afa059`` the
+ECO annotated the extraction straight into the timer, which carried about a fifth of the
+capacitance: on run 15's final database the clock pad's net read 0.016 pF that way and 0.092 pF
+from the SPEF, and the worst shift-mode hold path read -2.25 ns, against -2.90 ns from the SPEF and
+-2.96 ns at sign-off. The repairs of runs 14 and 15 were made against that view.
+
+``flow/eco_shift.tcl`` reads the shift-mode constraints alone, as sign-off judges each mode, and
+puts delay cells (``sg13g2_dlygate4sd3_1`` while more than 0.5 ns is missing, then
+``sg13g2_dlygate4sd1_1``) at every chain head's SCD pin and every register pin that chip_id reaches
+whose shift-mode hold keeps less than 0.1 ns, round by round, at the pin. The tester's hold budget
+is 0 ns at the pins and core_clk reaches those registers about 3 ns after its pad. It then repairs
+slew and capacitance in shift, where ``scan_en`` switches (in func and bist it is a constant, and
+run 15's last ``scan_en`` delay cell drove 330 fF there against 300 fF). The cells are dont_touch
+against the functional timing repair. The same pins have functional bounds of one core period,
+which the shift session cannot see: in run 15 the pad-to-SCD paths kept 3.0 ns and chip_id's worst
+path 0.89 ns at the slow corner, against shift-mode hold misses of 2.96 and 1.32 ns. The
+functional ECO therefore first takes out the cell next to every such pin whose functional setup
+keeps less than 0.3 ns, one pass at a time, and the shift-mode hold that this gives back stays
+open and shows at sign-off.
+
+``flow/eco.tcl`` then reads the flow constraints, removes the fill cells, repairs slew,
+capacitance and hold at both corners and then setup, and puts an ``sg13g2_dlygate4sd1_1`` at each
+hold endpoint that the resizer leaves (RSZ-0064) where slow-corner setup keeps 0.5 ns. The
+resizer's hold cells also go only where setup keeps 0.5 ns, and setup is repaired to 0.2 ns of
+margin: in run 14 two hold cells (1.26 ns) landed on the worst ``bin_counter`` setup path. Unchanged
+cells are locked during legalisation. An incremental detailed route over the kept wires failed
+twice: the router could not read its own off-grid jogs at macro and pad pins (DRT-1010), and with
+those nets taken up it reported 260,000 shorts over the kept wires. The ECO therefore takes up
+every signal wire and routes the chip again from a new global route. Antennas are repaired on that
+global route, with jumpers before diodes, and the electrical repair runs after them on global-route
+parasitics, so that it sees the diodes' load; in run 15 the repair after detailed routing could
+only add diodes, and 60 of them on one net driven by an ``sg13g2_inv_1`` broke the slew limit
+(3.78 ns). What the router's own antenna check still finds after detailed routing is repaired with
+diodes as before. The fill cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and
+after, ``5_eco_shift.rpt`` the shift-mode hold before and after its stage.
 
 After ``make finish``, ``flow/supply_connect.tcl`` joins the supply pins of dont_touch cells on
 the final database. ``global_connect`` leaves such cells alone, so the twelve delay cells of
