@@ -32,11 +32,12 @@ on every output pin. Their Liberty limit is 2.1 pF, below that load, and sign-of
 range of their delay tables (up to 15 pF) instead. The inputs are timed from a ``sg13g2_buf_4``
 driver.
 
-Sign-off of run 15 gives 30.99 mW for the whole chip at full load at the typical corner (clock
-12.97 mW, flops 8.99 mW, pads 4.52 mW, macros 1.37 mW), of which the core rails carry 26.5 mW.
-Fed from the six VDD and six VSS pads, the static drop at that power is 0.69% on VDD and 0.62% on
-VSS, so about 0.87% and 0.78% at 1.25 times full load (scaled from these figures, not a run of
-its own), against 2% per rail.
+Sign-off of run 19 gives 29.31 mW for the whole chip at full load at the typical corner (clock
+11.82 mW, flops 8.31 mW, pads 4.52 mW, combinational logic 3.32 mW, macros 1.34 mW); run 15 gave
+30.99 mW before the per-unit event gates. Fed from the six VDD and six VSS pads, the static drop at
+that power is 0.66% (sign-off's worst rail), and ``make ir-maps`` on the release run gives 0.83% on
+VDD and 0.72% on VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a
+run of its own), against 2% per rail.
 
 Straps and test pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -170,44 +171,47 @@ is then the same file for all three corners.
 Timing at the pins
 ------------------
 
-The figures below are from the full sign-off run on run 15's layout (second run, same layout as
-the first, after the delay cells' supply pins were joined). They are worst slacks over the pins,
-with the output pins loaded by 10 pF.
+The figures below are from the full sign-off run of run 19 (the ECO of commit ``8afa059`` on
+the routed stage of the release run, run 18). They are worst slacks over the pins, with the output
+pins loaded by 10 pF.
 
 ====== ======================= ============= ============= ============= ===============================
 Mode   Check                   Slow          Typical       Fast          Worst pin or path
 ====== ======================= ============= ============= ============= ===============================
-func   output setup            +0.359 ns     +2.263 ns     +3.230 ns     ``out_data[3]``
-func   output hold             +3.223 ns     +3.480 ns     +3.675 ns     ``out_frame``
-func   lane port skew          0.421 ns      0.272 ns      0.181 ns      limit 0.6 ns
-func   output port skew        0.116 ns      0.086 ns      0.065 ns      limit 1.043 ns
-func   internal setup          -0.488 ns     met           met           calibration energy registers
-func   internal hold           +0.167 ns     +0.085 ns     +0.045 ns
-shift  output setup            -0.296 ns     +3.107 ns     +4.883 ns     ``out_frame``
-shift  output hold             +7.080 ns     +4.195 ns     +2.808 ns     ``out_frame``
-shift  hold from inputs        -2.964 ns     -1.934 ns     -1.338 ns     ``lane0_data[1]`` and scan inputs
-shift  core clock port skew    1.627 ns      1.037 ns      0.700 ns      limit 1.2 ns
+func   output setup            +1.695 ns     +2.781 ns     +3.483 ns     ``out_data[4]``
+func   output hold             +3.805 ns     +3.846 ns     +3.922 ns     ``out_frame``
+func   lane port skew          0.448 ns      0.290 ns      0.196 ns      limit 0.6 ns
+func   output port skew        0.076 ns      0.056 ns      0.042 ns      limit 1.043 ns
+func   internal setup          -1.917 ns     met           met           five chain heads' SCD pins
+func   internal hold           +0.193 ns     +0.097 ns     +0.041 ns
+shift  output setup            -0.197 ns     +3.167 ns     +4.922 ns     ``out_frame``
+shift  output hold             +7.002 ns     +4.150 ns     +2.779 ns     ``out_frame``
+shift  hold from inputs        -0.933 ns     -0.675 ns     -0.505 ns     ``lane1_data[4]`` and lane inputs
+shift  core clock port skew    1.395 ns      0.887 ns      0.592 ns      limit 1.2 ns
 bist   output setup and hold   as ``func``   as ``func``   as ``func``
 ====== ======================= ============= ============= ============= ===============================
 
-In ``shift`` the hold misses lie at the first flops behind the scan inputs and ``chip_id``.
+In ``shift`` the remaining hold misses lie at the lanes' own input registers; the chain heads and
+the registers that ``chip_id`` reaches have delay cells from the ECO.
 
 What is not signed off
 ----------------------
 
-The chip is not signed off. The last full sign-off run on run 15's layout ended SIGNOFF OPEN, and
-the open items are these:
+The chip is not signed off. The release run (run 18) and run 19 both end with 24 checks passing,
+and the open items of run 19 are these:
 
-* functional and BIST setup, -0.488 ns at 20 internal endpoints at the slow corner
-* shift-mode hold from the scan inputs and ``chip_id`` (-2.964 ns), shift output setup at
-  ``out_frame`` (-0.296 ns) and the shift core clock port skew (1.627 ns against 1.2 ns)
-* slew of 3.78 ns against 2.507 ns on one net loaded with antenna diodes, macro outputs up to
-  76.9 fF against 64 fF, and clock slew of 203 ps against 150 ps at one lockup latch
-* one antenna net at a ratio of 234 against 200
-* partial-load standard-cell power at 71.9% of full load against 45%
+* functional and BIST setup, -1.917 ns at five chain heads' SCD pins (the shift-mode delay cells
+  exceed the lane-to-core bound) and -0.24 ns at nine core paths, slow corner
+* shift-mode hold at the lane inputs (-0.933 ns), shift output setup at ``out_frame``
+  (-0.197 ns) and the shift core clock port skew (1.395 ns against 1.2 ns)
+* slew of 3.06 ns against 2.507 ns on one net loaded with antenna diodes, macro outputs up to
+  77.6 fF against 64 fF, the last ``scan_en`` delay cell at 377.5 fF in shift, and clock slew of
+  164.1 ps against 150 ps at one output launch flop
+* partial-load standard-cell power at 50.7% of full load against 45% (run 18)
 * the RTL comparison of 115 coincidence window registers, which synthesis renames
 * the kit's extra DRC rules, which were not run
 
-The IR and current-density maps of the release layout have not been generated yet. The figures
-above come from sign-off's own analysis, and the current density of 31.9% of the DC limit
-(Metal5, VSS) at 1.25 times full load from ``make current-density`` on sign-off's current files.
+The IR and current-density maps of the release run (``make ir-maps``) give 0.83% VDD and 0.72% VSS
+at 1.25 times full load, and 30.0% of the DC limit (Metal5, VSS). The power reports of the three
+workloads are in ``build/handoff/power`` after ``make signoff``.
+

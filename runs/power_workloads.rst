@@ -80,3 +80,14 @@ The SRAM select counts are the same in every run: none selected in idle, and in 
 access cycles (the calibration memories 12.1% and 12.2% of the cycles, count buffers 3.8% to 4.3%,
 TDI memories 2.2%). The check passed on run 17's placement and failed on its clock-tree stage and on every run 15
 database.
+
+Run 18, routed
+--------------
+
+The release run's ``make power-ratio`` on its final database (RTL of commit ``7026d64``, routed
+parasitics, typical corner): full load 23.91 mW, idle 3.12 mW (13.1%), partial load 12.13 mW
+(50.7%, limit 45%); 93.8% of pins annotated from the SAIF in each run, under the script's own 95%
+bar. No SRAM is selected in idle, and in partial load each is selected only on access cycles
+(calibration 12.1% and 12.2% of cycles, count buffers 3.8% to 4.3%, 0 cycles without access). The
+reports, activity files and select counts are in ``build/handoff/power``. The clock-tree stage's
+estimate of run 17 (50.9%) held after routing.

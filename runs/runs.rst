@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -43,6 +43,16 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     the RTL with per-unit event  placed;      placed    fast,
     gates (run 15 same stages:   -0.247       -0.247    tree
     -1.65, -7.17; tree -0.610)   tree         tree
+18  release run: make signoff    -1.377       -29.58    func     0      router 0 8     3,270 x 900 um
+    from a clean checkout of                            passes;         kit's
+    6e0aca0, RTL 7026d64, then                          shift           main and
+    signoff run --release                               -2.986          density
+                                                                        decks 0
+19  ECO with SPEF-based          -1.917 (5    -8.28     func     0      router 0 8     3,270 x 900 um
+    extraction, shift-mode hold  chain heads;           passes;         kit's
+    stage and antenna repair on  core paths             shift           main and
+    the global route, on run     -0.24)                 -0.933          density
+    18's route (8afa059)                                                decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -55,3 +65,10 @@ report with ideal clocks, as for run 15's placement beside it. Its clock tree (`
 flow of run 15) gave core_clk 2.23 to 4.55 ns, skew 2.32 ns, and -0.247 ns of slow setup after the
 tree's repair, against 2.85 ns and -0.610 ns for run 15's tree (``4_cts_clocks.rpt`` and
 ``4_cts_timing.rpt``, placement parasitics).
+
+Runs 18 and 19 are judged by sign-off's own figures (func mode, slow corner for WNS and TNS). Run 18
+ended SIGNOFF FAIL with 24 checks passing: its record check failed because the recorded figures
+were run 15's, and its release run failed on every open item, as a release run must. Run 19 was
+recorded (``signoff.csv``) and ended with 24 checks passing and rtl, slack, clocks and electrical
+open; its antenna check failed only because the antenna row of the pending list had nothing left
+under it, and the row is removed.

@@ -9,98 +9,86 @@ lines leave with a CRC-16 on an 8-bit DDR output lane. The chip is one flat desi
 
 ![Routed chip](runs/routed.png)
 
-The chip is **not signed off**. The RTL is frozen (two changes since, each with its reason, in
-the specification's section RTL freeze), and the chip has been taken through the whole flow twice
-to a routed, filled GDS with seal ring. The latest full `signoff run`, in all three modes at the
-slow, typical and fast corners, is that of run 15 (`runs/second_pass.rst`): the layout built by the
-flow of commit `0878334` from the RTL of commit `4e5468c`, judged with the configuration of commit
-`42253cd`, and again on the same layout after a scripted stage joined twelve delay cells' supply
-pins (commit `6113f38`). That second run ended SIGNOFF OPEN: 23 checks pass, among them the bench
-on both netlists, equivalence, crossings, grid, IR, LVS and the kit's main and density DRC decks,
-and the checks that miss (slack, clocks, electrical, antenna, rtl) do so only in items that stand
-in `signoff/pending`, each with its figure and cause. `runs/signoff.csv` holds that run's main
-figures, written by `signoff run --record`, for the record check.
-
-Since run 15 the locked limits changed (the port-pin layer count gave way to goals on the signal
-wire length of the two top metals and on the die area), the bench's full and partial workloads
-were made harder (COINC_TIME 32 with every hit paired), the event-path clock gates were changed to
-follow their own units (commit `7026d64`), and clock-distribution trials were run on run 15's
-placement (`runs/clock_trunk.rst`). No routed layout or sign-off run has been made of the RTL of
-commit `7026d64` yet: its figures below come from the bench, the mutants, coverage and placement
-(run 17), and every layout figure is still run 15's.
+The chip is **not signed off**. Release 1.0 (`doc/release.rst`) is commit `6e0aca0`: one
+`make signoff` from a clean checkout with an empty `build/` (run 18, `runs/release_run.rst`) built
+every stage from synthesis to the filled, sealed GDS and the hand-off views, ran the full
+`signoff run` in all three modes at the slow, typical and fast corners and the project's own
+checks; `signoff run --release` on that build ends SIGNOFF FAIL, as it must with items open. The
+ECO was then corrected (commit `8afa059`: its extraction carried about a fifth of the real
+capacitance) and run again on run 18's routed stage (run 19, `runs/eco_extraction.rst`), with a
+full `signoff run --record`: 24 checks pass, among them the bench on both netlists, equivalence,
+crossings, grid, IR, power, LVS, antenna, the kit's main and density DRC decks and all seven goals
+(die area 6,241,000 um2, no signal wire on TopMetal1 or TopMetal2); rtl, slack, clocks and
+electrical stay open, each item a row of `signoff/pending` with its figure and cause.
+`runs/signoff.csv` holds run 19's figures. Run 19 was made in a build folder, not from a clean
+checkout.
 
 ## Targets
 
-Layout and sign-off figures are from run 15's second full sign-off run (commit `6113f38`, layout
-of commit `0878334`, RTL of commit `4e5468c`). Bench, mutant and coverage figures are from the
-clean-checkout CI run of commit `9275dc5` (RTL of commit `7026d64`), placement figures from run 17
-(the same RTL, `make place`).
+Layout and sign-off figures are from run 19 (sign-off of the ECO of commit `8afa059` on the routed
+stage of run 18; RTL of commit `7026d64`), with run 18, the release run of commit `6e0aca0`, beside
+them where it differs. Bench, mutant and coverage figures are from those sign-off runs. The
+clean-checkout CI of commit `de13a06` passed 9 of 9 steps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained input | 100 Mevents/s | 100.000 at COINC_TIME 32, every hit paired | RTL bench, test=workload (`FIGURE mevents_per_s`) |
-| Lost events at full and partial load | 0, WINDOW_FULL 0 | 0 and 0 in both | RTL bench, test=workload and test=partial |
-| Trigger to first count word | at most 28 core cycles | 23 in the worst phase (20, 21, 22, 23) | RTL bench, test=trigger and test=workload |
-| Routed setup, functional mode | no negative slack | -0.488 ns at 20 of 9,731 endpoints (slow corner), met at typical and fast | sign-off run 15, slack |
-| Routed hold, functional mode | no negative slack | +0.167 slow, +0.085 typical, +0.045 ns fast | sign-off run 15, slack |
-| Scan shift mode timing | no negative slack | hold -2.96 ns slow (155 endpoints: scan inputs, chip_id), removal met, output setup -0.296 ns | sign-off run 15, slack |
-| Size | about 32,000 logic cells | 31,905 | sign-off run 15, size |
-| Utilization | 53% at floorplan | 52.8% at floorplan, 54.2% placed (run 17); 58.1% routed (run 15) | floorplan check, chip report |
-| Global route | no overflow | 0 overflow, 13.3% used; 0 router violations routed | run 15 |
-| Scan chains | 8, balanced within 5% | 524 to 525 flops, 5 lockup latches | floorplan check, run 17 |
-| Flops behind clock gates | at least 90% | 96.0% (4,027 of 4,193) placed in run 17; 96.2% routed in run 15 | `make gated-share` |
-| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset` (synthesized netlist) |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | CI of `9275dc5`, mutants |
-| Coverage | 90% lines and branches | 96.8% lines, 91.9% branches | CI of `9275dc5`, coverage |
-| Idle standard-cell power | at most 15% of full load | 11.9% of 25.71 mW (run 15 routed, typical); 13.2% of 24.00 mW at the clock-tree stage with the new gating (run 17, estimate) | `make power-ratio`, `runs/power_workloads.rst` |
-| Partial-load standard-cell power | at most 45% of full load | 71.6% on run 15's routed layout, missed; 50.9% at the clock-tree stage with the new gating (run 17, estimate), missed, not yet routed | `make power-ratio`, `runs/power_workloads.rst` |
-| Chip power at full load | reported | 30.99 mW (clock 12.97, flops 8.99, pads 4.52, macros 1.37) | sign-off run 15, power |
-| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.69% VDD, 0.62% VSS, fed at the pads; 0.87% and 0.78% scaled to 1.25 x (`runs/ir_maps.rst`) | sign-off run 15, ir; `make ir-maps` |
-| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.9% (Metal5, VSS, map in `runs/ir_maps.rst`) | `make current-density` on run 15's current files |
-| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | 1.40 to 3.94 ns late over all pins extracted, skew 2.54 ns (run 15, routed); best trial 2.16 to 3.70 ns, skew 1.53 ns at placement (run 16, not routed) | `6_final_clocks.rpt`; `make clock-trunk-trial` |
-| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 15, gatesim |
-| Scan shift on the final netlist | pass | 8 of 8 chains over 1,773 cycles | `make scan-shift`, run 15 |
-| LVS | clean | 25 of 25 items pass | sign-off run 15, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks (Metal2 46.1%); extra rules left out | sign-off run 15, drc |
+| Sustained input | 100 Mevents/s | 100.000 at COINC_TIME 32, every hit paired | bench, test=workload (runs 18, 19) |
+| Lost events at full and partial load | 0, WINDOW_FULL 0 | 0 and 0 in both | bench, test=workload and test=partial |
+| Trigger to first count word | at most 28 core cycles | 23 in the worst phase | bench, test=trigger and test=workload |
+| Routed setup, functional and BIST modes | no negative slack | -1.917 ns at 14 of 9,754 endpoints, slow corner: five chain heads' SCD pins (shift-mode delay cells over the lane bound), nine core paths at -0.24 ns and better; met at typical and fast. Run 18: -1.377 ns at 65 endpoints | sign-off run 19, slack |
+| Routed hold, functional mode | no negative slack | +0.193 slow, +0.097 typical, +0.041 ns fast | sign-off run 19, slack |
+| Scan shift mode timing | no negative slack | hold -0.933 / -0.675 / -0.505 ns at 23 to 42 lane-input registers (run 18: -2.986 ns at 144 endpoints); output setup -0.197 ns at `out_frame` | sign-off run 19, slack |
+| Size | about 32,000 logic cells | 31,663 | sign-off run 19, size |
+| Utilization | 53% at floorplan | 52.8% at floorplan (run 17), 58.4% routed | floorplan check; sign-off run 19 |
+| Routing | no overflow, no violation | 0 router violations, 2,325,132 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 19, routing and goals |
+| Scan chains | 8, balanced within 5% | 524 to 525 flops, 5 lockup latches; shift passes on all 8 chains of run 19's netlist | floorplan check; `make scan-shift` |
+| Flops behind clock gates | at least 90% | 96.0% (4,027 of 4,193) on the final databases of runs 18 and 19 | `make gated-share` |
+| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset`, run 18 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off runs 18 and 19, mutants |
+| Coverage | 90% lines and branches | 96.8% lines, 91.9% branches | sign-off runs 18 and 19, coverage |
+| Idle standard-cell power | at most 15% of full load | 13.1% of 23.91 mW (run 18 routed, typical) | `make power-ratio`, run 18 |
+| Partial-load standard-cell power | at most 45% of full load | 50.7%, missed (run 15: 71.6%); 93.8% of pins annotated, under the script's 95% bar | `make power-ratio`, run 18 |
+| Chip power at full load | reported | 29.31 mW (clock 11.82, flops 8.31, pads 4.52, logic 3.32, macros 1.34) | sign-off run 19, power |
+| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.66% at full load; 0.83% VDD and 0.72% VSS scaled to 1.25 x | sign-off run 19, ir; `make ir-maps`, run 18 |
+| Supply current density at 1.25 x full load | under 70% of the DC limit | 30.0% (Metal5, VSS) | `make current-density`, run 18 |
+| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | skew 2.18 ns; mean core_clk arrival 2.95 ns, latest clock 4.08 ns (the output launch clock), sign-off's figures; best trial 1.53 ns skew at placement (run 16, not routed) | sign-off run 19, clocks; `make clock-trunk-trial` |
+| Clock-pin slew | 150 ps at typical | 164.1 ps at one out_tx launch flop | sign-off run 19, clocks |
+| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 19, gatesim |
+| LVS | clean | 25 of 25 items pass | sign-off run 19, lvs |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 19, drc |
+| Antenna | ratio 200 | clean (run 18: 3 nets) | sign-off run 19, antenna |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the
-testbench with its twelve runs (`tb/`, cases in `tests/cases/`), constraints for the `func`,
-`shift` and `bist` modes (`constraints/`), the flow from synthesis to a filled, sealed GDS with a
-scripted timing ECO (`flow/`), the project's own checks (`scripts/`), full sign-off runs on the
-results of runs 14 and 15, and the hand-off views (GDS, abstract LEF, Liberty at three corners each
-written in a session of its own, netlist, SPEF per corner and the SDC of each mode), which
-`make handoff` builds. The IR-drop and current-density maps (`make ir-maps`, `runs/ir_maps.rst`)
-meet their targets on run 15's layout. The review rows R1 to R5 and S10 of `doc/design_review.rst`
-are fixed or shown to be handled, each with its bench run. `doc/integration.rst` gives the pads,
-bring-up order, pin timing by mode and the open items for chip integration.
+testbench (`tb/`, cases in `tests/cases/`), constraints for the `func`, `shift` and `bist` modes
+(`constraints/`), the flow from synthesis to a filled, sealed GDS with a scripted two-session ECO
+(`flow/`), the project's own checks (`scripts/`), the release run from a clean checkout (run 18),
+and the hand-off views that `make signoff` builds in `build/handoff/`: the GDS, abstract LEF,
+Liberty at three corners each written in a session of its own, the netlist, SPEF per corner, the
+SDC of each mode, the three workloads' power reports with their activity and SRAM select counts,
+and the IR and current-density maps. Antenna is clean and shift-mode hold at the chain heads and
+at `chip_id` is fixed in run 19. `doc/integration.rst` gives the pads, bring-up order, pin timing by
+mode and the open items for chip integration.
 
 Open (each miss is a row of `signoff/pending`):
-- No layout of the current RTL (commit `7026d64`) has been routed or signed off. Its placement
-  (run 17) meets the floorplan and scan targets.
-- Functional and BIST setup miss by 0.49 ns at 20 paths (calibration energy registers, bin
-  counter) in run 15; the ECO's round against sign-off's parasitics has not run.
-- Shift mode: hold misses at the eight scan inputs' first flops, at `chip_id` paths and a few lane
-  inputs; one output setup (-0.296 ns at `out_frame`); core clock port skew 1.63 ns against 1.2 ns.
-  The flow repairs only the functional mode.
-- Clock distribution: the targets of 0.5 ns skew and 2.5 ns insertion are missed. Trials of a
-  trunk, one gate level and gate clusters (run 16, `runs/clock_trunk.rst`) took the skew at
-  placement from 2.85 to 1.53 ns; none of them is in the flow yet. Clock slew 203 ps against
-  150 ps at one lockup latch.
-- Electrical: 3.78 ns of slew on one net that the ECO's antenna repair loaded with 60 diodes after
-  its electrical repair, and macro outputs up to 76.9 fF against 64 fF. One antenna net at a ratio
-  of 234 against 200.
-- Partial-load power misses 45% of full load (see the targets table).
+- Functional and BIST setup: five chain heads' SCD pins miss their lane-to-core bound by up to
+  1.92 ns, because the shift-mode ECO put more delay on them than the bound allows and the
+  functional ECO's trimming did not see it (cause not found, `runs/eco_extraction.rst`); nine
+  core paths miss by 0.24 ns and less.
+- Shift mode: hold at the lanes' own input registers (-0.933 ns), output setup at `out_frame`
+  (-0.197 ns), core clock port skew 1.395 ns against 1.2 ns.
+- Clock distribution: skew and insertion targets missed; run 16's trials are not in the flow.
+  Clock-pin slew 164.1 ps against 150 ps (one leaf of the out_tx launch clock spans two groups of
+  flops about 800 um apart).
+- Electrical: 3.06 ns of slew on one net with routing-stage diodes, macro outputs up to 77.6 fF
+  against 64 fF, the last `scan_en` delay cell at 377.5 fF in shift.
+- Partial-load power: 50.7% of full load against 45%.
 - The RTL comparison pairs 115 window registers wrongly, because synthesis maps the window's arrays
   as memories. Equivalence of the two netlists and the bench on both pass.
-- Placement by data flow is not done: the count-buffer logic sits in the centre of the die, away
-  from its macros (review row S11).
-- The kit's extra DRC rules are left out; on run 14's layout two of their decks ran over three
-  hours without finishing.
-- No release run (`make signoff` from a clean checkout, then `signoff run --release`) has been
-  made, and no sign-off run has judged the new goals on the top metals' signal wire length and
-  the die area (the die, 3,950 x 1,580 um, lies inside the die-area goal by construction).
+- Placement by data flow is not done (review row S11).
+- The kit's extra DRC rules are left out.
+- No clean-checkout `make signoff` of the commits after `6e0aca0` has been run.
 
 ## Tools
 
@@ -119,7 +107,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage saved under `build/flow` |
 | `make global-route` | trial global route of the placed database |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, timing ECO on the routed database and finish, outside CI |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, the shift-mode hold stage and timing ECO on the routed database, and finish, outside CI |
 | `make sealring`, `make metal-fill`, `make density` | seal ring, fill and the kit's density rules on the final GDS |
 | `make handoff` | hand-off views in `build/handoff`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of each mode |
 | `make signoff` | every stage from a clean checkout to the filled GDS and the hand-off views, the full `signoff run` and the project's checks on the final database |
