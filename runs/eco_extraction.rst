@@ -65,9 +65,13 @@ The ECO's own view after the reroute (``5_eco_timing.rpt``) put the lane-to-SCD 
 ``path delay`` group at +0.15 ns, but a fresh session on the ECO's own database, loaded the same
 way (``load_design``, the flow constraints, the same extraction), reads -1.850 ns at
 ``lane0_data[2]`` to ``line_proc.counts_stage[0][593]/SCD``: eleven delay cells (5.0 ns) on a
-branch whose bound left 3.0 ns. Why the ECO session's trimming and its report did not see it has
-not been found; the shift stage also put more cells on this pin than its hold needed, since the
-new nets had no parasitics while it counted.
+branch whose bound left 3.0 ns. The shift stage was run again on run 18's route into a scratch
+variant, and a fresh session on its output, loaded as the ECO loads it, ran the trimming's own
+query: it reads -1.52 ns at that pin and below 0.3 ns at six of the seven chain heads behind
+delay cells. The query finds them, then, and the ECO session did not take them out; the
+difference lies in that session's state before the trimming, and its cause has not been found.
+The shift stage also put more cells on these pins than their hold needed, since the new nets had
+no parasitics while it counted.
 
 Sign-off of run 19
 ------------------
