@@ -42,7 +42,7 @@ ECO of commit ``8afa059`` on run 18's     24 checks pass; functional setup -1.91
 route, then a full sign-off run with      chain heads (core paths -0.24 ns), shift hold
 ``--record`` (run 19)                     -0.933 ns, antenna clean
                                           (``runs/eco_extraction.rst``)
-Clean-checkout CI of ``de13a06``          9 of 9 steps pass (model, mutants, coverage,
+Clean-checkout CI of ``b610cde``          9 of 9 steps pass (model, mutants, coverage,
                                           placement, floorplan check, global route, reset
                                           check, gated share, early sign-off)
 ========================================= ====================================================

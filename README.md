@@ -28,7 +28,7 @@ checkout.
 Layout and sign-off figures are from run 19 (sign-off of the ECO of commit `8afa059` on the routed
 stage of run 18; RTL of commit `7026d64`), with run 18, the release run of commit `6e0aca0`, beside
 them where it differs. Bench, mutant and coverage figures are from those sign-off runs. The
-clean-checkout CI of commit `de13a06` passed 9 of 9 steps.
+clean-checkout CI of commit `b610cde` passed 9 of 9 steps (20 minutes).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
