@@ -402,17 +402,30 @@ Clock gating
 ~~~~~~~~~~~~
 
 At least 90% of flops must sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper
-``clock_gate``). ``cordoba_core`` has ten coarse gates on the trunk near the clock root, one each
-for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
-``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``. Each gate of the event path opens one
-cycle ahead of its own unit's work, seen in the stage in front of it, so it needs no linger. The
-merge runs while the FIFO holds an entry or one is on its way, while its own pipeline holds an
-event, and while the window holds entries, because the window expires them against the merge's
-time reference. Each ``calib`` unit runs for an event word of its lane at the FIFO head and for the
-three cycles of the request. The window runs while the merge or the window is busy, the binner
-for a leaving hit and the cycle after it, and ``bin_counter`` for a hit or bin on its way, for its
-own pipeline and for the line side. A configuration word or a command waiting in ``cfg_regs`` opens
-all six, which covers the datapath clear and the calibration accesses.
+``clock_gate``). ``cordoba_core`` has twelve coarse gates on the trunk near the clock root, one
+each for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
+``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``, and two small ones for the merge's time
+reference and the window's expiry bits. Each gate of the event path opens one cycle ahead of its
+own unit's work, seen in the stage in front of it, so it needs no linger.
+
+The merge runs while the FIFO holds an entry or one is on its way and while its own pipeline holds
+an event. The time reference (the six stages that delay R) runs in those cycles too, and also
+while the window holds entries, because the entries expire against it. Each ``calib`` unit runs
+for an event word of its lane at the FIFO head and for the three cycles of the request.
+
+The window's clock runs only in the cycles that change its contents: an event on its way to the
+input or held in its input register, an entry leaving, and a clear. Whether an entry leaves in the
+next cycle is known from the expiry test, which is made a cycle ahead against R. The window
+therefore opens its clock when a held entry (or the held event) already passes that test. The
+expiry bits, one per entry, follow R in every cycle in which the window holds entries or an event
+is on its way, so they are fresh when the main clock opens. An entry lives about nine cycles at
+COINC_TIME 32, so at 25% load the window is rarely empty, but between events only the expiry bits
+are clocked.
+
+The binner runs for a leaving hit and the cycle after it, and ``bin_counter`` for a hit or bin on
+its way, for its own pipeline and for the line side. A configuration word or a command waiting in
+``cfg_regs`` opens all eight event-path gates, which covers the datapath clear and the calibration
+accesses.
 
 The gates of ``line_proc`` and ``tdi_accum`` open for a trigger on its way (the synchronizer output
 differs from the retiming register, one cycle before the edge detect sees the edge, which is the
@@ -421,7 +434,8 @@ after the last work. The ``cfg_regs`` gate opens one cycle ahead of every status
 (a pop, a FIFO drop, a leaving hit, the counter's update stage) and for configuration words,
 commands, readback and the test. The ``mbist`` gate follows configuration words, commands and the
 test. Synthesis adds gates of its own for register banks with enables, among them the
-coincidence-window entries, which are written only when they shift, take an event or merge one.
+coincidence-window entries, which are written only when they shift, take an event or merge one,
+and the merge's calibration wait stages, which load only behind an event.
 ``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
 
 The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
@@ -905,3 +919,11 @@ Changes since the freeze:
   25.61 mW full load against the limit of 45%, with every event-path gate held open at 25%
   traffic. Ports, register map and cycle timing at the pins are unchanged (``test=workload``
   100 Mevents/s with no event lost, trigger latency at most 23 cycles).
+- The window's clock opens only in the cycles in which an event arrives or is held, an entry
+  leaves or the window is cleared, and the expiry bits and the merge's time reference get small
+  gates of their own, so that the merge no longer runs for a busy window. The window's entry
+  fields are packed arrays, so that synthesis keeps them as registers named after the RTL. Reason:
+  the routed power report of run 18 (partial load 12.13 mW, 50.7% of full load 23.91 mW against
+  45%), and sign-off's ``rtl`` check, which left 115 registers of ``u_core.u_coinc_window``
+  unmatched because the entry arrays were mapped as memories. Ports, register map and cycle timing
+  at the pins are unchanged (the bench passes as it stood).

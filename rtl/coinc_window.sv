@@ -5,10 +5,13 @@
 // used, and then merges into the oldest matching entry or is appended at the young end. In the
 // same cycle at most one entry leaves for the binner: the oldest one that has expired against
 // the time reference, or entry 0 when the window is full and the unmatched event needs its place.
+// The expiry bits run on their own clock while entries are held, so that the main clock is needed
+// only in the cycles in which an event arrives, an entry leaves or the window is cleared.
 module coinc_window #(
   parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
+  input  logic        expiry_clk,
   input  logic        rst_n,
   input  logic        clear,
 
@@ -38,7 +41,10 @@ module coinc_window #(
   // hit_valid one cycle ahead, for the binner's clock gate
   output logic        hit_pending,
 
-  // entries or an event held; with busy low the clock may stop while ev_valid and clear are low
+  // an entry may be expired in the next cycle, for this unit's clock gate
+  output logic        expiry_ahead,
+
+  // entries or an event held; with busy low both clocks may stop while ev_valid and clear are low
   output logic        busy
 );
 
@@ -69,13 +75,14 @@ module coinc_window #(
   end
 
   // entries
-  logic [DEPTH-1:0] entry_valid;
-  logic [5:0]       entry_col    [DEPTH];
-  logic [2:0]       entry_row    [DEPTH];
-  logic [11:0]      entry_energy [DEPTH];
-  logic [15:0]      entry_time   [DEPTH];
-  logic [DEPTH-1:0] entry_near;
-  logic [DEPTH-1:0] entry_old;
+  // Packed, so that synthesis keeps them as registers named after each entry.
+  logic [DEPTH-1:0]        entry_valid;
+  logic [DEPTH-1:0][5:0]   entry_col;
+  logic [DEPTH-1:0][2:0]   entry_row;
+  logic [DEPTH-1:0][11:0]  entry_energy;
+  logic [DEPTH-1:0][15:0]  entry_time;
+  logic [DEPTH-1:0]        entry_near;
+  logic [DEPTH-1:0]        entry_old;
 
   // The arriving event and reference are compared one cycle early, with the entries as they
   // stand and with the event still in the input register. Whichever of these fills each place
@@ -304,8 +311,17 @@ module coinc_window #(
       end
     end
     entry_near <= next_near;
-    entry_old  <= next_old;
   end
+
+  // The expiry bits follow the reference in every cycle that entries are held, also while the
+  // main clock is stopped. Every select is then at rest, so each entry keeps its own bit.
+  always_ff @(posedge expiry_clk) begin
+    entry_old <= next_old;
+  end
+
+  // An entry that is valid and old in the next cycle comes from one of these places, so this
+  // opens the main clock in time for its leaving.
+  assign expiry_ahead = (|(entry_valid & arriving_old[DEPTH-1:0])) || (event_valid && arriving_old[DEPTH]);
 
   // leaving entry to the binner
   logic [5:0]  leave_col;

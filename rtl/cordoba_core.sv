@@ -144,6 +144,7 @@ module cordoba_core #(
   logic [11:0] ev_energy;
   logic [15:0] ev_time;
   logic [15:0] ref_time;
+  logic        ev_pending;
 
   logic        hit_valid;
   logic [5:0]  hit_col;
@@ -151,6 +152,7 @@ module cordoba_core #(
   logic [11:0] hit_energy;
   logic        window_full_forced;
   logic        hit_pending;
+  logic        expiry_ahead;
   logic        window_busy;
 
   logic        bin_valid;
@@ -208,17 +210,19 @@ module cordoba_core #(
   logic [7:0]  collar_fail;
 
   // coarse clock gates
-  localparam int GATE_MERGE   = 0;
-  localparam int GATE_CAL0    = 1;
-  localparam int GATE_CAL1    = 2;
-  localparam int GATE_WINDOW  = 3;
-  localparam int GATE_BINNER  = 4;
-  localparam int GATE_COUNTER = 5;
-  localparam int GATE_LINE    = 6;
-  localparam int GATE_TDI     = 7;
-  localparam int GATE_CFG     = 8;
-  localparam int GATE_BIST    = 9;
-  localparam int GATES        = 10;
+  localparam int GATE_MERGE     = 0;
+  localparam int GATE_CAL0      = 1;
+  localparam int GATE_CAL1      = 2;
+  localparam int GATE_WINDOW    = 3;
+  localparam int GATE_BINNER    = 4;
+  localparam int GATE_COUNTER   = 5;
+  localparam int GATE_LINE      = 6;
+  localparam int GATE_TDI       = 7;
+  localparam int GATE_CFG       = 8;
+  localparam int GATE_BIST      = 9;
+  localparam int GATE_REFERENCE = 10;
+  localparam int GATE_EXPIRY    = 11;
+  localparam int GATES          = 12;
 
   logic             event_control;
   logic             line_activity;
@@ -268,18 +272,22 @@ module cordoba_core #(
     end
   end
 
-  // The merge keeps running while the window holds entries, because its time reference
-  // pipeline must stay fresh for the entries to expire. Once the window is empty, only an
-  // arriving event reads the reference, and fifo_pending starts the merge in time for that.
-  assign clock_need[GATE_MERGE]   = fifo_pending || !fifo_empty || merge_busy || window_busy || event_control;
-  assign clock_need[GATE_CAL0]    = cal0_head_event || cal0_req_valid || cal0_request_previous || event_control;
-  assign clock_need[GATE_CAL1]    = cal1_head_event || cal1_req_valid || cal1_request_previous || event_control;
-  assign clock_need[GATE_WINDOW]  = merge_busy || window_busy || event_control;
-  assign clock_need[GATE_BINNER]  = hit_pending || hit_valid || event_control;
-  assign clock_need[GATE_COUNTER] = hit_valid || bin_valid || counter_busy || line_need || event_control;
-  assign clock_need[GATE_LINE]    = line_need;
-  assign clock_need[GATE_TDI]     = line_need;
-  assign clock_need[GATE_BIST]    = bist_need;
+  // The time reference keeps running while the window holds entries, because the entries
+  // expire against it. Once the window is empty, only an arriving event reads the reference,
+  // and fifo_pending starts it in time for that. The window's expiry bits follow the reference
+  // while entries are held. Its other registers change only when an event arrives or is held,
+  // an entry leaves, or a clear comes.
+  assign clock_need[GATE_MERGE]     = fifo_pending || !fifo_empty || merge_busy || event_control;
+  assign clock_need[GATE_REFERENCE] = fifo_pending || !fifo_empty || merge_busy || window_busy || event_control;
+  assign clock_need[GATE_CAL0]      = cal0_head_event || cal0_req_valid || cal0_request_previous || event_control;
+  assign clock_need[GATE_CAL1]      = cal1_head_event || cal1_req_valid || cal1_request_previous || event_control;
+  assign clock_need[GATE_WINDOW]    = ev_pending || ev_valid || hit_pending || expiry_ahead || event_control;
+  assign clock_need[GATE_EXPIRY]    = ev_pending || ev_valid || window_busy || event_control;
+  assign clock_need[GATE_BINNER]    = hit_pending || hit_valid || event_control;
+  assign clock_need[GATE_COUNTER]   = hit_valid || bin_valid || counter_busy || line_need || event_control;
+  assign clock_need[GATE_LINE]      = line_need;
+  assign clock_need[GATE_TDI]       = line_need;
+  assign clock_need[GATE_BIST]      = bist_need;
 
   // The configuration clock runs one cycle ahead of every status pulse it counts: merge
   // pulses follow a pop, fifo_lost follows fifo_pending, WINDOW_FULL and discards follow a
@@ -296,9 +304,11 @@ module cordoba_core #(
   end
 
   logic merge_clk;
+  logic reference_clk;
   logic cal0_clk;
   logic cal1_clk;
   logic window_clk;
+  logic expiry_clk;
   logic binner_clk;
   logic counter_clk;
   logic line_clk;
@@ -311,6 +321,13 @@ module cordoba_core #(
     .enable      (clock_enable[GATE_MERGE]),
     .test_enable (test_mode),
     .gated_clk   (merge_clk)
+  );
+
+  clock_gate u_gate_reference (
+    .clk         (core_clk),
+    .enable      (clock_enable[GATE_REFERENCE]),
+    .test_enable (test_mode),
+    .gated_clk   (reference_clk)
   );
 
   clock_gate u_gate_cal0 (
@@ -332,6 +349,13 @@ module cordoba_core #(
     .enable      (clock_enable[GATE_WINDOW]),
     .test_enable (test_mode),
     .gated_clk   (window_clk)
+  );
+
+  clock_gate u_gate_expiry (
+    .clk         (core_clk),
+    .enable      (clock_enable[GATE_EXPIRY]),
+    .test_enable (test_mode),
+    .gated_clk   (expiry_clk)
   );
 
   clock_gate u_gate_binner (
@@ -423,6 +447,7 @@ module cordoba_core #(
   // event path
   event_merge u_event_merge (
     .clk             (merge_clk),
+    .reference_clk   (reference_clk),
     .rst_n           (core_rst_n),
     .clear           (datapath_clear),
     .fifo_empty      (fifo_empty),
@@ -453,6 +478,7 @@ module cordoba_core #(
     .ev_energy       (ev_energy),
     .ev_time         (ev_time),
     .ref_time        (ref_time),
+    .ev_pending      (ev_pending),
     .busy            (merge_busy)
   );
 
@@ -529,6 +555,7 @@ module cordoba_core #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_coinc_window (
     .clk                (window_clk),
+    .expiry_clk         (expiry_clk),
     .rst_n              (core_rst_n),
     .clear              (datapath_clear),
     .coinc_time         (coinc_time),
@@ -545,6 +572,7 @@ module cordoba_core #(
     .hit_energy         (hit_energy),
     .window_full_forced (window_full_forced),
     .hit_pending        (hit_pending),
+    .expiry_ahead       (expiry_ahead),
     .busy               (window_busy)
   );
 
@@ -1460,6 +1488,7 @@ module cordoba_core #(
   logic trigger_sync_previous;
   logic cal0_request_before;
   logic cal1_request_before;
+  logic ev_valid_previous;
 
   // a calibration request forms its energy two cycles later
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -1467,21 +1496,26 @@ module cordoba_core #(
       trigger_sync_previous <= 1'b0;
       cal0_request_before   <= 1'b0;
       cal1_request_before   <= 1'b0;
+      ev_valid_previous     <= 1'b0;
     end else begin
       trigger_sync_previous <= trigger_sync;
       cal0_request_before   <= cal0_request_previous;
       cal1_request_before   <= cal1_request_previous;
+      ev_valid_previous     <= ev_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!(!fifo_empty || merge_busy || window_busy || datapath_clear) || clock_enable[GATE_MERGE]);
+      assert (!(!fifo_empty || merge_busy || datapath_clear) || clock_enable[GATE_MERGE]);
+      assert (!(!fifo_empty || merge_busy || window_busy || datapath_clear) || clock_enable[GATE_REFERENCE]);
       assert (!(cal0_req_valid || cal0_request_previous || cal0_request_before || cal0_cfg_req)
                 || clock_enable[GATE_CAL0]);
       assert (!(cal1_req_valid || cal1_request_previous || cal1_request_before || cal1_cfg_req)
                 || clock_enable[GATE_CAL1]);
-      assert (!(ev_valid || window_busy || datapath_clear) || clock_enable[GATE_WINDOW]);
+      assert (!(ev_valid || ev_valid_previous || hit_pending || hit_valid || window_full_forced
+                || datapath_clear) || clock_enable[GATE_WINDOW]);
+      assert (!(ev_valid || window_busy || datapath_clear) || clock_enable[GATE_EXPIRY]);
       assert (!(hit_valid || bin_valid || datapath_clear) || clock_enable[GATE_BINNER]);
       assert (!(bin_valid || swap || closed_rd_valid || sweep_valid || counter_busy
                 || datapath_clear) || clock_enable[GATE_COUNTER]);

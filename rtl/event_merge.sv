@@ -5,11 +5,13 @@
 // lanes request calibration in that cycle. An entry with two accepted events holds the pop for
 // one cycle, so that after the calibration latency they leave one a cycle, the earlier fine time
 // first. The time reference follows the FIFO head, delayed so that it is never ahead of an event
-// still behind it in this pipeline.
+// still behind it in this pipeline. It runs on its own clock, so that the rest can stop between
+// events while the window still holds entries.
 module event_merge #(
   parameter int CALIB_LATENCY = 3
 ) (
   input  logic        clk,
+  input  logic        reference_clk,
   input  logic        rst_n,
   input  logic        clear,
 
@@ -56,6 +58,9 @@ module event_merge #(
   output logic [11:0] ev_energy,
   output logic [15:0] ev_time,
   output logic [15:0] ref_time,
+
+  // ev_valid one cycle ahead, for the window's clock gate
+  output logic        ev_pending,
 
   // an entry or event anywhere between the pop and ev_valid
   output logic        busy
@@ -148,17 +153,22 @@ module event_merge #(
     end
   end
 
-  // Position is {column, row, fine time}.
+  // Position is {column, row, fine time}. Each stage loads only behind an event, so that
+  // synthesis can gate it.
   always_ff @(posedge clk) begin
-    wait_lane1_first[0] <= word[1][2:0] < word[0][2:0];
-    wait_cycle[0]       <= entry_cycle;
-    wait_position[0][0] <= {word[0][19:11], word[0][2:0]};
-    wait_position[0][1] <= {word[1][19:11], word[1][2:0]};
+    if (|event_accepted) begin
+      wait_lane1_first[0] <= word[1][2:0] < word[0][2:0];
+      wait_cycle[0]       <= entry_cycle;
+      wait_position[0][0] <= {word[0][19:11], word[0][2:0]};
+      wait_position[0][1] <= {word[1][19:11], word[1][2:0]};
+    end
     for (int s = 1; s < CALIB_LATENCY; s++) begin
-      wait_lane1_first[s] <= wait_lane1_first[s-1];
-      wait_cycle[s]       <= wait_cycle[s-1];
-      wait_position[s][0] <= wait_position[s-1][0];
-      wait_position[s][1] <= wait_position[s-1][1];
+      if (|wait_valid[s-1]) begin
+        wait_lane1_first[s] <= wait_lane1_first[s-1];
+        wait_cycle[s]       <= wait_cycle[s-1];
+        wait_position[s][0] <= wait_position[s-1][0];
+        wait_position[s][1] <= wait_position[s-1][1];
+      end
     end
   end
 
@@ -214,7 +224,7 @@ module event_merge #(
   // it reaches the window with the second event of the entry that was the head at the time.
   logic [12:0] reference_cycle [REFERENCE_DELAY];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reference_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < REFERENCE_DELAY; s++) begin
         reference_cycle[s] <= '0;
@@ -228,6 +238,8 @@ module event_merge #(
   end
 
   assign ref_time = {reference_cycle[REFERENCE_DELAY-1], 3'b000};
+
+  assign ev_pending = ((|ready) || held_valid) && !clear;
 
   always_comb begin
     busy = entry_valid || held_valid || ev_valid;
