@@ -214,7 +214,13 @@ repair_antennas -iterations 3
 check_placement
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# The resizer sees no slew on a net that case analysis holds constant, so test_mode's branches
+# are freed for this repair: an sg13g2_inv_1 of the test_mode tree drove 0.48 pF at 3.06 ns of
+# slew in run 19. The margins cover what the global route's estimate missed against the routed
+# chip there (macro outputs at 77.6 fF against 64 fF).
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_repair.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_eco_electrical_grt.rpt

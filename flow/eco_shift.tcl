@@ -1,21 +1,18 @@
-# Scan shift hold ECO on the routed database, ahead of the functional ECO
+# Scan shift ECO on the routed database, ahead of the functional ECO
 #
-# In shift the tester drives the scan inputs and chip_id with a hold budget of 0 ns at the pins,
-# while core_clk reaches the registers about 3 ns after its pad (slow corner). Each chain head's
-# SCD pin that misses hold in shift gets delay cells on its own branch, beside the flop, and so
-# does each register pin that chip_id reaches. In func and bist these branches carry no hold check
-# (lane_clk to core_clk has none, chip_id is a static strap) but keep a bound of one core period:
-# the pad-to-SCD paths meet it with 3.0 ns to spare at the slow corner and chip_id's worst path
-# with 0.89 ns (run 15, sign-off's parasitics), against shift-mode hold misses of 2.96 and 1.32 ns.
-# The functional ECO that follows (flow/eco.tcl) therefore takes cells out again, nearest the pin
-# first, wherever a pin's functional setup slack falls below its margin. The cells are dont_touch,
-# so the functional repairs keep the rest.
+# In shift the tester drives the lanes and chip_id with a hold budget of 0 ns at the pins, while
+# core_clk reaches the registers about 3 ns after its pad (slow corner). Every register pin that
+# those inputs reach and that misses hold in shift gets delay cells on its own branch, beside the
+# pin, as far as its functional setup room allows. That room comes from the functional session
+# of flow/eco_budget.tcl, since a delay cell costs a pin's functional bound what it gives its
+# shift hold. The scan chains start on falling-edge lane flops (flow/scan_stitch.tcl), so their
+# heads need no delay.
 #
-# Hold is judged in the shift mode alone (as sign-off judges each mode), at both flow corners, on
-# the extraction of flow/eco_parasitics.tcl. New nets have no parasitics until the full reroute of
-# the functional ECO; they are short, since each cell stands at the pin that it feeds. The
-# extraction drops the router's patches, which does not matter here: the functional ECO takes up
-# every signal wire and routes the chip again.
+# The same session moves three clock branches that only shift sees or that shift binds: the lane
+# flops' test clock, the padding of the out_tx launch tree and one of its leaves, and it buffers
+# the scan_en delay chain's last cell. Hold is judged in the shift mode alone, as sign-off judges
+# each mode, at both flow corners, on the extraction of flow/eco_parasitics.tcl. New nets have no
+# parasitics until the functional ECO routes the chip again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -26,16 +23,20 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_parasitics.tcl
 utl::info FLW 934 "Shift ECO parasitics from the [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_shift.spef] extraction."
 
-set long_cell sg13g2_dlygate4sd3_1
-set short_cell sg13g2_dlygate4sd1_1
-set margin 0.1
-set max_rounds 16
-set scan_inputs [get_ports {lane0_data[0] lane0_data[1] lane0_data[2] lane0_data[3]
-                            lane1_data[0] lane1_data[1] lane1_data[2] lane1_data[3]}]
-set straps [get_ports {chip_id[0] chip_id[1] chip_id[2] chip_id[3]}]
-if {[llength $scan_inputs] != 8 || [llength $straps] != 4} {
-  utl::error FLW 930 "Shift ECO: the scan input or chip_id ports are missing."
+set tester_inputs [get_ports {lane0_* lane1_* chip_id*}]
+if {[llength $tester_inputs] != 26} {
+  utl::error FLW 930 "Shift ECO: [llength $tester_inputs] lane and chip_id ports, not 26."
 }
+
+# Functional setup room by pin, in ns
+set room {}
+set stream [open $::env(RESULTS_DIR)/5_eco_budget.txt]
+foreach line [split [read $stream] \n] {
+  if {$line ne ""} {
+    dict set room {*}$line
+  }
+}
+close $stream
 
 set report $::env(REPORTS_DIR)/5_eco_shift.rpt
 file delete $report
@@ -76,20 +77,116 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Lane test clock
+# In test mode the lane flops take core_clk through the lane clock mux, about 1.4 ns ahead of the
+# core's registers at the slow corner (port skew 1.395 ns against 1.2 ns in run 19). A delay cell
+# on the mux's test input moves them toward the core's mean. Func and bist select lane_clk there.
+set lane_mux_input [get_pins u_core.u_lane_clk_mux.u_cell/A1]
+if {$lane_mux_input eq ""} {
+  utl::error FLW 938 "Shift ECO: no lane clock mux."
+}
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $lane_mux_input \
+  -location [pin_location u_core.u_lane_clk_mux.u_cell/A1] \
+  -buffer_name eco_lane_test_clock -net_name eco_lane_test_clock_net
+
+# Launch tree padding
+# The tree builder balanced the out_tx launch flops against the core with strings of single-load
+# buffers behind the launch mux, which made them the latest clock pins (4.08 ns) and left
+# out_frame 0.197 ns short in shift (run 19). Each buffer that drives only the next buffer of the
+# string is taken out. In func the launch flops keep 1.7 ns of output setup, 3.8 ns of output hold
+# and 2.2 ns of setup from the core (run 19), so the earlier clock is affordable there.
+proc launch_tree_nets {} {
+  set nets [get_nets -of_objects [get_pins u_core.u_out_tx.u_out_launch_mux.u_cell/X]]
+  set tree {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      lappend tree $net
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $tree
+}
+set padding {}
+foreach net [launch_tree_nets] {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property $driver ref_name]]
+      && [string match sg13g2_buf_* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    lappend padding [get_full_name $driver]
+  }
+}
+# remove_buffers with no name strips every buffer, the clock tree too
+if {[llength $padding] > 0} {
+  remove_buffers {*}$padding
+}
+utl::info FLW 939 "Launch tree padding taken out: [llength $padding] buffers."
+
+# Launch leaves that span two groups of flops
+# One leaf drove two groups of launch flops about 800 um apart, and the far group saw 164 ps of
+# clock slew against 150 ps (run 19). The group beyond the widest gap gets a buffer of its own.
+set leaves 0
+foreach net [launch_tree_nets] {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list {*}[pin_location [get_full_name $pin]] [get_full_name $pin]]
+  }
+  if {[llength $loads] < 4} {
+    continue
+  }
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $loads]
+    set gap 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$width > $gap} {
+        set gap $width
+        set split($axis) $index
+      }
+    }
+    set widest($axis) $gap
+  }
+  set axis [expr {$widest(1) > $widest(0) ? 1 : 0}]
+  if {$widest($axis) < 200} {
+    continue
+  }
+  set sorted [lsort -real -index $axis $loads]
+  set driver_location [pin_location [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]
+  set low [lrange $sorted 0 [expr {$split($axis) - 1}]]
+  set high [lrange $sorted $split($axis) end]
+  set far [expr {abs([lindex $low 0 $axis] - [lindex $driver_location $axis])
+                 < abs([lindex $high end $axis] - [lindex $driver_location $axis]) ? $high : $low}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap load $far {lindex $load 2}]] \
+    -location [list $x $y] -buffer_name eco_launch_leaf_$leaves -net_name eco_launch_leaf_net_$leaves
+  incr leaves
+}
+utl::info FLW 941 "Launch leaves split: $leaves."
+
+# Hold at the tester's inputs
+# The long cell while more than 0.5 ns is missing, the short one after, each only while the pin's
+# functional room keeps 0.3 ns. The cells' slow-corner delays with the late derate are about
+# 0.63 and 0.24 to 0.36 ns (run 19), and 0.05 ns is added for each cell's wire.
+set long_cell sg13g2_dlygate4sd3_1
+set short_cell sg13g2_dlygate4sd1_1
+set cell_cost [dict create $long_cell 0.70 $short_cell 0.41]
+set margin 0.1
+set room_margin 0.3
+set max_rounds 16
+set spent {}
+set capped {}
 set cells 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  # Chain heads' SCD pins from the scan inputs, and any register pin that chip_id reaches. The
-  # lane inputs' own D-pin paths are functional, with little room, and are left to the bounds.
   set targets {}
-  foreach end [hold_ends $scan_inputs $margin] {
+  foreach end [hold_ends $tester_inputs $margin] {
     lassign $end pin slack
-    if {[get_property [get_pins $pin] lib_pin_name] eq "SCD"} {
-      dict set targets $pin $slack
-    }
-  }
-  foreach end [hold_ends $straps $margin] {
-    lassign $end pin slack
-    if {![dict exists $targets $pin]} {
+    if {$pin ni $capped} {
       dict set targets $pin $slack
     }
   }
@@ -97,19 +194,32 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
   utl::info FLW 931 "Shift ECO round $round: [dict size $targets] pins below $margin ns."
-  # Names first: each edit ends the path objects of the query before it. The long cell while
-  # more than 0.5 ns is missing, the short one after.
+  # Names first: each edit ends the path objects of the query before it
   dict for {pin slack} $targets {
+    set left [expr {[dict exists $room $pin] ? [dict get $room $pin] - $room_margin : 1e3}]
+    if {[dict exists $spent $pin]} {
+      set left [expr {$left - [dict get $spent $pin]}]
+    }
     set cell [expr {$slack < $margin - 0.5 ? $long_cell : $short_cell}]
+    if {[dict get $cell_cost $cell] > $left} {
+      set cell $short_cell
+    }
+    if {[dict get $cell_cost $cell] > $left} {
+      lappend capped $pin
+      utl::warn FLW 942 "Shift ECO: $pin stops at [format %.3f $slack] ns of hold, its functional room spent."
+      continue
+    }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [pin_location $pin] \
       -buffer_name eco_shift_$cells -net_name eco_shift_net_$cells
+    set before_cell [expr {[dict exists $spent $pin] ? [dict get $spent $pin] : 0.0}]
+    dict set spent $pin [expr {$before_cell + [dict get $cell_cost $cell]}]
     incr cells
   }
 }
 if {$round > $max_rounds} {
   utl::warn FLW 932 "Shift ECO: hold below $margin ns after $max_rounds rounds of delay cells."
 }
-utl::info FLW 933 "Shift ECO delay cells: $cells."
+utl::info FLW 933 "Shift ECO delay cells: $cells, pins stopped by their functional room: [llength $capped]."
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match eco_shift_* [$inst getName]]} {
@@ -117,8 +227,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# scan_en buffer
+# The last cell of the scan_en delay chain is dont_touch, so the repair below leaves its net
+# alone, and it drove 377.5 fF against 300 fF in shift (run 19). A buffer takes that load.
+set scan_enable_driver ""
+foreach inst [get_cells shift_delay_scan_en_*] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {![string match shift_delay_* [get_full_name [get_cells -of_objects $pin]]]} {
+      set scan_enable_driver $output
+    }
+  }
+}
+if {$scan_enable_driver eq ""} {
+  utl::error FLW 943 "Shift ECO: no end to the scan_en delay chain."
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $scan_enable_driver] \
+  -location [pin_location [get_full_name $scan_enable_driver]] \
+  -buffer_name eco_scan_enable_buffer -net_name eco_scan_enable_net
+
 # Electrical repair in shift, where scan_en switches: in func and bist it is a constant by case
-# analysis, and in run 15 the last cell of its delay chain drove 330 fF against 300 fF in shift
+# analysis
 repair_design
 
 # Legalize only the new and resized cells

@@ -110,9 +110,12 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb
 	  rm -rf $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
 	  cp -a $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT) $(FLOW_WORK)/$$folder/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT); \
 	done
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_budget.tcl RUN_LOG_NAME_STEM=5_6_eco_budget \
+	  CORDOBA_FUNC_SDC=$(FLOW_ROOT)/constraints/cordoba_func.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
 	  CORDOBA_SHIFT_SDC=$(FLOW_ROOT)/constraints/cordoba_shift.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final
 
 finish: eco
 	$(ORFS_ECO) finish

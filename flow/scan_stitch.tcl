@@ -117,13 +117,49 @@ foreach key [lsort [dict keys $groups]] {
   }
 }
 
-# Balanced chains, none ending on a synchronizer's first stage
+# Chain heads
+# Each chain starts on a falling-edge lane flop, the one nearest its scan input pad. In shift the
+# tester's 0 ns hold budget then meets a falling edge half a period away, and in func and bist the
+# pad reaches SCD within lane_clk. A core flop at the head missed shift hold by 3 ns, and the
+# delay cells that cured it broke the one-period lane-to-core bound on its SCD pin in func (run 19).
+set head_key [lindex [lsort [dict keys $groups]] 0]
+if {[lrange $head_key 0 1] ne {0 0}} {
+  utl::error FLW 912 "No falling-edge lane flops to head the scan chains."
+}
+set candidates [dict get $groups $head_key]
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pad [expr {$chain < 4 ? "u_pad_lane0_data_$chain" : "u_pad_lane1_data_[expr {$chain - 4}]"}]
+  lassign [[[$block findInst $pad] findITerm p2c] getAvgXY] found pad_x pad_y
+  set nearest ""
+  foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$inst ni $heads && ($nearest eq "" || $distance < $nearest_distance)} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 913 "Too few falling-edge lane flops to head $chain_count scan chains."
+  }
+  lappend heads $nearest
+}
+set rest {}
+foreach entry $order {
+  if {[lindex $entry 1] ni $heads} {
+    lappend rest $entry
+  }
+}
+set order $rest
+
+# Balanced chains behind their heads, none ending on a synchronizer's first stage
 set total [llength $order]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $order $first $last]
+  set members [concat [list [list $head_key [lindex $heads $chain]]] [lrange $order $first $last]]
   for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
     if {![string match *u_stage1 [[lindex $members $index 1] getName]]} {
       break
@@ -199,4 +235,4 @@ foreach pad {u_pad_scan_en u_pad_test_mode} {
   buffer_tree [[[$block findInst $pad] findITerm p2c] getNet]
 }
 global_connect
-utl::info FLW 911 "Stitched $total scan flops into $chain_count chains with $lockups lockup latches."
+utl::info FLW 911 "Stitched [expr {$total + $chain_count}] scan flops into $chain_count chains with $lockups lockup latches."

@@ -1,0 +1,95 @@
+# Setup round on the routed chip, after the timing ECO
+#
+# The timing ECO repairs a chip whose signal wires it then routes again in full, and in run 19
+# sign-off found nine core paths up to 0.24 ns short that the repair had left with 0.2 ns to
+# spare. This round times the routed chip from its own extraction (written by flow/eco.tcl after
+# its last detailed route, so that the router's patches stay in the database), resizes cells only,
+# and routes again just the nets of the cells that it changed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(CORDOBA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_after.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_after.spef
+
+set report $::env(REPORTS_DIR)/5_eco_final.rpt
+set stream [open $report w]
+puts $stream "Before the routed round"
+close $stream
+report_checks -path_delay max -scenes slow -format slack_only >> $report
+report_checks -path_delay min -scenes fast -format slack_only >> $report
+
+# Cells as they stand
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Sizing only
+remove_fillers
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -verbose
+
+set changed {}
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+utl::info FLW 944 "Routed round resized [llength $changed] cells."
+
+# Legalize the resized cells alone
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute the nets of every cell that changed or moved
+global_route -start_incremental
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_final_congestion.rpt
+utl::info FLW 945 "Routed round reroutes $rerouted nets."
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_final_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_final_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_final_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+source $::env(FLOW_DIR)/eco_parasitics.tcl
+eco_read_parasitics $::env(RESULTS_DIR)/5_eco_final.spef
+set stream [open $report a]
+puts $stream "After the routed round"
+close $stream
+report_checks -path_delay max -scenes slow -format slack_only >> $report
+report_checks -path_delay min -scenes fast -format slack_only >> $report
+puts [exec cat $report]
