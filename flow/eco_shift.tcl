@@ -242,7 +242,10 @@ foreach inst [get_cells shift_delay_scan_en_*] {
 if {$scan_enable_driver eq ""} {
   utl::error FLW 943 "Shift ECO: no end to the scan_en delay chain."
 }
-insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $scan_enable_driver] \
+# Placing a buffer after a dont_touch driver stops the resizer (RSZ-3003), so it goes in front of
+# the loads instead
+set scan_enable_loads [get_pins -of_objects [get_nets -of_objects $scan_enable_driver] -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $scan_enable_loads \
   -location [pin_location [get_full_name $scan_enable_driver]] \
   -buffer_name eco_scan_enable_buffer -net_name eco_scan_enable_net
 
