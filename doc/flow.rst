@@ -28,8 +28,10 @@ Target                     What it does
                            corners, to ``4_cts.odb``, with the clock and output lane reports
 ``make route``             Global and detailed routing, antenna repair and fill cells, to
                            ``5_route.odb``, with the same reports
-``make eco``               Shift-mode hold stage (``flow/eco_shift.tcl``), then the timing ECO
-                           (``flow/eco.tcl``) on the routed database, in the variant ``base_eco``
+``make eco``               Functional budget and shift-mode stage (``flow/eco_budget.tcl``,
+                           ``flow/eco_shift.tcl``), the timing ECO (``flow/eco.tcl``) and the
+                           routed setup round (``flow/eco_final.tcl``) on the routed database,
+                           in the variant ``base_eco``
 ``make finish``            Final report and GDS of the ECO variant, to ``6_final.odb`` and
                            ``6_final.gds``, with the clock and output lane reports
 ``make sealring``          The kit's seal ring in the top cell, to ``6_final_sealed.gds``
@@ -95,11 +97,15 @@ File                             Role
                                  macros, ahead of global routing
 ``flow/eco_parasitics.tcl``      The ECO stages' parasitics: sign-off's SPEF files, or an
                                  extraction written to SPEF and read back
-``flow/eco_shift.tcl``           Shift-mode hold on the routed database: delay cells at the
-                                 chain heads' scan inputs and at the registers that chip_id
-                                 reaches
+``flow/eco_budget.tcl``          Functional setup room at every register pin that the lanes
+                                 and chip_id reach, for the shift-mode stage
+``flow/eco_shift.tcl``           Shift mode on the routed database: delay cells at the
+                                 tester's inputs within their functional room, the lane test
+                                 clock, the out_tx launch tree and the scan_en buffer
 ``flow/eco.tcl``                 The timing ECO: trims the shift-mode delay cells to the
                                  functional bounds, repairs, and routes the chip again
+``flow/eco_final.tcl``           Sizing-only setup round on the routed chip, rerouting only
+                                 the nets of the resized cells
 ``flow/layout_image.py``         KLayout picture of a DEF
 ``scripts/check_floorplan.tcl``  Holds the placed design and the settings to the floorplan and
                                  scan targets
@@ -139,7 +145,16 @@ location. It sorts the 4,190 scan flops into clock groups by tracing each clock 
 buffers, inverters and clock gates to the core clock pad or one of the two clock muxes, and notes
 whether an odd number of inverters lies on the way. Within a group the flops are ordered in
 columns 60 um wide, up one column and down the next. The groups are then joined in a fixed order
-and the whole sequence is cut into eight chains of equal length (523 or 524 flops).
+and the whole sequence is cut into eight chains of equal length (523 or 524 flops) behind their
+heads.
+
+Each chain starts on a falling-edge lane flop (``u_lane0_rx.high_half`` or ``u_lane1_rx.high_half``),
+the one nearest its scan input pad. In shift the tester may change a scan input at the clock edge
+(a hold budget of 0 ns at the pin), while core_clk reaches the registers about 3 ns after its pad.
+A falling-edge head samples half a period away from that edge, so it needs no delay. In func and
+bist its SCD pin is timed within ``lane_clk``. Until run 20 six chains started on core flops,
+which missed shift hold by up to 3 ns, and the delay cells that cured it broke the one-period
+lane-to-core bound on their SCD pins by up to 1.9 ns (run 19).
 
 ========= ============================ ==========================
 Chain     Scan input                   Scan output
@@ -157,7 +172,7 @@ stands between the lane and launch groups of each polarity. We need this because
 pins of the IHP scan flops are timed in every mode (their setup and hold checks carry no
 condition on the scan enable), and the functional constraints relate ``lane_clk`` to
 ``core_clk`` only. The same property lets the functional hold repair cover the shift paths
-inside each group. The placed chains have five lockup latches.
+inside each group. The chains have twelve lockup latches, seven of them behind the heads.
 
 A chain never ends on the first stage of a synchronizer, since that flop would then drive a pad.
 The scan output of each chain enters an ``sg13g2_mux2_1`` in front of its ``out_data`` pad,
@@ -234,19 +249,32 @@ capacitance: on run 15's final database the clock pad's net read 0.016 pF that w
 from the SPEF, and the worst shift-mode hold path read -2.25 ns, against -2.90 ns from the SPEF and
 -2.96 ns at sign-off. The repairs of runs 14 and 15 were made against that view.
 
-``flow/eco_shift.tcl`` reads the shift-mode constraints alone, as sign-off judges each mode, and
-puts delay cells (``sg13g2_dlygate4sd3_1`` while more than 0.5 ns is missing, then
-``sg13g2_dlygate4sd1_1``) at every chain head's SCD pin and every register pin that chip_id reaches
-whose shift-mode hold keeps less than 0.1 ns, round by round, at the pin. The tester's hold budget
-is 0 ns at the pins and core_clk reaches those registers about 3 ns after its pad. It then repairs
-slew and capacitance in shift, where ``scan_en`` switches (in func and bist it is a constant, and
-run 15's last ``scan_en`` delay cell drove 330 fF there against 300 fF). The cells are dont_touch
-against the functional timing repair. The same pins have functional bounds of one core period,
-which the shift session cannot see: in run 15 the pad-to-SCD paths kept 3.0 ns and chip_id's worst
-path 0.89 ns at the slow corner, against shift-mode hold misses of 2.96 and 1.32 ns. The
-functional ECO therefore first takes out the cell next to every such pin whose functional setup
-keeps less than 0.3 ns, one pass at a time, and the shift-mode hold that this gives back stays
-open and shows at sign-off.
+``flow/eco_budget.tcl`` first times the functional constraints alone and writes the worst
+slow-corner setup slack of every register pin that the lanes and chip_id reach (273 pins in run
+20). ``flow/eco_shift.tcl`` then reads the shift-mode constraints alone, as sign-off judges each
+mode, and puts delay cells (``sg13g2_dlygate4sd3_1`` while more than 0.5 ns is missing, then
+``sg13g2_dlygate4sd1_1``) at every such pin whose shift-mode hold keeps less than 0.1 ns, round by
+round, at the pin. Each cell is charged against the pin's functional room at 0.70 or 0.41 ns (the
+cells' slow-corner delays with the late derate and some wire), and a pin stops once the next cell
+would leave less than 0.3 ns. The tester's hold budget is 0 ns at the pins and core_clk reaches
+those registers about 3 ns after its pad.
+
+The same stage changes three parts of the clock network that shift mode binds:
+
+* a delay cell on the test input of the lane clock mux, which moves the lane flops about 0.6 ns
+  later in test mode, toward the core's mean arrival (port skew 1.395 ns against 1.2 ns in run
+  19). Func and bist select ``lane_clk`` at that mux.
+* the strings of single-load buffers that the tree builder put behind the out_tx launch mux to
+  balance the launch flops against the core. They made those flops the latest clock pins (4.08 ns)
+  and left ``out_frame`` 0.197 ns short in shift. Six were taken out in run 20.
+* each launch leaf whose loads lie in two groups more than 200 um apart, whose far group gets a
+  buffer of its own (one leaf gave 164 ps of clock slew against 150 ps in run 19).
+
+The last cell of the ``scan_en`` delay chain is dont_touch, so a buffer goes in front of its loads
+(it drove 377.5 fF against 300 fF in shift in run 19). The stage then repairs slew and
+capacitance in shift, where ``scan_en`` switches. The delay cells are dont_touch against the
+functional timing repair. The functional ECO still takes out the cell next to any such pin whose
+functional setup keeps less than 0.3 ns there, one pass at a time.
 
 ``flow/eco.tcl`` then reads the flow constraints, removes the fill cells, repairs slew,
 capacitance and hold at both corners and then setup, and puts an ``sg13g2_dlygate4sd1_1`` at each
@@ -263,6 +291,18 @@ only add diodes, and 60 of them on one net driven by an ``sg13g2_inv_1`` broke t
 (3.78 ns). What the router's own antenna check still finds after detailed routing is repaired with
 diodes as before. The fill cells go back in, and ``5_eco_timing.rpt`` gives the slacks before and
 after, ``5_eco_shift.rpt`` the shift-mode hold before and after its stage.
+
+The last electrical repair frees ``test_mode`` and ``scan_en`` from their case analysis, because
+the resizer sees no slew on a constant net: in run 19 an ``sg13g2_inv_1`` of the ``test_mode`` tree
+drove 0.48 pF at 3.06 ns of slew. It keeps 20% of margin on slew and capacitance, since the global
+route's estimate read the macro outputs under their 64 fF limit where the routed chip had 77.6 fF.
+
+All of this repairs a chip whose signal wires are then routed again in full, and in run 19 sign-off
+found nine core paths up to 0.24 ns short that the repair had left 0.2 ns to spare.
+``flow/eco_final.tcl`` therefore times the routed chip from the extraction that the ECO wrote after
+its last detailed route, resizes cells only (no new buffers, clones or pin swaps) to 0.1 ns of
+setup margin, legalises the resized cells alone and routes again only the nets of the cells that
+changed or moved. ``5_eco_final.rpt`` gives its slacks before and after.
 
 After ``make finish``, ``flow/supply_connect.tcl`` joins the supply pins of dont_touch cells on
 the final database. ``global_connect`` leaves such cells alone, so the twelve delay cells of

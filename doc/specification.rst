@@ -460,8 +460,10 @@ bist     0         0       on         As in func, BIST at 115 MHz
 In test mode the clock muxes put the lane domain (``u_lane_clk_mux``) and the output launch flops
 (``u_out_launch_mux``) on ``core_clk``. All flops then shift at 40 ns, the asynchronous resets
 come straight from ``rst_n``, and the clock gates are open. Eight scan chains run in from
-``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_data[7:0]``. The chains are balanced
-to within 5%, have lockup latches where they change clock edge, and none ends on the first stage
+``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_data[7:0]``. Each chain starts on a
+falling-edge flop of the lane receivers, so that a scan input may change at the rising edge (the
+tester holds it for 0 ns) and is sampled half a period later. The chains are balanced to within
+5%, have lockup latches where they change clock edge or domain, and none ends on the first stage
 of a synchronizer. scan_en is left free in shift mode so that shift and capture are both timed.
 
 Resets

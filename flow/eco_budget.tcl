@@ -21,25 +21,44 @@ if {[llength $tester_inputs] != 26} {
   utl::error FLW 936 "Functional budget: [llength $tester_inputs] lane and chip_id ports, not 26."
 }
 
-# Endpoints first: each query ends the path objects of the one before
-set pins {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -from $tester_inputs \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  lappend pins [get_full_name [$path_end pin]]
+# Endpoints first, as the functional constraints see them and again with the test pins free, so
+# that pins that only shift mode reaches from these inputs are listed too. Each query ends the
+# path objects of the one before.
+proc input_endpoints {ports} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -from $ports \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  return $pins
 }
+set pins [input_endpoints $tester_inputs]
+unset_case_analysis [get_ports {test_mode scan_en}]
+lappend pins {*}[input_endpoints $tester_inputs]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set pins [lsort -unique $pins]
 
-# Worst over every path to the pin, from any start, since a cell at the pin delays them all
-set stream [open $::env(RESULTS_DIR)/5_eco_budget.txt w]
-foreach pin $pins {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_pins $pin] -group_path_count 1] {
-    set slack [expr {[$path_end slack] * 1e9}]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
+# Branches: the first pins after each input's pad
+set branches {}
+foreach port $tester_inputs {
+  set pad u_pad_[string map {\[ _ \] {}} [get_name $port]]
+  set core_net [get_nets -of_objects [get_pins $pad/p2c]]
+  foreach pin [get_pins -of_objects $core_net -filter "direction == input"] {
+    lappend branches [get_full_name $pin]
   }
-  puts $stream [list $pin [format %.3f $worst]]
+}
+
+# Worst slack over every path to or through the pin, from any start, since a cell at the pin
+# delays them all. A pin that no functional path reaches has room to spare.
+set stream [open $::env(RESULTS_DIR)/5_eco_budget.txt w]
+foreach {listed direction} [list $pins -to $branches -through] {
+  foreach pin $listed {
+    set worst 1000.0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow $direction [get_pins $pin] -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+    puts $stream [list $pin [format %.3f $worst]]
+  }
 }
 close $stream
-utl::info FLW 937 "Functional setup room written for [llength $pins] pins."
+utl::info FLW 937 "Functional setup room written for [llength $pins] register pins and [llength $branches] branches."

@@ -55,12 +55,15 @@ proc record {report label} {
 }
 record $report "Before the shift ECO"
 
-# Hold endpoints from some ports that keep less than the margin, as {pin slack_ns}
+# Hold endpoints from some ports that keep less than the margin, as {pin slack_ns branch}, where
+# branch is the first pin after the pad on the worst path
 proc hold_ends {ports margin} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -from $ports -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
-    lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
+    set names [lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}]
+    set branch [lindex $names [expr {[lsearch -glob $names */p2c] + 1}]]
+    lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] $branch]
   }
   return $ends
 }
@@ -172,7 +175,11 @@ utl::info FLW 941 "Launch leaves split: $leaves."
 # Hold at the tester's inputs
 # The long cell while more than 0.5 ns is missing, the short one after, each only while the pin's
 # functional room keeps 0.3 ns. The cells' slow-corner delays with the late derate are about
-# 0.63 and 0.24 to 0.36 ns (run 19), and 0.05 ns is added for each cell's wire.
+# 0.63 and 0.24 to 0.36 ns (run 19), and 0.05 ns is added for each cell's wire. A register pin
+# without room takes its cell on the path's branch from the pad instead: chip_id reaches the
+# configuration counters through the packet compare, whose D pins have 0.46 ns of functional room
+# from their own increment, while chip_id's branch keeps most of its one-period bound. A cell put
+# on a branch takes over its room, so that the chain that grows there is charged to the branch.
 set long_cell sg13g2_dlygate4sd3_1
 set short_cell sg13g2_dlygate4sd1_1
 set cell_cost [dict create $long_cell 0.70 $short_cell 0.41]
@@ -180,14 +187,16 @@ set margin 0.1
 set room_margin 0.3
 set max_rounds 16
 set spent {}
+set branch_owner {}
+set branch_cells {}
 set capped {}
 set cells 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set targets {}
   foreach end [hold_ends $tester_inputs $margin] {
-    lassign $end pin slack
+    lassign $end pin slack branch
     if {$pin ni $capped} {
-      dict set targets $pin $slack
+      dict set targets $pin [list $slack $branch]
     }
   }
   if {[dict size $targets] == 0} {
@@ -195,24 +204,56 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   utl::info FLW 931 "Shift ECO round $round: [dict size $targets] pins below $margin ns."
   # Names first: each edit ends the path objects of the query before it
-  dict for {pin slack} $targets {
-    set left [expr {[dict exists $room $pin] ? [dict get $room $pin] - $room_margin : 1e3}]
-    if {[dict exists $spent $pin]} {
-      set left [expr {$left - [dict get $spent $pin]}]
-    }
+  set branched {}
+  dict for {pin target} $targets {
+    lassign $target slack branch
     set cell [expr {$slack < $margin - 0.5 ? $long_cell : $short_cell}]
-    if {[dict get $cell_cost $cell] > $left} {
-      set cell $short_cell
+    set site ""
+    foreach candidate [list $pin $branch] {
+      if {$candidate eq "" || $candidate in $branched} {
+        continue
+      }
+      set owner [expr {[dict exists $branch_owner $candidate] ? [dict get $branch_owner $candidate] : $candidate}]
+      if {![dict exists $room $owner]} {
+        utl::warn FLW 946 "Shift ECO: no functional room known for $owner, so it gets no cell."
+        continue
+      }
+      set left [expr {[dict get $room $owner] - $room_margin}]
+      if {[dict exists $spent $owner]} {
+        set left [expr {$left - [dict get $spent $owner]}]
+      }
+      foreach size [list $cell $short_cell] {
+        if {[dict get $cell_cost $size] <= $left} {
+          set site $candidate
+          set cell $size
+          break
+        }
+      }
+      if {$site ne ""} {
+        break
+      }
     }
-    if {[dict get $cell_cost $cell] > $left} {
-      lappend capped $pin
-      utl::warn FLW 942 "Shift ECO: $pin stops at [format %.3f $slack] ns of hold, its functional room spent."
+    if {$site eq ""} {
+      if {$branch ni $branched} {
+        lappend capped $pin
+        utl::warn FLW 942 "Shift ECO: $pin stops at [format %.3f $slack] ns of hold, its functional room spent."
+      }
       continue
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [pin_location $pin] \
-      -buffer_name eco_shift_$cells -net_name eco_shift_net_$cells
-    set before_cell [expr {[dict exists $spent $pin] ? [dict get $spent $pin] : 0.0}]
-    dict set spent $pin [expr {$before_cell + [dict get $cell_cost $cell]}]
+    # One cell a round on a shared branch, since it delays every endpoint behind it
+    if {$site eq $branch} {
+      lappend branched $branch
+    }
+    # insert_buffer appends a number to the name that it is given
+    set new_cell [insert_buffer -buffer_cell $cell -load_pins [get_pins $site] -location [pin_location $site] \
+                    -buffer_name eco_shift_$cells -net_name eco_shift_net_$cells]
+    set owner [expr {[dict exists $branch_owner $site] ? [dict get $branch_owner $site] : $site}]
+    if {$site eq $branch} {
+      dict set branch_owner [get_full_name $new_cell]/A $owner
+      lappend branch_cells [get_full_name $new_cell]
+    }
+    set before_cell [expr {[dict exists $spent $owner] ? [dict get $spent $owner] : 0.0}]
+    dict set spent $owner [expr {$before_cell + [dict get $cell_cost $cell]}]
     incr cells
   }
 }
@@ -221,11 +262,18 @@ if {$round > $max_rounds} {
 }
 utl::info FLW 933 "Shift ECO delay cells: $cells, pins stopped by their functional room: [llength $capped]."
 
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match eco_shift_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+# The cells at register pins are dont_touch from here on, against the repairs. Those on a branch
+# from a pad join them after the electrical repair, which stops (RSZ-3006) at a pad net whose load
+# is dont_touch.
+proc hold_cells {except} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match eco_shift_* [$inst getName]] && [$inst getName] ni $except} {
+      $inst setDoNotTouch 1
+    }
   }
 }
+hold_cells $branch_cells
 
 # scan_en buffer
 # The last cell of the scan_en delay chain is dont_touch, so the repair below leaves its net
@@ -252,6 +300,7 @@ insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $scan_enable_loads \
 # Electrical repair in shift, where scan_en switches: in func and bist it is a constant by case
 # analysis
 repair_design
+hold_cells {}
 
 # Legalize only the new and resized cells
 set fixed {}
