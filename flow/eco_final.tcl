@@ -3,16 +3,17 @@
 # The timing ECO repairs a chip whose signal wires it then routes again in full, and in run 19
 # sign-off found nine core paths up to 0.24 ns short that the repair had left with 0.2 ns to
 # spare. This round times the routed chip from its own extraction (written by flow/eco.tcl after
-# its last detailed route, so that the router's patches stay in the database), resizes cells only,
-# and routes again just the nets of the cells that it changed.
+# its last detailed route, so that the router's patches stay in the database, and scaled to each
+# corner as sign-off scales it), resizes cells only, and routes again just the nets of the cells
+# that it changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/5_eco_after.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_eco_after.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_after_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_after_fast.spef
 
 set report $::env(REPORTS_DIR)/5_eco_final.rpt
 set stream [open $report w]

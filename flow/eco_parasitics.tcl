@@ -7,7 +7,24 @@
 # database the extraction annotated straight into the timer carried about a fifth of the
 # capacitance of the SPEF (0.016 against 0.092 pF on the clock pad's net), and a shift-mode hold
 # path read -2.25 ns there, -2.90 ns from the SPEF and -2.96 ns at sign-off.
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance and the fast corner
+# with 0.88 times (the C_UNIT of its SPEF files), so each corner gets a copy so scaled.
 # The extraction drops the router's patches, so a stage writes its routed database before it.
+
+# A copy of a SPEF file with its capacitance unit scaled, named after the corner
+proc eco_corner_spef {spef corner scale} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 947 "$spef has no capacitance unit of 1 PF."
+  }
+  set copy [file rootname $spef]_$corner.spef
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  return $copy
+}
 
 proc eco_read_parasitics {spef} {
   set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
@@ -40,7 +57,7 @@ proc eco_read_parasitics {spef} {
   foreach {layer ohms} $kept {
     $layer setResistance $ohms
   }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -corner slow [eco_corner_spef $spef slow 1.12]
+  read_spef -corner fast [eco_corner_spef $spef fast 0.88]
   return "flow"
 }
