@@ -243,7 +243,9 @@ The ECO runs in two sessions on the routed and filled database, in a variant of 
 the routed stage is kept. Both read their parasitics through ``flow/eco_parasitics.tcl``: sign-off's
 SPEF files where ``ECO_SPEF_DIR`` names them, or else an extraction with the kit's rules and the cut
 resistances that sign-off's extraction sets (22 ohm for Cont, 20 ohm for Via1 to Via4, 4 and 2.2
-ohm for the top vias), written to SPEF and read back at both corners. Until commit ``8afa059`` the
+ohm for the top vias), written to SPEF and read back at both corners, with the capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one as sign-off scales it (until commit
+``815e233`` the ECO read both corners at nominal capacitance). Until commit ``8afa059`` the
 ECO annotated the extraction straight into the timer, which carried about a fifth of the
 capacitance: on run 15's final database the clock pad's net read 0.016 pF that way and 0.092 pF
 from the SPEF, and the worst shift-mode hold path read -2.25 ns, against -2.90 ns from the SPEF and
