@@ -6,6 +6,10 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
 
+# A stage whose recipe fails loses its result, so that the next make runs it again: the ECO
+# target is the copy of the routed stage that its first step makes.
+.DELETE_ON_ERROR:
+
 # ORFS copies the SDC away from its folder, so it gets one with the shared file read in
 FLOW_SDC = $(FLOW_WORK)/cordoba_func_flow.sdc
 FLOW_TREE_SDC = $(FLOW_WORK)/cordoba_func_flow_tree.sdc
