@@ -83,6 +83,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
+# Registers bound beside the macros and units they serve, a trial that is off unless
+# PLACEMENT_REGIONS=1 is given. Run it in a FLOW_VARIANT of its own, because the stage check in
+# flow/stage_inputs.sh sees neither the switch nor the script and would keep an older placement.
+PLACEMENT_REGIONS ?= 0
+ifeq ($(PLACEMENT_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement_regions.tcl
+endif
+
 # Clock tree
 # Coarse gates whose registers spread over the die are cloned by region first.
 # The fanout limit of 8 in the cell library binds the tree too, so leaf clusters hold at most 8
