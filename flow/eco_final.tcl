@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Sizing only
+# Sizing only, inside an incremental global route: a resized cell marks its nets for the router,
+# and without the incremental state that callback crashed (signal 11 in addDirtyNet, run 20)
 remove_fillers
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose
 
@@ -57,7 +59,6 @@ foreach inst $fixed {
 check_placement
 
 # Reroute the nets of every cell that changed or moved
-global_route -start_incremental
 set rerouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
