@@ -395,8 +395,18 @@ Lane side in reset          lane to core ``sync_2ff``, resets to "in reset"
 Lane reset request          core to lane Asynchronous assertion through ``u_lane_rst``
 ``line_trig``               pin to core  ``sync_2ff``, retiming register, edge detect
 ``rst_n``                   pin to all   ``reset_sync`` per domain
-``chip_id``, ``test_mode``  pin to core  Static while ``rst_n`` is high
+``chip_id``                 pin to core  Static, sampled in every core cycle
+``test_mode``               pin to core  Static while ``rst_n`` is high
 =========================== ============ ================================================
+
+The chip ID straps are sampled into a four-flop register (``chip_id_sampled`` in ``cordoba_core``)
+on the ungated core clock in every cycle, also while ``rst_n`` is low. The packet compare in
+``cfg_regs``, the readback of register 0x001 and the header words of ``out_tx`` all read this
+register, so a value at the pins is used one cycle after it is sampled. The register has no reset.
+It already holds the straps when the reset ends, provided that they are stable before ``rst_n`` is
+released, as the board guarantees. Only these four flops are reached from the pads, so in shift mode
+the tester's hold budget of 0 ns is met at the register, where a delay cell costs no functional
+slack, and not at the configuration counters behind the compare.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -489,10 +499,11 @@ clears and leaves, its length and what happens at the ports.
        domain is released on the second or third ``core_clk`` rising edge after the pin rises, the
        lane domain on the second or third ``lane_clk`` rising edge. The zero sweep then takes 256
        core cycles.
-     - All flops. Registers return to their reset values, and the status counters, readback
-       queue, BIST_RESULT and L return to zero. The sweep zeroes the count and TDI macros. The
-       event path starts stopped (STATUS bit 5), as after BIST, and its events are dropped and
-       counted in LOST_EVENTS until the host has loaded calibration and sent DATAPATH_CLEAR.
+     - All flops but the chip ID register, which keeps sampling the straps. Registers return to
+       their reset values, and the status counters, readback queue, BIST_RESULT and L return to
+       zero. The sweep zeroes the count and TDI macros. The event path starts stopped (STATUS
+       bit 5), as after BIST, and its events are dropped and counted in LOST_EVENTS until the host
+       has loaded calibration and sent DATAPATH_CLEAR.
      - The calibration memories. A calibration write that the reset cuts short can leave its
        word corrupted.
      - Lane words and triggers are ignored and not counted. ``out_clk``, ``out_frame`` and
@@ -929,3 +940,11 @@ Changes since the freeze:
   45%), and sign-off's ``rtl`` check, which left 115 registers of ``u_core.u_coinc_window``
   unmatched because the entry arrays were mapped as memories. Ports, register map and cycle timing
   at the pins are unchanged (the bench passes as it stood).
+- The chip ID straps are registered in ``cordoba_core`` (four flops on the ungated core clock, no
+  reset), and the packet compare, the readback of register 0x001 and the header words read that
+  register. Reason: shift-mode hold at the configuration counters on paths from chip_id, -1.03 ns
+  after the shift stage of run 21 (-0.55 ns in the same stage on run 18's route). About 60 counter
+  flops of ``cfg_regs`` miss hold there, and a delay cell on those paths had no room in their
+  functional setup (0.46 ns) or in chip_id's one-period bound (0.77 ns at the compare). A change of the straps now takes effect one cycle
+  later, which the straps never do in operation. Register map and packets are unchanged (the bench
+  passes as it stood).

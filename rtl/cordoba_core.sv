@@ -81,6 +81,16 @@ module cordoba_core #(
     end
   end
 
+  // chip ID straps
+  // No reset: the straps are sampled in every core cycle, throughout rst_n as well, so the register
+  // already holds them when the reset ends. Only these four flops see the pads, which keeps the
+  // tester's shift-mode hold away from the packet compare and the status counters behind it.
+  logic [3:0] chip_id_sampled;
+
+  always_ff @(posedge core_clk) begin
+    chip_id_sampled <= chip_id;
+  end
+
   // interconnect
   logic [19:0] l0_word;
   logic        l0_valid;
@@ -728,7 +738,7 @@ module cordoba_core #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
-    .chip_id           (chip_id),
+    .chip_id           (chip_id_sampled),
     .datapath_clear    (datapath_clear),
     .out_phase         (out_phase),
     .line_start        (line_start),
@@ -754,7 +764,7 @@ module cordoba_core #(
   ) u_cfg_regs (
     .clk                (cfg_clk),
     .rst_n              (core_rst_n),
-    .chip_id            (chip_id),
+    .chip_id            (chip_id_sampled),
     .cfg_word_valid     (cfg_word_valid),
     .cfg_word           (cfg_word),
     .event_enable       (event_enable),
