@@ -104,7 +104,7 @@ reason = "the lane reset request enters the lane domain's reset synchroniser, an
 [[crossing]]
 scheme = "static"
 from = ["chip_id"]
-reason = "chip_id is a board strap, fixed before rst_n is released"
+reason = "chip_id is a board strap, fixed before rst_n is released, and only the four flops of u_core.chip_id_sampled sample it"
 
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad"]
