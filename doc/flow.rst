@@ -172,7 +172,11 @@ stands between the lane and launch groups of each polarity. We need this because
 pins of the IHP scan flops are timed in every mode (their setup and hold checks carry no
 condition on the scan enable), and the functional constraints relate ``lane_clk`` to
 ``core_clk`` only. The same property lets the functional hold repair cover the shift paths
-inside each group. The chains have twelve lockup latches, seven of them behind the heads.
+inside each group. A falling-edge head passes straight to a rising-edge flop without a latch,
+since the capture comes half a period after the launch. In run 21 a latch stood there too, clocked
+like the capturing core flop, and sign-off's crossings check reported the six from a lane head to
+a core-clocked latch as unlisted lane-to-core crossings in func and bist. Without them the chains
+have five lockup latches.
 
 A chain never ends on the first stage of a synchronizer, since that flop would then drive a pad.
 The scan output of each chain enters an ``sg13g2_mux2_1`` in front of its ``out_data`` pad,

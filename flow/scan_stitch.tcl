@@ -187,7 +187,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_inst ""
   foreach member [lindex $chains $chain] {
     lassign $member key inst
-    if {$previous_key ne "" && $key ne $previous_key} {
+    # A head's falling edge launches half a period before the next rising edge, so that step needs
+    # no latch, and a latch on the core clock there would catch lane data in func (a crossing)
+    set after_head [expr {$previous_inst eq [lindex $heads $chain] && [lindex $previous_key 0] == 0
+                          && [lindex $key 0] == 1}]
+    if {$previous_key ne "" && $key ne $previous_key && !$after_head} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockups]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$lockups]
       set tie_net [odb::dbNet_create $block scan_lockup_high_$lockups]

@@ -391,7 +391,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
       continue
     }
     set group [clock_group [$inst findITerm CLK]]
-    if {$previous_group ne "" && $group ne $previous_group} {
+    if {$previous_group eq "" && [lindex $group 0] == 0} {
+      fail "scan chain $chain starts on the rising-edge flop [$inst getName]"
+    }
+    # A falling-edge head may pass straight to a rising-edge flop, half a period later
+    set head_to_rising [expr {[llength $flops] == 1 && [lindex $previous_group 0] > [lindex $group 0]}]
+    if {$previous_group ne "" && $group ne $previous_group && !($pending_latch eq "" && $head_to_rising)} {
       if {$pending_latch eq ""} {
         fail "scan chain $chain passes from clock group {$previous_group} to {$group} at [$inst getName] without a lockup latch"
       } elseif {[lindex $previous_group 0] < [lindex $group 0]} {
