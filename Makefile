@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 
 .PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
-  scan-shift power-ratio current-density ir-maps final-checks signoff-run
+  scan-shift power-ratio current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
 
 all: place
 
@@ -64,9 +64,14 @@ current-density:
 ir-maps:
 	$(or $(PYTHON_EXE),python3) scripts/ir_maps.py --odb $(FINAL_ODB) $(SIGNOFF_OUT)/ir build/handoff/maps
 
-final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps
+# Each check is a target of its own, so that make -k runs them all when one misses
+final-gated-share:
 	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/gated_share.tcl
+
+final-chip-report:
 	CHECK_DB=$(FINAL_ODB) openroad -no_splash -threads 4 -exit scripts/chip_report.tcl
+
+final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps final-gated-share final-chip-report
 
 signoff-run:
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) --out $(SIGNOFF_OUT)

@@ -32,11 +32,11 @@ on every output pin. Their Liberty limit is 2.1 pF, below that load, and sign-of
 range of their delay tables (up to 15 pF) instead. The inputs are timed from a ``sg13g2_buf_4``
 driver.
 
-Sign-off of run 19 gives 29.31 mW for the whole chip at full load at the typical corner (clock
-11.82 mW, flops 8.31 mW, pads 4.52 mW, combinational logic 3.32 mW, macros 1.34 mW); run 15 gave
+Sign-off of run 21 gives 29.26 mW for the whole chip at full load at the typical corner (clock
+11.93 mW, flops 8.10 mW, pads 4.50 mW, combinational logic 3.40 mW, macros 1.33 mW); run 15 gave
 30.99 mW before the per-unit event gates. Fed from the six VDD and six VSS pads, the static drop at
-that power is 0.66% (sign-off's worst rail), and ``make ir-maps`` on the release run gives 0.83% on
-VDD and 0.72% on VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a
+that power is 0.66% (sign-off's worst rail, run 21), and ``make ir-maps`` on run 21 gives 0.83% on
+VDD and 0.75% on VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a
 run of its own), against 2% per rail.
 
 Straps and test pins
@@ -171,47 +171,48 @@ is then the same file for all three corners.
 Timing at the pins
 ------------------
 
-The figures below are from the full sign-off run of run 19 (the ECO of commit ``8afa059`` on
-the routed stage of the release run, run 18). They are worst slacks over the pins, with the output
-pins loaded by 10 pF.
+The figures below are from the full sign-off run of run 21 (one ``make signoff`` from a clean
+checkout, RTL of commit ``d4edd36``). They are worst slacks over the pins, with the output pins
+loaded by 10 pF.
 
 ====== ======================= ============= ============= ============= ===============================
 Mode   Check                   Slow          Typical       Fast          Worst pin or path
 ====== ======================= ============= ============= ============= ===============================
-func   output setup            +1.695 ns     +2.781 ns     +3.483 ns     ``out_data[4]``
-func   output hold             +3.805 ns     +3.846 ns     +3.922 ns     ``out_frame``
-func   lane port skew          0.448 ns      0.290 ns      0.196 ns      limit 0.6 ns
-func   output port skew        0.076 ns      0.056 ns      0.042 ns      limit 1.043 ns
-func   internal setup          -1.917 ns     met           met           five chain heads' SCD pins
-func   internal hold           +0.193 ns     +0.097 ns     +0.041 ns
-shift  output setup            -0.197 ns     +3.167 ns     +4.922 ns     ``out_frame``
-shift  output hold             +7.002 ns     +4.150 ns     +2.779 ns     ``out_frame``
-shift  hold from inputs        -0.933 ns     -0.675 ns     -0.505 ns     ``lane1_data[4]`` and lane inputs
-shift  core clock port skew    1.395 ns      0.887 ns      0.592 ns      limit 1.2 ns
+func   output setup            +1.008 ns     +2.335 ns     +3.179 ns     ``out_data[7]``
+func   output hold             +4.388 ns     +4.259 ns     +4.241 ns     ``out_frame``
+func   lane port skew          0.540 ns      0.347 ns      0.234 ns      limit 0.6 ns
+func   output port skew        0.200 ns      0.138 ns      0.097 ns      limit 1.043 ns
+func   internal setup          met           met           met
+func   internal hold           +0.180 ns     +0.095 ns     +0.032 ns
+shift  output setup            -0.109 ns     +3.216 ns     +4.953 ns     ``out_frame``
+shift  output hold             +6.495 ns     +3.778 ns     +2.485 ns     ``out_clk``
+shift  hold from inputs        -0.943 ns     -0.696 ns     -0.538 ns     ``chip_id`` to the
+                                                                         configuration counters
+shift  core clock port skew    1.496 ns      0.954 ns      0.641 ns      limit 1.2 ns
 bist   output setup and hold   as ``func``   as ``func``   as ``func``
 ====== ======================= ============= ============= ============= ===============================
 
-In ``shift`` the remaining hold misses lie at the lanes' own input registers; the chain heads and
-the registers that ``chip_id`` reaches have delay cells from the ECO.
+In ``shift`` the remaining hold misses lie at the configuration counters behind ``chip_id``; the
+chain heads, now falling-edge lane flops, and the lane inputs meet hold. The scan inputs may change
+at the rising edge of ``core_clk`` at the pin and are sampled on its falling edge.
 
 What is not signed off
 ----------------------
 
-The chip is not signed off. The release run (run 18) and run 19 both end with 24 checks passing,
-and the open items of run 19 are these:
+The chip is not signed off. Run 21 ends with 24 checks passing, and its open items are these:
 
-* functional and BIST setup, -1.917 ns at five chain heads' SCD pins (the shift-mode delay cells
-  exceed the lane-to-core bound) and -0.24 ns at nine core paths, slow corner
-* shift-mode hold at the lane inputs (-0.933 ns), shift output setup at ``out_frame``
-  (-0.197 ns) and the shift core clock port skew (1.395 ns against 1.2 ns)
-* slew of 3.06 ns against 2.507 ns on one net loaded with antenna diodes, macro outputs up to
-  77.6 fF against 64 fF, the last ``scan_en`` delay cell at 377.5 fF in shift, and clock slew of
-  164.1 ps against 150 ps at one output launch flop
-* partial-load standard-cell power at 50.7% of full load against 45% (run 18)
-* the RTL comparison of 115 coincidence window registers, which synthesis renames
+* shift-mode hold at the configuration counters on paths from ``chip_id`` (-0.943 ns), shift output
+  setup at ``out_frame`` (-0.109 ns) and the shift core clock port skew (1.496 ns against 1.2 ns)
+* six lane-to-core crossings at the lockup latches behind the chain heads (func and bist)
+* slew up to 0.677 ns against 0.595 ns at three macro data inputs, 81.4 fF against 64 fF at one
+  calibration macro output, 335.8 fF against 300 fF at one lockup latch output
+* partial-load standard-cell power above 45% of full load
 * the kit's extra DRC rules, which were not run
 
-The IR and current-density maps of the release run (``make ir-maps``) give 0.83% VDD and 0.72% VSS
-at 1.25 times full load, and 30.0% of the DC limit (Metal5, VSS). The power reports of the three
+Later commits register ``chip_id`` (so that only four flops see the pads) and remove the lockup
+latches behind the chain heads; neither is laid out yet.
+
+The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
+times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three
 workloads are in ``build/handoff/power`` after ``make signoff``.
 

@@ -91,3 +91,25 @@ bar. No SRAM is selected in idle, and in partial load each is selected only on a
 (calibration 12.1% and 12.2% of cycles, count buffers 3.8% to 4.3%, 0 cycles without access). The
 reports, activity files and select counts are in ``build/handoff/power``. The clock-tree stage's
 estimate of run 17 (50.9%) held after routing.
+
+Run 21, routed
+--------------
+
+Run 21 (RTL of commit ``d4edd36``: the window's main gate opens only on an arrival, a leaving entry
+or a clear, the expiry bits and the merge's time reference have gates of their own) gives, with
+``make power-ratio`` on its final database at the typical corner, full load 23.90 mW, idle 3.13 mW
+(13.1%) and partial load 11.33 mW (47.4%, limit 45%). The clock-tree stage of the same RTL had
+estimated 47.5% (placement parasitics), and run 18's routed layout of the earlier RTL gave 50.7%.
+At that stage the merge gate fell from 95.9% to 71.8% of the cycles at partial load and the window
+gate from 94.6% to 54.4%, while the new reference and expiry gates stay open 95.9% and 92.0%.
+
+A narrower configuration gate was then tried on RTL and at the clock-tree stage: it opened one
+cycle ahead of each counted status pulse, from early versions of the drop, discard and saturation
+pulses, and EVENTS counted on the merge clock. The gate fell from 71.8% to 5.7% of the partial-load
+cycles, but partial load read 47.0% against 47.5% for the same commit without the change, and the
+clock power of two trees of the same design differs by about 0.3 mW, more than the change saves.
+The change also left a new assertion that no bench case could fail (FIFO drops come only with
+configuration words in the bench) and the mutant score at exactly its bar, so it was not taken.
+The remaining 2.4 points need the clock tree itself: the clock is 6.55 of 15.21 mW of partial load
+at the clock-tree stage, and the ungated register tree and the gates near the root run in every
+cycle.

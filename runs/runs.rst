@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -53,6 +53,17 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     stage and antenna repair on  core paths             shift           main and
     the global route, on run     -0.24)                 -0.933          density
     18's route (8afa059)                                                decks 0
+20  ECO trial on run 18's route  -0.001 (1    -0.001    func     0      not run  8     3,270 x 900 um
+    (shift stage of ebaff7e and  endpoint)              -0.059
+    b739a6d's routed round);                            fast;
+    timing, clocks, electrical                          shift
+    and antenna checks only                             -1.105
+21  clean-checkout make          0 (func and  0         func     0      router 0 8     3,270 x 900 um
+    signoff of 815e233 (RTL      bist met);             passes;         kit's
+    d4edd36), falling-edge       shift                  shift           main and
+    chain heads, budgeted shift  output                 -0.943          density
+    stage, corner-scaled ECO     -0.109                 (chip_id        decks 0
+                                                        paths)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -72,3 +83,13 @@ were run 15's, and its release run failed on every open item, as a release run m
 recorded (``signoff.csv``) and ended with 24 checks passing and rtl, slack, clocks and electrical
 open; its antenna check failed only because the antenna row of the pending list had nothing left
 under it, and the row is removed.
+
+Run 20 is the ECO of the new flow on run 18's route, with the chain heads of run 18 (core flops),
+judged by ``signoff run --only slack,clocks,electrical,sdc,constrained,exceptions,antenna``. Run 21
+is one ``make signoff`` from a clean checkout of ``0c2d41f`` with an empty ``build/``, whose ECO
+scripts were brought to ``815e233`` and ``flow/eco_final.tcl`` to ``b739a6d`` before the ECO stage
+started (``shift_closure.rst``). It ended SIGNOFF FAIL with 24 checks passing. rtl, slack and
+clocks failed partly because pending rows had nothing left under them (rtl registers, func and bist
+setup, clock slew; the rows are removed), crossings on six lane-to-core crossings at the new chain
+heads, and record because ``signoff.csv`` held run 19's figures.
+

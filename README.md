@@ -9,86 +9,100 @@ lines leave with a CRC-16 on an 8-bit DDR output lane. The chip is one flat desi
 
 ![Routed chip](runs/routed.png)
 
-The chip is **not signed off**. Release 1.0 (`doc/release.rst`) is commit `6e0aca0`: one
-`make signoff` from a clean checkout with an empty `build/` (run 18, `runs/release_run.rst`) built
-every stage from synthesis to the filled, sealed GDS and the hand-off views, ran the full
-`signoff run` in all three modes at the slow, typical and fast corners and the project's own
-checks; `signoff run --release` on that build ends SIGNOFF FAIL, as it must with items open. The
-ECO was then corrected (commit `8afa059`: its extraction carried about a fifth of the real
-capacitance) and run again on run 18's routed stage (run 19, `runs/eco_extraction.rst`), with a
-full `signoff run --record`: 24 checks pass, among them the bench on both netlists, equivalence,
-crossings, grid, IR, power, LVS, antenna, the kit's main and density DRC decks and all seven goals
-(die area 6,241,000 um2, no signal wire on TopMetal1 or TopMetal2); rtl, slack, clocks and
-electrical stay open, each item a row of `signoff/pending` with its figure and cause.
-`runs/signoff.csv` holds run 19's figures. Run 19 was made in a build folder, not from a clean
-checkout.
+The chip is **not signed off**. Its latest full build is run 21 (`runs/shift_closure.rst`): one
+`make signoff` from a clean checkout with an empty `build/`, RTL of commit `d4edd36`, with every
+stage from synthesis to the filled, sealed GDS, the hand-off views, the full `signoff run` in all
+three modes at the slow, typical and fast corners and the project's own checks. The checkout was
+commit `0c2d41f`, and its ECO scripts were brought to commit `815e233` (and the routed setup round
+to `b739a6d`) before the ECO stage started. Sign-off ended SIGNOFF FAIL with 24 checks passing,
+among them the bench on both netlists, equivalence, LVS, IR, power, antenna, the kit's main and
+density DRC decks and all seven goals (die area 6,241,000 um2, no signal wire on TopMetal1 or
+TopMetal2). Functional and BIST setup and hold, clock-pin slew and the RTL register comparison
+are closed in that run. What stays open is listed below, each miss a row of `signoff/pending`.
+Three later commits change the design without a layout of their own: `c4cc5aa` registers
+`chip_id`, `63fb04e` stitches the chain heads without lockup latches, and `4496df0` adds a
+placement trial that is off by default. Release 1.0 (`doc/release.rst`) is still commit `6e0aca0`
+(run 18).
 
 ## Targets
 
-Layout and sign-off figures are from run 19 (sign-off of the ECO of commit `8afa059` on the routed
-stage of run 18; RTL of commit `7026d64`), with run 18, the release run of commit `6e0aca0`, beside
-them where it differs. Bench, mutant and coverage figures are from those sign-off runs. The
-clean-checkout CI of commit `b610cde` passed 9 of 9 steps (20 minutes).
+Layout and sign-off figures are from run 21 unless the row says otherwise. Bench, mutant and
+coverage figures are from run 21's sign-off (RTL `d4edd36`) and, for commit `c4cc5aa`, from
+`signoff run --only` on that RTL. The clean-checkout CI of commit `63fb04e` passed 9 of 9 steps.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained input | 100 Mevents/s | 100.000 at COINC_TIME 32, every hit paired | bench, test=workload (runs 18, 19) |
+| Sustained input | 100 Mevents/s | 100.000 at COINC_TIME 32, every hit paired | bench, test=workload (run 21; commit `c4cc5aa` too) |
 | Lost events at full and partial load | 0, WINDOW_FULL 0 | 0 and 0 in both | bench, test=workload and test=partial |
 | Trigger to first count word | at most 28 core cycles | 23 in the worst phase | bench, test=trigger and test=workload |
-| Routed setup, functional and BIST modes | no negative slack | -1.917 ns at 14 of 9,754 endpoints, slow corner: five chain heads' SCD pins (shift-mode delay cells over the lane bound), nine core paths at -0.24 ns and better; met at typical and fast. Run 18: -1.377 ns at 65 endpoints | sign-off run 19, slack |
-| Routed hold, functional mode | no negative slack | +0.193 slow, +0.097 typical, +0.041 ns fast | sign-off run 19, slack |
-| Scan shift mode timing | no negative slack | hold -0.933 / -0.675 / -0.505 ns at 23 to 42 lane-input registers (run 18: -2.986 ns at 144 endpoints); output setup -0.197 ns at `out_frame` | sign-off run 19, slack |
-| Size | about 32,000 logic cells | 31,663 | sign-off run 19, size |
-| Utilization | 53% at floorplan | 52.8% at floorplan (run 17), 58.4% routed | floorplan check; sign-off run 19 |
-| Routing | no overflow, no violation | 0 router violations, 2,325,132 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 19, routing and goals |
-| Scan chains | 8, balanced within 5% | 524 to 525 flops, 5 lockup latches; shift passes on all 8 chains of run 19's netlist | floorplan check; `make scan-shift` |
-| Flops behind clock gates | at least 90% | 96.0% (4,027 of 4,193) on the final databases of runs 18 and 19 | `make gated-share` |
-| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset`, run 18 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | sign-off runs 18 and 19, mutants |
-| Coverage | 90% lines and branches | 96.8% lines, 91.9% branches | sign-off runs 18 and 19, coverage |
-| Idle standard-cell power | at most 15% of full load | 13.1% of 23.91 mW (run 18 routed, typical) | `make power-ratio`, run 18 |
-| Partial-load standard-cell power | at most 45% of full load | 50.7%, missed (run 15: 71.6%); 93.8% of pins annotated, under the script's 95% bar | `make power-ratio`, run 18 |
-| Chip power at full load | reported | 29.31 mW (clock 11.82, flops 8.31, pads 4.52, logic 3.32, macros 1.34) | sign-off run 19, power |
-| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.66% at full load; 0.83% VDD and 0.72% VSS scaled to 1.25 x | sign-off run 19, ir; `make ir-maps`, run 18 |
-| Supply current density at 1.25 x full load | under 70% of the DC limit | 30.0% (Metal5, VSS) | `make current-density`, run 18 |
-| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | skew 2.18 ns; mean core_clk arrival 2.95 ns, latest clock 4.08 ns (the output launch clock), sign-off's figures; best trial 1.53 ns skew at placement (run 16, not routed) | sign-off run 19, clocks; `make clock-trunk-trial` |
-| Clock-pin slew | 150 ps at typical | 164.1 ps at one out_tx launch flop | sign-off run 19, clocks |
-| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 19, gatesim |
-| LVS | clean | 25 of 25 items pass | sign-off run 19, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 19, drc |
-| Antenna | ratio 200 | clean (run 18: 3 nets) | sign-off run 19, antenna |
+| Routed setup, functional and BIST modes | no negative slack | met at all three corners (0 ns at a lockup latch's time borrowing, the worst endpoint). Run 19: -1.917 ns at 14 endpoints | sign-off run 21, slack |
+| Routed hold, functional and BIST modes | no negative slack | +0.180 slow, +0.095 typical, +0.032 ns fast | sign-off run 21, slack |
+| Scan shift mode timing | no negative slack | hold -0.943 / -0.696 / -0.538 ns at 32 to 64 configuration counters on paths from `chip_id` (run 19: -0.933 ns at the lanes' D pins; run 18: -2.986 ns at the chain heads); output setup -0.109 ns at `out_frame` (run 19: -0.197 ns) | sign-off run 21, slack |
+| Size | about 32,000 logic cells | 31,960 (4,195 registers) | sign-off run 21, size |
+| Utilization | 53% at floorplan | 52.8% at floorplan, 54.2% placed, 58.5% routed | floorplan check and `make chip-report`, run 21 |
+| Routing | no overflow, no violation | 0 router violations, 2,361,192 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 21, routing and goals |
+| Scan chains | 8, balanced within 5% | 524 to 525 flops, each led by a falling-edge lane flop, 12 lockup latches; shift passes on all 8 chains of run 21's netlist | floorplan check; `make scan-shift`, run 21 |
+| Flops behind clock gates | at least 90% | 96.0% (4,027 of 4,195) | `make gated-share`, run 21 |
+| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset`, run 21 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (run 21 and commit `c4cc5aa`) | sign-off, mutants |
+| Coverage | 90% lines and branches | 96.9% lines, 92.0% branches | sign-off run 21, coverage |
+| Idle standard-cell power | at most 15% of full load | 13.1% of 23.90 mW (run 21 routed, typical) | `make power-ratio`, run 21 |
+| Partial-load standard-cell power | at most 45% of full load | 47.4%, missed (run 19's layout: 50.7%) | `make power-ratio`, run 21 |
+| Chip power at full load | reported | 29.26 mW (clock 11.93, flops 8.10, pads 4.50, logic 3.40, macros 1.33) | sign-off run 21, power |
+| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.66% VDD, 0.60% VSS at full load; 0.83% VDD and 0.75% VSS scaled to 1.25 x | sign-off run 21, ir; `make ir-maps`, run 21 |
+| Supply current density at 1.25 x full load | under 70% of the DC limit | 29.9% (Metal5, VSS) | `make current-density`, run 21 |
+| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | core_clk 1.64 to 3.87 ns over register and macro pins (skew 2.23 ns), out_launch flops latest at 3.88 ns; best trial 1.53 ns skew at placement (run 16, not routed) | `6_final_clocks.rpt` and sign-off, run 21; `make clock-trunk-trial` |
+| Clock-pin slew | 150 ps at typical | 107.9 ps | sign-off run 21, clocks |
+| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 21, gatesim |
+| LVS | clean | 25 of 25 items pass | sign-off run 21, lvs |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 21, drc |
+| Antenna | ratio 200 | clean | sign-off run 21, antenna |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the
-testbench (`tb/`, cases in `tests/cases/`), constraints for the `func`, `shift` and `bist` modes
-(`constraints/`), the flow from synthesis to a filled, sealed GDS with a scripted two-session ECO
-(`flow/`), the project's own checks (`scripts/`), the release run from a clean checkout (run 18),
-and the hand-off views that `make signoff` builds in `build/handoff/`: the GDS, abstract LEF,
-Liberty at three corners each written in a session of its own, the netlist, SPEF per corner, the
-SDC of each mode, the three workloads' power reports with their activity and SRAM select counts,
-and the IR and current-density maps. Antenna is clean and shift-mode hold at the chain heads and
-at `chip_id` is fixed in run 19. `doc/integration.rst` gives the pads, bring-up order, pin timing by
-mode and the open items for chip integration.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen, with
+the changes listed in the specification's section RTL freeze), the testbench (`tb/`, cases in
+`tests/cases/`), constraints for the `func`, `shift` and `bist` modes (`constraints/`), the flow
+from synthesis to a filled, sealed GDS with a scripted ECO in four sessions (`flow/`), the
+project's own checks (`scripts/`), clean-checkout runs of the whole flow (runs 18 and 21), and the
+hand-off views that `make signoff` builds in `build/handoff/`: the GDS, abstract LEF, Liberty at
+three corners each written in a session of its own, the netlist, SPEF per corner, the SDC of each
+mode, the three workloads' power reports with their activity and SRAM select counts, and the IR
+and current-density maps. In run 21 functional and BIST setup and hold, clock-pin slew, antenna
+and the RTL register comparison are met. `doc/integration.rst` gives the pads, bring-up order, pin
+timing by mode and the open items for chip integration.
 
 Open (each miss is a row of `signoff/pending`):
-- Functional and BIST setup: five chain heads' SCD pins miss their lane-to-core bound by up to
-  1.92 ns, because the shift-mode ECO put more delay on them than the bound allows and the
-  functional ECO's trimming did not see it (cause not found, `runs/eco_extraction.rst`); nine
-  core paths miss by 0.24 ns and less.
-- Shift mode: hold at the lanes' own input registers (-0.933 ns), output setup at `out_frame`
-  (-0.197 ns), core clock port skew 1.395 ns against 1.2 ns.
-- Clock distribution: skew and insertion targets missed; run 16's trials are not in the flow.
-  Clock-pin slew 164.1 ps against 150 ps (one leaf of the out_tx launch clock spans two groups of
-  flops about 800 um apart).
-- Electrical: 3.06 ns of slew on one net with routing-stage diodes, macro outputs up to 77.6 fF
-  against 64 fF, the last `scan_en` delay cell at 377.5 fF in shift.
-- Partial-load power: 50.7% of full load against 45%.
-- The RTL comparison pairs 115 window registers wrongly, because synthesis maps the window's arrays
-  as memories. Equivalence of the two netlists and the bench on both pass.
-- Placement by data flow is not done (review row S11).
+- Shift-mode hold at about 60 configuration counters on paths from `chip_id` through the packet
+  compare (-0.943 ns), where neither the counters' functional setup (0.46 ns) nor `chip_id`'s
+  one-period bound left room for delay. Commit `c4cc5aa` samples `chip_id` into a register so that
+  only four flops see the pads; it is not laid out yet.
+- Shift-mode output setup at `out_frame`, -0.109 ns (met in run 20 on run 18's route).
+- Shift-mode port skew 1.496 ns against 1.2 ns. The early registers are those of the tree builder's
+  ungated register tree at 1.57 ns against a mean of 3.06 ns, not the lane flops as run 19's record
+  had it. Balancing that tree when the clock tree is built is the next step.
+- Crossings: six lane-to-core crossings at the lockup latches behind the new chain heads in run 21.
+  Commit `63fb04e` stitches a falling-edge head straight to its rising-edge successor, which needs
+  no latch; not laid out yet.
+- Electrical: macro data inputs at up to 0.677 ns of slew against 0.595 ns (3 pins),
+  `u_cal1` A_DOUT[9] at 81.4 fF against 64 fF, and one lockup latch output at 335.8 fF against
+  300 fF.
+- Clock distribution: the project's skew and insertion targets (0.5 and 2.5 ns) are missed; three
+  placement trials of run 16 (trunk, one gate level, gate clusters) reached 1.53 ns at best and are
+  not in the flow.
+- Partial-load power: 47.4% of full load against 45% in run 21 (50.7% before the event path's gates were narrowed in commit `d4edd36`). A narrower configuration gate was tried on RTL and
+  at the clock-tree stage (47.0% against 47.5% without it, inside the 0.3 mW that two trees of the
+  same design differ by) and not taken (`runs/power_workloads.rst`).
+- Placement by data flow (review row S11): a region trial (`runs/placement_regions.rst`, off by
+  default) moves the count buffers' logic beside their macros at placement for 18% more wire; it
+  was not routed, and the calibration capture registers stay beside their multiplier.
+- Mutant survivors, the same five on commits `d4edd36` and `c4cc5aa` (bars met at 27 of 30 and 18
+  of 20): a clock-gate enable stuck open in `u_bin_b0` (power only), the out_tx launch mux's test
+  input inverted, one generate bit of the gain adder, a `coinc_window` shift select that only
+  writes stale fields into an empty place (no output reads them; not proved), and a BIST collar
+  hold bit. None has a test yet.
 - The kit's extra DRC rules are left out.
-- No clean-checkout `make signoff` of the commits after `6e0aca0` has been run.
+- `runs/signoff.csv` holds run 21's figures (`signoff run --record` on run 21's build).
 
 ## Tools
 
