@@ -47,7 +47,7 @@ coverage figures are from run 21's sign-off (RTL `d4edd36`) and, for commit `c4c
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (run 21 and commit `c4cc5aa`) | sign-off, mutants |
 | Coverage | 90% lines and branches | 96.9% lines, 92.0% branches | sign-off run 21, coverage |
 | Idle standard-cell power | at most 15% of full load | 13.1% of 23.90 mW (run 21 routed, typical) | `make power-ratio`, run 21 |
-| Partial-load standard-cell power | at most 45% of full load | 47.4%, missed (run 19's layout: 50.7%) | `make power-ratio`, run 21 |
+| Partial-load standard-cell power | at most 45% of full load | 47.4%, missed (run 18: 50.7%) | `make power-ratio`, run 21 |
 | Chip power at full load | reported | 29.26 mW (clock 11.93, flops 8.10, pads 4.50, logic 3.40, macros 1.33) | sign-off run 21, power |
 | Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.66% VDD, 0.60% VSS at full load; 0.83% VDD and 0.75% VSS scaled to 1.25 x | sign-off run 21, ir; `make ir-maps`, run 21 |
 | Supply current density at 1.25 x full load | under 70% of the DC limit | 29.9% (Metal5, VSS) | `make current-density`, run 21 |
