@@ -56,8 +56,8 @@ Open items
 
 These were the rows of ``signoff/pending`` at 1.0, with their figures from run 19 unless they say
 otherwise. Run 21, a clean-checkout ``make signoff`` after 1.0 (``runs/shift_closure.rst``), closed
-the functional and BIST setup, the clock-pin slew, the electrical items listed here and the RTL
-register matching; the current list is in the README and in ``signoff/pending``.
+the functional and BIST setup, the clock-pin slew, the slew of the diode-loaded net, the scan_en
+delay cell's load and the RTL register matching; the current list is in the README and in ``signoff/pending``.
 
 - Functional and BIST setup: -1.917 ns at five chain heads' SCD pins, whose shift-mode delay cells
   exceed the lane-to-core bound, and -0.24 ns at nine core paths.
