@@ -123,6 +123,11 @@ check reports in func and bist. The electrical misses that remain are new ones: 
 inputs over 0.595 ns of slew, one calibration output at 81.4 fF and one lockup latch output at
 335.8 fF.
 
+A second ``signoff run --record`` on run 21's build, with the pending list of commit ``e31db72``
+(the four closed rows removed, the crossings row added), ended SIGNOFF OPEN with 25 checks passing
+(rtl among them) and crossings, slack, clocks and electrical open; ``signoff.csv`` holds its
+figures.
+
 Fixes that followed, not laid out: ``c4cc5aa`` samples chip_id into a register (bench 16 of 16,
 mutants 27 of 30 and 18 of 20, coverage 96.9% and 92.0%), and ``63fb04e`` stitches each head
 straight to its rising-edge successor (the floorplan check passes on a stitching trial and fails on

@@ -18,7 +18,9 @@ to `b739a6d`) before the ECO stage started. Sign-off ended SIGNOFF FAIL with 24 
 among them the bench on both netlists, equivalence, LVS, IR, power, antenna, the kit's main and
 density DRC decks and all seven goals (die area 6,241,000 um2, no signal wire on TopMetal1 or
 TopMetal2). Functional and BIST setup and hold, clock-pin slew and the RTL register comparison
-are closed in that run. What stays open is listed below, each miss a row of `signoff/pending`.
+are closed in that run. With the pending list brought up to date, a `signoff run --record` on the
+same build ends SIGNOFF OPEN with 25 checks passing and crossings, slack, clocks and electrical
+open. What stays open is listed below, each miss a row of `signoff/pending`.
 Three later commits change the design without a layout of their own: `c4cc5aa` registers
 `chip_id`, `63fb04e` stitches the chain heads without lockup latches, and `4496df0` adds a
 placement trial that is off by default. Release 1.0 (`doc/release.rst`) is still commit `6e0aca0`
@@ -102,7 +104,7 @@ Open (each miss is a row of `signoff/pending`):
   writes stale fields into an empty place (no output reads them; not proved), and a BIST collar
   hold bit. None has a test yet.
 - The kit's extra DRC rules are left out.
-- `runs/signoff.csv` holds run 21's figures (`signoff run --record` on run 21's build).
+- `runs/signoff.csv` holds run 21's figures (`signoff run --record` on run 21's build, SIGNOFF OPEN).
 
 ## Tools
 
