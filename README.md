@@ -30,7 +30,7 @@ placement trial that is off by default. Release 1.0 (`doc/release.rst`) is still
 
 Layout and sign-off figures are from run 21 unless the row says otherwise. Bench, mutant and
 coverage figures are from run 21's sign-off (RTL `d4edd36`) and, for commit `c4cc5aa`, from
-`signoff run --only` on that RTL. The clean-checkout CI of commit `63fb04e` passed 9 of 9 steps.
+`signoff run --only` on that RTL. The clean-checkout CI of commits `63fb04e` and `d0ae070` passed 9 of 9 steps (later commits change only records and documents).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
