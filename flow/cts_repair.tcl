@@ -7,6 +7,10 @@ source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The ungated registers' own tree is brought to the gated ones' mean before timing is repaired
+source $::env(FLOW_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # Setup is repaired to 0.2 ns of margin, since the routed chip read worse than this stage in run 14

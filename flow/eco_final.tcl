@@ -1,11 +1,11 @@
-# Setup round on the routed chip, after the timing ECO
+# Setup and electrical round on the routed chip, after the timing ECO
 #
 # The timing ECO repairs a chip whose signal wires it then routes again in full, and in run 19
 # sign-off found nine core paths up to 0.24 ns short that the repair had left with 0.2 ns to
 # spare. This round times the routed chip from its own extraction (written by flow/eco.tcl after
 # its last detailed route, so that the router's patches stay in the database, and scaled to each
-# corner as sign-off scales it), resizes cells only, and routes again just the nets of the cells
-# that it changed.
+# corner as sign-off scales it), resizes cells for setup, buffers and resizes for slew and
+# capacitance, and routes again just the nets of the cells that it changed or added.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -35,6 +35,15 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose
+# Electrical repair on the same extraction: after the ECO's reroute, sign-off of run 21 still
+# found three macro data inputs at up to 0.677 ns of slew (limit 0.595 ns, buf_1 drivers on
+# 65 to 75 fF of routed wire), 81.4 fF at u_cal1 A_DOUT[9] (64 fF) and 335.8 fF at a lockup
+# latch's output (300 fF), which the ECO's last repair had judged on global-route parasitics.
+# As there, scan_en and test_mode are lifted from case analysis so that nets which only switch
+# in shift are seen.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 set changed {}
 set fixed {}
@@ -49,7 +58,7 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-utl::info FLW 944 "Routed round resized [llength $changed] cells."
+utl::info FLW 944 "Routed round resized or added [llength $changed] cells."
 
 # Legalize the resized cells alone
 detailed_placement

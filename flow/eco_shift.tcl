@@ -8,9 +8,8 @@
 # shift hold. The scan chains start on falling-edge lane flops (flow/scan_stitch.tcl), so their
 # heads need no delay.
 #
-# The same session moves three clock branches that only shift sees or that shift binds: the lane
-# flops' test clock, the padding of the out_tx launch tree and one of its leaves, and it buffers
-# the scan_en delay chain's last cell. Hold is judged in the shift mode alone, as sign-off judges
+# The same session moves two clock branches that shift binds, the padding of the out_tx launch
+# tree and one of its leaves, and it buffers the scan_en delay chain's last cell. Hold is judged in the shift mode alone, as sign-off judges
 # each mode, at both flow corners, on the extraction of flow/eco_parasitics.tcl. New nets have no
 # parasitics until the functional ECO routes the chip again.
 
@@ -81,16 +80,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Lane test clock
-# In test mode the lane flops take core_clk through the lane clock mux, about 1.4 ns ahead of the
-# core's registers at the slow corner (port skew 1.395 ns against 1.2 ns in run 19). A delay cell
-# on the mux's test input moves them toward the core's mean. Func and bist select lane_clk there.
-set lane_mux_input [get_pins u_core.u_lane_clk_mux.u_cell/A1]
-if {$lane_mux_input eq ""} {
-  utl::error FLW 938 "Shift ECO: no lane clock mux."
-}
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $lane_mux_input \
-  -location [pin_location u_core.u_lane_clk_mux.u_cell/A1] \
-  -buffer_name eco_lane_test_clock -net_name eco_lane_test_clock_net
+# Run 21 put a delay cell on the lane clock mux's test input, to move the lane flops toward the
+# core's mean in shift. They were not the early pins: the early ones were the ungated registers'
+# own tree (1.61 ns against a mean of 3.06 ns), and the lane flops came out the latest (up to
+# 4.01 ns), which only costs their inputs' hold against the tester. The ungated tree is now
+# balanced when the tree is built (flow/clock_balance.tcl), and the test input keeps its tree.
 
 # Launch tree padding
 # The tree builder balanced the out_tx launch flops against the core with strings of single-load
