@@ -8,19 +8,21 @@
 # gets a string of delay cells in front of it, as many as bring the registers' mean arrival to the
 # mean of all other core_clk registers at the slow corner on placement parasitics.
 #
-# Registers that generate a clock (the out_tx launch divider, the forwarded out_clk register)
-# keep their clock: their latency is that of the generated clocks, which the output budgets and
-# the launch window follow. A branch that carries both kinds is split further down, and on a net
-# that drives both, the delayable loads share one string.
-#
-# Trial on run 21's placement (CTS stage alone, 4 threads): 16 branches, 31 cells; the ungated
-# registers went from 2.18-2.32 ns to 3.29-4.04 ns against the others' mean of 3.75 ns (slow
-# corner, placement parasitics); worst setup after the tree's repair -0.022 ns (run 21: -0.032),
-# 581 hold buffers (run 21: 500).
+# The out_tx launch divider moves by one cell only (balance_generator_shift): out_launch, which it
+# generates behind the launch mux, clocks the launch flops and scan_lockup_3, whose func SCD check
+# after a 1.4 mm stitch used the whole out_launch-to-core window in run 21 (-1.26 ns at the tree
+# stage with the divider moved all the way, trial on run 21's placement), while in shift the
+# divider is a port register like the rest (its SCE pin is on scan_en). The forwarded out_clk
+# register moves with the others: out_clk clocks only the board, and in shift it is a tester
+# output. In func that moves out_clk later against the output lane's data, where run 21 kept
+# 4.24 ns of output hold and 1.01 ns of setup. A branch that carries several kinds of sink is
+# split further down, and on a net that drives several, the loads of one kind share one string.
 
 # Hook scripts are sourced inside a procedure, so what the procedures here share is global
 set ::balance_block [ord::get_db_block]
 set balance_master_name sg13g2_dlygate4sd3_1
+# How far an on-chip clock generator may move, in ns at the slow corner on placement parasitics
+set balance_generator_shift 0.6
 set balance_master [[ord::get_db] findMaster $balance_master_name]
 if {$balance_master eq "NULL"} {
   utl::error FLW 960 "Clock balance: no master $balance_master_name."
@@ -43,8 +45,9 @@ proc balance_is_register_clock {iterm} {
   return [dict exists $::balance_register_clock_pins $iterm]
 }
 
-# Registers in the fan-in of a generated clock's source, through buffers, inverters, muxes and
-# pads, up to the first register output
+# Registers in the fan-in of a generated clock that is defined on a cell pin, through buffers,
+# inverters, muxes and other cells up to the first register output. Such a clock times on-chip
+# registers, so its divider moves only as far as balance_generator_shift allows.
 proc balance_clock_generators {} {
   set found {}
   foreach clock [all_clocks] {
@@ -52,13 +55,10 @@ proc balance_clock_generators {} {
       continue
     }
     foreach source [get_property $clock sources] {
-      set stack {}
-      set source_name [get_full_name $source]
-      if {[string first / $source_name] < 0} {
-        lappend stack [[$::balance_block findBTerm $source_name] getNet]
-      } else {
-        lappend stack [[sta::sta_to_db_pin $source] getNet]
+      if {[string first / [get_full_name $source]] < 0} {
+        continue
       }
+      set stack [list [[sta::sta_to_db_pin $source] getNet]]
       set seen {}
       while {[llength $stack] > 0} {
         set net [lindex $stack end]
@@ -67,22 +67,12 @@ proc balance_clock_generators {} {
           continue
         }
         dict set seen [$net getName] 1
-        # A port's net has the pad's bidirectional pin and no output: the walk goes on at the pad
         set driver [$net getFirstOutput]
-        set inst NULL
-        if {$driver ne "NULL"} {
-          set inst [$driver getInst]
-        } else {
-          foreach iterm [$net getITerms] {
-            if {[string match *IOPad* [[[$iterm getInst] getMaster] getName]]} {
-              set inst [$iterm getInst]
-            }
-          }
-        }
-        if {$inst eq "NULL"} {
+        if {$driver eq "NULL"} {
           continue
         }
-        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
           lappend found [$inst getName]
           continue
         }
@@ -97,28 +87,43 @@ proc balance_clock_generators {} {
   return [lsort -unique $found]
 }
 
-# Kind of the clock sinks behind a load pin: delayable, fixed or mixed. A register clock pin is
-# delayable unless it generates a clock; gates, muxes, macros and everything else are fixed.
+# Kind of the clock sinks behind a load pin: delayable, fixed, mixed or empty. A flip-flop's clock
+# pin is delayable unless it generates an on-chip clock; scan lockup latches, gates, muxes, macros
+# and everything else are fixed. A
+# lockup latch keeps its clock because in func the library's SCD check after it counts from the
+# latch's opening edge: with the whole ungated tree delayed, the 1.4 mm stitch from scan_lockup_3
+# to its next flop missed setup by 1.435 ns at the tree stage (trial on run 21's placement). In
+# shift an early lockup only closes sooner ahead of its launching flop. The tree builder's dummy
+# loads (inverters with no output net) carry nothing and count as empty.
 proc balance_kind {iterm} {
   set inst [$iterm getInst]
   if {[balance_is_tree_cell $inst]} {
     set out [balance_output $inst]
     if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-      return fixed
+      return empty
     }
     set kinds {}
     foreach load [[$out getNet] getITerms] {
       if {[$load isInputSignal]} {
-        lappend kinds [balance_kind $load]
+        set kind [balance_kind $load]
+        if {$kind ne "empty"} {
+          lappend kinds $kind
+        }
       }
     }
     set kinds [lsort -unique $kinds]
+    if {[llength $kinds] == 0} {
+      return empty
+    }
     if {[llength $kinds] == 1} {
       return [lindex $kinds 0]
     }
     return mixed
   }
-  if {[balance_is_register_clock $iterm] && ![dict exists $::balance_generators [$inst getName]]} {
+  if {[balance_is_register_clock $iterm] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[dict exists $::balance_generators [$inst getName]]} {
+      return generator
+    }
     return delayable
   }
   return fixed
@@ -128,20 +133,22 @@ proc balance_kind {iterm} {
 # sink is delayable form one group, and a load with both kinds behind it is split further down
 proc balance_points {net} {
   set points {}
-  set group {}
+  set groups {delayable {} generator {}}
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
     set kind [balance_kind $load]
-    if {$kind eq "delayable"} {
-      lappend group $load
+    if {$kind in {delayable generator}} {
+      dict lappend groups $kind $load
     } elseif {$kind eq "mixed"} {
       lappend points {*}[balance_points [[balance_output [$load getInst]] getNet]]
     }
   }
-  if {[llength $group] > 0} {
-    lappend points $group
+  dict for {kind loads} $groups {
+    if {[llength $loads] > 0} {
+      lappend points [list $kind $loads]
+    }
   }
   return $points
 }
@@ -152,8 +159,12 @@ proc balance_sinks {iterm} {
   if {![balance_is_tree_cell $inst]} {
     return [list $iterm]
   }
+  set out [balance_output $inst]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return {}
+  }
   set sinks {}
-  foreach load [[[balance_output $inst] getNet] getITerms] {
+  foreach load [[$out getNet] getITerms] {
     if {[$load isInputSignal]} {
       lappend sinks {*}[balance_sinks $load]
     }
@@ -175,16 +186,21 @@ foreach pin [all_registers -clock_pins] {
     dict set ::balance_register_clock_pins [sta::sta_to_db_pin $pin] [get_full_name $pin]
   }
 }
+
 set ::balance_generators {}
 foreach name [balance_clock_generators] {
   dict set ::balance_generators $name 1
 }
-utl::info FLW 961 "Clock balance: clock generators kept as built: [join [dict keys $::balance_generators] {, }]."
+utl::info FLW 961 "Clock balance: on-chip clock generators: [join [dict keys $::balance_generators] {, }]."
 
 set root_net [[[$::balance_block findInst u_pad_core_clk] findITerm p2c] getNet]
 set points [balance_points $root_net]
 set ::delayable_names {}
-foreach group $points {
+foreach entry $points {
+  lassign $entry kind group
+  if {$kind ne "delayable"} {
+    continue
+  }
   foreach point $group {
     foreach iterm [balance_sinks $point] {
       dict set ::delayable_names [dict get $::balance_register_clock_pins $iterm] 1
@@ -248,7 +264,8 @@ utl::info FLW 964 "Clock balance: [llength $points] branches take a string of $b
 # mean arrival closer to the target: the cell's delay depends on what it drives, a tree buffer or
 # a few register pins
 set groups {}
-foreach group $points {
+foreach entry $points {
+  lassign $entry kind group
   set sinks {}
   foreach point $group {
     foreach iterm [balance_sinks $point] {
@@ -256,8 +273,14 @@ foreach group $points {
     }
   }
   set mean [balance_group_mean $arrivals $sinks]
-  if {$mean < $target} {
-    lappend groups [list $group $sinks $mean]
+  set group_target $target
+  if {$kind eq "generator"} {
+    set group_target [expr {min($target, $mean + $balance_generator_shift)}]
+    utl::info FLW 967 [format "Clock balance: clock generators at %.3f ns, moved toward %.3f ns." \
+      $mean $group_target]
+  }
+  if {$mean < $group_target} {
+    lappend groups [list $group $sinks $mean $group_target]
   }
 }
 set stages 0
@@ -266,7 +289,7 @@ set stage_limit 8
 while {$stages < $stage_limit && [llength $groups] > 0} {
   set placed {}
   foreach entry $groups {
-    lassign $entry group sinks mean
+    lassign $entry group sinks mean group_target
     set net [[lindex $group 0] getNet]
     set box [[[lindex $group 0] getInst] getBBox]
     set name "clock_balance_$cells"
@@ -282,18 +305,18 @@ while {$stages < $stage_limit && [llength $groups] > 0} {
       $load disconnect
       $load connect $new_net
     }
-    lappend placed [list [list [$inst findITerm A]] $sinks $mean]
+    lappend placed [list [list [$inst findITerm A]] $sinks $mean $group_target]
     incr cells
   }
   incr stages
   set arrivals [balance_arrivals]
   set groups {}
   foreach entry $placed {
-    lassign $entry group sinks previous
+    lassign $entry group sinks previous group_target
     set mean [balance_group_mean $arrivals $sinks]
     set step [expr {$mean - $previous}]
-    if {$mean + $step / 2 < $target} {
-      lappend groups [list $group $sinks $mean]
+    if {$mean + $step / 2 < $group_target} {
+      lappend groups [list $group $sinks $mean $group_target]
     }
   }
   utl::info FLW 965 "Clock balance: stage $stages placed [llength $placed] cells, [llength $groups] branches take another."

@@ -11,6 +11,12 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_balance.tcl
 estimate_parasitics -placement
 
+# Electrical repair with margins ahead of timing repair: scan_lockup_3 drove 276 fF over a
+# 1.4 mm stitch at 1.69 ns of slew (under the latch's limits, so no repair took it), which made
+# the latch the slowest launch of its out_launch-to-core window (trial on run 21's placement)
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # Setup is repaired to 0.2 ns of margin, since the routed chip read worse than this stage in run 14
