@@ -91,6 +91,8 @@ File                             Role
                                  propagated clocks, after placement, the tree and routing
 ``flow/cts_repair.tcl``          Reads the constraints again on the built tree and repairs setup
                                  and hold at both corners
+``flow/clock_balance.tcl``       Delay strings that bring the ungated registers' tree to the
+                                 gated registers' mean, ahead of the tree's repair
 ``flow/clock_report.tcl``        Insertion delay and skew of every clock over all its registers
                                  and macros
 ``flow/route_setup.tcl``         Routing tracks, layer capacities and antenna diodes at the
@@ -100,12 +102,12 @@ File                             Role
 ``flow/eco_budget.tcl``          Functional setup room at every register pin that the lanes
                                  and chip_id reach, for the shift-mode stage
 ``flow/eco_shift.tcl``           Shift mode on the routed database: delay cells at the
-                                 tester's inputs within their functional room, the lane test
-                                 clock, the out_tx launch tree and the scan_en buffer
+                                 tester's inputs within their functional room, the out_tx
+                                 launch tree and the scan_en buffer
 ``flow/eco.tcl``                 The timing ECO: trims the shift-mode delay cells to the
                                  functional bounds, repairs, and routes the chip again
-``flow/eco_final.tcl``           Sizing-only setup round on the routed chip, rerouting only
-                                 the nets of the resized cells
+``flow/eco_final.tcl``           Setup sizing and electrical round on the routed chip,
+                                 rerouting only the nets of changed cells
 ``flow/layout_image.py``         KLayout picture of a DEF
 ``scripts/check_floorplan.tcl``  Holds the placed design and the settings to the floorplan and
                                  scan targets
@@ -223,6 +225,30 @@ again with ``::clock_tree_built`` set, propagates every clock and repairs setup 
 slow and fast corners, with 50 ps of hold margin and 0.2 ns of setup margin (run 14 read worse
 routed than at this stage), followed by detailed placement.
 
+Ahead of that repair, ``flow/clock_balance.tcl`` balances the ungated registers' tree. The tree
+builder hangs the registers that sit straight on ``core_clk`` on a tree of their own beside the
+coarse gates' clock pins, so they see the clock when the gates do, one gate and one leaf tree
+ahead of every gated register: in run 21 they were the earliest clock pins (1.61 to 1.73 ns
+against a mean of 3.06 ns in shift at the slow corner) and gave the shift port skew of 1.496 ns.
+The script walks the tree from the clock pad's net, classifies what each branch carries
+(flip-flops, scan lockup latches, gates, muxes, macros, the tree's dummy loads) and puts a string
+of ``sg13g2_dlygate4sd3_1`` in front of each branch that carries flip-flops only, one cell at a
+time per branch, until another cell would overshoot the mean arrival of all other core_clk
+registers (slow corner, placement parasitics). Lockup latches keep their clock, since in func
+the library's SCD check after a latch counts from its opening edge. The out_tx launch divider,
+which generates ``out_launch`` for the launch flops and ``scan_lockup_3``, moves by one cell
+(0.6 ns) only; the forwarded ``out_clk`` register moves with the rest, which gives the output
+lane's data later clock edges at the board (run 21 kept 4.24 ns of output hold and 1.01 ns of
+setup). A ``repair_design`` pass with 20% slew and capacitance margins follows, so that long
+nets under the limits are buffered before timing repair; ``scan_lockup_3`` drove 276 fF over a
+1.4 mm stitch at 1.69 ns of slew and was the slowest launch of its window. On run 21's placement
+(CTS stage alone) this put 11 delay cells on 6 branches, moved the ungated registers from 2.18 to
+2.32 ns to 3.49 to 3.70 ns against the others' mean of 3.75 ns, left the worst setup after the
+tree's repair at -0.021 ns (run 21: -0.032 ns) with 575 hold buffers (500), and left no flip-flop
+more than 1.2 ns from the mean in a shift-mode estimate (88 before, up to 1.55 ns; the early pin
+that remains is ``scan_lockup_1``'s latch gate). These are placement estimates; the routed
+figures come from the run that lays it out (``runs/runs.rst``).
+
 With both corners in one session the forwarded ``out_clk`` takes a latency that mixes them, so
 the stage reports show a false setup miss of about 3 to 4 ns on ``out_data``. From the tree on the
 flow therefore reads ``constraints/cordoba_flow.tcl`` as well, which takes the output lane out of
@@ -265,11 +291,11 @@ cells' slow-corner delays with the late derate and some wire), and a pin stops o
 would leave less than 0.3 ns. The tester's hold budget is 0 ns at the pins and core_clk reaches
 those registers about 3 ns after its pad.
 
-The same stage changes three parts of the clock network that shift mode binds:
+The same stage changes two parts of the clock network that shift mode binds (until commit
+``d9a021f`` it also put a delay cell on the test input of the lane clock mux, meant to move the
+lane flops toward the core's mean; they were the latest pins in run 21, up to 4.01 ns, and the
+early ones were the ungated registers, now balanced at the tree):
 
-* a delay cell on the test input of the lane clock mux, which moves the lane flops about 0.6 ns
-  later in test mode, toward the core's mean arrival (port skew 1.395 ns against 1.2 ns in run
-  19). Func and bist select ``lane_clk`` at that mux.
 * the strings of single-load buffers that the tree builder put behind the out_tx launch mux to
   balance the launch flops against the core. They made those flops the latest clock pins (4.08 ns)
   and left ``out_frame`` 0.197 ns short in shift. Six were taken out in run 20.
@@ -306,9 +332,17 @@ route's estimate read the macro outputs under their 64 fF limit where the routed
 All of this repairs a chip whose signal wires are then routed again in full, and in run 19 sign-off
 found nine core paths up to 0.24 ns short that the repair had left 0.2 ns to spare.
 ``flow/eco_final.tcl`` therefore times the routed chip from the extraction that the ECO wrote after
-its last detailed route, resizes cells only (no new buffers, clones or pin swaps) to 0.1 ns of
-setup margin, legalises the resized cells alone and routes again only the nets of the cells that
-changed or moved. ``5_eco_final.rpt`` gives its slacks before and after.
+its last detailed route, resizes cells for setup (no new buffers, clones or pin swaps) to 0.1 ns
+of margin, then, from commit ``d9a021f`` on, repairs slew and capacitance with the same 20%
+margins and the same release of ``test_mode`` and ``scan_en``, legalises the resized and new
+cells alone and routes again only the nets of the cells that changed, moved or were added.
+Sign-off of run 21 still found three macro data inputs at up to 0.677 ns of slew (limit
+0.595 ns, ``sg13g2_buf_1`` drivers on 65 to 75 fF of routed wire), 81.4 fF at ``u_cal1``
+``A_DOUT[9]`` and 335.8 fF at ``scan_lockup_3/Q``, which the ECO's last repair had judged on
+global-route parasitics. ``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
+round resized one cell and its log counted no nets rerouted: the count looks for nets that
+still have wires after the resizer's callbacks, which had already marked the resized cell's
+nets for the incremental router; this reading of the count was not traced in the router.
 
 After ``make finish``, ``flow/supply_connect.tcl`` joins the supply pins of dont_touch cells on
 the final database. ``global_connect`` leaves such cells alone, so the twelve delay cells of

@@ -56,5 +56,72 @@ dict for {clock pins} $sinks {
     [lindex $early 0] [lindex $early end]]
 }
 
+# Arrivals by gate group
+# Each register and macro clock pin of core_clk joins the group of the outermost clock gate or
+# clock mux between it and the pad: a coarse gate and its band clones form one group (the name
+# up to u_cell), the gates that synthesis inferred one group, the pins with no gate or mux above
+# them the group "ungated".
+proc group_of {iterm} {
+  set group ungated
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(CLOCK_GATE_CELL) || [string match sg13g2_mux2_* $master]} {
+      set name [$inst getName]
+      if {[regexp {^(.*)\.u_cell} $name -> unit]} {
+        set group $unit
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        set group $name
+      } else {
+        set group "gates from synthesis"
+      }
+    }
+    set next NULL
+    foreach pin_name {A CLK A1} {
+      set candidate [$inst findITerm $pin_name]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set iterm $next
+  }
+  return $group
+}
+set groups {}
+foreach pin [dict get $sinks core_clk] {
+  set late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  dict lappend groups [group_of [sta::sta_to_db_pin $pin]] [list $late $early]
+}
+puts $report ""
+puts $report "core_clk by outermost clock gate or mux (func mode of the stage's constraints), in ns"
+puts $report [format "%-44s %6s %8s %8s %8s %8s" group pins late_min late_mean late_max early_min]
+set rows {}
+dict for {group values} $groups {
+  set late [lsort -real [lmap value $values {lindex $value 0}]]
+  set early [lsort -real [lmap value $values {lindex $value 1}]]
+  set sum 0.0
+  foreach value $late {
+    set sum [expr {$sum + $value}]
+  }
+  lappend rows [list $group [llength $late] [lindex $late 0] [expr {$sum / [llength $late]}] \
+    [lindex $late end] [lindex $early 0]]
+}
+foreach row [lsort -real -index 3 $rows] {
+  puts $report [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" {*}$row]
+}
+
 close $report
 puts [exec cat $::env(REPORTS_DIR)/${stage}_clocks.rpt]
