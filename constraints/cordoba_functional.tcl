@@ -73,3 +73,23 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks lane_clk] -to
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
 set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
+
+# Scan data after the launch flops
+# A lockup latch behind an out_tx launch flop is clocked by out_launch, and its output reaches only
+# the SCD pin of the next flop in its chain. The cell library checks SCD whatever SCE holds, but
+# SCE is scan_en, which func and bist hold at 0, so from out_launch to core_clk these latches pass
+# scan data only. Timed, the check ran from out_launch's 5 ns of clock latency to the next core
+# edge (-0.75 ns at u_bin_counter.last_word[0][5]/SCD at the tree stage of run 22). The latches
+# exist once the chains are stitched.
+set launch_lockups {}
+foreach latch [get_cells -quiet -filter "ref_name =~ sg13g2_dllrq*" scan_lockup_*] {
+  foreach clock [get_property [get_pins [get_full_name $latch]/GATE_N] clocks] {
+    if {[get_full_name $clock] eq "out_launch"} {
+      lappend launch_lockups $latch
+    }
+  }
+}
+if {[llength $launch_lockups] > 0} {
+  # Scan data only: the SCD pins behind these latches are selected by scan_en, held at 0 here
+  set_false_path -from $launch_lockups -to [get_clocks core_clk]
+}
