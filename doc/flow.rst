@@ -180,6 +180,16 @@ like the capturing core flop, and sign-off's crossings check reported the six fr
 a core-clocked latch as unlisted lane-to-core crossings in func and bist. Without them the chains
 have five lockup latches.
 
+The latch that follows a launch flop is clocked by ``out_launch`` in func and bist, and its SCD
+check at the next core flop ran from the launch tree's 5 ns of latency to the next core edge:
+-0.75 ns at ``u_bin_counter.last_word[0][5]/SCD`` at the tree stage of run 22. The functional
+constraints therefore set a false path from the lockup latches on ``out_launch`` to ``core_clk``.
+Its reason is the scan enable: the SCD pin behind the latch is selected only by ``scan_en``,
+which func and bist hold at 0, so the path carries scan data only, and shift mode times it in
+full. A try that clocked those latches from the core tree instead (run 22's routed database,
+placement parasitics) made the path worse (-1.17 ns), because the launch flop's data then passed
+the open latch within the same core cycle.
+
 A chain never ends on the first stage of a synchronizer, since that flop would then drive a pad.
 The scan output of each chain enters an ``sg13g2_mux2_1`` in front of its ``out_data`` pad,
 selected by ``test_mode``, which leaves the functional path as synthesis built it. The order of
