@@ -11,20 +11,20 @@ size.
 ===== ====================================================== ==========================================
 No.   Mutation (sign-off's text, shortened)                  Finding
 ===== ====================================================== ==========================================
-22    ``u_bin_b0.u_gate_a`` enable stuck at 1                 Power only. The macro model does nothing
+22    ``u_bin_b0.u_gate_a`` enable stuck at 1                Power only. The macro model does nothing
                                                              on a clock edge while MEN is low, and the
                                                              specification asks only that MEN is high
                                                              on access cycles, not that the port clock
                                                              stops between them.
-25    out_tx launch mux test input inverted                   Reaches only test mode, whose pin the bench
+25    out_tx launch mux test input inverted                  Reaches only test mode, whose pin the bench
                                                              holds low in every run. Not analysed
                                                              further.
 28    gain adder, level-3 generate term of bit 9 stuck at 0  Unreachable: changes the gain only for a
                                                              factor of 0, and the exponential unit
                                                              never gives less than 16384.
-106   ``coinc_window`` shift select of entry 3 stuck at 1     Writes stale fields into an empty entry,
+106   ``coinc_window`` shift select of entry 3 stuck at 1    Writes stale fields into an empty entry,
                                                              which no output reads. Not proved.
-108   ``u_bist_bin_b1`` registered hold stuck at 0 on A_MEN   Redundant: ``bin_counter`` already holds
+108   ``u_bist_bin_b1`` registered hold stuck at 0 on A_MEN  Redundant: ``bin_counter`` already holds
                                                              every functional MEN low during the hold,
                                                              and in the one cycle after it the BIST
                                                              controller is finishing, with no event,
