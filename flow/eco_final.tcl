@@ -40,7 +40,10 @@ repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_
 # 65 to 75 fF of routed wire), 81.4 fF at u_cal1 A_DOUT[9] (64 fF) and 335.8 fF at a lockup
 # latch's output (300 fF), which the ECO's last repair had judged on global-route parasitics.
 # As there, scan_en and test_mode are lifted from case analysis so that nets which only switch
-# in shift are seen.
+# in shift are seen. The repair buffers on placement parasitics: with the routed extraction it
+# builds its trees from the global routes, and those miss the diodes that the ECO's antenna
+# repair added after routing (RSZ-0074 on a three-pin net with two routed, run 23).
+estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
