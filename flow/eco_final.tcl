@@ -88,7 +88,9 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_final_congestion.rpt
 utl::info FLW 945 "Routed round reroutes $rerouted nets."
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_final_drc.rpt -verbose 1
-if {[check_antennas]} {
+# Up to three rounds of diodes and detailed routing: after one round run 22 kept a Metal2 net at
+# ratio 288.9, which sign-off's antenna check failed
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_final_drc.rpt -verbose 1
 }
