@@ -349,7 +349,11 @@ cells alone and routes again only the nets of the cells that changed, moved or w
 Sign-off of run 21 still found three macro data inputs at up to 0.677 ns of slew (limit
 0.595 ns, ``sg13g2_buf_1`` drivers on 65 to 75 fF of routed wire), 81.4 fF at ``u_cal1``
 ``A_DOUT[9]`` and 335.8 fF at ``scan_lockup_3/Q``, which the ECO's last repair had judged on
-global-route parasitics. ``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
+global-route parasitics. The repair runs on placement parasitics, because with the routed
+extraction it builds its trees from the global routes, which miss the diodes that the antenna
+repair adds after routing (RSZ-0074 in run 23's first ECO). Antenna repair and detailed routing
+then alternate for up to three rounds (one round left a net at ratio 288.9 in run 22).
+``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
 round resized one cell and its log counted no nets rerouted: the count looks for nets that
 still have wires after the resizer's callbacks, which had already marked the resized cell's
 nets for the incremental router; this reading of the count was not traced in the router.

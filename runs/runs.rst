@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -64,6 +64,13 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     chain heads, budgeted shift  output                 -0.943          density
     stage, corner-scaled ECO     -0.109                 (chip_id        decks 0
                                                         paths)
+22  clean-checkout make          0 (func and  0         func     0      router 0 8     3,270 x 900 um
+    signoff of 2f6877c (RTL      bist met,              passes;         kit's
+    c4cc5aa, heads without       false path             shift           main and
+    latches), sign-off with      after the              -0.509          density
+    be3ed0a's constraints        launch                 (lane           decks 0
+                                 lockup);               sync, 4
+                                 shift met              ends)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -93,3 +100,9 @@ clocks failed partly because pending rows had nothing left under them (rtl regis
 setup, clock slew; the rows are removed), crossings on six lane-to-core crossings at the new chain
 heads, and record because ``signoff.csv`` held run 19's figures.
 
+Run 22 is one ``make signoff`` from a clean checkout of ``2f6877c``, with the functional
+constraints of ``be3ed0a`` copied in during its ECO so that sign-off read them
+(``tree_balance.rst``). It ended SIGNOFF FAIL with 24 checks passing: crossings and the shift
+output setup failed only because their pending rows had nothing left under them, and slack
+(shift hold at four lane synchronizer endpoints), clocks (port skew 1.264 ns, one clock pin at
+164 ps), antenna (one net), electrical and record stayed open.
