@@ -28,7 +28,7 @@ running when these figures were written. Release 1.0 (`doc/release.rst`) is stil
 
 Layout and sign-off figures are from run 22 unless the row says otherwise. Bench, mutant and
 coverage figures are from run 22's sign-off (RTL `c4cc5aa`). The clean-checkout CI of commit
-`8287e21` is recorded under Use.
+`8287e21` passed 9 of 9 steps (see Use).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -131,7 +131,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make clock-trunk-trial` | clock trunk trial on a variant's placement, with `CLOCK_TRUNK_TRIAL=stock`, `trunk`, `folded` or `clustered` |
 | `make early` | `signoff run --early` on the placed database |
 
-`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. `build/` is a
+`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
+clone of commit `8287e21` with an empty HOME passed 9 of 9 steps in 24 minutes; the later commits
+change the ECO's routed round, which CI does not run, and records. `build/` is a
 scratch folder and is never committed.
 
 ## Layout of the repository
