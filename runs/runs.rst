@@ -71,6 +71,12 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     be3ed0a's constraints        launch                 (lane           decks 0
                                  lockup);               sync, 4
                                  shift met              ends)
+23  clean-checkout make          0 (func and  0         func     0      router 0 8     3,270 x 900 um
+    signoff of 538241a (tree     bist met);             passes;         kit's
+    balance), ECO restarted      shift met              shift           main and
+    with b0949ea and 5c31714                            -0.981          density
+    routed rounds, be3ed0a's                            (trigger        decks 0
+    constraints                                         sync)
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -106,3 +112,12 @@ constraints of ``be3ed0a`` copied in during its ECO so that sign-off read them
 output setup failed only because their pending rows had nothing left under them, and slack
 (shift hold at four lane synchronizer endpoints), clocks (port skew 1.264 ns, one clock pin at
 164 ps), antenna (one net), electrical and record stayed open.
+
+Run 23 is one ``make signoff`` from a clean checkout of ``538241a`` with the functional
+constraints of ``be3ed0a`` copied in during routing. Its first ECO stopped in the routed round
+(RSZ-0074), which lost the ECO's database, and the ECO was run again from the routed stage with
+``flow/eco_final.tcl`` of ``5c31714`` (``make signoff -o stale-stages``, so that the copied
+constraints did not restart the flow). It ended SIGNOFF FAIL with 25 checks passing: crossings,
+the shift output setup and the shift port skew failed only on pending rows with nothing left
+under them, and slack (shift hold at the ``line_trig`` and lane time synchronizers), clocks (one
+``chip_id`` leaf at 168 ps) and electrical (two macro pins) stayed open.

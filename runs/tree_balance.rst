@@ -119,3 +119,82 @@ database, its own nominal extraction, slow corner, func), the "before" of the ba
     u_core.u_gate_window                            373    2.617    3.136    3.341
     u_core.u_gate_line                             1185    2.650    3.404    3.928
     u_core.u_gate_tdi                               240    2.645    3.426    3.612
+
+The same groups after the balance (run 23's final database, same script and extraction)::
+
+    group                                          pins late_min late_mean late_max
+    gates from synthesis                             79    2.189    2.256    2.322
+    u_core.u_gate_counter                           466    2.488    2.652    2.737
+    u_core.u_gate_bist                              302    2.568    2.741    3.001
+    u_core.u_gate_window                            373    2.604    3.125    3.327
+    ungated                                          92    1.917    3.204    3.339
+    u_core.u_gate_line                             1185    2.648    3.405    3.939
+    u_core.u_gate_tdi                               240    2.655    3.437    3.616
+
+The ungated group's low end (1.917 ns) is its lockup latch ``scan_lockup_1``, which keeps its
+clock (1.898 ns at sign-off's slow corner, where the next pin is at 2.18 ns). Over all core_clk pins the spread hardly changes (1.886 to 3.928 ns in run
+22, 1.917 to 3.939 ns in run 23), because its ends are now the fine gates that synthesis inferred
+and the wrapper gates of the macros at the early end and the line processor's two gate levels at
+the late end. The balance serves the port skew, not the project's skew target.
+
+Run 23
+------
+
+SIGNOFF FAIL with 25 checks passing; crossings, and the shift output setup and port skew items,
+failed only because their pending rows (run 21's list, which the checkout carried) had nothing
+left under them. Closed against run 22: the shift port skew (0.897 ns against 1.2 ns, from 1.264;
+the earliest port registers are now flops behind the gates that synthesis inferred
+(``line_linger``, 2.11 ns) against a mean of 3.01 ns), the antenna check (the routed round's check found two nets after its reroute, and one round of
+repair cleared them), and the
+14 slew pins at the counter gate clones. Open::
+
+    FAIL  slack   hold/shift/slow_1p08V_125C: -0.98071 ns (at least 0), line_trig to
+          u_core.u_trigger_sync.u_stage1/D; 16 of 13953 endpoints miss
+    FAIL  clocks  slew/func/typ_1p20V_25C: 168.28 ps (at most 150), u_core.chip_id_sampled[1]$_DFF_P_/CLK;
+          3 of 4204 pins over
+    OPEN  electrical  slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_cal0.u_macro/A_BM[31]
+          0.6269 ns (at most 0.5952), u_core.u_cal1.u_macro/A_DIN[1] 0.6251 ns
+
+The new shift hold misses come from the balance itself. The ungated registers include the
+synchronizers that take the tester's ``line_trig`` and, in shift, the lane flops' time Gray code;
+moving their clock about 1.3 ns later costs those inputs' hold. The shift ECO adds delay only at
+the lane and ``chip_id`` inputs, and the three ``line_trig`` cells of ``flow/shift_delays.tcl``
+were sized for the earlier clock. The worst paths::
+
+    line_trig                               -> u_trigger_sync.u_stage1                -0.981
+    u_lane_fifo.lane_time_gray[3]           -> g_time_sync[3].u_sync.u_stage1         -0.231
+    u_lane_fifo.lane_time_gray[7]           -> g_time_sync[7].u_sync.u_stage1         -0.202
+
+The next step is to hand the shift ECO every tester input and the register-to-register shift
+paths into the synchronizers, each within its functional room; run 22's four misses from the read
+pointer (-0.509 ns) are gone in run 23. The two macro pins are short of the routed round's
+estimate on placement parasitics; repairing them on the extraction needs the diodes in the global
+routes first.
+
+=============================== ============ ============ ============
+Figure                          Run 21       Run 22       Run 23
+=============================== ============ ============ ============
+Checks passing (sign-off)       24           24           25
+Func/bist setup, slow           0 (latch)    0 (latch)    0 (latch)
+Func hold, fast                 +0.032       +0.046       +0.037
+Shift hold, slow                -0.943       -0.509       -0.981
+Shift output setup              -0.109       met          met
+Shift port skew                 1.496        1.264        0.897
+Clock-pin slew (ps)             107.9        164.1        168.3
+Electrical pins over            5            14           2
+Antenna nets over               0            1            0
+Crossings                       6 unlisted   clean        clean
+core_clk skew (sign-off)        2.94         2.24         1.98
+Power, full load (mW)           29.26        30.05        30.05
+Signal wire (um)                2,361,192    2,332,538    2,330,390
+=============================== ============ ============ ============
+
+A ``signoff run --record`` on run 23's build with the pending list brought up to date ended
+SIGNOFF OPEN with 26 checks passing and slack, clocks and electrical open, and wrote
+``signoff.csv``. Own checks of run 23: scan shift 8 of 8 chains, xcheck pass, gated share 95.9%,
+current density 31.0%, IR maps 0.84% and 0.74% at 1.25 x, utilization 58.2%, power ratio partial
+48.6% (miss) and idle 14.1% of 24.67 mW.
+
+Times are in ns unless marked. Bench 16 of 16, equivalence, RTL matching, gatesim 24 of 24,
+mutants 27 of 30 and 18 of 20, coverage 96.9% and 92.0%, IR 0.67% and 0.59%, LVS 25 of 25 and the
+kit's main and density DRC decks pass in runs 22 and 23. The kit's extra DRC rules were not run.
