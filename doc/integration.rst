@@ -199,18 +199,22 @@ at the rising edge of ``core_clk`` at the pin and are sampled on its falling edg
 What is not signed off
 ----------------------
 
-The chip is not signed off. Run 21 ends with 24 checks passing, and its open items are these:
+The chip is not signed off. The pin timing above is run 21's. Run 23, the latest full build
+(``runs/tree_balance.rst``), ends with 25 checks passing (26 on its recorded run), and its open
+items are these:
 
-* shift-mode hold at the configuration counters on paths from ``chip_id`` (-0.943 ns), shift output
-  setup at ``out_frame`` (-0.109 ns) and the shift core clock port skew (1.496 ns against 1.2 ns)
-* six lane-to-core crossings at the lockup latches behind the chain heads (func and bist)
-* slew up to 0.677 ns against 0.595 ns at three macro data inputs, 81.4 fF against 64 fF at one
-  calibration macro output, 335.8 fF against 300 fF at one lockup latch output
+* shift-mode hold at the synchronizers of ``line_trig`` and of the lane time code (-0.981 ns
+  slow), so the tester must hold ``line_trig`` about 1 ns past the ``core_clk`` edge at the pin in
+  shift until this is closed
+* clock-pin slew of 168 ps against 150 ps at one leaf of the ``chip_id`` register
+* slew of 0.627 and 0.625 ns against 0.595 ns at two calibration macro inputs
 * partial-load standard-cell power above 45% of full load
 * the kit's extra DRC rules, which were not run
 
-Later commits register ``chip_id`` (so that only four flops see the pads) and remove the lockup
-latches behind the chain heads; neither is laid out yet.
+Run 23 closes run 21's shift output setup at ``out_frame``, the shift core clock port skew (0.897
+ns against 1.2 ns), the six lane-to-core crossings at the chain heads and the hold misses behind
+``chip_id``. In func ``out_clk`` leaves later against the output data than in run 21, since the
+clock-tree balance moves its register with the other ungated registers.
 
 The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
 times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three
