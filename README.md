@@ -31,8 +31,8 @@ same RTL without the clock-tree balance) is in the same record. Release 1.0 (`do
 ## Targets
 
 Layout and sign-off figures are from run 23 unless the row says otherwise. Bench, mutant and
-coverage figures are from run 23's sign-off (RTL `c4cc5aa`). The clean-checkout CI of commit
-`8287e21` passed 9 of 9 steps (see Use).
+coverage figures are from run 23's sign-off (RTL `c4cc5aa`). The clean-checkout CI of commits
+`8287e21` and `d95b097` passed 9 of 9 steps (see Use).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,9 +133,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make clock-trunk-trial` | clock trunk trial on a variant's placement, with `CLOCK_TRUNK_TRIAL=stock`, `trunk`, `folded` or `clustered` |
 | `make early` | `signoff run --early` on the placed database |
 
-`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
-clone of commit `8287e21` with an empty HOME passed 9 of 9 steps in 24 minutes; the later commits
-change the ECO's routed round, which CI does not run, and records. `build/` is a
+`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its runs on clean
+clones of commits `8287e21` and `d95b097` with an empty HOME passed 9 of 9 steps in 24 and 21
+minutes; later commits change only records. `build/` is a
 scratch folder and is never committed.
 
 ## Layout of the repository
