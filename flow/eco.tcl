@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 source $::env(FLOW_DIR)/eco_parasitics.tcl
+source $::env(FLOW_DIR)/clock_leaf.tcl
 set source [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_before.spef]
 utl::info FLW 920 "ECO parasitics from the $source extraction."
 
@@ -113,6 +114,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 remove_fillers
+
+# Clock pins over the slew bound
+# Sign-off bounds clock-pin slew at 150 ps at the typical corner. Run 23 missed it at three pins:
+# 168.3 ps at u_core.chip_id_sampled[1] and 161.0 ps at two u_line_proc.y3 flops, each 450 to 900
+# um from the sg13g2_buf_16 of a leaf whose other sinks sit beside it. At the slow corner those
+# pins had 214 to 218 ps on sign-off's extraction of the final chip, but only 197 and 183 ps here,
+# on the routed stage before the ECO's new route, where the next leaf (an out_tx balance string,
+# 130 ps typical at sign-off) had 170 ps. Each leaf with a clock pin over 175 ps at the slow
+# corner is split at its widest gap between sinks, the far group behind a buffer of its own,
+# which the timing repair below then sees.
+set clock_slew_bound 0.175
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_bound} {
+    lappend slow_leaves [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set split_leaves 0
+foreach name [lsort -unique $slow_leaves] {
+  set far [split_clock_leaf [get_nets $name] 200 sg13g2_buf_8 eco_clock_leaf_$split_leaves]
+  if {[llength $far] == 0} {
+    utl::warn FLW 949 "Clock leaf $name has a pin over $clock_slew_bound ns of slew and no gap to split at."
+    continue
+  }
+  utl::info FLW 950 "Clock leaf $name split: [llength $far] sinks behind eco_clock_leaf_$split_leaves."
+  incr split_leaves
+}
+utl::info FLW 951 "Clock leaves split for slew: $split_leaves."
 
 # Repair
 # Electrical faults and hold first, with the margin that the tree stage used, then setup without

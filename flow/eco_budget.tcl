@@ -1,11 +1,12 @@
 # Functional setup room at the pins that the shift-mode ECO may delay
 #
 # The shift-mode ECO (flow/eco_shift.tcl) puts delay cells in front of register pins that the
-# tester's inputs reach. Each such pin also has a functional bound (a lane_clk edge or the
-# one-period bound from chip_id), and a delay cell costs it as much setup slack as it gives hold.
-# This session times the functional constraints alone, as sign-off times each mode, and writes
-# the worst slow-corner setup slack of every register pin that those inputs reach, so that the
-# shift session can keep each pin's delay inside its room.
+# tester's inputs reach, and in front of the synchronizers' first stages. Each such pin also has a
+# functional bound (a lane_clk edge, the one-period bound from chip_id and line_trig, or the
+# one-period bound of the lane-to-core crossings), and a delay cell costs it as much setup slack
+# as it gives hold. This session times the functional constraints alone, as sign-off times each
+# mode, and writes the worst slow-corner setup slack of every such pin, so that the shift session
+# can keep each pin's delay inside its room.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,10 +17,9 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_parasitics.tcl
 utl::info FLW 935 "Functional budget parasitics from the [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_budget.spef] extraction."
 
-set tester_inputs [get_ports {lane0_* lane1_* chip_id*}]
-if {[llength $tester_inputs] != 26} {
-  utl::error FLW 936 "Functional budget: [llength $tester_inputs] lane and chip_id ports, not 26."
-}
+source $::env(FLOW_DIR)/shift_targets.tcl
+set tester_inputs [shift_tester_inputs]
+set first_stages [synchronizer_first_stages]
 
 # Endpoints first, as the functional constraints see them and again with the test pins free, so
 # that pins that only shift mode reaches from these inputs are listed too. Each query ends the
@@ -36,6 +36,7 @@ set pins [input_endpoints $tester_inputs]
 unset_case_analysis [get_ports {test_mode scan_en}]
 lappend pins {*}[input_endpoints $tester_inputs]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+lappend pins {*}[lmap pin $first_stages {get_full_name $pin}]
 set pins [lsort -unique $pins]
 
 # Branches: the first pins after each input's pad

@@ -35,6 +35,80 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose
+# Drivers of macro inputs, on the routed extraction
+# Sign-off of run 23 found u_cal0 A_BM[31] at 0.627 ns and u_cal1 A_DIN[1] at 0.625 ns of slew
+# against the macros' 0.595 ns (slow corner), each driven by an sg13g2_buf_1 about 220 and 470 um
+# away, which the electrical repair below, on placement parasitics, took as within
+# bounds. While the routed extraction is loaded, the driver of each macro input over 0.5 ns
+# steps up one drive strength at a time until the pin comes under it. A step that leaves the
+# net's worst fast-corner hold slack under 0.05 ns and lower than before is taken back: this round
+# repairs no hold.
+set macro_slew_target 0.5
+# The next drive strength of a cell's family, as sg13g2_buf_1 to sg13g2_buf_2, or empty
+proc stronger_master {name} {
+  if {![regexp {^([a-z0-9_]+)_([0-9]+)$} $name -> base size]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size
+        && ($best eq "" || $other < [lindex $best 1])} {
+      set best [list [get_name $cell] $other]
+    }
+  }
+  return [lindex $best 0]
+}
+# The worst fast-corner hold slack, in ns, over the loads of a pin's net
+proc net_hold_slack {pin} {
+  set worst 1.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -to $load -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+  }
+  return $worst
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+      utl::error FLW 952 "Routed round: macro [$inst getName] not found by the timer."
+    }
+    lappend macro_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set upsized 0
+foreach pin $macro_pins {
+  set name [get_full_name $pin]
+  while {[get_property [get_pins $name] slew_max] > $macro_slew_target} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+      utl::warn FLW 953 "Routed round: $name over $macro_slew_target ns of slew without a cell driving it."
+      break
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $driver_cell]
+    set from [get_property $driver_cell ref_name]
+    set to [stronger_master $from]
+    if {$to eq "" || [$db_inst isDoNotTouch]} {
+      utl::warn FLW 954 "Routed round: $name at [format %.3f [get_property [get_pins $name] slew_max]] ns of slew, driver [get_full_name $driver_cell] ($from) not resized."
+      break
+    }
+    set hold_before [net_hold_slack [get_pins $name]]
+    replace_cell $driver_cell $to
+    set hold_after [net_hold_slack [get_pins $name]]
+    if {$hold_after < 0.05 && $hold_after < $hold_before} {
+      replace_cell $driver_cell $from
+      utl::warn FLW 955 "Routed round: $name keeps its driver $from, since $to leaves its net [format %.3f $hold_after] ns of fast hold."
+      break
+    }
+    utl::info FLW 956 "Routed round: [get_full_name $driver_cell] $from to $to for $name."
+    incr upsized
+  }
+}
+utl::info FLW 957 "Routed round: macro input drivers resized $upsized times."
+
 # Electrical repair on the same extraction: after the ECO's reroute, sign-off of run 21 still
 # found three macro data inputs at up to 0.677 ns of slew (limit 0.595 ns, buf_1 drivers on
 # 65 to 75 fF of routed wire), 81.4 fF at u_cal1 A_DOUT[9] (64 fF) and 335.8 fF at a lockup

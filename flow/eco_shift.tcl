@@ -1,12 +1,14 @@
 # Scan shift ECO on the routed database, ahead of the functional ECO
 #
-# In shift the tester drives the lanes and chip_id with a hold budget of 0 ns at the pins, while
-# core_clk reaches the registers about 3 ns after its pad (slow corner). Every register pin that
-# those inputs reach and that misses hold in shift gets delay cells on its own branch, beside the
-# pin, as far as its functional setup room allows. That room comes from the functional session
-# of flow/eco_budget.tcl, since a delay cell costs a pin's functional bound what it gives its
-# shift hold. The scan chains start on falling-edge lane flops (flow/scan_stitch.tcl), so their
-# heads need no delay.
+# In shift the tester drives the lanes, chip_id and line_trig with a hold budget of 0 ns at the
+# pins, while core_clk reaches the registers about 3 ns after its pad (slow corner). Every register
+# pin that those inputs reach and that misses hold in shift gets delay cells on its own branch,
+# beside the pin, as far as its functional setup room allows. That room comes from the functional
+# session of flow/eco_budget.tcl, since a delay cell costs a pin's functional bound what it gives
+# its shift hold. The scan chains start on falling-edge lane flops (flow/scan_stitch.tcl), so their
+# heads need no delay. The first stages of the synchronizers get the same treatment for the paths
+# from their source registers: in shift the lane-domain flops take the test clock early, while the
+# tree balance of flow/clock_balance.tcl puts the ungated synchronizer flops at the core's mean.
 #
 # The same session moves two clock branches that shift binds, the padding of the out_tx launch
 # tree and one of its leaves, and it buffers the scan_en delay chain's last cell. Hold is judged in the shift mode alone, as sign-off judges
@@ -20,12 +22,12 @@ read_sdc $::env(CORDOBA_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_parasitics.tcl
+source $::env(FLOW_DIR)/clock_leaf.tcl
 utl::info FLW 934 "Shift ECO parasitics from the [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_shift.spef] extraction."
 
-set tester_inputs [get_ports {lane0_* lane1_* chip_id*}]
-if {[llength $tester_inputs] != 26} {
-  utl::error FLW 930 "Shift ECO: [llength $tester_inputs] lane and chip_id ports, not 26."
-}
+source $::env(FLOW_DIR)/shift_targets.tcl
+set tester_inputs [shift_tester_inputs]
+set first_stages [synchronizer_first_stages]
 
 # Functional setup room by pin, in ns
 set room {}
@@ -54,23 +56,19 @@ proc record {report label} {
 }
 record $report "Before the shift ECO"
 
-# Hold endpoints from some ports that keep less than the margin, as {pin slack_ns branch}, where
-# branch is the first pin after the pad on the worst path
-proc hold_ends {ports margin} {
+# Hold endpoints that keep less than the margin, as {pin slack_ns branch}, on paths from the
+# given ports or to the given pins. The branch is the first pin after the pad on the worst path,
+# or empty for a path from a register.
+proc hold_ends {direction objects margin} {
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -from $ports -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min $direction $objects -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set names [lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}]
-    set branch [lindex $names [expr {[lsearch -glob $names */p2c] + 1}]]
+    set pad [lsearch -glob $names */p2c]
+    set branch [expr {$pad < 0 ? "" : [lindex $names [expr {$pad + 1}]]}]
     lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] $branch]
   }
   return $ends
-}
-
-proc pin_location {name} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
 remove_fillers
@@ -129,40 +127,12 @@ utl::info FLW 939 "Launch tree padding taken out: [llength $padding] buffers."
 # clock slew against 150 ps (run 19). The group beyond the widest gap gets a buffer of its own.
 set leaves 0
 foreach net [launch_tree_nets] {
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lappend loads [list {*}[pin_location [get_full_name $pin]] [get_full_name $pin]]
-  }
-  if {[llength $loads] < 4} {
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 4} {
     continue
   }
-  foreach axis {0 1} {
-    set sorted [lsort -real -index $axis $loads]
-    set gap 0
-    for {set index 1} {$index < [llength $sorted]} {incr index} {
-      set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-      if {$width > $gap} {
-        set gap $width
-        set split($axis) $index
-      }
-    }
-    set widest($axis) $gap
+  if {[llength [split_clock_leaf $net 200 sg13g2_buf_16 eco_launch_leaf_$leaves]] > 0} {
+    incr leaves
   }
-  set axis [expr {$widest(1) > $widest(0) ? 1 : 0}]
-  if {$widest($axis) < 200} {
-    continue
-  }
-  set sorted [lsort -real -index $axis $loads]
-  set driver_location [pin_location [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]
-  set low [lrange $sorted 0 [expr {$split($axis) - 1}]]
-  set high [lrange $sorted $split($axis) end]
-  set far [expr {abs([lindex $low 0 $axis] - [lindex $driver_location $axis])
-                 < abs([lindex $high end $axis] - [lindex $driver_location $axis]) ? $high : $low}]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap load $far {lindex $load 2}]] \
-    -location [list $x $y] -buffer_name eco_launch_leaf_$leaves -net_name eco_launch_leaf_net_$leaves
-  incr leaves
 }
 utl::info FLW 941 "Launch leaves split: $leaves."
 
@@ -187,7 +157,7 @@ set capped {}
 set cells 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set targets {}
-  foreach end [hold_ends $tester_inputs $margin] {
+  foreach end [concat [hold_ends -from $tester_inputs $margin] [hold_ends -to $first_stages $margin]] {
     lassign $end pin slack branch
     if {$pin ni $capped} {
       dict set targets $pin [list $slack $branch]
