@@ -99,15 +99,23 @@ File                             Role
                                  macros, ahead of global routing
 ``flow/eco_parasitics.tcl``      The ECO stages' parasitics: sign-off's SPEF files, or an
                                  extraction written to SPEF and read back
-``flow/eco_budget.tcl``          Functional setup room at every register pin that the lanes
-                                 and chip_id reach, for the shift-mode stage
+``flow/shift_targets.tcl``       What the shift-mode stage delays: the lanes, chip_id and
+                                 line_trig, and the synchronizers' first stages
+``flow/eco_budget.tcl``          Functional setup room at every pin that the shift-mode stage
+                                 may delay
 ``flow/eco_shift.tcl``           Shift mode on the routed database: delay cells at the
-                                 tester's inputs within their functional room, the out_tx
-                                 launch tree and the scan_en buffer
+                                 tester's inputs and the synchronizers' first stages within
+                                 their functional room, the out_tx launch tree and the scan_en
+                                 buffer
+``flow/clock_leaf.tcl``          Splits a clock leaf whose sinks lie in two groups, the far
+                                 group behind a buffer of its own
 ``flow/eco.tcl``                 The timing ECO: trims the shift-mode delay cells to the
-                                 functional bounds, repairs, and routes the chip again
-``flow/eco_final.tcl``           Setup sizing and electrical round on the routed chip,
-                                 rerouting only the nets of changed cells
+                                 functional bounds, splits clock leaves over the slew bound,
+                                 repairs, and routes the chip again
+``flow/eco_final.tcl``           Setup sizing, macro input drivers and electrical round on the
+                                 routed chip, rerouting only the nets of changed cells
+``flow/clock_tree_image.py``     KLayout picture of the core_clk distribution from the clock
+                                 report's table
 ``flow/layout_image.py``         KLayout picture of a DEF
 ``scripts/check_floorplan.tcl``  Holds the placed design and the settings to the floorplan and
                                  scan targets
@@ -266,7 +274,12 @@ the flow's repair. The figures that count come from ``flow/lane_report.tcl``, wh
 writes ``4_output_lane_slow.rpt`` and ``4_output_lane_fast.rpt`` (``5_`` after routing).
 ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock over all its
 registers and macros, the late figures from the slow corner and the early ones from the fast
-corner, into ``4_cts_clocks.rpt`` and ``5_route_clocks.rpt``.
+corner, into ``4_cts_clocks.rpt`` and ``5_route_clocks.rpt`` (``6_final_clocks.rpt`` on the final
+database), with a table of ``core_clk`` insertion by outermost gate or mux. It also
+writes ``*_clock_tree.tsv``: the die, the macros and every connection from a clock
+net's driver to a load that ``core_clk`` reaches, with the load's late arrival. ``make
+clock-image`` draws that table for the final database (``flow/clock_tree_image.py``): each
+connection as a straight line, not the routed wire, coloured by arrival band.
 
 Signals route on Metal2 to Metal5 in the global router, and the detailed router also uses Metal1
 to reach the pins. The platform's tracks do not match the 0.48 um site and the 0.42 um row pitch,
@@ -292,11 +305,17 @@ from the SPEF, and the worst shift-mode hold path read -2.25 ns, against -2.90 n
 -2.96 ns at sign-off. The repairs of runs 14 and 15 were made against that view.
 
 ``flow/eco_budget.tcl`` first times the functional constraints alone and writes the worst
-slow-corner setup slack of every register pin that the lanes and chip_id reach (273 pins in run
-20). ``flow/eco_shift.tcl`` then reads the shift-mode constraints alone, as sign-off judges each
-mode, and puts delay cells (``sg13g2_dlygate4sd3_1`` while more than 0.5 ns is missing, then
-``sg13g2_dlygate4sd1_1``) at every such pin whose shift-mode hold keeps less than 0.1 ns, round by
-round, at the pin. Each cell is charged against the pin's functional room at 0.70 or 0.41 ns (the
+slow-corner setup slack of every register pin that the lanes, chip_id and line_trig reach and of
+the synchronizers' first stages (92 pins on run 23's routed stage). ``flow/eco_shift.tcl`` then
+reads the shift-mode constraints alone, as sign-off judges each mode, and puts delay cells
+(``sg13g2_dlygate4sd3_1`` while more than 0.5 ns is missing, then ``sg13g2_dlygate4sd1_1``) at
+every such pin whose shift-mode hold keeps less than 0.1 ns, round by round, at the pin: on paths
+from those inputs, and on paths from any register into a synchronizer's first stage. Until commit
+``a96c640`` only the lanes and chip_id were handled, and run 23 missed shift hold by 0.981 ns at
+the trigger synchronizer (its chain of ``flow/shift_delays.tcl`` was sized before the tree balance
+moved the ungated synchronizer flops about 1.3 ns later) and by 0.10 to 0.23 ns at the lane FIFO's
+synchronizers, whose lane-domain sources take the test clock early. On run 23's routed stage the
+stage puts 226 cells (151 before), none stopped by its room. Each cell is charged against the pin's functional room at 0.70 or 0.41 ns (the
 cells' slow-corner delays with the late derate and some wire), and a pin stops once the next cell
 would leave less than 0.3 ns. The tester's hold budget is 0 ns at the pins and core_clk reaches
 those registers about 3 ns after its pad.
@@ -318,7 +337,13 @@ capacitance in shift, where ``scan_en`` switches. The delay cells are dont_touch
 functional timing repair. The functional ECO still takes out the cell next to any such pin whose
 functional setup keeps less than 0.3 ns there, one pass at a time.
 
-``flow/eco.tcl`` then reads the flow constraints, removes the fill cells, repairs slew,
+``flow/eco.tcl`` then reads the flow constraints and removes the fill cells. Each clock leaf with
+a register or macro clock pin over 175 ps of slew at the slow corner is split at the widest gap
+between its sinks, the far group behind an ``sg13g2_buf_8`` of its own (``flow/clock_leaf.tcl``,
+the same split as the launch leaves'). Run 23 missed the 150 ps typical bound at three pins, a
+``chip_id`` register and two ``u_line_proc.y3`` flops 450 to 900 um from their leaf's
+``sg13g2_buf_16``; this session read them at 197 and 183 ps and the next leaf at 170 ps (130 ps
+typical at sign-off). The stage then repairs slew,
 capacitance and hold at both corners and then setup, and puts an ``sg13g2_dlygate4sd1_1`` at each
 hold endpoint that the resizer leaves (RSZ-0064) where slow-corner setup keeps 0.5 ns. The
 resizer's hold cells also go only where setup keeps 0.5 ns, and setup is repaired to 0.2 ns of
@@ -353,6 +378,12 @@ global-route parasitics. The repair runs on placement parasitics, because with t
 extraction it builds its trees from the global routes, which miss the diodes that the antenna
 repair adds after routing (RSZ-0074 in run 23's first ECO). Antenna repair and detailed routing
 then alternate for up to three rounds (one round left a net at ratio 288.9 in run 22).
+Before that repair, while the routed extraction is still loaded, the driver of every macro input
+over 0.5 ns of slow-corner slew steps up one drive strength at a time until the pin comes under it,
+unless a step leaves the net's fast-corner hold under 0.05 ns and lower than before (commit
+``a96c640``): run 23's sign-off found ``u_cal0`` ``A_BM[31]`` at 0.627 ns and ``u_cal1``
+``A_DIN[1]`` at 0.625 ns, each behind an ``sg13g2_buf_1`` 220 and 470 um away, which the repair on
+placement parasitics took as within bounds.
 ``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
 round resized one cell and its log counted no nets rerouted: the count looks for nets that
 still have wires after the resizer's callbacks, which had already marked the resized cell's

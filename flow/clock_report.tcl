@@ -125,3 +125,56 @@ foreach row [lsort -real -index 3 $rows] {
 
 close $report
 puts [exec cat $::env(REPORTS_DIR)/${stage}_clocks.rpt]
+
+# The core_clk distribution for flow/clock_tree_image.py, in microns: the die, the macros, and one
+# row for each connection from a clock net's driver to a load whose pin core_clk reaches, with the
+# load's late arrival in ns
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set stream [open $::env(REPORTS_DIR)/${stage}_clock_tree.tsv w]
+set die [$block getDieArea]
+puts $stream [join [list die [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] \
+  [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]] \t]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    puts $stream [join [list macro [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+      [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]] \t]
+  }
+}
+set connections 0
+set unnamed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr unnamed
+      continue
+    }
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set late [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    lassign [$iterm getAvgXY] found x1 y1
+    puts $stream [join [list connection [expr {double($x0) / $units}] [expr {double($y0) / $units}] \
+      [expr {double($x1) / $units}] [expr {double($y1) / $units}] [format %.3f $late]] \t]
+    incr connections
+  }
+}
+close $stream
+if {$unnamed > 0 || $connections == 0} {
+  utl::error FLW 958 "Clock tree table: $connections connections, $unnamed load pins not found by the timer."
+}
+utl::info FLW 959 "Clock tree table: $connections core_clk connections."

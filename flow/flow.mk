@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   $(FLOW_ARGS)
 
 .PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff clock-trunk-trial \
-  cts route eco finish sealring metal-fill density routed-image
+  cts route eco finish sealring metal-fill density routed-image clock-image
 
 # Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
 stale-stages: $(FLOW_SDC) $(FLOW_TREE_SDC)
@@ -163,6 +163,11 @@ routed-image:
 	openroad -no_splash -threads $(NUM_CORES) -exit -log $(FLOW_LOGS)/routed_image.log $(FLOW_WORK)/write_routed_def.tcl
 	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd layout=$(FLOW_WORK)/cordoba_chip_routed.def \
 	  -rd png=$(FLOW_WORK)/cordoba_chip_routed.png
+
+# Picture of the core_clk distribution of the final database, from the clock report's table
+clock-image: $(ECO_REPORTS)/6_final_clocks.rpt
+	klayout -zz -r $(FLOW_ROOT)/flow/clock_tree_image.py -rd table=$(ECO_REPORTS)/6_final_clock_tree.tsv \
+	  -rd png=$(FLOW_WORK)/cordoba_chip_clock_tree.png
 
 flow-clean:
 	$(ORFS) clean_all
