@@ -267,13 +267,17 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
      - The bin_counter logic is placed in the centre of the die, away from its count-buffer
        macros at the two ends, so the 1.3 mm paths to the buffers rest on repair buffers.
      - medium
-     - Open. A placement trial binds each count macro's own counter registers and collar to a
-       band in front of its pin edge (``flow/placement_regions.tcl``, off by default).
+     - Closed, not taken. A placement trial binds each count macro's own counter registers and
+       collar to a band in front of its pin edge (``flow/placement_regions.tcl``, off by
+       default).
      - Placement run 9 (placed.png in the run records), core setup +0.09 ns; the region trial
-       (``placement_regions.rst``).
+       (``placement_regions.rst``), at placement and, with the flow of commit ``cbc65f9``, to
+       global route.
      - The trial moves the count buffers' logic beside their macros at placement (worst count
-       macro output load 62 to 27 fF, estimates) for 18% more global-route wire; not routed,
-       not in the flow.
+       macro output load 62 to 27 fF, estimates) for 18% more global-route wire. Taken to
+       global route, it left the line processor 0.708 ns short after repair (run 24's default
+       placement: -0.003 ns), and the repair's buffers overflowed the incremental global route
+       (GRT-0116). Not in the flow; the macro output loads pass sign-off in run 24 without it.
    * - R1
      - The window's time reference lags the lane count by a fixed offset that ignores the FIFO,
        calibration, gain multiply and merge. At COINC_TIME 10, hits 20 ns apart on neighbors of

@@ -140,3 +140,46 @@ capacitance is not known. Because the script matches synthesized names, a change
 names of ``bin_counter``, ``calib``, ``tdi_accum`` or the collars stops it with an error only when a
 unit matches nothing at all. The placement stage check in ``flow/stage_inputs.sh`` does not list the
 script, so a trial needs its own ``FLOW_VARIANT``.
+
+Trial to global route with the current flow
+-------------------------------------------
+
+The regions placement was taken on to the clock tree and global route with the flow and RTL of
+commit ``cbc65f9`` (``make finish FLOW_VARIANT=regions PLACEMENT_REGIONS=1 NUM_CORES=4`` in a clean
+clone, everything built from synthesis). Run 24 (commit ``a96c640``, the same RTL and, before the
+ECO, the same flow) is the baseline. Figures are the flow's own logs and reports (``5_1_grt.log``,
+``4_cts_clocks.rpt``), slow corner, func mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Figure
+     - Run 24 (default flow)
+     - Regions
+   * - ``core_clk`` insertion at the tree, late (skew)
+     - 2.54 to 4.67 ns (2.14 ns)
+     - 2.44 to 5.29 ns (2.86 ns)
+   * - Global route wire length (GRT-0018)
+     - 3,038,630 um
+     - 3,686,299 um (+21%)
+   * - Global route usage, overflow
+     - 13.21%, 0
+     - 16.54%, 0
+   * - Setup at global route, before its repair
+     - -0.711 ns, 167 endpoints
+     - -1.258 ns, 182 endpoints
+   * - Setup after the global route's repair
+     - -0.003 ns, 2 endpoints
+     - -0.708 ns, 93 endpoints (``u_line_proc`` ``corrected_counts``)
+   * - Incremental global route after that repair
+     - 0 overflow
+     - GRT-0116, congestion: the run stopped
+
+The bands pull the count, calibration and TDI logic to the macros' pin edges, and the line
+processor, which reads all four count buffers and the TDI memories, is left with paths across the
+bands: its ``corrected_counts`` registers are the worst endpoints, 0.7 ns short after repair. The
+repair's 245 buffers and 461 upsized cells then overflowed the global route. The wider spread of
+sinks also makes the clock tree 0.6 ns later and 0.7 ns more skewed, against the clock targets.
+The regions are therefore not taken; the macro output loads that motivated them are met in the
+default flow by the ECO's repair (run 24's sign-off, electrical).
