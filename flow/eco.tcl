@@ -31,18 +31,7 @@ proc record {report label} {
 file delete $report
 record $report "Before the ECO"
 
-# Worst slow-corner setup slack at a pin, in seconds, or "" where nothing is timed to it.
-# find_timing_paths gives one path for each path group, so the worst is taken over all of them.
-proc worst_setup_slack {pin} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] {
-    set slack [$path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
+source $::env(FLOW_DIR)/hold_cells.tcl
 
 # Shift-mode delay cells that the functional bounds cannot carry
 # flow/eco_shift.tcl put delay cells on the chain heads' SCD pins and on the register pins that
@@ -135,13 +124,13 @@ set split_leaves 0
 foreach name [lsort -unique $slow_leaves] {
   set far [split_clock_leaf [get_nets $name] 200 sg13g2_buf_8 eco_clock_leaf_$split_leaves]
   if {[llength $far] == 0} {
-    utl::warn FLW 949 "Clock leaf $name has a pin over $clock_slew_bound ns of slew and no gap to split at."
+    utl::warn FLW 969 "Clock leaf $name has a pin over $clock_slew_bound ns of slew and no gap to split at."
     continue
   }
-  utl::info FLW 950 "Clock leaf $name split: [llength $far] sinks behind eco_clock_leaf_$split_leaves."
+  utl::info FLW 970 "Clock leaf $name split: [llength $far] sinks behind eco_clock_leaf_$split_leaves."
   incr split_leaves
 }
-utl::info FLW 951 "Clock leaves split for slew: $split_leaves."
+utl::info FLW 971 "Clock leaves split for slew: $split_leaves."
 
 # Repair
 # Electrical faults and hold first, with the margin that the tree stage used, then setup without
@@ -152,40 +141,9 @@ repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.5 -verbose
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -verbose
 
-# Hold endpoints that the repair leaves
-# The resizer gives up on some input and register paths (RSZ-0064) although their setup has
-# nanoseconds to spare. Each gets a delay cell at its pin while its slow-corner setup keeps 0.5 ns.
-# Hold is judged at both corners, since the lane inputs miss it at the slow one too.
-# Path slacks come in seconds.
-set delay_cells 0
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
-                    -group_path_count 500 -endpoint_path_count 1] {
-  lappend hold_pins [get_full_name [$path_end pin]]
-}
-set targets {}
-foreach name $hold_pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
-  }
-  set setup [worst_setup_slack $pin]
-  if {$setup eq "" || $setup < 0.5e-9} {
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  lappend targets [list $name [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-
-# Each query ends the path objects of the one before, and so does an edit, so the names are
-# collected first
-foreach target $targets {
-  lassign $target pin x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
-    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
-  incr delay_cells
-}
+# Hold endpoints that the repair leaves (flow/hold_cells.tcl): a delay cell at each pin whose
+# slow-corner setup keeps 0.5 ns
+set delay_cells [insert_hold_cells [hold_cell_targets $::env(HOLD_SLACK_MARGIN) 0.5] eco_hold]
 utl::info FLW 922 "ECO delay cells at hold endpoints: $delay_cells."
 
 # Legalize only what changed

@@ -1,11 +1,12 @@
-# Setup and electrical round on the routed chip, after the timing ECO
+# Setup, hold and electrical round on the routed chip, after the timing ECO
 #
 # The timing ECO repairs a chip whose signal wires it then routes again in full, and in run 19
 # sign-off found nine core paths up to 0.24 ns short that the repair had left with 0.2 ns to
 # spare. This round times the routed chip from its own extraction (written by flow/eco.tcl after
 # its last detailed route, so that the router's patches stay in the database, and scaled to each
-# corner as sign-off scales it), resizes cells for setup, buffers and resizes for slew and
-# capacitance, and routes again just the nets of the cells that it changed or added.
+# corner as sign-off scales it), resizes cells for setup, puts delay cells at hold endpoints,
+# buffers and resizes for slew and capacitance, and routes again just the nets of the cells that
+# it changed or added.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -108,6 +109,16 @@ foreach pin $macro_pins {
   }
 }
 utl::info FLW 957 "Routed round: macro input drivers resized $upsized times."
+
+# Hold on the routed extraction
+# The timing ECO repairs hold on global-route parasitics and then routes the chip again in full.
+# In run 24 its own report after that route read -0.02 ns of fast-corner hold in lane_clk, and
+# sign-off found lane1_data[6] to u_lane1_rx.high_half[6] 0.023 ns short in func and bist, a pin
+# with 3.8 ns of setup. Each endpoint under the hold margin here whose slow-corner setup keeps
+# 0.5 ns gets a delay cell at its pin (flow/hold_cells.tcl), routed below with the other changes.
+source $::env(FLOW_DIR)/hold_cells.tcl
+set hold_cells [insert_hold_cells [hold_cell_targets $::env(HOLD_SLACK_MARGIN) 0.5] eco_final_hold]
+utl::info FLW 972 "Routed round: delay cells at hold endpoints: $hold_cells."
 
 # Electrical repair on the same extraction: after the ECO's reroute, sign-off of run 21 still
 # found three macro data inputs at up to 0.677 ns of slew (limit 0.595 ns, buf_1 drivers on

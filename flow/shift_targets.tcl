@@ -19,7 +19,7 @@ proc shift_tester_inputs {} {
 proc synchronizer_first_stages {} {
   set pins [get_pins -hierarchical *u_stage1/D]
   if {[llength $pins] == 0} {
-    utl::error FLW 947 "Shift ECO: no synchronizer first stages (*u_stage1/D)."
+    utl::error FLW 968 "Shift ECO: no synchronizer first stages (*u_stage1/D)."
   }
   return $pins
 }
