@@ -199,22 +199,22 @@ at the rising edge of ``core_clk`` at the pin and are sampled on its falling edg
 What is not signed off
 ----------------------
 
-The chip is not signed off. The pin timing above is run 21's. Run 23, the latest full build
-(``runs/tree_balance.rst``), ends with 25 checks passing (26 on its recorded run), and its open
-items are these:
+The layout of run 24b (``runs/eco_closure.rst``) is signed off: ``signoff run --record`` on it
+ended SIGNOFF PASS with 29 checks passing. Its layout is run 24's (one ``make signoff`` from a
+clean checkout of ``a96c640``) with the routed round of ``0870bc2`` run once more on the ECO
+database, which put 11 delay cells at hold endpoints and resized two macro input drivers. The pin
+timing above is still run 21's; in run 24b hold is met in every mode at every corner (+0.051 ns
+at the fast corner), shift-mode hold at ``line_trig`` and the synchronizers is met, so the tester
+needs no hold beyond its 0 ns budget at the pins, the shift port skew is 0.996 ns, clock-pin slew
+140 ps at typical, and no pin is over an electrical limit.
 
-* shift-mode hold at the synchronizers of ``line_trig`` and of the lane time code (-0.981 ns
-  slow), so the tester must hold ``line_trig`` about 1 ns past the ``core_clk`` edge at the pin in
-  shift until this is closed
-* clock-pin slew of 168 ps against 150 ps at one leaf of the ``chip_id`` register
-* slew of 0.627 and 0.625 ns against 0.595 ns at two calibration macro inputs
-* partial-load standard-cell power above 45% of full load
+What stays open for integration:
+
+* partial-load standard-cell power above 45% of full load (the project's own check)
+* the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
+  corner); sign-off's clock checks pass
 * the kit's extra DRC rules, which were not run
-
-Run 23 closes run 21's shift output setup at ``out_frame``, the shift core clock port skew (0.897
-ns against 1.2 ns), the six lane-to-core crossings at the chain heads and the hold misses behind
-``chip_id``. In func ``out_clk`` leaves later against the output data than in run 21, since the
-clock-tree balance moves its register with the other ungated registers.
+* a clean-checkout ``make signoff`` of the commit that carries the routed round's hold step
 
 The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
 times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24 and 24b), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -77,6 +77,18 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     with b0949ea and 5c31714                            -0.981          density
     routed rounds, be3ed0a's                            (trigger        decks 0
     constraints                                         sync)
+24  clean-checkout make          0 (all three 0         func     0      router 0 8     3,270 x 900 um
+    signoff of a96c640 (shift    modes met)             -0.023          kit's
+    ECO at line_trig and the                            fast (1         main and
+    synchronizers, clock leaves                         lane            density
+    split, macro input drivers),                        input);         decks 0
+    nothing copied in                                   shift
+                                                        met
+24b routed round of 0870bc2      0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    (hold on the routed          modes met)             modes           kit's
+    extraction) run once more                           met,            main and
+    on run 24's ECO database,                           +0.051          density
+    full sign-off --record                              fast            decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -121,3 +133,12 @@ constraints did not restart the flow). It ended SIGNOFF FAIL with 25 checks pass
 the shift output setup and the shift port skew failed only on pending rows with nothing left
 under them, and slack (shift hold at the ``line_trig`` and lane time synchronizers), clocks (one
 ``chip_id`` leaf at 168 ps) and electrical (two macro pins) stayed open.
+
+Run 24 is one ``make signoff`` from a clean checkout of ``a96c640`` with an empty ``build/`` and
+nothing copied in while it ran (``eco_closure.rst``). It ended SIGNOFF FAIL with 26 checks
+passing: slack on one fast-corner hold endpoint in func and bist (-0.023 ns, ``lane1_data[6]``),
+clocks and electrical only on their pending rows with nothing left under them, and record on the
+hold figure. Run 24b is the routed round of ``0870bc2`` run once more on run 24's ECO database
+(variant ``r24b``), then finish, seal ring, fill and ``signoff run --record`` with the pending list
+of the records commit: SIGNOFF PASS with 29 checks passing.
+
