@@ -112,8 +112,11 @@ File                             Role
 ``flow/eco.tcl``                 The timing ECO: trims the shift-mode delay cells to the
                                  functional bounds, splits clock leaves over the slew bound,
                                  repairs, and routes the chip again
-``flow/eco_final.tcl``           Setup sizing, macro input drivers and electrical round on the
-                                 routed chip, rerouting only the nets of changed cells
+``flow/eco_final.tcl``           Setup sizing, macro input drivers, hold cells and electrical
+                                 round on the routed chip, rerouting only the nets of changed
+                                 cells
+``flow/hold_cells.tcl``          Delay cells at the hold endpoints that the resizer leaves, for
+                                 the ECO and its routed round
 ``flow/clock_tree_image.py``     KLayout picture of the core_clk distribution from the clock
                                  report's table
 ``flow/layout_image.py``         KLayout picture of a DEF
@@ -383,7 +386,13 @@ over 0.5 ns of slow-corner slew steps up one drive strength at a time until the 
 unless a step leaves the net's fast-corner hold under 0.05 ns and lower than before (commit
 ``a96c640``): run 23's sign-off found ``u_cal0`` ``A_BM[31]`` at 0.627 ns and ``u_cal1``
 ``A_DIN[1]`` at 0.625 ns, each behind an ``sg13g2_buf_1`` 220 and 470 um away, which the repair on
-placement parasitics took as within bounds.
+placement parasitics took as within bounds. From commit ``0870bc2`` on, the round then puts a
+``sg13g2_dlygate4sd1_1`` at each hold endpoint under ``HOLD_SLACK_MARGIN`` (0.05 ns) on the same
+routed extraction where slow-corner setup keeps 0.5 ns (``flow/hold_cells.tcl``, the ECO's own
+last-resort hold step): the ECO judges hold on global-route parasitics before it routes the chip
+again in full, and run 24's sign-off found one lane input 0.023 ns short at the fast corner,
+which the ECO's report after its route had shown at -0.02 ns. Run 24b ran this round once more
+on run 24's ECO database: 11 cells, and sign-off's hold was +0.051 ns at the fast corner.
 ``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
 round resized one cell and its log counted no nets rerouted: the count looks for nets that
 still have wires after the resizer's callbacks, which had already marked the resized cell's
