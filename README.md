@@ -30,7 +30,7 @@ their attempts. Release 1.0 (`doc/release.rst`) is still commit `6e0aca0` (run 1
 Layout and sign-off figures are from run 24b (the layout of run 24 with its routed round run once
 more, commit `0870bc2`) unless the row says otherwise; the project's own checks ran on run 24b's
 final database. Bench, mutant and coverage figures are from run 24b's sign-off (RTL `c4cc5aa`).
-The clean-checkout CI of commit `0870bc2` passed 9 of 9 steps (see Use).
+The clean-checkout CI of commits `0870bc2` and `7d9ce1d` passed 9 of 9 steps (see Use).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -134,9 +134,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make clock-trunk-trial` | clock trunk trial on a variant's placement, with `CLOCK_TRUNK_TRIAL=stock`, `trunk`, `folded` or `clustered` |
 | `make early` | `signoff run --early` on the placed database |
 
-`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
-clone of commit `0870bc2` with an empty HOME passed 9 of 9 steps in 14 minutes; later commits
-change only records and documents. `build/` is a
+`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its runs on clean
+clones of commits `0870bc2` and `7d9ce1d` with an empty HOME passed 9 of 9 steps in 14 and 15
+minutes; later commits change only documents. `build/` is a
 scratch folder and is never committed.
 
 ## Layout of the repository
