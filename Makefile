@@ -5,7 +5,7 @@ CORES ?= 8
 PYTHON ?= python3
 
 
-.PHONY: all test bench mutants coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
+.PHONY: all test bench mutants mutant-proofs coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
   scan-shift power-ratio current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
 
 all: place
@@ -19,6 +19,10 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only design,coverage -j $(CORES) --out build/signoff/coverage
+
+# proofs that two surviving mutants change no output, each seen failing on a bad input
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --out build/formal
 
 # reference model and bench vectors
 model:
@@ -84,7 +88,7 @@ signoff: finish sealring metal-fill handoff
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	exit $$status
 
-ci: model mutants coverage place check-floorplan global-route xcheck-reset gated-share early
+ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early
 
 clean:
 	rm -rf build/*

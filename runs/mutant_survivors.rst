@@ -3,10 +3,12 @@ Mutant survivors on the RTL of c4cc5aa
 
 Sign-off's mutants check of run 21 (and of the clean-checkout CI runs since) catches 27 of 30
 mutants and 18 of 20 control mutants, above the bars of 26 and 14. Five mutants survive. We read
-each against the RTL and tried to write a bench case that fails on it. For three of them no bench
-or model change can fail, because the mutation changes no pin in any state that the chip reaches.
-None of this is a proof by sign-off, whose equivalence analysis does not finish on a design of this
-size.
+each against the RTL and tried to write a bench case that fails on it. For all five no bench or
+model change can fail, because the mutation changes no pin in any state that the chip reaches
+under the specification. Two of them (25 and 106) have a proof of their own, ``make
+mutant-proofs``; the other three rest on the readings below. None of this is a proof by sign-off,
+whose equivalence analysis does not finish on a design of this size, so sign-off still counts the
+five as survivors.
 
 ===== ====================================================== ==========================================
 No.   Mutation (sign-off's text, shortened)                  Finding
@@ -16,14 +18,14 @@ No.   Mutation (sign-off's text, shortened)                  Finding
                                                              specification asks only that MEN is high
                                                              on access cycles, not that the port clock
                                                              stops between them.
-25    out_tx launch mux test input inverted                  Reaches only test mode, whose pin the bench
-                                                             holds low in every run. Not analysed
-                                                             further.
+25    out_tx launch mux test input inverted                  No output changes while ``test_mode`` is
+                                                             static with ``rst_n`` high, as the pin
+                                                             table specifies: proved (below).
 28    gain adder, level-3 generate term of bit 9 stuck at 0  Unreachable: changes the gain only for a
                                                              factor of 0, and the exponential unit
                                                              never gives less than 16384.
-106   ``coinc_window`` shift select of entry 3 stuck at 1    Writes stale fields into an empty entry,
-                                                             which no output reads. Not proved.
+106   ``coinc_window`` shift select of entry 3 stuck at 1    Writes stale energy into an empty place,
+      (in the energy write enable)                           which no output reads: proved (below).
 108   ``u_bist_bin_b1`` registered hold stuck at 0 on A_MEN  Redundant: ``bin_counter`` already holds
                                                              every functional MEN low during the hold,
                                                              and in the one cycle after it the BIST
@@ -56,3 +58,45 @@ design (sign-off's bench rules), so mutants 22 and 108 cannot get an internal as
 The same bench on the unchanged RTL passed 16 of 16 (``signoff run --only lock,design,bench``,
 2 threads): 100.000 Mevents/s, 0 lost events, trigger latency 23 cycles (23, 22, 21 and 20 by output
 phase).
+
+Proofs of mutants 25 and 106
+----------------------------
+
+``scripts/mutant_proofs.py`` copies the unit's RTL with the mutation applied (a text replacement
+that must match exactly once, so that an RTL edit cannot skip it silently), and runs SymbiYosys on a
+miter in ``formal/`` that holds the unit and its mutated copy on the same inputs. Every clock moves
+freely (``multiclock on``), both copies start from zeros as in sign-off's own mutant analysis, and
+the miter asserts that every output is equal in every step. The proof is k-induction with Yices at
+depth 4. Each miter adds the reason as induction strengthening:
+
+- Mutant 106 (``formal/coinc_window_energy_miter.sv``): the copies hold the same valid bits,
+  positions, times, flags, incoming event and hit registers; their energies differ only in places
+  whose valid bit is low; and the valid places form a prefix from entry 0. Every select that reads
+  an energy (merge, takeover, expiry and the forced leave of entry 0) needs a valid place, and every
+  place becomes valid through a cycle that writes its energy in both copies.
+- Mutant 25 (``formal/out_tx_launch_miter.sv``), with ``test_mode`` assumed to change only in a
+  step in which ``rst_n`` is low (the specification's pin table: static while ``rst_n`` is high):
+  the copies hold the same state except the two launch flops, whose XOR (the lane) is equal. In
+  test mode both launch clocks have an edge at every core clock edge, and an update of either flop
+  puts the current word on the lane.
+
+Each proof then runs as a bounded check with only the output assertion on a bad input, which must
+fail on that assertion: for mutant 106 the energy of entry 0 never written (fails at step 4), for
+mutant 25 the same mutant with ``test_mode`` free to change while the chip runs (fails at step 4,
+the lane differs for up to half a core cycle after the mode changes). The script fails on any
+other result: an error, an undecided proof, a failure on another assertion or a time-out of 900
+seconds.
+
+``make mutant-proofs`` in this checkout (about 30 seconds)::
+
+    coinc_window_energy: PASS, expected PASS: ok
+    coinc_window_energy (bad input): FAIL, expected FAIL: ok
+    out_tx_launch: PASS, expected PASS: ok
+    out_tx_launch (bad input): FAIL, expected FAIL: ok
+    mutant proofs: 4 of 4 as expected
+
+What the proofs do not cover: mutant 25 is visible for up to half a core cycle when ``test_mode``
+changes while ``rst_n`` is high, which the specification does not allow; the proofs read the RTL
+with a behavioural stand-in for the library's multiplexer cell (``formal/mux2_stand_in.sv``), not
+the netlist; and a time-out during an earlier attempt with ``abc pdr`` and no strengthening (30
+minutes undecided for mutant 106) is why the reasons are written as assertions.

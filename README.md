@@ -103,23 +103,26 @@ Open (the pending list `signoff/pending` holds only the project's own power-rati
   `runs/mutant_survivors.rst` reads each: the gain adder mutant changes no gain that the chip can
   form (`model/gain_adder_mutant.py`), the BIST collar hold bit is redundant with the counter's own
   hold, and the clock-gate enable stuck open changes only power; none of the three can be caught
-  at the pins. The launch mux's test input and the `coinc_window` shift select are not analysed to
-  the end.
+  at the pins. The launch mux's test input (mutant 25, with `test_mode` static while `rst_n` is
+  high) and the `coinc_window` energy write of entry 3 (mutant 106) are proved to change no output
+  of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input). Sign-off
+  still counts all five as survivors.
 - The kit's extra DRC rules are left out.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), Verilator, Icarus Verilog, KLayout,
-Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang), SymbiYosys with Yices, Verilator,
+Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-checks, bench with mutants, coverage, placement with scan stitching and the floorplan check, trial global route, reset and clock-gate checks, signoff early run |
+| `make ci` | The test command: model self-checks, bench with mutants, the two mutant proofs, coverage, placement with scan stitching and the floorplan check, trial global route, reset and clock-gate checks, signoff early run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with mutants |
+| `make mutant-proofs` | proofs that mutants 25 and 106 change no output of their unit, each with a bad input that must fail |
 | `make model` | reference model self-checks |
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage saved under `build/flow` |
