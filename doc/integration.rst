@@ -199,22 +199,19 @@ at the rising edge of ``core_clk`` at the pin and are sampled on its falling edg
 What is not signed off
 ----------------------
 
-The layout of run 24b (``runs/eco_closure.rst``) is signed off: ``signoff run --record`` on it
-ended SIGNOFF PASS with 29 checks passing. Its layout is run 24's (one ``make signoff`` from a
-clean checkout of ``a96c640``) with the routed round of ``0870bc2`` run once more on the ECO
-database, which put 11 delay cells at hold endpoints and resized two macro input drivers. The pin
-timing above is still run 21's; in run 24b hold is met in every mode at every corner (+0.051 ns
-at the fast corner), shift-mode hold at ``line_trig`` and the synchronizers is met, so the tester
-needs no hold beyond its 0 ns budget at the pins, the shift port skew is 0.996 ns, clock-pin slew
-140 ps at typical, and no pin is over an electrical limit.
+The layout of run 25 (``runs/eco_closure.rst``) is signed off: one ``make signoff`` from a clean
+checkout of ``ef58de6`` ended SIGNOFF PASS with 30 checks passing. The pin timing above is still
+run 21's; in run 25 hold is met in every mode at every corner (+0.048 ns at the fast corner in
+func and BIST, +0.033 ns in shift), shift-mode hold at ``line_trig`` and the synchronizers is met,
+so the tester needs no hold beyond its 0 ns budget at the pins, the shift port skew is 0.997 ns,
+clock-pin slew 140 ps at typical, and no pin is over an electrical limit.
 
 What stays open for integration:
 
 * partial-load standard-cell power above 45% of full load (the project's own check)
 * the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
   corner); sign-off's clock checks pass
-* the kit's extra DRC rules, which were not run
-* a clean-checkout ``make signoff`` of the commit that carries the routed round's hold step
+* the kit's extra DRC rules, which sign-off's configuration leaves out
 
 The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
 times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three

@@ -1,5 +1,5 @@
-Closing the ECO classes of run 23 (trial and run 24)
-====================================================
+Closing the ECO classes of run 23 (trial, runs 24, 24b and 25)
+==============================================================
 
 Run 23 (``tree_balance.rst``) left three sign-off classes open, all on the routed chip: shift
 hold, clock-pin slew and the electrical limits. Commit ``a96c640`` changes only the ECO stage.
@@ -222,3 +222,60 @@ leaves of the line processor's gate clones reaching flops up to about 900 um awa
 ``y3`` flops behind the new leaf buffer are the latest pins (4.14 ns). The skew target needs those
 leaves rebuilt around their flops and the early macro and synthesis gates delayed, which no run
 has tried yet.
+
+Run 25: clean checkout of ``ef58de6``
+-------------------------------------
+
+One ``make signoff NUM_CORES=7`` in a clean clone of ``ef58de6`` (the flow of ``0870bc2``; later
+commits changed only records) with an empty ``build/``, nothing copied in while it ran: 181
+minutes from synthesis to the project's own checks. The ECO built the same chip as run 24 (226
+shift delay cells, 11 clock balance cells, the same two clock leaves split); its routed round put
+8 delay cells at hold endpoints on the routed extraction (run 24b: 11, from run 24's routed round
+database). Sign-off ended **SIGNOFF PASS** with 30 checks passing; frozen, rebuilt, levels and
+faults are not applicable, and record passed 20 of 20 items (every main figure within 2% of run
+24b's, in ``runs/signoff.csv``).
+
+Worst endpoint per mode and corner (sign-off's slack items, shortened):
+
+========================== ============ ==========================================================
+Item                       Slack (ns)   Path
+========================== ============ ==========================================================
+setup, every mode, corner  0            ``u_out_tx.launch_low[7]`` to ``scan_lockup_2/D`` (time
+                                        borrowed by the lockup latch)
+hold func/bist slow        +0.183       ``u_exp2.factor[6]`` to ``gain[10]`` SCD
+hold func/bist typical     +0.102       ``counts_stage[0][277]`` to ``counts_stage[0][526]`` SCD
+hold func/bist fast        +0.048       ``u_out_tx.word[3]`` to ``corrected_counts[16]`` SCD
+hold shift slow / typical  +0.183 /     as func
+                           +0.102
+hold shift fast            +0.033       (the worst hold figure, ``hold_slack_ns``)
+output setup func slow     +0.770       ``launch_high[5]`` to ``out_data[5]``
+output setup shift slow    +0.119       ``launch_low[8]`` to ``out_frame``
+========================== ============ ==========================================================
+
+Clocks (sign-off's clocks items): clock-pin slew 140.08 ps at ``u_out_tx.launch_high[7]/CLK``
+(typical, 0 of 4,204 pins over 150 ps); shift port skew 0.997 ns slow, 0.633 typical, 0.430 fast
+against 1.2 ns; ``lane_clk`` port skew 0.515 ns against 0.6; ``out_launch`` 0.169 ns. The flow's
+clock report (``6_final_clocks.rpt``) is run 24's to the last digit: core_clk 1.926 to 4.136 ns
+over 3,631 register and macro pins (skew 2.210 ns), lane_clk 1.351 to 2.003 ns, out_launch 8.999
+to 9.298 ns, so ``runs/clock_tree_run24.png`` and the table above stand for run 25.
+
+Power and the rest: 30.08 mW at full load, typical (clock 12.75, flops 8.11, pads 4.50, logic
+3.40, macros 1.33, leakage 0.012); IR drop 0.68% VDD and 0.60% VSS; 32,028 logic cells; 2,332,141
+um of signal wire, 0 router violations; electrical 0 pins over in every mode and corner; antenna
+clean; LVS 25 of 25; the kit's main and density DRC decks 0 markers (extra rules off in the
+configuration); gatesim 24 of 24; mutants 27 of 30 and 18 of 20; coverage 96.9% lines and 92.0%
+branches.
+
+The project's own checks in the same run (make's final-checks)::
+
+    PASS xcheck_reset: 0 unknown of 3407 output samples, 0 not low in reset, 424 out_clk edges
+    PASS scan_shift: 8 of 8 chains shift with their listed length over 1776 cycles, 0 trace problems
+    FAIL power_ratio: idle 14.2% (limit 15), partial 48.6% (limit 45) of 24.694133 mW full load,
+         standard cells at the typical corner
+    PASS current_density: worst 31.0% of the DC limit (Metal5 of VSS at 3641.0, 485.0 um), limit 70%
+    VDD: worst drop 0.84% (10.1 mV), VSS: 0.74% (8.9 mV), at 1.25 x full load, target 2%
+    PASS gated_share: 4027 of 4199 flops behind a clock gate, 95.9%, target 90%
+    PASS chip_report: utilization 58.2%
+
+``make signoff`` therefore exits 2, on the power ratio alone, which stays on the pending list as
+the project's own row. ``runs/routed.png`` is run 25's final database (``make routed-image``).

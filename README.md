@@ -9,57 +9,51 @@ lines leave with a CRC-16 on an 8-bit DDR output lane. The chip is one flat desi
 
 ![Routed chip](runs/routed.png)
 
-The chip is **signed off** on its latest layout, run 24b (`runs/eco_closure.rst`): `signoff
-run --record` on that build ended **SIGNOFF PASS** with 29 checks passing and frozen, rebuilt,
-levels, faults and record not applicable. Run 24 is one `make signoff` from a clean checkout of
-commit `a96c640` with an empty `build/` and nothing copied in: every stage from synthesis to the
-filled, sealed GDS, the hand-off views, the full `signoff run` in all three modes at the slow,
-typical and fast corners, and the project's own checks, in 209 minutes at 7 threads. It ended
-SIGNOFF FAIL with 26 checks passing: one fast-corner hold endpoint in func and BIST (-0.023 ns at
-`lane1_data[6]`), three pending rows with nothing left under them, and the record of run 23's
-hold figure. Commit `0870bc2` adds a hold step on the routed extraction to the ECO's routed round,
-and run 24b is that routed round run once more, as a scripted ECO stage, on run 24's ECO database,
-then finish, seal ring, fill and the full sign-off. A clean-checkout `make signoff` of the
-current commit, which would run that step inside the ECO, has not been made; it is the next
-release run. The project's own checks pass except the partial-load power ratio (48.6% against
-45%), and the project's clock skew and insertion targets are missed; both are listed below with
-their attempts. Release 1.0 (`doc/release.rst`) is still commit `6e0aca0` (run 18).
+The chip is **signed off** from a clean checkout: run 25 is one `make signoff` of commit
+`ef58de6` with an empty `build/` and nothing copied in, every stage from synthesis to the filled,
+sealed GDS, the hand-off views, the full `signoff run` in all three modes at the slow, typical and
+fast corners, and the project's own checks, in 181 minutes at 7 threads. Sign-off ended **SIGNOFF
+PASS** with 30 checks passing (record among them: every main figure within 2% of run 24b's,
+recorded in `runs/signoff.csv`) and frozen, rebuilt, levels and faults not applicable (`runs/eco_closure.rst`).
+The project's own checks pass except the partial-load power ratio (48.6% against 45%), and the
+project's clock skew and insertion targets are missed; both are listed below with their attempts.
+Commits after `ef58de6` add the mutant proofs (`0a46772`, outside the layout) and records. Release
+1.0 (`doc/release.rst`) is still commit `6e0aca0` (run 18).
 
 ## Targets
 
-Layout and sign-off figures are from run 24b (the layout of run 24 with its routed round run once
-more, commit `0870bc2`) unless the row says otherwise; the project's own checks ran on run 24b's
-final database. Bench, mutant and coverage figures are from run 24b's sign-off (RTL `c4cc5aa`).
-The clean-checkout CI of commits `0870bc2` and `7d9ce1d` passed 9 of 9 steps (see Use).
+Layout and sign-off figures are from run 25 (clean checkout of commit `ef58de6`, RTL `c4cc5aa`)
+unless the row says otherwise; the project's own checks ran in the same `make signoff` on its final
+database. The clean-checkout CI of commit `0a46772` passed 10 of 10 steps (see Use).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained input | 100 Mevents/s | 100.000 at COINC_TIME 32, every hit paired | bench, test=workload |
 | Lost events at full and partial load | 0, WINDOW_FULL 0 | 0 and 0 in both | bench, test=workload and test=partial |
 | Trigger to first count word | at most 28 core cycles | 23 in the worst phase | bench, test=trigger and test=workload |
-| Routed setup, all three modes | no negative slack | met at all three corners (0 ns at a lockup latch's time borrowing, the worst endpoint); shift output setup +0.119 ns at `out_frame` | sign-off run 24b, slack |
-| Routed hold, all three modes | no negative slack | +0.184 slow, +0.102 typical, +0.051 ns fast, the same scan path in every mode (run 24: -0.023 ns fast at one lane input in func and BIST; run 23: shift -0.981 ns) | sign-off run 24b, slack |
-| Size | about 32,000 logic cells | 32,028 (4,199 registers) | sign-off run 24b, size |
-| Utilization | 53% at floorplan | 52.8% at floorplan, 58.2% routed | floorplan check and `make chip-report`, run 24b |
-| Routing | no overflow, no violation | 0 router violations, 2,332,219 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 24b, routing and goals |
-| Scan chains | 8, balanced within 5% | each led by a falling-edge lane flop, 5 lockup latches; shift passes on all 8 chains of run 24b's netlist | floorplan check; `make scan-shift`, run 24b |
-| Flops behind clock gates | at least 90% | 95.9% (4,027 of 4,199) | `make gated-share`, run 24b |
-| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset`, run 24b |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off run 24b, mutants |
-| Coverage | 90% lines and branches | 96.9% lines, 92.0% branches | sign-off run 24b, coverage |
-| Idle standard-cell power | at most 15% of full load | 14.2% of 24.69 mW (typical) | `make power-ratio`, run 24b |
-| Partial-load standard-cell power | at most 45% of full load | 48.6%, missed (run 24: 48.7%, run 21: 47.4%) | `make power-ratio`, run 24b |
-| Chip power at full load | reported | 30.08 mW (clock 12.75, flops 8.11, pads 4.50, logic 3.40, macros 1.33) | sign-off run 24b, power |
-| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.68% VDD, 0.60% VSS at full load; 0.84% VDD and 0.74% VSS scaled to 1.25 x | sign-off run 24b, ir; `make ir-maps`, run 24b |
-| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.0% (Metal5, VSS) | `make current-density`, run 24b |
-| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | core_clk 1.93 to 4.14 ns over register and macro pins (2.21 ns), missed; picture `runs/clock_tree_run24.png` | `6_final_clocks.rpt`, run 24 (the clock tree of run 24b is run 24's) |
-| Clock-pin slew | 150 ps at typical | 140.08 ps at `u_out_tx.launch_high[7]`, 0 of 4,204 pins over (run 23: 168.3 ps) | sign-off run 24b, clocks |
-| Shift port skew | 1.2 ns | 0.996 ns (run 23: 0.897, run 22: 1.264 ns) | sign-off run 24b, clocks |
-| Electrical limits | none over | 0 pins over in every mode and corner (run 23: two macro inputs at 0.627 and 0.625 ns) | sign-off run 24b, electrical |
-| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 24b, gatesim |
-| LVS | clean | 25 of 25 items pass | sign-off run 24b, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 24b, drc |
-| Antenna | ratio 200 | clean; the stricter copy of the kit's antenna deck that counts no diode found 0 markers on the GDS of the trial in `runs/eco_closure.rst` (41 minutes) | sign-off run 24b, antenna |
+| Routed setup, all three modes | no negative slack | met at all three corners (0 ns at a lockup latch's time borrowing, the worst endpoint); shift output setup +0.119 ns at `out_frame` | sign-off run 25, slack |
+| Routed hold, all three modes | no negative slack | +0.183 slow, +0.102 typical, +0.048 ns fast in func and BIST, +0.033 ns fast in shift (run 24b: +0.051 fast; run 24: -0.023 ns fast at one lane input in func and BIST; run 23: shift -0.981 ns) | sign-off run 25, slack |
+| Size | about 32,000 logic cells | 32,028 (4,199 registers) | sign-off run 25, size |
+| Utilization | 53% at floorplan | 52.8% at floorplan, 58.2% routed | floorplan check and `make chip-report`, run 25 |
+| Routing | no overflow, no violation | 0 router violations, 2,332,141 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 25, routing and goals |
+| Scan chains | 8, balanced within 5% | each led by a falling-edge lane flop, 5 lockup latches; shift passes on all 8 chains of run 25's netlist | floorplan check; `make scan-shift`, run 25 |
+| Flops behind clock gates | at least 90% | 95.9% (4,027 of 4,199) | `make gated-share`, run 25 |
+| No unknown control output after reset | none | 0 of 3,407 samples | `make xcheck-reset`, run 25 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20; mutants 25 and 106 proved to change no output of their unit | sign-off run 25, mutants; `make mutant-proofs` |
+| Coverage | 90% lines and branches | 96.9% lines, 92.0% branches | sign-off run 25, coverage |
+| Idle standard-cell power | at most 15% of full load | 14.2% of 24.69 mW (typical) | `make power-ratio`, run 25 |
+| Partial-load standard-cell power | at most 45% of full load | 48.6%, missed (run 24: 48.7%, run 21: 47.4%) | `make power-ratio`, run 25 |
+| Chip power at full load | reported | 30.08 mW (clock 12.75, flops 8.11, pads 4.50, logic 3.40, macros 1.33) | sign-off run 25, power |
+| Static IR drop per core rail | 1.6% at full load (2% at 1.25 x) | 0.68% VDD, 0.60% VSS at full load; 0.84% VDD and 0.74% VSS scaled to 1.25 x | sign-off run 25, ir; `make ir-maps`, run 25 |
+| Supply current density at 1.25 x full load | under 70% of the DC limit | 31.0% (Metal5, VSS) | `make current-density`, run 25 |
+| Core clock skew and insertion | 0.5 ns skew, 2.5 ns insertion, slow corner | core_clk 1.93 to 4.14 ns over register and macro pins (2.21 ns), missed; picture `runs/clock_tree_run24.png` | `6_final_clocks.rpt`, run 25 (the same figures as run 24) |
+| Clock-pin slew | 150 ps at typical | 140.08 ps at `u_out_tx.launch_high[7]`, 0 of 4,204 pins over (run 23: 168.3 ps) | sign-off run 25, clocks |
+| Shift port skew | 1.2 ns | 0.997 ns (run 23: 0.897, run 22: 1.264 ns) | sign-off run 25, clocks |
+| Electrical limits | none over | 0 pins over in every mode and corner (run 23: two macro inputs at 0.627 and 0.625 ns) | sign-off run 25, electrical |
+| BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 25, gatesim |
+| LVS | clean | 25 of 25 items pass | sign-off run 25, lvs |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 25, drc |
+| Antenna | ratio 200 | clean; the stricter copy of the kit's antenna deck that counts no diode found 0 markers on the GDS of the trial in `runs/eco_closure.rst` (41 minutes) | sign-off run 25, antenna |
 
 ## What is closed and what is open
 
@@ -67,11 +61,11 @@ Closed: the specification (`doc/`), the reference model (`model/`), the RTL (`rt
 the changes listed in the specification's section RTL freeze), the testbench (`tb/`, cases in
 `tests/cases/`), constraints for the `func`, `shift` and `bist` modes (`constraints/`), the flow
 from synthesis to a filled, sealed GDS with a scripted ECO in four sessions (`flow/`), the
-project's own checks (`scripts/`), clean-checkout runs of the whole flow (runs 18, 21, 22, 23 and
-24), and the hand-off views that `make signoff` builds in `build/handoff/`: the GDS, abstract LEF,
+project's own checks (`scripts/`), clean-checkout runs of the whole flow (runs 18, 21, 22, 23, 24
+and 25), and the hand-off views that `make signoff` builds in `build/handoff/`: the GDS, abstract LEF,
 Liberty at three corners each written in a session of its own, the netlist, SPEF per corner, the
 SDC of each mode, the three workloads' power reports with their activity and SRAM select counts,
-and the IR and current-density maps. Sign-off passes on run 24b: setup and hold in all three
+and the IR and current-density maps. Sign-off passes on run 25, a clean checkout: setup and hold in all three
 modes at all three corners, clocks (slew, port skew), electrical, crossings, equivalence, RTL
 register matching, antenna, LVS, DRC, IR, power and the goals. Review row S11 (placement by data
 flow) is closed, not taken: the region placement, taken to global route, left the line processor
@@ -80,9 +74,6 @@ flow) is closed, not taken: the region placement, taken to global route, left th
 by mode (run 21) and the open items for chip integration.
 
 Open (the pending list `signoff/pending` holds only the project's own power-ratio row):
-- A clean-checkout `make signoff` of the current commit. Run 24 was one of `a96c640`; the hold
-  step that run 24b added to the routed round (`0870bc2`) ran on run 24's ECO database, not inside
-  a clean run. `runs/signoff.csv` holds run 24b's figures.
 - Partial-load power: 48.6% of full load against 45% (run 24: 48.7%, run 23: 48.6%, run
   21: 47.4%, run 18: 50.7%). Three changes were tried: the event path's gates narrowed to each
   stage's valid (commit `7026d64`, 71.9% to 50.7%), the window's gate opened only on arrival,
@@ -92,7 +83,7 @@ Open (the pending list `signoff/pending` holds only the project's own power-rati
   `runs/power_workloads.rst`). The clock tree is 12.75 of 30.08 mW at full load, and the tree
   balance of run 23 added about a point.
 - Clock distribution: the project's skew and insertion targets (0.5 and 2.5 ns) are missed:
-  core_clk 1.93 to 4.14 ns (2.21 ns) in run 24. The ends are the gates that synthesis inferred and
+  core_clk 1.93 to 4.14 ns (2.21 ns) in runs 24 and 25. The ends are the gates that synthesis inferred and
   the macro wrapper gates (about 2.2 ns) and the line processor's gate `u_gate_line` (1,185 pins,
   up to 4.14 ns), whose leaves run up to about 900 um from their buffers in
   `runs/clock_tree_run24.png`. Attempts: the trunk, one gate level and gate clusters of run 16
