@@ -211,7 +211,9 @@ What stays open for integration:
 * partial-load standard-cell power above 45% of full load (the project's own check)
 * the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
   corner); sign-off's clock checks pass
-* the kit's extra DRC rules, which sign-off's configuration leaves out
+* the kit's extra DRC rules, which sign-off's configuration leaves out; two of their six parts
+  (front-end rules and latch-up) had not finished on run 24b's GDS after 4 h 50 min, the other
+  four found 0 markers
 
 The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
 times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three

@@ -279,3 +279,28 @@ The project's own checks in the same run (make's final-checks)::
 
 ``make signoff`` therefore exits 2, on the power ratio alone, which stays on the pending list as
 the project's own row. ``runs/routed.png`` is run 25's final database (``make routed-image``).
+
+The kit's extra DRC rules
+-------------------------
+
+Sign-off's configuration sets ``extra_rules = false``, as sign-off does at a release of over
+10,000 cells. To see what the extra rules say, ``signoff run --only drc -j 4`` ran on run 24b's
+GDS (the layout of run 25 but for three of the routed round's hold cells) in a clone whose
+configuration had ``extra_rules = true``, started at the start of run 25. Sign-off split the
+extra rules into six parts of one KLayout process each:
+
+=============================== ========== =================================================
+Part                            Markers    Time
+=============================== ========== =================================================
+main (back, front, wells)       817 back   515 s for the back end; all 817 are ``Pad.fR``
+                                0 front    markers of the kit's bond pad against its I/O cell,
+                                0 wells    which sign-off notes and does not count (read from
+                                           the marker files, no verdict yet)
+density                         0          14 min
+extra 1, 2, 3, 5                0 each     545 to 811 s
+extra 0 (front-end, from NW.a)  --         not finished after 4 h 50 min
+extra 4 (latch-up LU.c, LU.c1)  --         not finished after 4 h 50 min
+=============================== ========== =================================================
+
+The two unfinished parts were still running when these records were written, so the extra rules
+are not signed off; a run of them needs a budget of its own beside ``make signoff``.

@@ -24,7 +24,7 @@ Commits after `ef58de6` add the mutant proofs (`0a46772`, outside the layout) an
 
 Layout and sign-off figures are from run 25 (clean checkout of commit `ef58de6`, RTL `c4cc5aa`)
 unless the row says otherwise; the project's own checks ran in the same `make signoff` on its final
-database. The clean-checkout CI of commit `0a46772` passed 10 of 10 steps (see Use).
+database. The clean-checkout CI of commits `0a46772` and `1ba9fc8` passed 10 of 10 steps (see Use).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,7 +52,7 @@ database. The clean-checkout CI of commit `0a46772` passed 10 of 10 steps (see U
 | Electrical limits | none over | 0 pins over in every mode and corner (run 23: two macro inputs at 0.627 and 0.625 ns) | sign-off run 25, electrical |
 | BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 25, gatesim |
 | LVS | clean | 25 of 25 items pass | sign-off run 25, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out | sign-off run 25, drc |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out (4 of their 6 parts 0 markers on run 24b's GDS, 2 unfinished after 4 h 50 min) | sign-off run 25, drc |
 | Antenna | ratio 200 | clean; the stricter copy of the kit's antenna deck that counts no diode found 0 markers on the GDS of the trial in `runs/eco_closure.rst` (41 minutes) | sign-off run 25, antenna |
 
 ## What is closed and what is open
@@ -98,7 +98,11 @@ Open (the pending list `signoff/pending` holds only the project's own power-rati
   high) and the `coinc_window` energy write of entry 3 (mutant 106) are proved to change no output
   of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input). Sign-off
   still counts all five as survivors.
-- The kit's extra DRC rules are left out.
+- The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`).
+  One `signoff run --only drc` with them switched on (`-j 4`) ran on run 24b's GDS: the extra
+  parts 1, 2, 3 and 5 ended with 0 markers (9 to 14 minutes each), and parts 0 (front-end rules
+  from NW.a on) and 4 (the latch-up rules LU.c and LU.c1), one core each, had not finished after
+  4 h 50 min, when this record was written. Not signed off (`runs/eco_closure.rst`).
 
 ## Tools
 
