@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 
 .PHONY: all test bench mutants mutant-proofs coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
-  scan-shift power-ratio current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
+  scan-shift power-ratio power-groups current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
 
 all: place
 
@@ -60,6 +60,12 @@ scan-shift:
 power-ratio:
 	POWER_DB=$(FINAL_ODB) POWER_SDC=$(ECO_RESULTS)/6_final.sdc POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  scripts/power_ratio.sh
+
+# Power split by clock gate, from the power check's folder (run after power-ratio, which leaves it
+# even when it fails)
+power-groups:
+	POWER_CHECK=build/checks/power_ratio POWER_SDC=$(ECO_RESULTS)/6_final.sdc POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  POWER_WORK=build/checks/power_groups $(PYTHON) scripts/power_groups.py
 
 current-density:
 	CURRENT_DB=$(FINAL_ODB) CURRENT_DIR=$(SIGNOFF_OUT)/ir scripts/current_density.sh

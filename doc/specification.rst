@@ -418,10 +418,16 @@ each for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``,
 reference and the window's expiry bits. Each gate of the event path opens one cycle ahead of its
 own unit's work, seen in the stage in front of it, so it needs no linger.
 
-The merge runs while the FIFO holds an entry or one is on its way and while its own pipeline holds
-an event. The time reference (the six stages that delay R) runs in those cycles too, and also
-while the window holds entries, because the entries expire against it. Each ``calib`` unit runs
-for an event word of its lane at the FIFO head and for the three cycles of the request.
+The merge runs while the FIFO holds an entry or one is on its way, and while its entry register,
+one of its three calibration wait stages or the held second event holds work. ``ev_valid`` is
+left out of the enable. It is set only behind a ready or held event, which has already opened the
+clock for the cycle in which ``ev_valid`` falls again, so one event now takes one merge cycle less.
+The time reference (the six stages that delay R) runs in the merge's cycles too, and also while
+the window holds entries, because the entries expire against it. Each of its stages loads only
+when its input differs from it. A stage then holds exactly the value that a plain shift would give
+it, so R is the same in every cycle, but its flops take a clock about once per lane cycle (2.3 core
+cycles) instead of in nearly every cycle. Each ``calib`` unit runs for an event word of its lane at
+the FIFO head and for the three cycles of the request.
 
 The window's clock runs only in the cycles that change its contents: an event on its way to the
 input or held in its input register, an entry leaving, and a clear. Whether an entry leaves in the
@@ -432,10 +438,17 @@ is on its way, so they are fresh when the main clock opens. An entry lives about
 COINC_TIME 32, so at 25% load the window is rarely empty, but between events only the expiry bits
 are clocked.
 
-The binner runs for a leaving hit and the cycle after it, and ``bin_counter`` for a hit or bin on
-its way, for its own pipeline and for the line side. A configuration word or a command waiting in
-``cfg_regs`` opens all eight event-path gates, which covers the datapath clear and the calibration
-accesses.
+The binner runs for a leaving hit and the cycle after it. The ``bin_counter`` gate opens for a hit
+or bin on its way, for the access and update stages of the four macro pipelines, and for the line
+side. A hit therefore keeps it open for four cycles (bin, access, update, last), and the last
+stage and the saturation pulse fall at the edge that the update stage has already opened. Behind
+the gate, the address, half select, read word and result words of each pipeline stage load only
+while that stage takes a valid access, so synthesis gates each stage of each macro on its own, and
+a hit clocks only the registers of its own macro. The read flags load in every counter cycle,
+because ``closed_counts`` selects its buffer by the flag of macro 0.
+
+A configuration word or a command waiting in ``cfg_regs`` opens all eight event-path gates, which
+covers the datapath clear and the calibration accesses.
 
 The gates of ``line_proc`` and ``tdi_accum`` open for a trigger on its way (the synchronizer output
 differs from the retiming register, one cycle before the edge detect sees the edge, which is the
@@ -445,7 +458,8 @@ after the last work. The ``cfg_regs`` gate opens one cycle ahead of every status
 commands, readback and the test. The ``mbist`` gate follows configuration words, commands and the
 test. Synthesis adds gates of its own for register banks with enables, among them the
 coincidence-window entries, which are written only when they shift, take an event or merge one,
-and the merge's calibration wait stages, which load only behind an event.
+the merge's calibration wait stages, which load only behind an event, the stages of the time
+reference, and the stage registers of the four counter pipelines.
 ``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
 
 The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
@@ -948,3 +962,22 @@ Changes since the freeze:
   functional setup (0.46 ns) or in chip_id's one-period bound (0.77 ns at the compare). A change of the straps now takes effect one cycle
   later, which the straps never do in operation. Register map and packets are unchanged (the bench
   passes as it stood).
+- The counter's coarse gate no longer follows the last pipeline stage and the saturation pulse, and
+  the stage registers of each of the four macro pipelines load only behind their own valid bit,
+  so that synthesis gates them per macro and stage. Reason: run 25 missed partial load at 48.6% of
+  its 24.69 mW full load against 45%, and its split of power by clock gate put
+  ``u_gate_counter`` first, open in 50.9% of the partial-load cycles against the 22% that the
+  events ask for, with 2.93 mW and an excess of 1.655 mW (routed). Ports, register map and cycle
+  timing at the pins are unchanged (the bench passes as it stood, ``test=workload`` at
+  100 Mevents/s with no event lost, trigger latency 23 cycles).
+- Each of the six stages that delay the time reference R loads only when its input differs from
+  it, so that synthesis gates each stage. Reason: in the same split ``u_gate_reference`` was open
+  in 95.9% of the partial-load cycles, with 0.97 mW and an excess of 0.742 mW, while R moves once
+  per lane cycle. Every stage holds the value of a plain shift in every cycle, so nothing changes at
+  the pins.
+- The merge's coarse gate no longer follows ``ev_valid``. Reason: in the same split
+  ``u_gate_merge`` was open in 71.8% of the partial-load cycles, with 1.05 mW and an excess of
+  0.724 mW. Ports, register map and cycle timing at the pins are unchanged (the bench passes as
+  it stood). At the clock-tree stage the gate's share fell to 67.5% of the cycles, but the group's
+  power did not fall (``runs/power_groups.rst``), so this change saves less than the 0.3 mW by
+  which two trees of one design differ.

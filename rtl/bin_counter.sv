@@ -39,6 +39,9 @@ module bin_counter (
   // work in flight; with busy low the clock may stop while no input above is active
   output logic                  busy,
 
+  // stages that still hold work in the next cycle, for the clock gate's registered enable
+  output logic                  busy_ahead,
+
   // functional ports of u_bin_a0, u_bin_a1, u_bin_b0, u_bin_b1 (index 0 .. 3)
   output logic [3:0]            mem_a_men,
   output logic [3:0]            mem_a_wen,
@@ -142,22 +145,48 @@ module bin_counter (
     end
   end
 
+  // The read flags load in every cycle, because closed_counts picks its buffer by update_read[0]
+  // while only the other buffer's pipelines run. The other stage registers load only behind
+  // their own valid bit, so that synthesis gates them per macro.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       access_read[m] <= read_now[m];
-      access_half[m] <= bin_index[0];
-      access_addr[m] <= mem_a_addr[m];
       update_read[m] <= access_read[m];
-      update_half[m] <= access_half[m];
-      update_addr[m] <= access_addr[m];
-      last_addr[m]   <= update_addr[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (hit_now[m] || read_now[m]) begin
+        access_half[m] <= bin_index[0];
+        access_addr[m] <= mem_a_addr[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (access_valid[m]) begin
+        update_half[m] <= access_half[m];
+        update_addr[m] <= access_addr[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (update_valid[m]) begin
+        last_addr[m] <= update_addr[m];
+      end
     end
   end
 
   // The macro outputs go straight into these flops, which sit beside the pins.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      read_word[m] <= mem_a_dout[m];
+      if (access_valid[m]) begin
+        read_word[m] <= mem_a_dout[m];
+      end
     end
   end
 
@@ -195,8 +224,17 @@ module bin_counter (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      last_word[m]   <= result_word[m];
-      second_word[m] <= last_word[m];
+      if (update_valid[m]) begin
+        last_word[m] <= result_word[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (last_valid[m]) begin
+        second_word[m] <= last_word[m];
+      end
     end
   end
 
@@ -230,5 +268,9 @@ module bin_counter (
   end
 
   assign busy = (|access_valid) || (|update_valid) || (|last_valid) || saturation;
+
+  // last_valid and saturation are left out. Each falls at the edge that ends its cycle, and the
+  // update stage one cycle earlier has already opened the clock for that edge.
+  assign busy_ahead = (|access_valid) || (|update_valid);
 
 endmodule

@@ -147,6 +147,7 @@ module cordoba_core #(
   logic [1:0]  event_bad;
 
   logic        merge_busy;
+  logic        merge_busy_ahead;
   logic        window_flush;
   logic        ev_valid;
   logic [5:0]  ev_col;
@@ -171,6 +172,7 @@ module cordoba_core #(
   logic        discarded;
   logic        saturation;
   logic        counter_busy;
+  logic        counter_busy_ahead;
 
   logic [3:0]  line_status;
   logic [15:0] line_number;
@@ -287,14 +289,14 @@ module cordoba_core #(
   // and fifo_pending starts it in time for that. The window's expiry bits follow the reference
   // while entries are held. Its other registers change only when an event arrives or is held,
   // an entry leaves, or a clear comes.
-  assign clock_need[GATE_MERGE]     = fifo_pending || !fifo_empty || merge_busy || event_control;
+  assign clock_need[GATE_MERGE]     = fifo_pending || !fifo_empty || merge_busy_ahead || event_control;
   assign clock_need[GATE_REFERENCE] = fifo_pending || !fifo_empty || merge_busy || window_busy || event_control;
   assign clock_need[GATE_CAL0]      = cal0_head_event || cal0_req_valid || cal0_request_previous || event_control;
   assign clock_need[GATE_CAL1]      = cal1_head_event || cal1_req_valid || cal1_request_previous || event_control;
   assign clock_need[GATE_WINDOW]    = ev_pending || ev_valid || hit_pending || expiry_ahead || event_control;
   assign clock_need[GATE_EXPIRY]    = ev_pending || ev_valid || window_busy || event_control;
   assign clock_need[GATE_BINNER]    = hit_pending || hit_valid || event_control;
-  assign clock_need[GATE_COUNTER]   = hit_valid || bin_valid || counter_busy || line_need || event_control;
+  assign clock_need[GATE_COUNTER]   = hit_valid || bin_valid || counter_busy_ahead || line_need || event_control;
   assign clock_need[GATE_LINE]      = line_need;
   assign clock_need[GATE_TDI]       = line_need;
   assign clock_need[GATE_BIST]      = bist_need;
@@ -489,7 +491,8 @@ module cordoba_core #(
     .ev_time         (ev_time),
     .ref_time        (ref_time),
     .ev_pending      (ev_pending),
-    .busy            (merge_busy)
+    .busy            (merge_busy),
+    .busy_ahead      (merge_busy_ahead)
   );
 
   // After a lane reset the window is flushed once the merge holds no older event, so that an
@@ -636,6 +639,7 @@ module cordoba_core #(
     .memory_hold     (collar_hold),
     .saturation      (saturation),
     .busy            (counter_busy),
+    .busy_ahead      (counter_busy_ahead),
     .mem_a_men       (count_a_men),
     .mem_a_wen       (count_a_wen),
     .mem_a_ren       (count_a_ren),

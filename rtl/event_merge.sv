@@ -63,7 +63,10 @@ module event_merge #(
   output logic        ev_pending,
 
   // an entry or event anywhere between the pop and ev_valid
-  output logic        busy
+  output logic        busy,
+
+  // an entry or event that still moves at the edge ending the next cycle, for the clock gate
+  output logic        busy_ahead
 );
 
   localparam int REFERENCE_DELAY = CALIB_LATENCY + 3;
@@ -222,7 +225,12 @@ module event_merge #(
 
   // The time reference is sampled at the pop and delayed three cycles beyond the calibration, so
   // it reaches the window with the second event of the entry that was the head at the time.
+  // A stage loads only when its input differs from it, which leaves every stage with the value
+  // that a plain shift would give, while the lane time moves once in about 2.3 cycles.
+  logic [12:0] reference_sample;
   logic [12:0] reference_cycle [REFERENCE_DELAY];
+
+  assign reference_sample = fifo_empty ? lane_time_sync - 13'd2 : fifo_entry[56:44];
 
   always_ff @(posedge reference_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,9 +238,13 @@ module event_merge #(
         reference_cycle[s] <= '0;
       end
     end else begin
-      reference_cycle[0] <= fifo_empty ? lane_time_sync - 13'd2 : fifo_entry[56:44];
+      if (reference_sample != reference_cycle[0]) begin
+        reference_cycle[0] <= reference_sample;
+      end
       for (int s = 1; s < REFERENCE_DELAY; s++) begin
-        reference_cycle[s] <= reference_cycle[s-1];
+        if (reference_cycle[s-1] != reference_cycle[s]) begin
+          reference_cycle[s] <= reference_cycle[s-1];
+        end
       end
     end
   end
@@ -245,6 +257,15 @@ module event_merge #(
     busy = entry_valid || held_valid || ev_valid;
     for (int s = 0; s < CALIB_LATENCY; s++) begin
       busy = busy || (|wait_valid[s]);
+    end
+  end
+
+  // ev_valid is set only behind a ready or held event, which already opens the clock for the
+  // cycle in which ev_valid falls, so it is left out here.
+  always_comb begin
+    busy_ahead = entry_valid || held_valid;
+    for (int s = 0; s < CALIB_LATENCY; s++) begin
+      busy_ahead = busy_ahead || (|wait_valid[s]);
     end
   end
 
