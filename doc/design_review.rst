@@ -7,13 +7,16 @@ ordinary operation (rows O). The first review of ordinary operation stopped earl
 fault of B1 as its one readable finding, and a second one ran on the corrected architecture.
 Rows S1 to S10 were found while the specification was written, by working cases through the
 interface and the planned split into units, and row S11 in the placement run. Rows R1 to R5 come
-from a second reading of the plan against the requirements.
+from a second reading of the plan against the requirements. Rows C1 to C17 come from a review of
+the clocking and clock-gating sections after the gating change for partial-load power, by a
+reviewer given only the requirements and those sections.
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
 run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
 workload, idle, partial, config, coinc, counters, boundary, trigger, resets, bist, errors, and
-resets again with ``reset_step_ns`` 4.35, ``lane_phase_ns`` 13.3 and ``lane_skew_ns`` 4.0. The
-flow has run through placement. Netlist, routed and sign-off runs have not been run yet.
+resets again with ``reset_step_ns`` 4.35, ``lane_phase_ns`` 13.3 and ``lane_skew_ns`` 4.0. When the
+rows were written the flow had run through placement. The rows whose result names a netlist,
+routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +329,215 @@ flow has run through placement. Netlist, routed and sign-off runs have not been 
        issued DATAPATH_CLEAR, as after BIST.
      - ``test=resets`` (both runs): events after reset and before the clear are lost and counted
      - Failed before the fix; passes in the RTL bench.
+   * - C1
+     - An isolated hit at 25% load with the binner's gate closed. The window decides in cycle
+       h - 1 that the entry leaves, and ``hit_valid`` is high in cycle h. A binner term taken from
+       ``hit_valid`` alone would leave the edge at the end of cycle h closed, so the hit would be
+       lost while ``cfg_regs`` still counted it.
+     - high
+     - Already handled. The binner's term is ``hit_pending``, the leave decision in cycle h - 1,
+       which opens the edge at the end of cycle h, and ``hit_valid`` opens the next one, at which
+       ``bin_valid`` falls. The section Clock gating now gives the rule (a term in cycle c opens
+       the edge that ends cycle c + 1) with this case as its example.
+     - The gate assertions of ``cordoba_core`` in all twelve bench runs, isolated hits in
+       ``test=partial`` and ``test=coinc``
+     - No fault. All runs pass on the RTL of ``846db3f``.
+   * - C2
+     - The first event after idle. ``ev_valid`` is high in cycle v, the window's input register
+       takes the event at the end of v and writes it into an entry at the end of v + 1. If "on its
+       way" meant ``ev_valid``, the edge at the end of v would be closed.
+     - high
+     - Already handled. The window's terms are ``ev_pending`` (a ready or held event in the merge
+       in cycle v - 1) and ``ev_valid`` (cycle v), which open exactly those two edges. No term
+       follows the input register. Text corrected.
+     - The gate assertion on ``ev_valid`` and on the event in the input register in all twelve
+       runs, sparse events in ``test=partial`` and ``test=coinc``
+     - No fault.
+   * - C3
+     - Lane 0 event A is popped, the next lane 0 event B reaches the FIFO head four cycles later
+       and is popped in the cycle after. If ``calib`` took its request at the pop's edge, that
+       edge would be closed and B would take A's gain and offset.
+     - high
+     - Already handled. The request is the cycle after the pop. ``cal0_head_event`` (B at the
+       head, which includes its pop cycle) opens the edge that ends the request cycle, at which
+       the macro is read through its own gate (enabled by MEN) and the unit's registers load.
+       ``cal0_req_valid`` and ``cal0_request_previous`` open the two edges after it. Text
+       corrected.
+     - The gate assertion on both lanes' requests in all twelve runs, calibrated energies exact in
+       ``test=partial``, ``test=coinc`` and ``test=trigger``
+     - No fault.
+   * - C4
+     - In the bist mode the two ``calib`` gates and the counter gate have no BIST term, so six of
+       the eight macros would get no clock during the March test.
+     - high
+     - Already handled. No macro sits behind a unit's gate. Each takes ``core_clk`` through the
+       gate in its wrapper, enabled by the collar's MEN while BIST_EN is high, and the collars run
+       on the ``mbist`` gate, which ``bist_busy`` keeps open. Text added.
+     - ``test=bist``: BIST_RESULT 0x0300 (done, all passed, no fail flag on any macro)
+     - No fault.
+   * - C5
+     - The trigger is synchronized in cycle s, and ``line_proc`` makes the swap and the first
+       closed-buffer read two cycles later. If the counter's line term were the pass itself, its
+       gate would open two cycles late and miss the swap.
+     - high
+     - Already handled. The counter's line term is ``line_need``, the same signal as the
+       ``line_proc`` and ``tdi_accum`` terms (the synchronizer output differs from the retiming
+       register in cycle s), so all three gates open at the same edge. Text corrected.
+     - The gate assertion on ``swap`` and ``closed_rd_valid`` in all twelve runs, ``test=boundary``
+       (hits up to the swap at each output clock phase), ``test=trigger`` (latency 23 cycles)
+     - No fault.
+   * - C6
+     - If ``test_mode`` entered the D input of the enable flops, these flops, which are in the scan
+       chains, would open and close the gates with the chain's contents during shift. Gates from
+       synthesis need the same force.
+     - medium
+     - Already handled. ``test_mode`` drives the SCE pin of each ``sg13g2_slgcp_1`` in
+       ``clock_gate``, behind the enable flop, and the scan replacement joins the SCE pins of the
+       gates from synthesis (tied low by synthesis) to ``test_mode``. Text added.
+     - ``make scan-shift`` on run 25's final netlist: 8 of 8 chains shift with their listed length
+     - No fault.
+   * - C7
+     - The time reference's stages now load only when their input differs. Without a reset, a
+       stage holding X would never load in a four-state run. If the first stage sampled the lane
+       domain's time, its enable would compare an asynchronous value.
+     - medium
+     - Already handled. ``reference_cycle`` resets asynchronously to zero with ``core_rst_n``.
+       Stage 0 samples the FIFO head, which is read only after the write pointer has crossed and
+       only while ``fifo_empty`` is low, or ``lane_time_sync``, a core-clock register behind the
+       Gray synchronizers. Text added.
+     - ``test=resets`` (both runs, ``rst_n`` of 5 to 10 core cycles in traffic) and the comparison
+       of row C8
+     - No fault.
+   * - C8
+     - The reference stops with the merge and window empty, so R depends on the gating history.
+       With ``ev_valid`` taken out, the reviewer expects two blocked reference edges after each
+       isolated pop, R up to two cycles behind a free-running shift, and an entry that expires
+       one 20 ns step late at a short COINC_TIME.
+     - medium
+     - No fault of the change. ``ev_valid`` left only the merge's gate. The reference's gate
+       keeps ``merge_busy``, which includes ``ev_valid``, and its terms did not change. A stage that
+       loads on a difference holds after each edge what a plain shift would hold, so R is the same
+       as before in every cycle. R lags a free-running shift only while no entry or event is in
+       the window, because the gate passes the edge that ends the pop cycle p and every edge after
+       it, and the first event is tested in cycle p + 6 against the sample of cycle p. Text
+       corrected.
+     - A comparison of our own, not kept in the repository, of all twelve bench runs on the RTL of
+       ``b2716b4`` and of ``846db3f`` (891,445 core cycles). ``ref_time`` is equal in every cycle,
+       and so are the hits and the window's entries. With the reference gate tied open, ``ref_time``
+       differs only in cycles with no entry, no event in the input register and no hit in the
+       window, and every hit and valid entry's expiry bit is the same.
+     - No fault.
+   * - C9
+     - An expiry bit set in cycle c opens the window at the end of c + 1. The reviewer expects the
+       entry to leave a cycle earlier when another term happens to open that edge, so its lifetime
+       would vary by one cycle with unrelated traffic.
+     - medium
+     - Already handled. ``expiry_ahead`` is the expiry test of cycle c, computed from R and the
+       entries, not from the bits. The bit is set at the end of c and the entry leaves at the end
+       of c + 1, whatever else opens the clock. Text corrected.
+     - The gate assertion on ``hit_pending`` in all twelve runs, ``test=coinc`` (pairs just inside
+       and outside the coincidence time at many lane phases), ``test=boundary``
+     - No fault.
+   * - C10
+     - A readback that waits at idle for its slot on the output lane would keep all eight
+       event-path gates open through the "command waiting" term, against the idle budget, with
+       SRAMs possibly selected.
+     - medium
+     - Already handled. A ready readback shows on ``readback_valid``, which opens only the
+       ``cfg_regs`` gate. The event-path term covers commands in progress: a calibration access
+       until acknowledged, a read until its value is at the queue head, the 8-cycle lane reset
+       request, BIST_START and a DATAPATH_CLEAR held until the line packet ends. No macro's MEN
+       follows a unit's gate. Text corrected.
+     - ``test=idle``: the merge, calibration, window, binner, reference and expiry gates are
+       enabled in 0.3% to 0.7% of its cycles, and the counter's in 8.4% through its line term,
+       which configuration words open (registered enables counted in the comparison of row C8).
+       ``make power-ratio`` on run 25: idle 14.2%, no SRAM selected in idle
+     - No fault. The enables of the idle run are the same before and after the change. At the
+       clock-tree stage the changed RTL reads 16.0% idle (estimate, run record *Power by clock
+       gate, run 25*), because full load fell more than idle power did.
+   * - C11
+     - The partial-load case is not worked, and the rule that selects an SRAM is missing. A
+       ``calib`` gate is open about five cycles per event while the macro is read once, so its
+       chip select must follow the access, not the gate.
+     - medium
+     - The rule was already in the RTL and is now stated. Each macro's clock gate and MEN follow
+       its access (a request or configuration access in ``calib``, a hit, read or sweep in
+       ``bin_counter``), not the unit's gate. Over the whole ``test=partial`` run on the RTL of
+       ``846db3f`` the registered enables are high in 68% (merge), 35% (each ``calib``), 56%
+       (window), 91% (expiry), 94% (reference), 28% (binner), 48% (counter), 74% (``cfg_regs``)
+       and 11% (line and TDI) of the cycles, close to the reviewer's estimates.
+     - ``make power-ratio`` on run 25 (its select counts show no select without an access, in idle
+       or in partial load), run record *Power by clock gate, run 25*
+     - Open. Partial load is the listed miss of the power ratio, 48.6% on run 25 against 45%. The
+       gating change reads 45.5% at the clock-tree stage (estimate) and has not been routed.
+   * - C12
+     - The enable flops are clocked about 1 ns ahead of the leaf flops. A chain step from one of
+       them to a leaf flop would miss hold by about 1 ns at the fast corner in shift.
+     - low
+     - Already handled by hold repair. The enable flops are in the core clock's scan group, so no
+       lockup latch follows them, and shift hold at the fast corner is timed and repaired on every
+       step like any other path. Text added to Modes.
+     - Sign-off timing of run 25, shift mode, fast corner
+     - No fault. Worst shift hold +0.033 ns on run 25.
+   * - C13
+     - If the FIFO's read pointer is on the ungated clock and the pop ignores the merge's
+       registered enable, a pop at a closed merge edge loses the word. A retiming register behind
+       the line gate would make the trigger latency vary.
+     - low
+     - Already handled. The FIFO's core side, its synchronizers and the trigger's retiming
+       register are on the ungated core clock. A pop needs a head, and the head or
+       ``fifo_pending`` in the cycle before opens the merge's clock for the pop's edge. The one
+       cycle without such a term is the first after the FIFO's core side leaves a reset, which
+       masks both terms. At ``WINDOW_DEPTH`` 8 no entry is shown in that cycle, because the lane
+       side's first write after its own release reaches the core later. Text added. A term for
+       that cycle (``fifo_pending`` not masked by the reset) would remove the dependence on the
+       window's flush if the depth is raised.
+     - The gate assertion (a FIFO head with the merge's enable low fails the run) in all twelve
+       runs, ``rst_n`` and LANE_RESET in traffic in ``test=resets``, ``test=trigger`` (23 cycles at
+       every phase). A run of our own, not kept in the repository, of 800 LANE_RESETs with a full
+       window at COINC_TIME 32 and both lanes busy through the reset, at ten lane phases and skews
+     - No fault at ``WINDOW_DEPTH`` 8. In our run the first write after a lane reset reached the
+       core side three cycles after its release at the closest, and no assertion failed.
+   * - C14
+     - "Loads only behind an event" must not cover the valid bits of the merge's calibration wait
+       stages, or an event would stay valid.
+     - low
+     - Already handled. ``wait_valid`` loads at every merge edge (with its reset and the clear), and
+       only the data fields load behind an event. Text corrected.
+     - Every bench run with events, ``test=workload`` at 100 Mevents/s with no event lost
+     - No fault.
+   * - C15
+     - A lane reset alone is not defined in the reviewed sections: FIFO, merge and window.
+     - low
+     - Text only. The section Resets defines it. The FIFO is reset, the merge drains, the window
+       flushes every entry into the open buffer one a cycle, and the FIFO's core side is released
+       after that. The request is a waiting command for the gates, and the flush opens the
+       window's clock through ``expiry_ahead``, as the section Clock gating now says.
+     - ``test=resets`` (both runs): LANE_RESET in traffic, and a hit in the window at the reset
+     - No fault.
+   * - C16
+     - In func the lane capture clock passes its pad, ``u_lane_clk_mux`` and a tree, so hold needs
+       a data delay above the clock latency, and no minimum input delay is given. In shift the
+       DDR output mux has no select clock, so the flop at each ``out_data`` pin and ``out_clk`` are
+       undefined.
+     - low
+     - Text only. The lane inputs have a minimum input delay of 0 on both edges, and capture hold
+       is timed in func at the fast corner. The output lane has no clocked mux. Each pin is the
+       exclusive OR of a rising-edge and a falling-edge launch flop, on ``core_clk`` through
+       ``u_out_launch_mux`` in test mode. In shift each ``out_data`` pin carries its chain's end
+       through a ``test_mode`` mux, and ``out_clk`` follows the divider flop. Stated now in
+       Clocks and modes.
+     - Sign-off timing of run 25 in func and shift at the slow and fast corners, ``make
+       scan-shift`` (8 of 8 chains)
+     - No fault. Worst hold on run 25 +0.048 ns in func and +0.033 ns in shift.
+   * - C17
+     - Of the 159 ungated flops, 77 on the core clock and 41 on the lane clock add up to 118, so
+       41 are unexplained.
+     - low
+     - Text only. The figure came from an older placement. In run 25's final database 4,027 of
+       4,199 flops (95.9%) are gated. The other 172 are 91 on the ungated core clock, 63 on the
+       lane clock and the 18 launch flops behind ``u_out_launch_mux``, which the count takes as
+       ungated. The section Clock gating now lists them.
+     - ``make gated-share`` on run 25 (target 90%), split by a query of our own on the same
+       database
+     - Corrected.

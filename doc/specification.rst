@@ -331,8 +331,10 @@ Lane inputs
 
 A half word is valid from 4.0 ns after its launching edge until the next edge, and it is captured
 by that next edge. The clock of the capture flops arrives later than the edge at the pin by the
-insertion delay of the lane clock tree. The lane data path must therefore be delayed by at least
-that much to hold, and by no more than the setup budget allows.
+insertion delay of the lane clock, which passes its pad, ``u_lane_clk_mux`` and a small tree. The
+lane data path must therefore be delayed by at least that much to hold, and by no more than the
+setup budget allows. The constraints give the lane inputs an input delay of 4.0 ns at most and 0 at
+least on both edges, and the capture flops' hold is checked in func at the fast corner.
 
 =============================================================== ==========
 Lane capture budget                                             Value
@@ -354,7 +356,12 @@ Output clocks and launch phase
 The receiver captures the byte launched after each ``out_clk`` edge at the next edge, 17.39 ns
 later, and needs it 7.0 ns before that edge. We launch each byte half a core cycle (4.35 ns) after
 the forwarded edge, from the divided clock taken from the core clock's falling edge. A launch in the
-middle of the half period would leave almost nothing for the path differences.
+middle of the half period would leave almost nothing for the path differences. Each pin carries the
+exclusive OR of two launch flops, one loaded at the rising edge of the launch clock and one at its
+falling edge, so no data mux needs a clock at its select. In shift the launch clock is ``core_clk``
+through ``u_out_launch_mux``, ``out_clk`` follows the divider flop, which shifts like any other
+flop, and each ``out_data`` pin carries the end of its scan chain through a ``test_mode`` mux in
+front of the pad.
 
 =============================================================== ============= ==============
 Output budget                                                   Half cycle    Mid period
@@ -415,40 +422,87 @@ At least 90% of flops must sit behind clock gates (``sg13g2_slgcp_1`` behind the
 ``clock_gate``). ``cordoba_core`` has twelve coarse gates on the trunk near the clock root, one
 each for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
 ``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``, and two small ones for the merge's time
-reference and the window's expiry bits. Each gate of the event path opens one cycle ahead of its
-own unit's work, seen in the stage in front of it, so it needs no linger.
+reference and the window's expiry bits. The eight macros are behind none of them. Each macro takes
+``core_clk`` through the gate in its wrapper (one per port of a 2P macro), whose enable is the
+port's MEN, or the BIST collar's MEN while BIST_EN is high. A macro is therefore selected and
+clocked only in its access cycles, whatever the gate of its unit does.
 
-The merge runs while the FIFO holds an entry or one is on its way, and while its entry register,
-one of its three calibration wait stages or the held second event holds work. ``ev_valid`` is
-left out of the enable. It is set only behind a ready or held event, which has already opened the
-clock for the cycle in which ``ev_valid`` falls again, so one event now takes one merge cycle less.
-The time reference (the six stages that delay R) runs in the merge's cycles too, and also while
-the window holds entries, because the entries expire against it. Each of its stages loads only
-when its input differs from it. A stage then holds exactly the value that a plain shift would give
-it, so R is the same in every cycle, but its flops take a clock about once per lane cycle (2.3 core
-cycles) instead of in nearly every cycle. Each ``calib`` unit runs for an event word of its lane at
-the FIFO head and for the three cycles of the request.
+The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
+would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops at the leaves
+of the tree. We therefore register each coarse enable one cycle early in a flop beside its gate
+(``clock_need`` into ``clock_enable``), which leaves that path almost the whole period. A term that
+is true in cycle c is registered at the end of c and lets the gate pass the edge that ends cycle
+c + 1. A register whose input differs from its output in cycle c + 1 must therefore have a term in
+cycle c, and every term below looks one cycle ahead in this way. The gates of the event path take
+their terms from the stage in front of their unit, so they need no linger. ``cordoba_core`` asserts
+in every cycle that each input a gated unit must take finds its registered enable high.
 
-The window's clock runs only in the cycles that change its contents: an event on its way to the
-input or held in its input register, an entry leaving, and a clear. Whether an entry leaves in the
-next cycle is known from the expiry test, which is made a cycle ahead against R. The window
-therefore opens its clock when a held entry (or the held event) already passes that test. The
-expiry bits, one per entry, follow R in every cycle in which the window holds entries or an event
-is on its way, so they are fresh when the main clock opens. An entry lives about nine cycles at
-COINC_TIME 32, so at 25% load the window is rarely empty, but between events only the expiry bits
-are clocked.
+For example, the window decides in cycle h - 1 that an entry leaves (``hit_pending``), and
+``hit_valid`` is high in cycle h. ``hit_pending`` opens the binner's edge at the end of cycle h,
+which takes the hit, and ``hit_valid`` opens the next one, at which ``bin_valid`` falls.
 
-The binner runs for a leaving hit and the cycle after it. The ``bin_counter`` gate opens for a hit
-or bin on its way, for the access and update stages of the four macro pipelines, and for the line
-side. A hit therefore keeps it open for four cycles (bin, access, update, last), and the last
-stage and the saturation pulse fall at the edge that the update stage has already opened. Behind
-the gate, the address, half select, read word and result words of each pipeline stage load only
-while that stage takes a valid access, so synthesis gates each stage of each macro on its own, and
-a hit clocks only the registers of its own macro. The read flags load in every counter cycle,
+The merge runs while the FIFO shows an entry or one is on its way (``fifo_pending``, the write
+pointer seen by the synchronizers a cycle before the FIFO shows the entry), and while its entry
+register, one of its three calibration wait stages or the held second event holds work. ``ev_valid``
+is left out of this enable. It is set only behind a ready or held event, which has already opened
+the clock for the cycle in which ``ev_valid`` falls again. The read side of the FIFO with its
+pointer and time synchronizers stays on the ungated core clock, and so does the trigger's retiming
+register. A pop needs a head in the FIFO, and the head or ``fifo_pending`` in the cycle before has
+opened the merge's clock for the pop's edge, so no word is popped at an edge that the entry
+register does not see. The one cycle without such a term is the first one after the core side of
+the FIFO leaves a reset, since the reset masks both. At ``WINDOW_DEPTH`` 8 the FIFO shows no entry
+in that cycle, because the first word that the lane side writes after its own release reaches the
+core side some cycles later (section Resets gives the order of the releases).
+
+Each ``calib`` unit runs while an event word of its lane is at the FIFO head, which includes the
+pop cycle, and for the three cycles of the request that follows the pop. The macro is read at the
+edge that ends the request cycle, through its own gate, and the unit's registers load at the same
+edge.
+
+The time reference (the six stages that delay R) has its own gate. It runs in the merge's cycles,
+including those in which only ``ev_valid`` is set, while the window holds an entry or an event,
+because the entries expire against it, and for commands. Its stages reset asynchronously to zero
+with ``core_rst_n``, and the first one samples the FIFO head or ``lane_time_sync``, the registered
+copy of the synchronized lane time, so it sees no value from the lane domain. Each stage loads only
+when its input differs from it. A stage then holds the value that a plain shift would give it, so R
+is the same in every cycle as with the plain shift, while its flops take a clock about once per
+lane cycle (2.3 core cycles) instead of in nearly every cycle. While the reference is stopped, R
+falls behind the lane time, which only delays expiry. No entry ever sees that lag. The gate passes
+the edge that ends the pop cycle p and every edge after it while the merge and then the window hold
+the entry's events. When the first of them is tested against R in cycle p + 6, the stages have
+therefore taken six edges in a row, and R holds the sample of cycle p, as with an ungated
+reference.
+
+The window's clock runs only in the cycles that change its contents. ``ev_pending`` (an event
+leaves the merge at the end of this cycle) opens the edge at which the input register takes the
+event, and ``ev_valid`` opens the next edge, at which the event is written into an entry. Expiry is
+tested against R in every cycle, and the result goes into each entry's expiry bit on the window's
+own expiry clock, which runs while the window holds an entry or an event is on its way. The same
+test in cycle c gives ``expiry_ahead``, which opens the main clock at the end of cycle c + 1. An
+entry therefore leaves at the edge that ends the cycle after R has passed it (one entry a cycle,
+the oldest first), whatever else the window does, since ``expiry_ahead`` is computed from R and the
+entries and not from the expiry bits. An entry lives about nine cycles at COINC_TIME 32, so at
+25% load the window is rarely empty, but between events only the expiry bits are clocked. During a
+lane reset the flush marks every entry as expired in the same test, so it opens the clock in the
+same way.
+
+The binner runs for ``hit_pending`` and ``hit_valid`` as in the example above. The ``bin_counter``
+gate opens for a hit or bin on its way, for the access and update stages of the four macro
+pipelines, and for the line side, which is ``line_need``, the very term of the ``line_proc`` and
+``tdi_accum`` gates. The swap and the first closed-buffer read therefore find the counter's clock
+running. A hit keeps the gate open for four cycles (bin, access, update, last), and the last stage
+and the saturation pulse fall at the edge that the update stage has already opened. Behind the
+gate, the address, half select, read word and result words of each pipeline stage load only while
+that stage takes a valid access, so synthesis gates each stage of each macro on its own, and a
+hit clocks only the registers of its own macro. The read flags load in every counter cycle,
 because ``closed_counts`` selects its buffer by the flag of macro 0.
 
 A configuration word or a command waiting in ``cfg_regs`` opens all eight event-path gates, which
-covers the datapath clear and the calibration accesses.
+covers the datapath clear and the calibration accesses. The commands that wait are a calibration
+access until its acknowledge, a read until its value is at the head of the readback queue, a lane
+reset request for its 8 cycles, BIST_START for one cycle and a DATAPATH_CLEAR held until the line
+packet ends. A readback waiting for its slot on the output lane shows on ``readback_valid`` and
+opens only the ``cfg_regs`` gate.
 
 The gates of ``line_proc`` and ``tdi_accum`` open for a trigger on its way (the synchronizer output
 differs from the retiming register, one cycle before the edge detect sees the edge, which is the
@@ -456,19 +510,26 @@ cycle that the registered enable needs), a pass, a drain, a sweep or BIST, and s
 after the last work. The ``cfg_regs`` gate opens one cycle ahead of every status pulse it counts
 (a pop, a FIFO drop, a leaving hit, the counter's update stage) and for configuration words,
 commands, readback and the test. The ``mbist`` gate follows configuration words, commands and the
-test. Synthesis adds gates of its own for register banks with enables, among them the
+test. BIST needs no other gate, since the collars run on the ``mbist`` gate and the macros on
+their own. Synthesis adds gates of its own for register banks with enables, among them the
 coincidence-window entries, which are written only when they shift, take an event or merge one,
-the merge's calibration wait stages, which load only behind an event, the stages of the time
-reference, and the stage registers of the four counter pipelines.
-``out_tx`` stays on the ungated core clock, because ``out_clk`` must run without a break.
+the data fields of the merge's calibration wait stages, which load only behind an event (their
+valid bits load at every merge edge), the stages of the time reference, and the stage registers
+of the four counter pipelines. ``out_tx`` stays on the ungated core clock, because ``out_clk``
+must run without a break.
 
-The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
-would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops at the leaves
-of the tree. We therefore register each coarse enable one cycle early in a flop beside its gate,
-which leaves that path almost the whole period. In test mode all gates are forced open.
+In test mode all gates are forced open. ``test_mode`` drives the SCE pin of every
+``sg13g2_slgcp_1``, behind the enable flop, and the scan replacement joins the SCE pins of the
+gates from synthesis, which synthesis ties low, to ``test_mode`` as well. The enable flops are in
+the scan chains and carry scan data during shift, which the forced gates ignore.
 
-In the placed netlist of the placement run, 4,234 of 4,393 flops (96.4%) are behind a gate. Of the
-other 159, 77 are on the ungated core clock and 41 on the lane clock.
+In the final database of run 25, 4,027 of 4,199 flops (95.9%) are behind a gate. The other 172
+are 91 on the ungated core clock, 63 on the lane clock and the 18 launch flops of the output lane
+behind ``u_out_launch_mux``. The 91 are 44 synchronizer stages, the 11 enable flops of the coarse
+gates (the line and TDI gates share one), the four chip ID flops, the trigger's retiming register,
+the two calibration request flags, 22 flops of the FIFO's core side (the lane time, write pointer
+and drop toggles as the core sees them, the drop pulses and the flush flag) and 7 flops of
+``out_tx``.
 
 Modes
 ~~~~~
@@ -482,13 +543,16 @@ bist     0         0       on         As in func, BIST at 115 MHz
 ======== ========= ======= ========== ===========================================================
 
 In test mode the clock muxes put the lane domain (``u_lane_clk_mux``) and the output launch flops
-(``u_out_launch_mux``) on ``core_clk``. All flops then shift at 40 ns, the asynchronous resets
-come straight from ``rst_n``, and the clock gates are open. Eight scan chains run in from
-``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_data[7:0]``. Each chain starts on a
-falling-edge flop of the lane receivers, so that a scan input may change at the rising edge (the
-tester holds it for 0 ns) and is sampled half a period later. The chains are balanced to within
-5%, have lockup latches where they change clock edge or domain, and none ends on the first stage
-of a synchronizer. scan_en is left free in shift mode so that shift and capture are both timed.
+(``u_out_launch_mux``) on ``core_clk``. All flops then shift at 40 ns, the asynchronous resets come
+straight from ``rst_n``, and the clock gates are forced open through their SCE pins. Eight scan
+chains run in from ``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_data[7:0]``. Each
+chain starts on a falling-edge flop of the lane receivers, so that a scan input may change at the
+rising edge (the tester holds it for 0 ns) and is sampled half a period later. The chains are
+balanced to within 5%, have lockup latches where they change clock edge or domain, and none ends on
+the first stage of a synchronizer. The enable flops of the coarse gates take their clock near the
+root, about 1 ns ahead of the leaves, so a chain step from one of them to a leaf flop is a shift
+hold path like any other, checked at the fast corner and repaired with delay cells. scan_en is left
+free in shift mode so that shift and capture are both timed.
 
 Resets
 ------
