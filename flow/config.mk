@@ -94,12 +94,14 @@ endif
 # Clock tree
 # Coarse gates whose registers spread over the die are cloned by region first.
 # The fanout limit of 8 in the cell library binds the tree too, so leaf clusters hold at most 8
-# sinks and the root is buffered every 100 um. Timing is repaired in our own hook, once the
-# constraints have been read again with the tree in place.
+# sinks, within 80 um. The builder's buffers are sized in our own hook (pre_cts.tcl), with a stage
+# every 300 um: at 100 um it chained sg13g2_buf_16 cells along every wire (trial ct3 in
+# runs/clock_distribution.rst). Timing is repaired in our own hook, once the constraints have been
+# read again with the tree in place.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05

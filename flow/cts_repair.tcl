@@ -8,8 +8,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The ungated registers' own tree is brought to the gated ones' mean before timing is repaired
-source $::env(FLOW_DIR)/clock_balance.tcl
-estimate_parasitics -placement
+# The designed distribution balances them by construction instead
+if {![info exists ::env(CLOCK_DISTRIBUTION)] || !$::env(CLOCK_DISTRIBUTION)} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  estimate_parasitics -placement
+}
 
 # Electrical repair with margins ahead of timing repair: scan_lockup_3 drove 276 fF over a
 # 1.4 mm stitch at 1.69 ns of slew (under the latch's limits, so no repair took it), which made

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/f
   PROJECT_ROOT=$(FLOW_ROOT) SDC_FILE=$(FLOW_SDC) CORDOBA_FLOW_SDC=$(FLOW_TREE_SDC) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff clock-trunk-trial \
+.PHONY: synth floorplan place global-route check-floorplan layout-image flow-clean stale-stages handoff clock-trunk-trial clock-distribution-trial \
   cts route eco finish sealring metal-fill density routed-image clock-image
 
 # Stages whose inputs' content changed are removed, the others kept (flow/stage_inputs.sh)
@@ -189,6 +189,13 @@ handoff: $(HANDOFF_GDS)
 	    $(FLOW_ROOT)/constraints/cordoba_$$mode.sdc > $(HANDOFF_DIR)/cordoba_chip_$$mode.sdc; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# The designed core clock distribution (flow/clock_distribution.tcl) as a trial variant, with the
+# settings of trial ct12 in runs/clock_distribution.rst; the flow's own tree is unchanged
+CLOCK_DISTRIBUTION_ARGS = CLOCK_DISTRIBUTION=1 CLOCK_STAGE_LENGTH=500 CLOCK_CLUSTER_SIZE=16 CLOCK_TAP_SIZE=8 \
+  CLOCK_LEAF_CELL=sg13g2_buf_8 CTS_CLUSTER_SIZE=12 CTS_CLUSTER_DIAMETER=80
+clock-distribution-trial:
+	$(MAKE) --no-print-directory cts FLOW_ARGS="$(CLOCK_DISTRIBUTION_ARGS)"
 
 # Clock trunk trial on the placed stage of a variant, and the same report on its own tree
 # (CLOCK_TRUNK_TRIAL = stock or trunk; CLOCK_TRUNK_STAGE sets the trunk's stage length in um)
