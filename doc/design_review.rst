@@ -478,7 +478,8 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        lockup latch follows them, and shift hold at the fast corner is timed and repaired on every
        step like any other path. Text added to Modes.
      - Sign-off timing of run 25, shift mode, fast corner
-     - No fault. Worst shift hold +0.033 ns on run 25.
+     - No fault. Worst shift hold +0.048 ns on run 25 (removal +0.033 ns at the reset
+       synchronizer).
    * - C13
      - If the FIFO's read pointer is on the ungated clock and the pop ignores the merge's
        registered enable, a pop at a closed merge edge loses the word. A retiming register behind
@@ -529,7 +530,7 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        Clocks and modes.
      - Sign-off timing of run 25 in func and shift at the slow and fast corners, ``make
        scan-shift`` (8 of 8 chains)
-     - No fault. Worst hold on run 25 +0.048 ns in func and +0.033 ns in shift.
+     - No fault. Worst hold on run 25 +0.048 ns in func and in shift.
    * - C17
      - Of the 159 ungated flops, 77 on the core clock and 41 on the lane clock add up to 118, so
        41 are unexplained.

@@ -393,8 +393,8 @@ last-resort hold step): the ECO judges hold on global-route parasitics before it
 again in full, and run 24's sign-off found one lane input 0.023 ns short at the fast corner,
 which the ECO's report after its route had shown at -0.02 ns. Run 24b ran this round once more
 on run 24's ECO database: 11 cells, and sign-off's hold was +0.051 ns at the fast corner. In
-run 25, a clean checkout, the round put 8 cells, and sign-off's hold was +0.048 ns (func) and
-+0.033 ns (shift) at the fast corner.
+run 25, a clean checkout, the round put 8 cells, and sign-off's hold was +0.048 ns in every mode
+at the fast corner (its removal check +0.033 ns in shift).
 ``5_eco_final.rpt`` gives its slacks before and after. In run 21 the
 round resized one cell and its log counted no nets rerouted: the count looks for nets that
 still have wires after the resizer's callbacks, which had already marked the resized cell's

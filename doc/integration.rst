@@ -27,17 +27,22 @@ East    ``chip_id[3:0]``, ``test_mode``, ``scan_en``               VDD, VSS
 
 The core supply (VDD, VSS) is 1.2 V and the I/O supply (IOVDD, IOVSS) 3.3 V. All signal pads are
 3.3 V I/O cells. The inputs have no pull resistors, and the straps and any input that is not driven
-in use have to be tied on the board. The outputs are 16 mA drivers, timed into a load of 10 pF
-on every output pin. Their Liberty limit is 2.1 pF, below that load, and sign-off holds them to the
-range of their delay tables (up to 15 pF) instead. The inputs are timed from a ``sg13g2_buf_4``
-driver.
+in use have to be tied on the board. The outputs are 16 mA drivers (``sg13g2_IOPadOut16mA``),
+timed into a load of 10 pF on every output pin (``set_load 10.0`` on all outputs in the
+constraints of each mode). The kit's Liberty gives the pad pin a ``max_capacitance`` of 2.1 pF, well
+below that load, while its delay and slew tables reach 15 pF. The timing at 10 pF therefore comes
+from the tables themselves, without extrapolation. Sign-off's electrical check treats the ten pad
+pins that face the board apart: it holds their load to the range of their delay tables (10 pF
+against at most 15 pF, passing in every mode and corner of run 26) and does not judge their slew,
+and its capacitance reports list the 2.1 pF violations of the Liberty limit at those pins, which it
+does not count. The inputs are timed from a ``sg13g2_buf_4`` driver.
 
-Sign-off of run 21 gives 29.26 mW for the whole chip at full load at the typical corner (clock
-11.93 mW, flops 8.10 mW, pads 4.50 mW, combinational logic 3.40 mW, macros 1.33 mW); run 15 gave
-30.99 mW before the per-unit event gates. Fed from the six VDD and six VSS pads, the static drop at
-that power is 0.66% (sign-off's worst rail, run 21), and ``make ir-maps`` on run 21 gives 0.83% on
-VDD and 0.75% on VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a
-run of its own), against 2% per rail.
+Sign-off of run 26 (release 1.1) gives 30.08 mW for the whole chip at full load at the typical
+corner (clock 12.75 mW, flops 8.11 mW, pads 4.50 mW, combinational logic 3.40 mW, macros 1.33 mW).
+Fed from the six VDD and six VSS pads, the static drop at that power is 0.68% on VDD and 0.60% on
+VSS (sign-off's analysis, run 26), and ``make ir-maps`` on run 26 gives 0.84% on VDD and 0.74% on
+VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a run of its own),
+against 2% per rail.
 
 Straps and test pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +152,10 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff``. Every view comes from the release
 database, which is the final database of the ECO variant (``6_final.odb`` with its
-``6_final.sdc``). For run 15 that is the variant ``r15_eco``.
+``6_final.sdc``). The views of release 1.1, the three workloads' power reports with their activity
+and select counts (``build/handoff/power``) and the IR and current-density maps
+(``build/handoff/maps``) were built by run 26, one ``make signoff`` from a clean checkout of
+``b2716b4`` (``runs/release_1_1.rst``).
 
 =============================== =================================================================
 File                            Contents
@@ -171,51 +179,48 @@ is then the same file for all three corners.
 Timing at the pins
 ------------------
 
-The figures below are from the full sign-off run of run 21 (one ``make signoff`` from a clean
-checkout, RTL of commit ``d4edd36``). They are worst slacks over the pins, with the output pins
-loaded by 10 pF.
+The figures below are from sign-off's full run of run 26 (release 1.1). They are worst slacks over
+the pins, with the output pins loaded by 10 pF.
 
 ====== ======================= ============= ============= ============= ===============================
 Mode   Check                   Slow          Typical       Fast          Worst pin or path
 ====== ======================= ============= ============= ============= ===============================
-func   output setup            +1.008 ns     +2.335 ns     +3.179 ns     ``out_data[7]``
-func   output hold             +4.388 ns     +4.259 ns     +4.241 ns     ``out_frame``
-func   lane port skew          0.540 ns      0.347 ns      0.234 ns      limit 0.6 ns
-func   output port skew        0.200 ns      0.138 ns      0.097 ns      limit 1.043 ns
-func   internal setup          met           met           met
-func   internal hold           +0.180 ns     +0.095 ns     +0.032 ns
-shift  output setup            -0.109 ns     +3.216 ns     +4.953 ns     ``out_frame``
-shift  output hold             +6.495 ns     +3.778 ns     +2.485 ns     ``out_clk``
-shift  hold from inputs        -0.943 ns     -0.696 ns     -0.538 ns     ``chip_id`` to the
-                                                                         configuration counters
-shift  core clock port skew    1.496 ns      0.954 ns      0.641 ns      limit 1.2 ns
-bist   output setup and hold   as ``func``   as ``func``   as ``func``
+func   output setup            +0.770 ns     +2.215 ns     +3.159 ns     ``out_data[5]``
+func   output hold             +3.516 ns     +3.692 ns     +3.842 ns     ``out_frame``
+func   lane port skew          0.515 ns      0.331 ns      0.222 ns      limit 0.6 ns
+func   output port skew        0.169 ns      0.120 ns      0.087 ns      limit 1.043 ns
+func   internal setup          met           met           met           0 ns at a lockup latch's
+                                                                         borrowing
+func   internal hold           +0.183 ns     +0.102 ns     +0.048 ns
+shift  output setup            +0.119 ns     +3.379 ns     +5.071 ns     ``out_frame``
+shift  output hold             +6.731 ns     +3.965 ns     +2.641 ns     ``out_frame``
+shift  internal hold           +0.183 ns     +0.102 ns     +0.048 ns     the inputs and chain heads
+                                                                         included
+shift  removal                 +0.510 ns     +0.194 ns     +0.033 ns     ``rst_n`` to the core reset
+                                                                         synchronizer
+shift  core clock port skew    0.997 ns      0.633 ns      0.430 ns      limit 1.2 ns
+bist   all of the above        as ``func``   as ``func``   as ``func``
 ====== ======================= ============= ============= ============= ===============================
 
-In ``shift`` the remaining hold misses lie at the configuration counters behind ``chip_id``; the
-chain heads, now falling-edge lane flops, and the lane inputs meet hold. The scan inputs may change
-at the rising edge of ``core_clk`` at the pin and are sampled on its falling edge.
+In ``shift`` the scan inputs may change at the rising edge of ``core_clk`` at the pin and are
+sampled on its falling edge, so the tester needs no hold beyond its 0 ns budget.
 
 What is not signed off
 ----------------------
 
-The layout of run 25 (``runs/eco_closure.rst``) is signed off: one ``make signoff`` from a clean
-checkout of ``ef58de6`` ended SIGNOFF PASS with 30 checks passing. The pin timing above is still
-run 21's; in run 25 hold is met in every mode at every corner (+0.048 ns at the fast corner in
-func and BIST, +0.033 ns in shift), shift-mode hold at ``line_trig`` and the synchronizers is met,
-so the tester needs no hold beyond its 0 ns budget at the pins, the shift port skew is 0.997 ns,
-clock-pin slew 140 ps at typical, and no pin is over an electrical limit.
+Release 1.1 is the layout of runs 25 and 26 (the same GDS): one ``make signoff`` from a clean
+checkout of ``b2716b4`` ended SIGNOFF PASS with 30 checks passing (``doc/release.rst``). What stays
+open for integration:
 
-What stays open for integration:
-
-* partial-load standard-cell power above 45% of full load (the project's own check)
+* partial-load standard-cell power above 45% of full load (48.6%, the project's own check)
 * the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
   corner); sign-off's clock checks pass
 * the kit's extra DRC rules, which sign-off's configuration leaves out; two of their six parts
-  (front-end rules and latch-up) had not finished on run 24b's GDS after 4 h 50 min, the other
+  (front-end rules and latch-up) had not finished on the 1.1 GDS after 3 h 20 min, the other
   four found 0 markers
+* what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
+  in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare
+  points of the RTL comparison that rest on random cycles
 
-The IR and current-density maps of run 21 (``make ir-maps``) give 0.83% VDD and 0.75% VSS at 1.25
-times full load, and 29.9% of the DC limit (Metal5, VSS). The power reports of the three
-workloads are in ``build/handoff/power`` after ``make signoff``.
-
+The IR and current-density maps of run 26 (``make ir-maps``) give 0.84% VDD and 0.74% VSS at 1.25
+times full load, and 31.0% of the DC limit (Metal5, VSS).

@@ -1,14 +1,104 @@
-Release 1.0
-===========
+Releases
+========
+
+Release 1.1
+-----------
 
 Status
-------
+~~~~~~
+
+Release 1.1 is **signed off**: its release run, one ``make signoff`` from a clean checkout with an
+empty ``build/`` (run 26), ended SIGNOFF PASS with 30 checks, and ``signoff run --release`` on the
+same build ended SIGNOFF PASS with 30 checks as well. The project's own power check misses partial load (48.6% of
+full load against 45%), which is the one row of ``signoff/pending``, and the project's clock skew
+and insertion targets are missed; both are listed below.
+
+What 1.1 contains
+~~~~~~~~~~~~~~~~~
+
+- Commit ``b2716b4``: the RTL of commit ``c4cc5aa``, the flow of ``ef58de6`` (the same layout as
+  run 25), the testbench and its cases, now locked beside the limits and unchanged, the mutant
+  proofs, the constraints of the three modes, the project's own checks and the sign-off
+  configuration.
+- The hand-off views of run 26 in ``build/handoff/``: the filled GDS with seal ring, the abstract
+  LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF per corner, the SDC
+  of each mode, the three workloads' power reports with activity and SRAM select counts
+  (``power/``), and the IR and current-density maps (``maps/``). ``doc/integration.rst`` describes
+  them.
+
+What was run
+~~~~~~~~~~~~
+
+========================================= ====================================================
+Run                                       Result
+========================================= ====================================================
+``make signoff NUM_CORES=7 CORES=7`` from SIGNOFF PASS, 30 checks pass (frozen, rebuilt, levels,
+a clean checkout of ``b2716b4``, empty     faults not applicable); record 20 of 20 within 2%
+``build/`` (run 26, 179 minutes)          of runs/signoff.csv; the GDS is the same layout
+                                          as run 25's (``runs/release_1_1.rst``)
+``signoff run --release`` on that build   SIGNOFF PASS, 30 checks pass, the same items;
+(26 minutes)                              it notes the extra DRC rules as not run
+Own checks on that build                  reset four-state check, scan shift (8 chains), gated
+                                          share 95.9%, utilization 58.2%, current density
+                                          31.0% and IR maps (0.84% and 0.74% at 1.25 x) pass;
+                                          the power check fails (partial load 48.6%, idle
+                                          14.2% of 24.69 mW)
+``signoff run --only drc`` with the kit's  extra parts 1, 2, 3 and 5: 0 markers; parts 0 and 4
+extra rules, on run 25's GDS (the same    unfinished after 3 h 20 min
+layout)
+Clean-checkout CI of the commits after    see the README (CI of each commit)
+1.1
+========================================= ====================================================
+
+Not run: the kit's extra DRC rules to the end (parts 0 and 4), and any check on silicon.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own notes on run 26 name what its checks did not cover:
+
+- The RTL comparison is not a full proof: 4 of 14,888 compare points rest on 20,000 random cycles
+  (``u_cfg_regs.queue_address[0..3][10]``), and it compares with ``scan_en`` and ``test_mode`` at 0.
+- Power comes from an activity run without cell delays, so glitch power is left out.
+- The IR analysis leaves out the pads' own current, and treats the supplies as ideal at the pads;
+  IOVDD and IOVSS are not analysed.
+- LVS and DRC treat the SRAM macros, the bond pads, the I/O cells, corners and fillers as black
+  boxes, not checked inside. The DRC does not count 817 pad-frame markers inside them, where a bond
+  pad meets its I/O cell.
+- The ten output pads' load (10 pF on the board) is held to their delay tables' range and their
+  slew is not judged; the inputs of the output pads and the bond pads have no antenna gate area in
+  the LEF and are not checked for antennas.
+
+Open items
+~~~~~~~~~~
+
+- Partial-load power: 48.6% of full load against 45% (run 26; runs 25 and 24b the same). Three
+  changes were tried before 1.1 (``runs/power_workloads.rst``). The clock network is 12.75 of
+  30.08 mW at full load.
+- Clock skew and insertion targets (0.5 ns, 2.5 ns at the slow corner): core_clk reaches its
+  register and macro pins between 1.93 and 4.14 ns (2.21 ns of skew). Sign-off's own clock checks
+  (slew, port skew) pass.
+- The kit's extra DRC rules: sign-off leaves them out (``extra_rules = false``). Parts 1, 2, 3 and
+  5 found 0 markers; parts 0 (front-end rules from NW.a) and 4 (latch-up, LU.c and LU.c1) did not
+  finish.
+- Five mutant survivors (22, 25, 28, 106, 108), within the bars (27 of 30, 18 of 20). Mutants 25
+  and 106 are proved to change no output of their unit (``make mutant-proofs``), 22, 28 and 108
+  rest on written arguments (``runs/mutant_survivors.rst``).
+- Review row S2: with COINC_TIME at its limit and unmerged hits in every lane cycle, the window
+  must force out an entry that a later neighbor would have merged with. WINDOW_FULL counts each such
+  eviction; the fix (four entries beyond the depth, or a lower COINC_TIME limit) is not made.
+
+Release 1.0
+-----------
+
+Status
+~~~~~~
 
 Release 1.0 is **not signed off**. Its release run (``signoff run --release``) ends SIGNOFF FAIL,
 as it must while items stay open: every open item fails under the release bars.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 - Commit ``6e0aca0``: the specification and interface (``doc/``), the reference model, the RTL of
   commit ``7026d64`` (frozen, with the changes listed in the specification's section RTL freeze),
@@ -22,7 +112,7 @@ What 1.0 contains
   and current-density maps (``maps/``). ``doc/integration.rst`` describes them.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ========================================= ====================================================
 Run                                       Result
@@ -52,7 +142,7 @@ clean-checkout ``make signoff`` of the commits after ``6e0aca0`` (run 19's ECO w
 18's routed stage in a build folder), and the hand-off views of run 19's database.
 
 Open items
-----------
+~~~~~~~~~~
 
 These were the rows of ``signoff/pending`` at 1.0, with their figures from run 19 unless they say
 otherwise. Run 21, a clean-checkout ``make signoff`` after 1.0 (``runs/shift_closure.rst``), closed

@@ -247,7 +247,9 @@ hold func/bist typical     +0.102       ``counts_stage[0][277]`` to ``counts_sta
 hold func/bist fast        +0.048       ``u_out_tx.word[3]`` to ``corrected_counts[16]`` SCD
 hold shift slow / typical  +0.183 /     as func
                            +0.102
-hold shift fast            +0.033       (the worst hold figure, ``hold_slack_ns``)
+hold shift fast            +0.048       as func; the +0.033 ns of ``hold_slack_ns`` is the
+                                        removal check from ``rst_n`` to the core reset
+                                        synchronizer (corrected in run 26's record)
 output setup func slow     +0.770       ``launch_high[5]`` to ``out_data[5]``
 output setup shift slow    +0.119       ``launch_low[8]`` to ``out_frame``
 ========================== ============ ==========================================================

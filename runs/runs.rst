@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -92,9 +92,13 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
 25  clean-checkout make          0 (all three 0         all      0      router 0 8     3,270 x 900 um
     signoff of ef58de6, nothing  modes met)             modes           kit's
     copied in; SIGNOFF PASS                             met,            main and
-                                                        +0.033          density
+                                                        +0.048          density
                                                         fast            decks 0
-                                                        (shift)
+26  release run of 1.1: clean-   0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    checkout make signoff of     modes met)             modes           kit's
+    b2716b4, the same GDS as                            met,            main and
+    run 25; SIGNOFF PASS                                +0.048          density
+                                                        fast            decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -152,3 +156,9 @@ Run 25 is one ``make signoff`` from a clean checkout of ``ef58de6`` with an empt
 nothing copied in while it ran (``eco_closure.rst``), 181 minutes at 7 threads. It ended
 **SIGNOFF PASS** with 30 checks passing, record within 2% of run 24b's figures; of the project's
 own checks only the power ratio fails (partial load 48.6% against 45%).
+
+Run 26 is the release run of 1.1, one ``make signoff`` from a clean checkout of ``b2716b4``
+(``release_1_1.rst``), 179 minutes at 7 threads, followed by ``signoff run --release`` on the same
+build. Its GDS is the same layout as run 25's, and every sign-off figure is the same. Run 25's
+shift hold was recorded as +0.033 ns; that figure is the removal check at the reset synchronizer,
+and the hold in shift is +0.048 ns as in func.
