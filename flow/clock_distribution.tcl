@@ -3,9 +3,10 @@
 # behind every gate and stand-in, and the tree builder's top tree from the pads to the taps
 
 # Every core_clk register then passes the same stages: the top tree, a coarse gate (or stand-in),
-# its tap buffer, a fine gate (or stand-in) and its leaf buffer. In run 25 a register saw between
-# none and three gate levels, each with a sub-tree of its own, which gave 2.2 ns of skew, and the
-# builder made every clock buffer an sg13g2_buf_16, 100 um apart (runs/clock_distribution.rst).
+# its tap root and tap buffer, a fine gate (or stand-in) and its leaf buffer. In run 25 a register
+# saw between none and three gate levels, each with a sub-tree of its own, which gave 2.2 ns of
+# skew, and the builder made every clock buffer an sg13g2_buf_16, 100 um apart
+# (runs/clock_distribution.rst).
 set ::block [ord::get_db_block]
 set ::units [$::block getDbUnitsPerMicron]
 set ::gate_cell $::env(CLOCK_GATE_CELL)
@@ -200,15 +201,21 @@ utl::info FLW 960 "Leaf level: $fine_gates fine gates and clones, [expr {[llengt
 # stops its whole cluster, no gate drives a tree across the die, and every clone drives the same
 # small tree. The leaf drivers on the pad net that have no coarse gate are clustered the same way
 # behind stand-ins. The pad net's leaf drivers lie all over the die, and a tap net of 900 um took
-# 0.5 ns more than the others, so taps are bounded in span too.
-set tap_span 300
+# 0.5 ns more than the others, so taps are bounded in span too. Clusters of 16 leaf drivers within
+# 450 um instead of 8 within 300 um take the top tree, which runs in every cycle, from 206 sinks
+# and 43 buffers to 119 and 27 (500 um stages).
+# The pad net's own taps run in every cycle too and may span 900 um. At 450 um the ungated
+# registers behind them held the earliest pin (2.71 ns against a mean of 2.94), so the longer tap
+# nets cost no skew.
+set tap_span 450
+set pad_tap_span 900
 set tap_drivers {}
 if {!$::one_level} {
   foreach gate $coarse_gates {
     lappend tap_drivers {*}[clone_by_cluster $gate $tap_size $tap_span]
   }
   set coarse_count [llength $tap_drivers]
-  lappend tap_drivers {*}[stand_in_clusters $root_net clock_tap drivers $tap_size $tap_span]
+  lappend tap_drivers {*}[stand_in_clusters $root_net clock_tap drivers $tap_size $pad_tap_span]
   foreach net $mux_nets {
     lappend tap_drivers {*}[stand_in_clusters $net "[$net getName]_tap" drivers $tap_size $tap_span]
   }
@@ -219,18 +226,29 @@ if {!$::one_level} {
 # Every leaf and tap driver drives buffers only, so that every register sees the same stages below
 # the top tree whatever the size of its cluster. A leaf buffer takes at most 8 registers, the
 # library's fanout limit. Tap buffers are sg13g2_buf_8, since those behind stand-ins run in every
-# cycle, and an sg13g2_buf_16 there cost idle power for no gain in delay.
+# cycle, and an sg13g2_buf_16 there cost idle power for no gain in delay. The leaf buffers of the
+# ungated registers run in every cycle too, and sg13g2_buf_4 there saves idle power without
+# moving the earliest pins.
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+set ungated_master [[ord::get_db] findMaster sg13g2_buf_4]
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set leaf_buffers 0
 foreach driver $leaf_drivers {
   set net [[$driver findITerm [expr {[is_gate $driver] ? "GCLK" : "X"}]] getNet]
-  incr leaf_buffers [llength [buffer_clusters $net [clock_sinks $net] "[$driver getName]_buffer" $leaf_master 8 $leaf_span]]
+  set master [expr {[string match clock_ungated_* [$driver getName]] ? $ungated_master : $leaf_master}]
+  incr leaf_buffers [llength [buffer_clusters $net [clock_sinks $net] "[$driver getName]_buffer" $master 8 $leaf_span]]
 }
+
+# A tap cluster of 16 needs one or two tap buffers up to 450 um apart. Driven straight from the
+# gate clones, the latest pins came 0.3 ns later than with clusters of 8 (skew 0.74 ns). Each tap
+# driver therefore drives a single tap root, which drives the tap buffers, so that every clone and
+# stand-in sees the same load.
 set tap_buffers 0
 foreach driver $tap_drivers {
   set net [[$driver findITerm [expr {[is_gate $driver] ? "GCLK" : "X"}]] getNet]
-  incr tap_buffers [llength [buffer_clusters $net [clock_sinks $net] "[$driver getName]_buffer" $tap_master 8 $tap_span]]
+  set span [expr {[string match clock_tap_* [$driver getName]] ? $pad_tap_span : $tap_span}]
+  incr tap_buffers [llength [buffer_clusters $net [clock_sinks $net] "[$driver getName]_buffer" $tap_master 8 $span]]
+  incr tap_buffers [llength [buffer_clusters $net [clock_sinks $net] "[$driver getName]_root" $tap_master Inf]]
 }
 
 # Mux outputs
@@ -245,10 +263,13 @@ foreach net $mux_nets {
 }
 utl::info FLW 962 "Buffers: $leaf_buffers behind leaf drivers, $tap_buffers behind tap drivers."
 
-# Tree builder: the top tree only, from the clock pads to the tap drivers, with right-sized
-# buffers and long stages. The mux outputs are left out, since the builder refuses them as roots
-# (CTS-0056), and the nets below the tap drivers are built above.
+# Tree builder: the top tree only, from the clock pads to the tap drivers, with long stages. The
+# mux outputs are left out, since the builder refuses them as roots (CTS-0056), and the nets below
+# the tap drivers are built above.
+# The builder sizes the whole top tree after its root buffer, so with sg13g2_buf_16 at the root
+# every top-tree buffer was an sg13g2_buf_16 whatever the buffer list. sg13g2_buf_8 throughout
+# saved 0.43 mW at every load and left the skew as it was.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $root_nets " "] \
   -distance_between_buffers $::env(CLOCK_STAGE_LENGTH) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer $::env(CLOCK_LEAF_CELL)]
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -root_buf sg13g2_buf_8 \
+  -buf_list sg13g2_buf_8 -sink_clustering_buffer $::env(CLOCK_LEAF_CELL)]

@@ -191,8 +191,8 @@ handoff: $(HANDOFF_GDS)
 	ls -l $(HANDOFF_DIR)
 
 # The designed core clock distribution (flow/clock_distribution.tcl) as a trial variant, with the
-# settings of trial ct12 in runs/clock_distribution.rst; the flow's own tree is unchanged
-CLOCK_DISTRIBUTION_ARGS = CLOCK_DISTRIBUTION=1 CLOCK_STAGE_LENGTH=500 CLOCK_CLUSTER_SIZE=16 CLOCK_TAP_SIZE=8 \
+# settings of trial cd21 in runs/clock_distribution.rst; the flow's own tree is unchanged
+CLOCK_DISTRIBUTION_ARGS = CLOCK_DISTRIBUTION=1 CLOCK_STAGE_LENGTH=700 CLOCK_CLUSTER_SIZE=16 CLOCK_TAP_SIZE=16 \
   CLOCK_LEAF_CELL=sg13g2_buf_8 CTS_CLUSTER_SIZE=12 CTS_CLUSTER_DIAMETER=80
 clock-distribution-trial:
 	$(MAKE) --no-print-directory cts FLOW_ARGS="$(CLOCK_DISTRIBUTION_ARGS)"

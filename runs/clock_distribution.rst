@@ -144,20 +144,63 @@ originals, which reach up to 131 SCE pins in ct9 and slews up to 2.92 ns against
 2.51 ns, probably because the flow's repair sees ``test_mode`` as a constant (not checked). And no
 trial was routed.
 
+On the new RTL
+--------------
+
+The RTL of commit ``846db3f`` lowers full load by 4.5 mW, so the distribution was judged again on
+its placement (the build of the tree-stage estimate in ``runs/power_groups.rst``). Trials cd14 to
+cd21 start from ct12 and aim at the cells that run in every cycle, read from a split of each trial's
+idle power by the role of each clock cell.
+
+========= ==================================================================== ======================= ======================
+Trial     Change against the trial before                                      core_clk min/mean/max,  Full load mW, idle,
+                                                                               skew (ns)               partial load
+========= ==================================================================== ======================= ======================
+cd14      ct12 as it stood, on the new RTL                                     2.478 / 2.712 / 2.918,  19.44, 20.6%, 49.6%
+                                                                               0.440
+cd15      tap clusters of 16 within 450 um (164 coarse clones on the top       2.486 / 2.814 / 3.227,  18.69, 17.5%, 47.5%
+          tree instead of 206 sinks)                                           0.742
+cd16      cd14 with the top tree in ``buf_8`` (the builder sizes the whole     2.627 / 2.853 / 3.041,  19.01, 18.8%, 48.5%
+          top tree after its root buffer; all 43 were ``buf_16``)              0.414
+cd17      cd16 with tap clusters of 16 within 300 um                           2.636 / 2.934 / 3.286,  18.86, 18.2%, 48.0%
+                                                                               0.650
+cd18      cd15 and cd16, with one tap root buffer behind every tap driver      2.733 / 2.931 / 3.164,  19.14, 16.9%, 47.4%
+          (clones driving two tap buffers 450 um apart came 0.3 ns late)       0.431
+cd19      ``buf_4`` leaf buffers behind the ungated stand-ins                  2.733 / 2.930 / 3.164,  18.99, 16.2%, 47.0%
+                                                                               0.431
+cd20      top-tree stages of 700 um (27 buffers become 21)                     2.711 / 2.939 / 3.151,  18.95, 16.0%, 46.9%
+                                                                               0.440
+cd21      the pad net's own taps within 900 um (15 tap drivers become 7)       2.729 / 2.940 / 3.129,  18.84, 15.5%, 46.5%
+                                                                               0.400
+========= ==================================================================== ======================= ======================
+
+Every trial kept the lockup latch's 0 ns as the worst setup; hold after the tree's repair is
++0.043 ns in cd14 to cd17, +0.045 ns in cd18 to cd20 and +0.050 ns in cd21. cd21 keeps the skew at
+0.400 ns and takes idle power from 4.00 to 2.93 mW against cd14, but idle is still 0.10 mW over
+15% and partial load 0.28 mW over 45%. Of cd21's idle power, 0.66 mW is the top tree, about
+0.77 mW the taps and leaves behind the pad net, about 0.49 mW the lane domain, 0.68 mW the
+registers' own clock pins and 0.16 mW the coarse gates' clones. At partial load the gated tap
+level behind the coarse gates draws about 52% of its full-load power, above the 45% that the ratio
+allows, so that level is the next lever. Leaving the fine gates' leaf clusters to the builder was
+not tried: the gated leaf buffers draw 2.37, 0.84 and 0.02 mW at full, partial and idle load, so
+removing them would lower full load most and raise both ratios. Clock-pin slew of cd14 to cd21
+and the ``test_mode`` slew at the gate clones were not read, and none of these trials was
+routed.
+
 Where this leaves the two targets
 ---------------------------------
 
-On run 25's RTL the distribution can meet the skew target at the tree stage, and the right-sized
-builder tree (ct3) lowers power, but no trial meets both. The RTL change of commit ``846db3f``
-(``runs/power_groups.rst``) takes full load down by 4.5 mW and leaves the power that runs in every
-cycle where it was, so it lowers the margin for a distribution that adds always-running cells: with
-ct3's tree it reads idle 14.4% and partial load 44.6% at the tree stage. The next step is a
-distribution whose always-running part is no larger than ct3's: the tap-level clones and the
-stand-ins behind the pad net are the first candidates, and the fine gates' leaf clusters could be
-left to the builder where a gate's registers lie close together.
+No trial yet meets both targets. On run 25's RTL the distribution meets the skew target at the
+tree stage and the right-sized builder tree (ct3) lowers power. The RTL change of commit
+``846db3f`` (``runs/power_groups.rst``) takes full load down by 4.5 mW and leaves the power that
+runs in every cycle where it was, which lowers the margin for a distribution that adds
+always-running cells: with ct3's tree the new RTL reads idle 14.4% and partial load 44.6% at the
+tree stage, with the designed distribution (cd21) 15.5% and 46.5% at 0.400 ns of skew. The next
+steps are the gated tap level behind the coarse gates (partial load) and the pad net's taps and
+the top tree (idle).
 
 The flow's own tree now uses ct3's buffers and stage length (``flow/pre_cts.tcl``,
-``flow/config.mk``), and ``make clock-distribution-trial`` builds ct12 (the settings are in ``flow/flow.mk``) for a
-variant; the flow's own tree is unchanged. Trials ct1 to ct11 and ct13 used earlier forms of the
-script or of its settings, which are not kept, and ct3 the flow's ``pre_cts.tcl`` with the
+``flow/config.mk``), and ``make clock-distribution-trial`` builds cd21 (the settings are in
+``flow/flow.mk``) for a variant; the flow's own tree is unchanged. Trials ct1 to ct13 and cd14 to cd20 used earlier forms
+of the script or of its settings, which are not kept, and ct3 the flow's ``pre_cts.tcl`` with the
 builder's arguments above added.
