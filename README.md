@@ -96,9 +96,9 @@ Open (the pending list `signoff/pending` holds only the project's own power-rati
   run 16 (`runs/clock_trunk.rst`), gate clones by band (runs 11 and 12) and the balance of the
   ungated registers (run 23). After 1.1, `runs/clock_distribution.rst` found that the builder made
   every clock buffer an `sg13g2_buf_16` 100 um apart, and a distribution that builds both gate
-  levels and their buffers itself (`make clock-distribution-trial`) reaches 0.465 ns of skew and
-  2.94 ns at the tree stage, but idle 18.8% and partial 51.5%: no trial yet meets both the clock
-  and the power targets.
+  levels and their buffers itself (`make clock-distribution-trial`, trial cd21 on the new RTL)
+  reaches 0.400 ns of skew and 3.13 ns at the tree stage, with idle 15.5% and partial load 46.5%
+  (0.10 and 0.28 mW over): no trial yet meets both the clock and the power targets.
 - Mutant survivors, the same five since commit `d4edd36` (bars met at 27 of 30 and 18 of 20).
   `runs/mutant_survivors.rst` reads each: the gain adder mutant changes no gain that the chip can
   form (`model/gain_adder_mutant.py`), the BIST collar hold bit is redundant with the counter's own
