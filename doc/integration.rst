@@ -216,7 +216,7 @@ open for integration:
 * the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
   corner); sign-off's clock checks pass
 * the kit's extra DRC rules, which sign-off's configuration leaves out; two of their six parts
-  (front-end rules and latch-up) had not finished on the 1.1 GDS after 3 h 20 min, the other
+  (front-end rules and latch-up) had not finished on the 1.1 GDS after 5 h 05 min, the other
   four found 0 markers
 * what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
   in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare

@@ -44,7 +44,7 @@ Own checks on that build                  reset four-state check, scan shift (8 
                                           the power check fails (partial load 48.6%, idle
                                           14.2% of 24.69 mW)
 ``signoff run --only drc`` with the kit's  extra parts 1, 2, 3 and 5: 0 markers; parts 0 and 4
-extra rules, on run 25's GDS (the same    unfinished after 3 h 20 min
+extra rules, on run 25's GDS (the same    unfinished after 5 h 05 min
 layout)
 Clean-checkout CI of the commits after    see the README (CI of each commit)
 1.1

@@ -145,10 +145,10 @@ extra part 1                                   0                       22:58
 extra part 2                                   0                       23:15
 extra part 3                                   0                       23:15
 extra part 5                                   0                       23:28
-extra part 0 (front-end rules from NW.a)       none yet                still running at 02:04,
-                                                                       after 3 h 20 min
-extra part 4 (latch-up, LU.c and LU.c1)        none yet                still running at 02:04,
-                                                                       after 3 h 20 min
+extra part 0 (front-end rules from NW.a)       none yet                still running at 03:48,
+                                                                       after 5 h 05 min
+extra part 4 (latch-up, LU.c and LU.c1)        none yet                still running at 03:48,
+                                                                       after 5 h 05 min
 ============================================== ======================= ===========================
 
 Parts 0 and 4 each run on one core. On run 24b's GDS the same two parts had not finished after

@@ -162,3 +162,15 @@ Run 26 is the release run of 1.1, one ``make signoff`` from a clean checkout of 
 build. Its GDS is the same layout as run 25's, and every sign-off figure is the same. Run 25's
 shift hold was recorded as +0.033 ns; that figure is the removal check at the reset synchronizer,
 and the hold in shift is +0.048 ns as in func.
+
+Run 27 is one ``make signoff NUM_CORES=6`` from a clean checkout of ``c967af4``: the RTL of
+``846db3f`` (the counter, time reference and merge enables) with the right-sized clock buffers of
+trial ct3. It reached the filled, sealed GDS; the flow's view after the routed round is setup
++0.07 ns and hold +0.06 ns on core_clk (``5_eco_final.rpt``), and its clock report gives core_clk
+1.43 to 3.73 ns at the slow corner (2.30 ns of skew; run 26: 1.93 to 4.14 ns). ``power_ratio.sh`` on
+its final database gives full load 18.54 mW, idle 14.3% and partial load 44.5%, both ratios inside
+their limits for the first time, by 0.13 and 0.10 mW, less than the 0.3 mW by which two trees
+differ. The check still fails, on its own bar of 95% annotated pins: 93.9% of the pins take their
+activity from the SAIF, as in runs 18 and 26, where the ratio failed first. Its sign-off run had
+not ended when this record was written, so run 27 has no sign-off verdict here.
+

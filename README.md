@@ -25,9 +25,10 @@ RTL (`846db3f`, bench, mutants and coverage pass; equivalence needs the routed n
 of the clock-gating section (rows C1 to C17 of `doc/design_review.rst`), and right-sized clock
 buffers in the flow's tree with the designed distribution as a trial (`c967af4`,
 `runs/clock_distribution.rst`). Run 27, one `make signoff` from a clean checkout of `c967af4` that lays
-out this work, was running and had passed the clock-tree stage when this was written
-(core_clk 2.02 to 4.50 ns at the slow corner, worst hold +0.020 ns after the tree's repair, placement
-parasitics); its results are not in this README.
+out this work, reached the filled GDS: the routed power check gives idle 14.3% and partial load
+44.5% of 18.54 mW, inside both limits by 0.13 and 0.10 mW, but fails on its own 95% bar for pins
+annotated from the SAIF (93.9%, as in run 26); core_clk 1.43 to 3.73 ns. Its sign-off run had not
+ended when this README was written (`runs/runs.rst`).
 
 ## Targets
 
@@ -62,7 +63,7 @@ are in the open items below.
 | Electrical limits | none over | 0 pins over in every mode and corner (run 23: two macro inputs at 0.627 and 0.625 ns) | sign-off run 26, electrical |
 | BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 26, gatesim |
 | LVS | clean | 25 of 25 items pass | sign-off run 26, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out (4 of their 6 parts 0 markers on the 1.1 GDS, 2 unfinished after 3 h 20 min) | sign-off run 26, drc |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out (4 of their 6 parts 0 markers on the 1.1 GDS, 2 unfinished after 5 h 05 min) | sign-off run 26, drc |
 | Antenna | ratio 200 | clean (a stricter copy of the kit's antenna deck found 0 markers on the GDS of a trial, `runs/eco_closure.rst`) | sign-off run 26, antenna |
 
 ## What is closed and what is open
@@ -111,7 +112,7 @@ Open (the pending list `signoff/pending` holds only the project's own power-rati
   One `signoff run --only drc` with them switched on (`-j 4`) ran on run 25's GDS, the same layout
   as 1.1's (`strmcmp` finds no difference): the extra parts 1, 2, 3 and 5 ended with 0 markers (20
   to 50 minutes each), and parts 0 (front-end rules from NW.a on) and 4 (the latch-up rules LU.c
-  and LU.c1), one core each, had not finished after 3 h 20 min. Not signed off
+  and LU.c1), one core each, had not finished after 5 h 05 min. Not signed off
   (`runs/release_1_1.rst`).
 - Review row S2: forced eviction at the longest coincidence time with unmerged hits in every lane
   cycle; WINDOW_FULL counts it, the fix is not made.
