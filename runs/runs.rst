@@ -172,10 +172,11 @@ its final database gives full load 18.54 mW, idle 14.3% and partial load 44.5%, 
 their limits for the first time, by 0.13 and 0.10 mW, less than the 0.3 mW by which two trees
 differ. The check still fails, on its own bar of 95% annotated pins: 93.9% of the pins take their
 activity from the SAIF, as in runs 18 and 26, where the ratio failed first. Its sign-off run had
-not ended when this record was written, so run 27 has no sign-off verdict here. Of the checks that
-had reported, equivalence (the new RTL against the routed netlist, 6 of 6), slack (63 of 63,
+ended SIGNOFF FAIL with 27 checks passing, failing clocks, electrical and record. Equivalence (the new RTL against the routed netlist, 6 of 6), slack (63 of 63,
 setup and hold met in every mode and corner), bench, crossings, routing and antenna pass, and two
 fail on the right-sized tree: electrical, with 15 of the builder's root buffers
 (``clkbuf_0_*``) driving 16 loads against the fanout limit of 8, and clocks, with one clock pin at
-192.26 ps against 150 ps (``u_core.clock_enable[1]``, typical corner).
+192.26 ps against 150 ps (``u_core.clock_enable[1]``, typical corner). Record fails because the
+design changed: chip power at full load 23.77 mW against the recorded 30.08 mW, and 510 excepted
+endpoints against 506. LVS, DRC, IR, gatesim, mutants and rtl pass.
 

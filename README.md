@@ -28,8 +28,9 @@ buffers in the flow's tree with the designed distribution as a trial (`c967af4`,
 out this work, reached the filled GDS: the routed power check gives idle 14.3% and partial load
 44.5% of 18.54 mW, inside both limits by 0.13 and 0.10 mW, but fails on its own 95% bar for pins
 annotated from the SAIF (93.9%, as in run 26); core_clk 1.43 to 3.73 ns. Its sign-off run had not
-ended when this README was written: equivalence of the new RTL and slack pass, while electrical
-(fanout 16 at 15 of the builder's root buffers, limit 8) and clocks (one clock pin at 192 ps) fail
+ended SIGNOFF FAIL with 27 checks passing: equivalence of the new RTL, slack, LVS and DRC pass,
+chip power at full load is 23.77 mW (1.1: 30.08), while electrical (fanout 16 at 15 of the
+builder's root buffers, limit 8), clocks (one clock pin at 192 ps) and record fail
 (`runs/runs.rst`).
 
 ## Targets
