@@ -27,6 +27,14 @@ set balance_master [[ord::get_db] findMaster $balance_master_name]
 if {$balance_master eq "NULL"} {
   utl::error FLW 960 "Clock balance: no master $balance_master_name."
 }
+# A string that ends on register clock pins ends in a buffer: the delay cell's own output slew is
+# slow, and one that drove two register pins (u_core.clock_enable[1]) signed off at 192 ps against
+# the 150 ps clock-pin limit in run 27
+set balance_end_master_name sg13g2_buf_4
+set balance_end_master [[ord::get_db] findMaster $balance_end_master_name]
+if {$balance_end_master eq "NULL"} {
+  utl::error FLW 968 "Clock balance: no master $balance_end_master_name."
+}
 
 proc balance_is_tree_cell {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
@@ -293,7 +301,15 @@ while {$stages < $stage_limit && [llength $groups] > 0} {
     set net [[lindex $group 0] getNet]
     set box [[[lindex $group 0] getInst] getBBox]
     set name "clock_balance_$cells"
-    set inst [odb::dbInst_create $::balance_block $balance_master $name]
+    set master $balance_master
+    if {$stages == 0} {
+      foreach load $group {
+        if {![balance_is_tree_cell [$load getInst]]} {
+          set master $balance_end_master
+        }
+      }
+    }
+    set inst [odb::dbInst_create $::balance_block $master $name]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     $inst setSourceType TIMING
@@ -323,4 +339,5 @@ while {$stages < $stage_limit && [llength $groups] > 0} {
 }
 global_connect
 balance_report after $arrivals
-utl::info FLW 966 "Clock balance: $cells cells of $balance_master_name."
+utl::info FLW 966 "Clock balance: $cells cells of $balance_master_name or, at register pins,\
+  $balance_end_master_name."

@@ -7,6 +7,10 @@ source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Root buffers over the fanout limit are split first, so that the balance measures the final tree
+source $::env(FLOW_DIR)/clock_fanout.tcl
+estimate_parasitics -placement
+
 # The ungated registers' own tree is brought to the gated ones' mean before timing is repaired
 # The designed distribution balances them by construction instead
 if {![info exists ::env(CLOCK_DISTRIBUTION)] || !$::env(CLOCK_DISTRIBUTION)} {

@@ -126,8 +126,9 @@ for run in workload idle partial; do
   [ $status -eq 0 ] || fail "$run dump run exited with $status, see $work/${run}_dump.log"
   [ -s "$work/$run.saif" ] || fail "$run dump run wrote no SAIF"
 
-  # Verilator counts the time ahead of the dump as low time and writes names with a slash that
-  # OpenSTA's reader refuses, so the window copy takes the lead time off and drops those names.
+  # Verilator counts the time ahead of the dump as low time and writes the kept blocks' cells
+  # under names with a slash, which OpenSTA's reader refuses, so the window copy takes the lead
+  # time off and nests those names (scripts/power_ratio_window.awk).
   awk -v from=$((from_ns * 1000)) -v span=$(((to_ns - from_ns) * 1000)) -f scripts/power_ratio_window.awk \
     "$work/$run.saif" > "$work/${run}_window.saif" || fail "cannot cut the $run window"
   grep -q "^(DURATION $(((to_ns - from_ns) * 1000)))" "$work/${run}_window.saif" || fail "$run SAIF has no DURATION line"
