@@ -52,6 +52,8 @@ early:
 # the routed chip: sign-off, then the checks that it leaves to the project
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
+# Extra arguments of the sign-off run, such as --record after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 
 scan-shift:
 	SCAN_DB=$(FINAL_ODB) SCAN_CHAINS=$(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)/3_scan_chains.txt \
@@ -84,7 +86,7 @@ final-chip-report:
 final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps final-gated-share final-chip-report
 
 signoff-run:
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Every stage from a clean checkout to the filled GDS and the hand-off views, then sign-off and the
 # project's own checks. A check that misses still lets the others run, and make fails at the end.
