@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 
 .PHONY: all test bench mutants mutant-proofs coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
-  scan-shift power-ratio power-groups current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
+  scan-shift power-ratio power-groups gate-enables current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
 
 all: place
 
@@ -62,6 +62,10 @@ scan-shift:
 power-ratio:
 	POWER_DB=$(FINAL_ODB) POWER_SDC=$(ECO_RESULTS)/6_final.sdc POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  scripts/power_ratio.sh
+
+# Setup at every clock gate's enable pin in each mode and corner, from the sign-off run's reports
+gate-enables:
+	$(PYTHON) scripts/gate_enables.py $(SIGNOFF_OUT) runs/gate_enables.rst
 
 # Power split by clock gate, from the power check's folder (run after power-ratio, which leaves it
 # even when it fails)

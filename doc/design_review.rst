@@ -9,7 +9,10 @@ Rows S1 to S10 were found while the specification was written, by working cases 
 interface and the planned split into units, and row S11 in the placement run. Rows R1 to R5 come
 from a second reading of the plan against the requirements. Rows C1 to C17 come from a review of
 the clocking and clock-gating sections after the gating change for partial-load power, by a
-reviewer given only the requirements and those sections.
+reviewer given only the requirements and those sections. Rows D1 to D8 come from a review of the
+same sections and the new section Clock distribution, on the same terms, once the flow's tree had
+changed (300 um stages, ``sg13g2_buf_8`` buffers, the fanout split and the buffer at the end of
+each delay string).
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
 run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
@@ -542,3 +545,104 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
      - ``make gated-share`` on run 25 (target 90%), split by a query of our own on the same
        database
      - Corrected.
+   * - D1
+     - Clock distribution counts 567 lane-domain flops, while Clock gating counts 63 ungated lane
+       flops and names no gate on ``lane_clk``: if the other 504 were ungated, the gated share
+       would be 83.9% against 90%. The launch flops are 18 in one section and 20 in the other, and
+       the 3,691 core_clk pins do not follow from the 4,199 flops. The figures come from two runs.
+     - medium
+     - Text only. Each of the lane FIFO's eight entries has a gate of its own on ``lane_clk``,
+       now named in Clock gating. The clock report counts clock pins, not flops: in run 27
+       core_clk reaches 3,675 flops, two lockup latches and 14 macro ports (3,691), ``lane_clk``
+       566 flops and one latch, and ``out_launch`` 18 flops and two latches (a query of the clock
+       pins by clock on run 27's final database). The gating figures now come from the release
+       run.
+     - ``make gated-share`` on the release database (target 90%)
+     - Corrected.
+   * - D2
+     - Step 2 of Clock distribution hangs every gate that synthesis added on the pad's H-tree,
+       beside the coarse gate clones, while the text on levels puts them below the clones. Built
+       as step 2 says, a synthesis-gated bank inside a gated unit (the window entries) would take
+       edges while its coarse gate is closed. The macro port gates are placed in neither tree.
+     - medium
+     - Text only. The builder lays a tree below every gate, so a gate that synthesis added inside
+       a gated unit is a sink of its coarse gate clone's tree, and only the synthesis gates on the
+       ungated core clock, the macro port gates, the coarse gate clones and the ungated registers
+       hang on the pad's tree. Step 2 now says so. The clock report groups every register under
+       its outermost gate, and the registers behind synthesis gates of gated units fall under
+       their coarse gate.
+     - ``6_final_clocks.rpt`` (insertion by outermost gate); the bench on the final netlist
+       (gatesim, every run) and the gate assertions of ``cordoba_core`` on the RTL
+     - No fault in the design. Text corrected.
+   * - D3
+     - 2.30 ns of core_clk skew is 26% of the period and is not shown to close on the single-cycle
+       loops (the counter stages into the macro pins, the window entries into the expiry bits),
+       nor at the enables of the synthesis gates, which come from the window's own loop. Hold
+       repair is not stated, and the fanout split adds a level that nothing balances.
+     - medium
+     - No design change. Sign-off times every path on the propagated tree in every mode and
+       corner, and the flow repairs hold after the tree and again on the routed database. In run
+       27 the worst flip-flop setup was +0.067 ns (``u_bin_counter.read_word[2][1]`` to
+       ``saturation``, slow corner), hold +0.051 ns (fast), and the worst enable of a synthesis
+       gate +1.389 ns (from ``u_coinc_window.event_valid``). The fanout split runs before the
+       balance, which measures the split tree (steps 3 and 4).
+     - Sign-off slack of the release run; ``runs/gate_enables.rst`` (every gate's enable pin in
+       each mode and corner)
+     - No fault.
+   * - D4
+     - The choice of tree does not follow from the text's figures: no power figure is given for
+       the chosen tree, and the trial's tree-stage figures are set against a routed run.
+     - medium
+     - Text only. Both are now compared at the tree stage on the placement of the same RTL with
+       the same power check: the flow's tree (trial fo4) idle 14.1% and partial load 44.0% of
+       15.66 mW, the designed distribution (cd21) 15.4% and 46.4% of 18.81 mW. The routed figures
+       of the flow's tree come from the release run.
+     - ``scripts/power_ratio.sh`` on both tree stages (``runs/clock_distribution.rst``) and on the
+       release database
+     - Corrected. The designed distribution stays a trial.
+   * - D5
+     - The status of the clock targets is incomplete: no slew figure, the skew target covers pins
+       that the design keeps off the mean (lockup latches, the launch divider), and the trial's
+       latest arrival of 3.13 ns misses 2.5 ns without saying so.
+     - low
+     - Text only. Slew is judged at the typical corner, as the target says, by sign-off's clock
+       check. The skew target covers every core_clk register, latch and macro clock pin, and
+       trial cd21 met it with the latches and the divider included (0.400 ns), so the definition
+       stands. The trial's miss of the latest arrival is now stated.
+     - Sign-off clocks of the release run; ``4_cts_clocks.rpt`` of cd21
+     - Corrected.
+   * - D6
+     - Where ``core_clk`` enters the two clock muxes is not given. The crossing hold false paths
+       have no mode limit, so in capture the lane-to-core paths would not be hold-checked, and
+       "only these four flops are reached from the pads" is wrong, since the lane receivers and
+       the first ``line_trig`` synchronizer stage are reached too.
+     - medium
+     - Text only. Each mux's test input takes ``core_clk`` from the pad's net (Clock
+       distribution). The crossing exceptions are in the functional constraints only, and the
+       shift constraints define ``core_clk`` alone, so lane-to-core paths are timed for setup and
+       hold in shift (Modes). The sentence is about the ``chip_id`` pads and now says so. The lane
+       receivers and the ``line_trig`` synchronizer take the shift stage's delay cells
+       (``flow/eco_shift.tcl``).
+     - Sign-off slack in shift of the release run; ``make scan-shift`` (8 chains)
+     - No fault. Text corrected.
+   * - D7
+     - The coarse gates' enable flops are placed three ways: beside the gate (Clock gating), about
+       1 ns ahead of the leaves (Modes) and moved to the gated registers' mean by the delay strings
+       (Clock distribution). One flop shared by band clones cannot sit beside each clone.
+     - low
+     - Text only. The enable flops are ungated flops, placed among their loads by the placer and
+       moved with the other ungated flops by the delay strings. Modes no longer gives their clock
+       as early. The enable net reaches the band clones through the repair's buffers, and its
+       setup is reported at every clone.
+     - ``runs/gate_enables.rst`` from the release run's sign-off reports
+     - No fault. In run 27 the worst coarse enable was +5.007 ns (``u_gate_counter``'s west band
+       clone, slow corner).
+   * - D8
+     - Step 4 bounds only the launch divider's move. The flop that drives ``out_clk`` can move by
+       a whole delay string and shift the forwarded clock against the output data.
+     - low
+     - Text only. The flop moves with the other ungated flops, as it has since run 23, and the
+       output timing of section Output clocks and launch phase is signed off with the moved clock.
+       Step 4 now says so.
+     - Sign-off output setup and hold in func of the release run
+     - No fault. Run 27: output setup +1.856 ns (slow, ``out_data[4]``).

@@ -240,8 +240,22 @@ the die unbuffered in run 14 (3.0 ns of slew at sign-off).
 
 The tree is built from the repaired placement. The cell library limits every pin to a fanout of
 8, clock pins included, so leaf clusters hold at most 8 sinks (``CTS_CLUSTER_SIZE``) within
-60 um, and the tree builder places a buffer at least every 100 um (``CTS_BUF_DISTANCE``). The
-stock repair after the tree is skipped. ``flow/cts_repair.tcl`` instead reads the constraints
+80 um. ``pre_cts.tcl`` gives the tree builder ``sg13g2_buf_8`` for its roots and leaves and
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` between, with a buffer at least every 300 um
+(``CTS_BUF_DISTANCE``). The builder sizes a whole tree after its root buffer. Until commit
+``c967af4`` it chose its own buffers 100 um apart and made all 1,681 of run 25's clock buffers
+``sg13g2_buf_16``. The 300 um stages of ``c967af4`` took 2.9 mW off full load at the tree stage
+(trial ct3 in ``runs/clock_distribution.rst``), but with an ``sg13g2_buf_16`` root 1,303 of the
+1,333 buffers were still ``sg13g2_buf_16``, and the ``sg13g2_buf_8`` root of commit ``9c2f02d``
+takes another 2.9 mW off (trial fo4). With stages
+that long the builder buffers no branch point of a small H-tree, so in run 27 15 root buffers
+(``clkbuf_0_*``) drove the 16 buffers of their tree's fourth level through bare wire, against the
+fanout limit. ``flow/clock_fanout.tcl`` therefore halves the loads of every clock net that a buffer
+drives along the longer side of their box until each part holds at most 8, and puts a copy of the
+driver at each part's centroid (30 copies on run 27's placement). The builder's
+``-branching_point_buffers_distance`` of 50 um also removed the fanout, but it buffered every
+branch point of every tree and moved core_clk's mean arrival from 3.66 to 4.00 ns at the tree stage
+(trial fo2 on run 27's placement). The stock repair after the tree is skipped. ``flow/cts_repair.tcl`` instead reads the constraints
 again with ``::clock_tree_built`` set, propagates every clock and repairs setup and hold on the
 slow and fast corners, with 50 ps of hold margin and 0.2 ns of setup margin (run 14 read worse
 routed than at this stage), followed by detailed placement.
@@ -255,7 +269,9 @@ The script walks the tree from the clock pad's net, classifies what each branch 
 (flip-flops, scan lockup latches, gates, muxes, macros, the tree's dummy loads) and puts a string
 of ``sg13g2_dlygate4sd3_1`` in front of each branch that carries flip-flops only, one cell at a
 time per branch, until another cell would overshoot the mean arrival of all other core_clk
-registers (slow corner, placement parasitics). Lockup latches keep their clock, since in func
+registers (slow corner, placement parasitics). A string whose branch is a group of register pins
+ends in an ``sg13g2_buf_4`` next to them (commit ``6aae45d``): in run 27 a delay cell drove
+``u_core.clock_enable[1]`` and one more clock pin at 192 ps of slew (typical, limit 150 ps). Lockup latches keep their clock, since in func
 the library's SCD check after a latch counts from its opening edge. The out_tx launch divider,
 which generates ``out_launch`` for the launch flops and ``scan_lockup_3``, moves by one cell
 (0.6 ns) only; the forwarded ``out_clk`` register moves with the rest, which gives the output
@@ -561,8 +577,17 @@ of the workload and 2 of the partial run (400 us each, lane cycles 4580 to 24580
 configuration, to 3800 and covers the register reads. Each run goes once to the end, where it
 must print ``BENCH PASS``, and once more up to the end of its window with the dump on, because
 Verilator's SAIF counts until the run ends. Its SAIF also counts the time before the dump as low
-time, and it writes some flat names with a slash that OpenSTA's reader refuses, so
-``scripts/power_ratio_window.awk`` takes the lead time off and drops those names. OpenROAD then
+time, and it writes the cells of the blocks that synthesis keeps whole (the memory BIST units)
+under flat names with a slash (``u_core.u_bist_tdi0/_108_``), which OpenSTA's reader refuses, while
+the database holds them one level down under the block's instance.
+``scripts/power_ratio_window.awk`` takes the lead time off and writes each such instance as nested
+instances. Until commit ``6aae45d`` it dropped them, and 8,592 of 141,945 pins (6.1%) took
+propagated default activity in every run, which put the check under its own 95% bar in runs 18 to
+27 (93.9%). On run 27's routed database the nesting leaves 3,468 pins without activity, those of
+the antenna diodes and bond pads that the simulated netlist leaves out (97.6% annotated), and moves
+idle from 14.3% to 14.1% and partial load from 44.5% to 44.4% of full load (18.54 to 18.50 mW).
+The idle window's copy with one nested instance left open fails the check (``cannot read``,
+STA-0169), as a copy that the reader cannot follow must. OpenROAD then
 reads the database, the SDC and the SPEF (``POWER_SPEF``, or with ``POWER_SPEF=`` empty it
 estimates placement parasitics), the SAIF scoped to ``power_ratio_top/bench/dut``, and reports
 power at the typical corner. Macros and pads fall into their own groups of ``report_power`` by

@@ -411,15 +411,15 @@ on the ungated core clock in every cycle, also while ``rst_n`` is low. The packe
 ``cfg_regs``, the readback of register 0x001 and the header words of ``out_tx`` all read this
 register, so a value at the pins is used one cycle after it is sampled. The register has no reset.
 It already holds the straps when the reset ends, provided that they are stable before ``rst_n`` is
-released, as the board guarantees. Only these four flops are reached from the pads, so in shift mode
-the tester's hold budget of 0 ns is met at the register, where a delay cell costs no functional
-slack, and not at the configuration counters behind the compare.
+released, as the board guarantees. Only these four flops are reached from the ``chip_id`` pads, so
+in shift mode the tester's hold budget of 0 ns is met at the register, where a delay cell costs no
+functional slack, and not at the configuration counters behind the compare.
 
 Clock gating
 ~~~~~~~~~~~~
 
 At least 90% of flops must sit behind clock gates (``sg13g2_slgcp_1`` behind the wrapper
-``clock_gate``). ``cordoba_core`` has twelve coarse gates on the trunk near the clock root, one
+``clock_gate``). ``cordoba_core`` has twelve coarse gates on the clock root's tree, one
 each for ``event_merge``, the two ``calib`` units, ``coinc_window``, ``binner``, ``bin_counter``,
 ``line_proc``, ``tdi_accum``, ``cfg_regs`` and ``mbist``, and two small ones for the merge's time
 reference and the window's expiry bits. The eight macros are behind none of them. Each macro takes
@@ -429,8 +429,9 @@ clocked only in its access cycles, whatever the gate of its unit does.
 
 The enable of a coarse gate would otherwise come from control spread along a 3.3 mm core, and it
 would have to meet setup at the early clock of the gate, about 1 ns ahead of the flops at the leaves
-of the tree. We therefore register each coarse enable one cycle early in a flop beside its gate
-(``clock_need`` into ``clock_enable``), which leaves that path almost the whole period. A term that
+of the tree. We therefore register each coarse enable one cycle early in a flop of its own
+(``clock_need`` into ``clock_enable``), which leaves the path from the flop to the gate and its
+band clones almost the whole period. A term that
 is true in cycle c is registered at the end of c and lets the gate pass the edge that ends cycle
 c + 1. A register whose input differs from its output in cycle c + 1 must therefore have a term in
 cycle c, and every term below looks one cycle ahead in this way. The gates of the event path take
@@ -518,6 +519,10 @@ valid bits load at every merge edge), the stages of the time reference, and the 
 of the four counter pipelines. ``out_tx`` stays on the ungated core clock, because ``out_clk``
 must run without a break.
 
+On the lane side each of the FIFO's eight entries takes ``lane_clk`` through a gate of its own
+(``g_entry[*].u_gate`` in ``lane_fifo``), whose enable is the write of that entry, so an entry's
+57 flops take a clock only in the lane cycle that writes them.
+
 In test mode all gates are forced open. ``test_mode`` drives the SCE pin of every
 ``sg13g2_slgcp_1``, behind the enable flop, and the scan replacement joins the SCE pins of the
 gates from synthesis, which synthesis ties low, to ``test_mode`` as well. The enable flops are in
@@ -549,10 +554,12 @@ chains run in from ``lane0_data[3:0]`` and ``lane1_data[3:0]`` and out on ``out_
 chain starts on a falling-edge flop of the lane receivers, so that a scan input may change at the
 rising edge (the tester holds it for 0 ns) and is sampled half a period later. The chains are
 balanced to within 5%, have lockup latches where they change clock edge or domain, and none ends on
-the first stage of a synchronizer. The enable flops of the coarse gates take their clock near the
-root, about 1 ns ahead of the leaves, so a chain step from one of them to a leaf flop is a shift
-hold path like any other, checked at the fast corner and repaired with delay cells. scan_en is left
-free in shift mode so that shift and capture are both timed.
+the first stage of a synchronizer. A chain step between flops behind different numbers of gates
+is a shift hold path like any other, checked at the fast corner and repaired with delay cells.
+scan_en is left free in shift mode so that shift and capture are both timed. The shift constraints
+define ``core_clk`` alone and carry none of the crossing exceptions of func and bist, so in
+capture the paths between the lane flops and the core are timed for setup and hold like any other
+``core_clk`` path.
 
 Resets
 ------
@@ -931,6 +938,80 @@ through one register stage. The counter loops stay inside their buffer's channel
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, and Metal5 over them carries
 the macro supply straps.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the west pad and reaches 3,691 register and macro clock pins, almost all of
+them behind one of the twelve coarse gates of section Clock gating and the macro ports behind
+their own gates. The flow builds the tree from the placement in four steps.
+
+1. Each coarse gate is cloned once for every 800 um band of the core that its registers cover, and
+   each clone takes the registers of its band. The clones share the registered enable and
+   ``test_mode``, so they open and close together. Without the clones the line, counter and BIST
+   gates each drove a tree across the whole 3.3 mm core, whose far registers came up to 2.5 ns
+   after the ungated ones.
+2. The tree builder lays an H-tree from the pad to every coarse gate clone, every macro port's
+   gate, every gate that synthesis added on the ungated core clock and every ungated register. It
+   lays an H-tree of its own below every gate, so a gate that synthesis added inside a gated unit
+   hangs in the tree of its unit's coarse gate clone, and a closed coarse gate stops it. Leaves hold at most
+   8 clock pins within 80 um, since the cell library limits every pin to a fanout of 8. Buffers
+   are ``sg13g2_buf_8`` (``sg13g2_buf_4`` where the builder finds it enough), at most 300 um
+   apart. Left to choose, the builder made every clock buffer ``sg13g2_buf_16`` 100 um apart. The
+   longer stages took 2.9 mW off full load at the tree stage, and the smaller buffers another
+   2.9 mW.
+3. A net of the tree that still drives more than 8 pins is split. With stages 300 um apart the
+   builder buffers no branch point of a small H-tree, so the root buffer of such a tree drives its
+   16 fourth-level buffers through bare wire. Each half of the loads gets a copy of the root buffer
+   at the loads' centroid, where the branch point is.
+4. The ungated registers hang one gate and one sub-tree ahead of the gated ones. A string of
+   ``sg13g2_dlygate4sd3_1`` cells in front of each branch that carries only ungated flip-flops
+   brings their mean arrival to the mean of the gated registers (slow corner, placement
+   parasitics). A string that ends on register clock pins ends in an ``sg13g2_buf_4``, since a
+   delay cell's own output slew is slow. The enable flops of the coarse gates are ungated flops
+   too, so they move with the rest. Lockup latches keep their clock, and the ``out_tx`` launch
+   divider moves by 0.6 ns at most, so that its generated ``out_launch`` keeps its window to the
+   core. The flop that drives ``out_clk`` moves with the other ungated flops, which gives the
+   output lane's data later clock edges at the board, and the output timing of section Output
+   clocks and launch phase is signed off with the moved clock.
+
+``lane_clk`` takes its pad, ``u_lane_clk_mux`` and a small tree of its own to the 566 lane-domain
+flops and one lockup latch, and ``out_launch`` reaches the 18 output launch flops and two lockup
+latches behind ``u_out_launch_mux`` (run 27). The test input of each mux takes ``core_clk`` from
+the pad's net, beside the coarse gates. In test mode both muxes select it, and the lane domain's
+tree then hangs on ``core_clk`` with no gate level in front of it. The paths between the lane flops
+and the core are then ordinary ``core_clk`` paths across two trees of different depth, and the
+shift-mode hold repair covers them like every chain step between such trees.
+
+We keep our own targets for the tree: core_clk skew of at most 0.5 ns over its register and macro
+pins and a latest arrival of at most 2.5 ns, both at the slow corner, and at most 150 ps of slew at
+every clock pin at the typical corner. The tree above meets the slew target and misses the other
+two. The enables of the coarse gates, which the requirements name as the risk of a narrow die,
+start at the enable flops beside the gates. These flops are ungated, so the delay strings move
+their clock toward the gated registers' mean, later than the gates' own clock pins, and the
+enable path still has most of the period. In run 27 the worst setup at the enable pin of a coarse
+gate or band clone was +5.01 ns (``u_gate_counter``'s west band clone, slow corner, func and
+bist), and +2.34 ns at a macro port's gate, whose enable comes from the unit's logic.
+
+=============================== ========================= =========================================
+Figure (routed, slow corner)    Target                    Run 27
+=============================== ========================= =========================================
+core_clk arrival                                          1.43 to 3.73 ns, mean 2.95 ns
+core_clk skew                   0.5 ns                    2.30 ns
+Latest core_clk arrival         2.5 ns                    3.73 ns
+lane_clk skew                                             0.53 ns
+=============================== ========================= =========================================
+
+The skew comes from the number of levels, not from the die's length. A register behind a band
+clone of a coarse gate and a gate from synthesis passes two gates and three sub-trees, whose depth
+follows each gate's fanout, while a register straight on a coarse gate passes one gate and two
+sub-trees. The delay strings pull only the ungated registers to the mean. A distribution that
+builds both gate levels and the buffers between them by script (``flow/clock_distribution.tcl``)
+met 0.400 ns of skew with its latest pin at 3.13 ns at the tree stage, but the gate clones and
+buffers that it places in front of the coarse gates run in every cycle, and it read idle 15.5%
+and partial load 46.5% of full load there, against 15% and 45%. It is kept as a trial
+(``make clock-distribution-trial``), and the chip uses the tree above, which meets the power
+budgets.
 
 Power grid
 ----------

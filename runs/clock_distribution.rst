@@ -204,3 +204,41 @@ The flow's own tree now uses ct3's buffers and stage length (``flow/pre_cts.tcl`
 ``flow/flow.mk``) for a variant; the flow's own tree is unchanged. Trials ct1 to ct13 and cd14 to cd20 used earlier forms
 of the script or of its settings, which are not kept, and ct3 the flow's ``pre_cts.tcl`` with the
 builder's arguments above added.
+
+The flow's tree after run 27
+----------------------------
+
+Run 27 laid out the new RTL with ct3's settings and failed sign-off's electrical check at 15 root
+buffers (``clkbuf_0_*``) with fanout 16. With 300 um stages the builder buffers no branch point
+of a small H-tree, so each root drove its tree's 16 fourth-level buffers through bare wire. Reading
+the tree stage's buffers also showed that the buffer list had changed little: the builder sizes a
+whole tree after its root buffer, and 1,303 of the 1,333 clock buffers were ``sg13g2_buf_16``.
+ct3's saving therefore came mainly from the longer stages. The trials below start from run 27's
+placement (clean checkout of ``c967af4``) and run the flow's clock-tree stage. Power is
+``scripts/power_ratio.sh`` with the slashed SAIF names nested (commit ``6aae45d``), so its
+figures are about 0.1 point lower than those above for the same tree (cd21 reads 18.81 mW, 15.4%
+and 46.4% that way).
+
+========= ==================================================================== ======================= ======================
+Trial     Change                                                               core_clk min/mean/max,  Full load mW, idle,
+                                                                               skew (ns)               partial load
+========= ==================================================================== ======================= ======================
+fo1       ct3's settings with ``flow/clock_fanout.tcl`` (loads of a clock      2.015 / 3.659 / 4.495,  18.57, 14.3%, 44.5%
+          buffer over 8 halved behind copies at their centroids, 30 copies)    2.480
+fo2       fo1 with the builder's ``-branching_point_buffers_distance 50``      2.390 / 4.000 / 4.968,  21.19, 14.7%, 44.5%
+          (no copy needed, every branch point buffered)                        2.578
+fo3       fo1 with an ``sg13g2_buf_8`` root buffer (223 ``buf_16`` remain)     1.990 / 3.581 / 4.458,  16.12, 15.4%, 44.7%
+                                                                               2.469
+fo4       fo1 with an ``sg13g2_buf_8`` root and the list ``buf_4``,            2.028 / 3.675 / 4.547,  15.66, 14.1%, 44.0%
+          ``buf_8`` (1,330 ``buf_8``)                                          2.519
+========= ==================================================================== ======================= ======================
+
+Hold after the tree's repair is +0.020, +0.047, +0.031 and +0.044 ns in fo1 to fo4, and the worst
+setup the lockup latch's 0 ns. In each trial the same 56 to 58 clock pins read over 150 ps of slew at
+this stage (typical corner, placement parasitics): the out_tx launch leaves, ``line_proc`` leaves
+up to 0.54 ns and the two launch lockup latches, which the ECO's leaf split takes later (run 27's
+sign-off found one pin over, behind a delay cell of the balance). fo4 takes 2.9 mW off full load,
+1.4 mW off partial load and 0.4 mW off idle, but full load falls with them, so the margins in mW
+stay small (0.14 mW in idle and 0.16 mW at partial load, against 0.13 and 0.10 mW in fo1). The
+flow takes fo4's buffers from commit ``9c2f02d`` and fo1's fanout split from ``6aae45d``.
+
