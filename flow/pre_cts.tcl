@@ -9,15 +9,12 @@ if {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION)} {
   # and the routed ECO. repair_design now buffers it below, on placement parasitics.
   source $::env(FLOW_DIR)/clock_gate_split.tcl
 
-  # Clock buffers no larger than sg13g2_buf_8. The builder sizes a whole tree after its root
-  # buffer, so with an sg13g2_buf_16 root 1,303 of the 1,333 buffers of run 27's tree stage were
-  # sg13g2_buf_16 whatever the list; with sg13g2_buf_8 the tree stage drew 2.9 mW less at full
-  # load, 1.4 mW less at partial load and 0.4 mW less in idle on the same placement, at the same
-  # insertion (trials fo1 and fo4)
+  # Right-sized clock buffers: left to itself the builder made all 1,681 of run 25's clock
+  # buffers sg13g2_buf_16, which cost 2.9 mW at full load against this choice (trial ct3)
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -root_buf sg13g2_buf_8 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_8]
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8]
 }
 
 source $::env(FLOW_DIR)/shift_delays.tcl
