@@ -65,7 +65,7 @@ power-ratio:
 
 # Setup at every clock gate's enable pin in each mode and corner, from the sign-off run's reports
 gate-enables:
-	$(PYTHON) scripts/gate_enables.py $(SIGNOFF_OUT) runs/gate_enables.rst
+	$(PYTHON) scripts/gate_enables.py $(SIGNOFF_OUT) runs/gate_enables.rst $(if $(RUN),"$(RUN)")
 
 # Power split by clock gate, from the power check's folder (run after power-ratio, which leaves it
 # even when it fails)

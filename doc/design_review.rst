@@ -594,8 +594,8 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        the chosen tree, and the trial's tree-stage figures are set against a routed run.
      - medium
      - Text only. Both are now compared at the tree stage on the placement of the same RTL with
-       the same power check: the flow's tree (trial fo4) idle 14.1% and partial load 44.0% of
-       15.66 mW, the designed distribution (cd21) 15.4% and 46.4% of 18.81 mW. The routed figures
+       the same power check: the flow's tree (trial fo1) idle 14.3% and partial load 44.5% of
+       18.57 mW, the designed distribution (cd21) 15.4% and 46.4% of 18.81 mW. The routed figures
        of the flow's tree come from the release run.
      - ``scripts/power_ratio.sh`` on both tree stages (``runs/clock_distribution.rst``) and on the
        release database

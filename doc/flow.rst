@@ -240,14 +240,15 @@ the die unbuffered in run 14 (3.0 ns of slew at sign-off).
 
 The tree is built from the repaired placement. The cell library limits every pin to a fanout of
 8, clock pins included, so leaf clusters hold at most 8 sinks (``CTS_CLUSTER_SIZE``) within
-80 um. ``pre_cts.tcl`` gives the tree builder ``sg13g2_buf_8`` for its roots and leaves and
-``sg13g2_buf_4`` or ``sg13g2_buf_8`` between, with a buffer at least every 300 um
-(``CTS_BUF_DISTANCE``). The builder sizes a whole tree after its root buffer. Until commit
-``c967af4`` it chose its own buffers 100 um apart and made all 1,681 of run 25's clock buffers
-``sg13g2_buf_16``. The 300 um stages of ``c967af4`` took 2.9 mW off full load at the tree stage
-(trial ct3 in ``runs/clock_distribution.rst``), but with an ``sg13g2_buf_16`` root 1,303 of the
-1,333 buffers were still ``sg13g2_buf_16``, and the ``sg13g2_buf_8`` root of commit ``9c2f02d``
-takes another 2.9 mW off (trial fo4). With stages
+80 um. ``pre_cts.tcl`` gives the tree builder ``sg13g2_buf_16`` for its roots, ``sg13g2_buf_8``
+for its leaves and ``sg13g2_buf_4`` to ``sg13g2_buf_16`` between, with a buffer at least every
+300 um (``CTS_BUF_DISTANCE``). Until commit ``c967af4`` the builder chose its own buffers 100 um
+apart and made all 1,681 of run 25's clock buffers ``sg13g2_buf_16``. The 300 um stages took
+2.9 mW off full load at the tree stage (trial ct3 in ``runs/clock_distribution.rst``). The builder
+sizes a whole tree after its root buffer, so 1,303 of the 1,333 buffers are still
+``sg13g2_buf_16``. An ``sg13g2_buf_8`` root with no ``sg13g2_buf_16`` in the list takes another
+2.9 mW off at the tree stage (trial fo4), but its routed run (run 29) left one clock pin at
+158.64 ps and one macro output at 66.2 fF, so the flow keeps the larger buffers. With stages
 that long the builder buffers no branch point of a small H-tree, so in run 27 15 root buffers
 (``clkbuf_0_*``) drove the 16 buffers of their tree's fourth level through bare wire, against the
 fanout limit. ``flow/clock_fanout.tcl`` therefore halves the loads of every clock net that a buffer

@@ -33,14 +33,14 @@ constraints of each mode). The kit's Liberty gives the pad pin a ``max_capacitan
 below that load, while its delay and slew tables reach 15 pF. The timing at 10 pF therefore comes
 from the tables themselves, without extrapolation. Sign-off's electrical check treats the ten pad
 pins that face the board apart: it holds their load to the range of their delay tables (10 pF
-against at most 15 pF, passing in every mode and corner of run 26) and does not judge their slew,
+against at most 15 pF, passing in every mode and corner of run 28) and does not judge their slew,
 and its capacitance reports list the 2.1 pF violations of the Liberty limit at those pins, which it
 does not count. The inputs are timed from a ``sg13g2_buf_4`` driver.
 
-Sign-off of run 26 (release 1.1) gives 30.08 mW for the whole chip at full load at the typical
-corner (clock 12.75 mW, flops 8.11 mW, pads 4.50 mW, combinational logic 3.40 mW, macros 1.33 mW).
-Fed from the six VDD and six VSS pads, the static drop at that power is 0.68% on VDD and 0.60% on
-VSS (sign-off's analysis, run 26), and ``make ir-maps`` on run 26 gives 0.84% on VDD and 0.74% on
+Sign-off of run 28 (release 1.2) gives 23.81 mW for the whole chip at full load at the typical
+corner (clock 8.56 mW, flops 6.35 mW, pads 4.50 mW, combinational logic 3.27 mW, macros 1.12 mW).
+Fed from the six VDD and six VSS pads, the static drop at that power is 0.55% on VDD and 0.49% on
+VSS (sign-off's analysis, run 28), and ``make ir-maps`` on run 28 gives 0.69% on VDD and 0.61% on
 VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a run of its own),
 against 2% per rail.
 
@@ -152,10 +152,10 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff``. Every view comes from the release
 database, which is the final database of the ECO variant (``6_final.odb`` with its
-``6_final.sdc``). The views of release 1.1, the three workloads' power reports with their activity
+``6_final.sdc``). The views of release 1.2, the three workloads' power reports with their activity
 and select counts (``build/handoff/power``) and the IR and current-density maps
-(``build/handoff/maps``) were built by run 26, one ``make signoff`` from a clean checkout of
-``b2716b4`` (``runs/release_1_1.rst``).
+(``build/handoff/maps``) were built by run 28, one ``make signoff`` from a clean checkout of
+``3bf86ab`` (``runs/release_1_2.rst``).
 
 =============================== =================================================================
 File                            Contents
@@ -179,26 +179,26 @@ is then the same file for all three corners.
 Timing at the pins
 ------------------
 
-The figures below are from sign-off's full run of run 26 (release 1.1). They are worst slacks over
+The figures below are from sign-off's full run of run 28 (release 1.2). They are worst slacks over
 the pins, with the output pins loaded by 10 pF.
 
 ====== ======================= ============= ============= ============= ===============================
 Mode   Check                   Slow          Typical       Fast          Worst pin or path
 ====== ======================= ============= ============= ============= ===============================
-func   output setup            +0.770 ns     +2.215 ns     +3.159 ns     ``out_data[5]``
-func   output hold             +3.516 ns     +3.692 ns     +3.842 ns     ``out_frame``
-func   lane port skew          0.515 ns      0.331 ns      0.222 ns      limit 0.6 ns
-func   output port skew        0.169 ns      0.120 ns      0.087 ns      limit 1.043 ns
+func   output setup            +2.270 ns     +3.123 ns     +3.714 ns     ``out_data[4]``
+func   output hold             +2.548 ns     +3.093 ns     +3.452 ns     ``out_frame``
+func   lane port skew          0.465 ns      0.298 ns      0.199 ns      limit 0.6 ns
+func   output port skew        0.191 ns      0.138 ns      0.101 ns      limit 1.043 ns
 func   internal setup          met           met           met           0 ns at a lockup latch's
                                                                          borrowing
-func   internal hold           +0.183 ns     +0.102 ns     +0.048 ns
-shift  output setup            +0.119 ns     +3.379 ns     +5.071 ns     ``out_frame``
-shift  output hold             +6.731 ns     +3.965 ns     +2.641 ns     ``out_frame``
-shift  internal hold           +0.183 ns     +0.102 ns     +0.048 ns     the inputs and chain heads
+func   internal hold           +0.173 ns     +0.081 ns     +0.050 ns
+shift  output setup            +0.386 ns     +3.565 ns     +5.209 ns     ``out_frame``
+shift  output hold             +6.509 ns     +3.816 ns     +2.526 ns     ``out_frame``
+shift  internal hold           +0.173 ns     +0.081 ns     +0.050 ns     the inputs and chain heads
                                                                          included
-shift  removal                 +0.510 ns     +0.194 ns     +0.033 ns     ``rst_n`` to the core reset
+shift  removal                 +0.806 ns     +0.430 ns     +0.254 ns     ``rst_n`` to the core reset
                                                                          synchronizer
-shift  core clock port skew    0.997 ns      0.633 ns      0.430 ns      limit 1.2 ns
+shift  core clock port skew    0.865 ns      0.548 ns      0.387 ns      limit 1.2 ns
 bist   all of the above        as ``func``   as ``func``   as ``func``
 ====== ======================= ============= ============= ============= ===============================
 
@@ -208,19 +208,20 @@ sampled on its falling edge, so the tester needs no hold beyond its 0 ns budget.
 What is not signed off
 ----------------------
 
-Release 1.1 is the layout of runs 25 and 26 (the same GDS): one ``make signoff`` from a clean
-checkout of ``b2716b4`` ended SIGNOFF PASS with 30 checks passing (``doc/release.rst``). What stays
-open for integration:
+Release 1.2 is the layout of run 28: one ``make signoff`` from a clean checkout of ``3bf86ab``
+ended SIGNOFF PASS, ``signoff run --release`` on it SIGNOFF PASS with 30 checks, and every one of
+the project's own checks passes (``doc/release.rst``). What stays open for integration:
 
-* partial-load standard-cell power above 45% of full load (48.6%, the project's own check)
-* the project's clock skew and insertion targets (2.21 ns of skew, latest pin 4.14 ns, slow
+* the idle and partial-load power ratios pass by 0.17 and 0.12 mW (idle 14.1%, partial load
+  44.4% of 18.53 mW), less than the 0.3 mW by which two trees of one design have differed
+* the project's clock skew and insertion targets (2.32 ns of skew, latest pin 3.74 ns, slow
   corner); sign-off's clock checks pass
-* the kit's extra DRC rules, which sign-off's configuration leaves out; two of their six parts
-  (front-end rules and latch-up) had not finished on the 1.1 GDS after 5 h 05 min, the other
-  four found 0 markers
+* the kit's extra DRC rules, which sign-off's configuration leaves out and which were not run on
+  the 1.2 GDS (on 1.1's layout two of their six parts had not finished after 5 h 05 min, the other
+  four found 0 markers)
 * what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
   in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare
   points of the RTL comparison that rest on random cycles
 
-The IR and current-density maps of run 26 (``make ir-maps``) give 0.84% VDD and 0.74% VSS at 1.25
-times full load, and 31.0% of the DC limit (Metal5, VSS).
+The IR and current-density maps of run 28 (``make ir-maps``) give 0.69% VDD and 0.61% VSS at 1.25
+times full load, and 23.7% of the DC limit (Metal5, VSS).

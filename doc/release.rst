@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Status
+~~~~~~
+
+Release 1.2 is **signed off**: its release run, one ``make signoff`` from a clean checkout with an
+empty ``build/`` (run 28), ended SIGNOFF PASS with 29 checks (record not applicable, since the run
+renewed the recorded figures with ``--record``), and ``signoff run --release`` on the same build
+ended SIGNOFF PASS with 30 checks, record 20 of 20 included. Every one of the project's own checks
+passes on it, the power ratio for the first time: idle 14.1% and partial load 44.4% of 18.53 mW.
+``signoff/pending`` is empty. The project's clock skew and insertion targets are still missed, and
+the power ratios pass by less than the 0.3 mW by which two trees of one design differ (below).
+
+What 1.2 contains
+~~~~~~~~~~~~~~~~~
+
+- Commit ``3bf86ab``: the RTL of commit ``846db3f`` (counter stages per macro, time reference
+  stages on change, merge gate without ``ev_valid``), the flow's tree with 300 um stages, the
+  fanout split and the buffer at the end of each delay string, the power check that nests the
+  kept blocks' SAIF names, and the testbench and cases of 1.1, locked and unchanged. The commits
+  after it change records, documents and the enable table (``make gate-enables``), and
+  ``9c2f02d`` with its revert ``d93979b`` leaves the flow as it was in ``3bf86ab``.
+- The hand-off views of run 28 in ``build/handoff/``: the filled GDS with seal ring, the abstract
+  LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF per corner, the SDC
+  of each mode, the three workloads' power reports with activity and SRAM select counts
+  (``power/``), and the IR and current-density maps (``maps/``). ``doc/integration.rst``
+  describes them.
+
+What was run
+~~~~~~~~~~~~
+
+========================================= ====================================================
+Run                                       Result
+========================================= ====================================================
+``make signoff`` at 7 threads with        SIGNOFF PASS, 29 checks pass (frozen, rebuilt,
+``SIGNOFF_ARGS=--record`` from a clean    levels, faults, record not applicable); exit status
+checkout of ``3bf86ab``, empty            0 (``runs/release_1_2.rst``)
+``build/`` (run 28, 161 minutes)
+``signoff run --release`` on that build   SIGNOFF PASS, 30 checks pass, record 20 of 20;
+(25 minutes)                              it notes the extra DRC rules as not run
+Own checks on that build                  reset four-state check, scan shift (8 chains), power
+                                          ratio (idle 14.1%, partial load 44.4% of 18.53 mW),
+                                          gated share 96.0%, utilization 57.9%, current
+                                          density 23.7% and IR maps (0.69% and 0.61% at
+                                          1.25 x) pass
+Clean-checkout CI                         see the README
+========================================= ====================================================
+
+Not run: the kit's extra DRC rules on the 1.2 GDS (on 1.1's layout two of their six parts had not
+finished after 5 h 05 min), and any check on silicon.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's notes on run 28 are those of 1.1 (below), with 4 of 15,068 compare points of the RTL
+comparison on random cycles (``u_cfg_regs.queue_address[0..3][10]``).
+
+Open items
+~~~~~~~~~~
+
+- Power margins: idle passes by 0.17 mW and partial load by 0.12 mW, under the 0.3 mW by which
+  two trees of one design have differed, so the ratios hold for this layout and not for any tree
+  that the flow might build from other inputs.
+- Clock skew and insertion targets (0.5 ns, 2.5 ns at the slow corner): core_clk 1.41 to 3.74 ns
+  (2.32 ns of skew). The designed distribution of ``flow/clock_distribution.tcl`` met 0.400 ns of
+  skew at the tree stage (latest pin 3.13 ns), but missed both power ratios there (idle 15.4%,
+  partial load 46.4%, trial cd21). Sign-off's clock checks pass.
+- The smaller clock buffers of trial fo4, which take 2.9 mW off full load, failed sign-off on one
+  clock pin and one macro output when laid out (run 29, ``runs/release_1_2.rst``).
+- Mutant survivors, review row S2 and the kit's extra DRC rules, as in 1.1.
+
 Release 1.1
 -----------
 

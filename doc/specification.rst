@@ -528,9 +528,10 @@ In test mode all gates are forced open. ``test_mode`` drives the SCE pin of ever
 gates from synthesis, which synthesis ties low, to ``test_mode`` as well. The enable flops are in
 the scan chains and carry scan data during shift, which the forced gates ignore.
 
-In the final database of run 25, 4,027 of 4,199 flops (95.9%) are behind a gate. The other 172
-are 91 on the ungated core clock, 63 on the lane clock and the 18 launch flops of the output lane
-behind ``u_out_launch_mux``. The 91 are 44 synchronizer stages, the 11 enable flops of the coarse
+In the final database of run 28 (release 1.2), 4,087 of 4,259 flops (96.0%) are behind a gate.
+The 60 flops that the enables of commit ``846db3f`` added are all gated, and the other 172 are as
+many as in run 25, where they were 91 on the ungated core clock, 63 on the lane clock and the 18
+launch flops of the output lane behind ``u_out_launch_mux``. The 91 are 44 synchronizer stages, the 11 enable flops of the coarse
 gates (the line and TDI gates share one), the four chip ID flops, the trigger's retiming register,
 the two calibration request flags, 22 flops of the FIFO's core side (the lane time, write pointer
 and drop toggles as the core sees them, the drop pulses and the flush flag) and 7 flops of
@@ -956,10 +957,10 @@ their own gates. The flow builds the tree from the placement in four steps.
    lays an H-tree of its own below every gate, so a gate that synthesis added inside a gated unit
    hangs in the tree of its unit's coarse gate clone, and a closed coarse gate stops it. Leaves hold at most
    8 clock pins within 80 um, since the cell library limits every pin to a fanout of 8. Buffers
-   are ``sg13g2_buf_8`` (``sg13g2_buf_4`` where the builder finds it enough), at most 300 um
-   apart. Left to choose, the builder made every clock buffer ``sg13g2_buf_16`` 100 um apart. The
-   longer stages took 2.9 mW off full load at the tree stage, and the smaller buffers another
-   2.9 mW.
+   stand at most 300 um apart. The builder sizes each tree after its root buffer, an
+   ``sg13g2_buf_16``, so nearly all of them are ``sg13g2_buf_16``, and the leaves are
+   ``sg13g2_buf_8``. Left to choose, the builder had placed a buffer every 100 um, and the longer
+   stages took 2.9 mW off full load at the tree stage.
 3. A net of the tree that still drives more than 8 pins is split. With stages 300 um apart the
    builder buffers no branch point of a small H-tree, so the root buffer of such a tree drives its
    16 fourth-level buffers through bare wire. Each half of the loads gets a copy of the root buffer
@@ -987,19 +988,21 @@ We keep our own targets for the tree: core_clk skew of at most 0.5 ns over its r
 pins and a latest arrival of at most 2.5 ns, both at the slow corner, and at most 150 ps of slew at
 every clock pin at the typical corner. The tree above meets the slew target and misses the other
 two. The enables of the coarse gates, which the requirements name as the risk of a narrow die,
-start at the enable flops beside the gates. These flops are ungated, so the delay strings move
-their clock toward the gated registers' mean, later than the gates' own clock pins, and the
-enable path still has most of the period. In run 27 the worst setup at the enable pin of a coarse
-gate or band clone was +5.01 ns (``u_gate_counter``'s west band clone, slow corner, func and
-bist), and +2.34 ns at a macro port's gate, whose enable comes from the unit's logic.
+start at the enable flops. These flops are ungated, so the delay strings move their clock toward
+the gated registers' mean, later than the gates' own clock pins, and the enable path still has most
+of the period. In run 28 the worst setup at the enable pin of a coarse gate or band clone was
++4.92 ns (``u_gate_counter``'s west band clone, slow corner, func and bist), +2.25 ns at a macro
+port's gate and +1.12 ns at a gate that synthesis added (the window's, from ``event_valid``), whose
+enables come from the units' logic (``runs/gate_enables.rst``).
 
 =============================== ========================= =========================================
-Figure (routed, slow corner)    Target                    Run 27
+Figure (routed)                 Target                    Run 28 (release 1.2)
 =============================== ========================= =========================================
-core_clk arrival                                          1.43 to 3.73 ns, mean 2.95 ns
-core_clk skew                   0.5 ns                    2.30 ns
-Latest core_clk arrival         2.5 ns                    3.73 ns
-lane_clk skew                                             0.53 ns
+core_clk arrival, slow                                    1.41 to 3.74 ns, mean 2.94 ns
+core_clk skew, slow             0.5 ns                    2.32 ns
+Latest core_clk arrival, slow   2.5 ns                    3.74 ns
+Clock-pin slew, typical         150 ps                    132.8 ps
+lane_clk skew, slow                                       0.56 ns
 =============================== ========================= =========================================
 
 The skew comes from the number of levels, not from the die's length. A register behind a band
@@ -1007,11 +1010,12 @@ clone of a coarse gate and a gate from synthesis passes two gates and three sub-
 follows each gate's fanout, while a register straight on a coarse gate passes one gate and two
 sub-trees. The delay strings pull only the ungated registers to the mean. A distribution that
 builds both gate levels and the buffers between them by script (``flow/clock_distribution.tcl``)
-met 0.400 ns of skew with its latest pin at 3.13 ns at the tree stage, but the gate clones and
-buffers that it places in front of the coarse gates run in every cycle, and it read idle 15.5%
-and partial load 46.5% of full load there, against 15% and 45%. It is kept as a trial
-(``make clock-distribution-trial``), and the chip uses the tree above, which meets the power
-budgets.
+met 0.400 ns of skew at the tree stage, though its latest pin at 3.13 ns still missed 2.5 ns. The
+gate clones and buffers that it places in front of the coarse gates run in every cycle, and it
+read idle 15.4% and partial load 46.4% of 18.81 mW there, where the tree above read 14.3% and
+44.5% of 18.57 mW on the placement of the same RTL (tree-stage estimates, trials cd21 and fo1). It
+is kept as a trial (``make clock-distribution-trial``), and the chip uses the tree above, which
+meets the power budgets.
 
 Power grid
 ----------

@@ -240,5 +240,7 @@ up to 0.54 ns and the two launch lockup latches, which the ECO's leaf split take
 sign-off found one pin over, behind a delay cell of the balance). fo4 takes 2.9 mW off full load,
 1.4 mW off partial load and 0.4 mW off idle, but full load falls with them, so the margins in mW
 stay small (0.14 mW in idle and 0.16 mW at partial load, against 0.13 and 0.10 mW in fo1). The
-flow takes fo4's buffers from commit ``9c2f02d`` and fo1's fanout split from ``6aae45d``.
+flow takes fo1's fanout split from commit ``6aae45d``. fo4's buffers went into commit ``9c2f02d``
+and were laid out by run 29 (``runs/release_1_2.rst``), whose sign-off failed on one clock pin and
+one macro output, so the flow went back to fo1's buffers in ``d93979b``.
 

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -99,6 +99,16 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     b2716b4, the same GDS as                            met,            main and
     run 25; SIGNOFF PASS                                +0.048          density
                                                         fast            decks 0
+27  clean-checkout make          0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    signoff of c967af4 (RTL      modes met)             modes           kit's
+    846db3f, 300 um tree                                met,            main and
+    stages); SIGNOFF FAIL on                            +0.051          density
+    fanout and one clock pin                            fast            decks 0
+28  release run of 1.2: clean-   0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    checkout make signoff of     modes met)             modes           kit's
+    3bf86ab (fanout split, end                          met,            main and
+    buffers); SIGNOFF PASS, own                         +0.050          density
+    checks pass                                         fast            decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -179,4 +189,12 @@ fail on the right-sized tree: electrical, with 15 of the builder's root buffers
 192.26 ps against 150 ps (``u_core.clock_enable[1]``, typical corner). Record fails because the
 design changed: chip power at full load 23.77 mW against the recorded 30.08 mW, and 510 excepted
 endpoints against 506. LVS, DRC, IR, gatesim, mutants and rtl pass.
+
+Run 28 is the release run of 1.2, one ``make signoff NUM_CORES=7 CORES=7 SIGNOFF_ARGS=--record``
+from a clean checkout of ``3bf86ab`` (``release_1_2.rst``), 161 minutes, followed by ``signoff run
+--release`` on the same build. It adds the fanout split and the buffers at the end of the delay
+strings to run 27's design and nests the SAIF names in the power check. Sign-off ended SIGNOFF
+PASS with 29 checks (record not applicable, since the run renewed ``signoff.csv``), the release
+run SIGNOFF PASS with 30, and every own check passes: idle 14.1% and partial load 44.4% of
+18.53 mW. ``make signoff`` exited with status 0.
 
