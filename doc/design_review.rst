@@ -558,7 +558,7 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        pins by clock on run 27's final database). The gating figures now come from the release
        run.
      - ``make gated-share`` on the release database (target 90%)
-     - Corrected.
+     - Corrected. Run 28: 4,087 of 4,259 flops gated (96.0%).
    * - D2
      - Step 2 of Clock distribution hangs every gate that synthesis added on the pad's H-tree,
        beside the coarse gate clones, while the text on levels puts them below the clones. Built
@@ -588,7 +588,8 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        balance, which measures the split tree (steps 3 and 4).
      - Sign-off slack of the release run; ``runs/gate_enables.rst`` (every gate's enable pin in
        each mode and corner)
-     - No fault.
+     - No fault. Run 28: worst flip-flop setup +0.122 ns (slow), hold +0.050 ns (fast), worst
+       synthesis gate enable +1.122 ns.
    * - D4
      - The choice of tree does not follow from the text's figures: no power figure is given for
        the chosen tree, and the trial's tree-stage figures are set against a routed run.
@@ -599,7 +600,8 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        of the flow's tree come from the release run.
      - ``scripts/power_ratio.sh`` on both tree stages (``runs/clock_distribution.rst``) and on the
        release database
-     - Corrected. The designed distribution stays a trial.
+     - Corrected. The designed distribution stays a trial. Run 28 (routed): idle 14.1% and
+       partial load 44.4% of 18.53 mW.
    * - D5
      - The status of the clock targets is incomplete: no slew figure, the skew target covers pins
        that the design keeps off the mean (lockup latches, the launch divider), and the trial's
@@ -610,7 +612,7 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        trial cd21 met it with the latches and the divider included (0.400 ns), so the definition
        stands. The trial's miss of the latest arrival is now stated.
      - Sign-off clocks of the release run; ``4_cts_clocks.rpt`` of cd21
-     - Corrected.
+     - Corrected. Run 28: 132.77 ps, 0 of 4,264 pins over; skew 2.32 ns, missed.
    * - D6
      - Where ``core_clk`` enters the two clock muxes is not given. The crossing hold false paths
        have no mode limit, so in capture the lane-to-core paths would not be hold-checked, and
@@ -624,7 +626,7 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        receivers and the ``line_trig`` synchronizer take the shift stage's delay cells
        (``flow/eco_shift.tcl``).
      - Sign-off slack in shift of the release run; ``make scan-shift`` (8 chains)
-     - No fault. Text corrected.
+     - No fault. Text corrected. Run 28: shift hold +0.050 ns (fast), 8 of 8 chains shift.
    * - D7
      - The coarse gates' enable flops are placed three ways: beside the gate (Clock gating), about
        1 ns ahead of the leaves (Modes) and moved to the gated registers' mean by the delay strings
@@ -635,8 +637,8 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        as early. The enable net reaches the band clones through the repair's buffers, and its
        setup is reported at every clone.
      - ``runs/gate_enables.rst`` from the release run's sign-off reports
-     - No fault. In run 27 the worst coarse enable was +5.007 ns (``u_gate_counter``'s west band
-       clone, slow corner).
+     - No fault. Run 28: the worst coarse enable +4.924 ns (``u_gate_counter``'s west band clone,
+       slow corner; run 27: +5.007 ns).
    * - D8
      - Step 4 bounds only the launch divider's move. The flop that drives ``out_clk`` can move by
        a whole delay string and shift the forwarded clock against the output data.
@@ -645,4 +647,5 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        output timing of section Output clocks and launch phase is signed off with the moved clock.
        Step 4 now says so.
      - Sign-off output setup and hold in func of the release run
-     - No fault. Run 27: output setup +1.856 ns (slow, ``out_data[4]``).
+     - No fault. Run 28: output setup +2.270 ns (slow, ``out_data[4]``), output hold +2.548 ns
+       (slow, ``out_frame``).

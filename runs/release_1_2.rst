@@ -182,3 +182,31 @@ root buffer, so that 1,303 of run 28's 1,333 clock buffers are ``sg13g2_buf_16``
 and that an ``sg13g2_buf_8`` root with no ``sg13g2_buf_16`` in the list takes 2.9 mW off full load.
 Run 29 is one ``make signoff NUM_CORES=7 CORES=7 SIGNOFF_ARGS=--record`` from a clean checkout of
 commit ``9c2f02d``, which makes that change, started at 05:39 beside run 28.
+
+It ended SIGNOFF FAIL with 27 checks passing (record not applicable), on two items::
+
+    fail slew/func/typ_1p20V_25C: 158.64 ps (at most 150), u_core.u_line_proc.counts_stage[0][555]$_DFFE_PP_/CLK; 1 of 4264 pins over
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_tdi0.u_macro/A_DOUT[1] 66.2 fF (at most 64)
+
+Every other check passed, and so did the project's own checks on its final database::
+
+    PASS power_ratio: idle 14.1% (limit 15), partial 43.9% (limit 45) of 15.658949 mW full load, standard cells at the typical corner
+
+Chip power at full load was 21.01 mW (clock 5.79 mW, run 28: 8.56 mW), core_clk 1.47 to 3.85 ns
+(2.38 ns of skew), hold +0.055 ns at the fast corner. The ratios pass by 0.14 mW in idle and
+0.17 mW at partial load, about as narrowly as run 28's, since full load fell with them.
+
+The clock pin hangs on a leaf that the ECO's leaf split (``flow/clock_leaf.tcl``) had parted: the
+leaf's ``sg13g2_buf_8`` at x = 1,931 um kept the register at x = 1,430 um and drove the far group's
+new buffer at x = 2,557 um, so the group that stays behind was itself 500 um from its driver. With
+run 28's ``sg13g2_buf_16`` leaves the same split passed. The macro output drives its register and
+two gates of the BIST collar about 450 um away and three antenna diodes, and its routed wire came
+out 2.2 fF over the limit, where run 28's route of the same net passed. Neither is fixed: the flow
+went back to run 28's buffers (commit ``d93979b``), so that ``make`` rebuilds release 1.2. The
+next attempt at the smaller buffers needs a leaf split that also moves the near group's buffer
+to its group, and a routed-round step for macro outputs like the one for macro inputs.
+
+Not run
+-------
+
+The kit's extra DRC rules on the 1.2 GDS, an ECO of run 29's two misses, and any check on silicon.

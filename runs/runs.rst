@@ -109,6 +109,11 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     3bf86ab (fanout split, end                          met,            main and
     buffers); SIGNOFF PASS, own                         +0.050          density
     checks pass                                         fast            decks 0
+29  clean-checkout make          0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    signoff of 9c2f02d (clock                           modes           kit's
+    buffers at most buf_8);                             met,            main and
+    SIGNOFF FAIL on one clock                           +0.055          density
+    pin and one macro output                            fast            decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -197,4 +202,11 @@ strings to run 27's design and nests the SAIF names in the power check. Sign-off
 PASS with 29 checks (record not applicable, since the run renewed ``signoff.csv``), the release
 run SIGNOFF PASS with 30, and every own check passes: idle 14.1% and partial load 44.4% of
 18.53 mW. ``make signoff`` exited with status 0.
+
+Run 29 is one ``make signoff NUM_CORES=7 CORES=7 SIGNOFF_ARGS=--record`` from a clean checkout of
+``9c2f02d``, run 28's design with clock buffers no larger than ``sg13g2_buf_8`` (trial fo4),
+started beside run 28 (``release_1_2.rst``). Chip power at full load fell to 21.01 mW and the own
+checks passed (idle 14.1%, partial load 43.9% of 15.66 mW), but sign-off ended SIGNOFF FAIL with
+27 checks passing, on one clock pin at 158.64 ps (typical) and one macro output at 66.2 fF. The
+flow went back to run 28's buffers in ``d93979b``.
 
