@@ -245,8 +245,8 @@ for its leaves and ``sg13g2_buf_4`` to ``sg13g2_buf_16`` between, with a buffer 
 300 um (``CTS_BUF_DISTANCE``). Until commit ``c967af4`` the builder chose its own buffers 100 um
 apart and made all 1,681 of run 25's clock buffers ``sg13g2_buf_16``. The 300 um stages took
 2.9 mW off full load at the tree stage (trial ct3 in ``runs/clock_distribution.rst``). The builder
-sizes a whole tree after its root buffer, so 1,303 of the 1,333 buffers are still
-``sg13g2_buf_16``. An ``sg13g2_buf_8`` root with no ``sg13g2_buf_16`` in the list takes another
+sizes a whole tree after its root buffer, so 1,303 of the 1,333 buffers, the leaves included,
+are still ``sg13g2_buf_16``. An ``sg13g2_buf_8`` root with no ``sg13g2_buf_16`` in the list takes another
 2.9 mW off at the tree stage (trial fo4), but its routed run (run 29) left one clock pin at
 158.64 ps and one macro output at 66.2 fF, so the flow keeps the larger buffers. With stages
 that long the builder buffers no branch point of a small H-tree, so in run 27 15 root buffers

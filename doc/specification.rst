@@ -955,12 +955,12 @@ their own gates. The flow builds the tree from the placement in four steps.
 2. The tree builder lays an H-tree from the pad to every coarse gate clone, every macro port's
    gate, every gate that synthesis added on the ungated core clock and every ungated register. It
    lays an H-tree of its own below every gate, so a gate that synthesis added inside a gated unit
-   hangs in the tree of its unit's coarse gate clone, and a closed coarse gate stops it. Leaves hold at most
-   8 clock pins within 80 um, since the cell library limits every pin to a fanout of 8. Buffers
-   stand at most 300 um apart. The builder sizes each tree after its root buffer, an
-   ``sg13g2_buf_16``, so nearly all of them are ``sg13g2_buf_16``, and the leaves are
-   ``sg13g2_buf_8``. Left to choose, the builder had placed a buffer every 100 um, and the longer
-   stages took 2.9 mW off full load at the tree stage.
+   hangs in the tree of its unit's coarse gate clone, and a closed coarse gate stops it. Leaves
+   hold at most 8 clock pins within 80 um, since the cell library limits every pin to a fanout of
+   8. Buffers stand at most 300 um apart. The builder sizes each tree after its root buffer, an
+   ``sg13g2_buf_16``, so nearly all of them, the leaves included, are ``sg13g2_buf_16``. Left to
+   choose, the builder had placed a buffer every 100 um, and the longer stages took 2.9 mW off
+   full load at the tree stage.
 3. A net of the tree that still drives more than 8 pins is split. With stages 300 um apart the
    builder buffers no branch point of a small H-tree, so the root buffer of such a tree drives its
    16 fourth-level buffers through bare wire. Each half of the loads gets a copy of the root buffer

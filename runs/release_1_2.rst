@@ -24,14 +24,13 @@ first time together:
   valid bits, the time reference's stages load only on change and the merge gate no longer
   follows ``ev_valid`` (``runs/power_groups.rst``, section RTL freeze of the specification).
 * The flow's clock tree: stages at least 300 um apart with leaf clusters of 8 within 80 um
-  (``c967af4``), buffers no larger than ``sg13g2_buf_8`` (``9c2f02d``), clock buffers over the
-  fanout limit split at their loads' centroids and each delay string that ends on register pins
-  ending in an ``sg13g2_buf_4`` (``6aae45d``).
+  (``c967af4``), clock buffers over the fanout limit split at their loads' centroids and each
+  delay string that ends on register pins ending in an ``sg13g2_buf_4`` (``6aae45d``).
 * The power check nests the BIST units' slashed cell names in its SAIF copy instead of dropping
   them (``6aae45d``), so 97.5% of the pins take their activity from the simulation (93.9% before).
 
-Run 27 (``c967af4``) had laid out the first two without the fixes of ``6aae45d`` and ``9c2f02d``
-and failed sign-off on two items of the new tree::
+Run 27 (``c967af4``) had laid out the first two without the fixes of ``6aae45d`` and failed
+sign-off on two items of the new tree::
 
     fanout/func/slow_1p08V_125C fail 15 pins over; worst clkbuf_0__34054_/X 16 (at most 8)
     slew/func/typ_1p20V_25C fail 192.26 ps (at most 150), u_core.clock_enable[1]$_DFF_PN1_/CLK
@@ -52,7 +51,7 @@ branch point would stand. On run 27's placement it put 30 copies on the 15 nets 
 ``runs/clock_distribution.rst``). The builder's own ``-branching_point_buffers_distance`` removed
 the fanout too, but it buffered every branch point and cost 2.6 mW at full load (trial fo2).
 ``flow/clock_balance.tcl`` ends a string whose branch is a group of register pins in an
-``sg13g2_buf_4``, which put the two pins of ``clock_enable[1]`` at 78 ps (typical, placement
+``sg13g2_buf_4``, which put the clock pin of ``clock_enable[1]`` at 78 ps (typical, placement
 parasitics) at the tree stage.
 
 Sign-off's own lines
