@@ -209,3 +209,19 @@ not been routed, nor checked for equivalence (sign-off's check compares against 
 netlist). The script was seen to fail on a partial-load SAIF with the
 coarse gates' instances removed, on a truncated dump and on a check report whose clock row was
 raised by 10%.
+
+Release 1.2 (run 28)
+--------------------
+
+``make power-groups`` on run 28's routed database (release 1.2, RTL ``846db3f``, the check's
+SAIF names nested) adds its rows to the check's 18.53 / 8.22 / 2.61 mW within 0.0002 mW. The
+largest excesses at partial load are now::
+
+  largest excess: u_core.u_gate_merge 0.694 mW, u_core.u_gate_window 0.645 mW, u_core.u_gate_reference 0.523 mW
+
+The counter gate's excess fell from 1.655 to 0.278 mW with the per-macro stage enables. The time
+reference's gate still passes 95.9% of partial-load cycles, and its tree and wire draw 0.37 mW
+there, although its registers now load only on change, and the merge gate passes 67.5%. What runs
+in every cycle is 0.57 mW of tree in front of the gates, 1.24 mW for the ungated core_clk
+registers and their tree, 0.52 mW in the lane domain and 0.07 mW of balance cells (idle). These
+are where the 0.12 mW of partial-load margin and the 0.17 mW of idle margin would have to grow.
