@@ -255,9 +255,10 @@ fanout limit. ``flow/clock_fanout.tcl`` therefore halves the loads of every cloc
 drives along the longer side of their box until each part holds at most 8, and puts a copy of the
 driver at each part's centroid (30 copies on run 27's placement). The builder's
 ``-branching_point_buffers_distance`` of 50 um also removed the fanout, but it buffered every
-branch point of every tree and moved core_clk's mean arrival from 3.66 to 4.00 ns at the tree stage
-(trial fo2 on run 27's placement). The stock repair after the tree is skipped. ``flow/cts_repair.tcl`` instead reads the constraints
-again with ``::clock_tree_built`` set, propagates every clock and repairs setup and hold on the
+branch point of every tree, moved core_clk's mean arrival from 3.66 to 4.00 ns and cost 2.6 mW
+at full load at the tree stage (trial fo2 on run 27's placement). The stock repair after the tree
+is skipped. ``flow/cts_repair.tcl`` instead reads the constraints again with
+``::clock_tree_built`` set, propagates every clock and repairs setup and hold on the
 slow and fast corners, with 50 ps of hold margin and 0.2 ns of setup margin (run 14 read worse
 routed than at this stage), followed by detailed placement.
 
