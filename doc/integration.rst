@@ -216,9 +216,8 @@ the project's own checks passes (``doc/release.rst``). What stays open for integ
   44.4% of 18.53 mW), less than the 0.3 mW by which two trees of one design have differed
 * the project's clock skew and insertion targets (2.32 ns of skew, latest pin 3.74 ns, slow
   corner); sign-off's clock checks pass
-* the kit's extra DRC rules, which sign-off's configuration leaves out and which were not run on
-  the 1.2 GDS (on 1.1's layout two of their six parts had not finished after 5 h 05 min, the other
-  four found 0 markers)
+* the kit's extra DRC rules, which sign-off's configuration leaves out; on the 1.2 GDS four of
+  their six parts found 0 markers, and the front-end and latch-up parts had not finished
 * what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
   in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare
   points of the RTL comparison that rest on random cycles

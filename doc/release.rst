@@ -50,8 +50,13 @@ Own checks on that build                  reset four-state check, scan shift (8 
 Clean-checkout CI                         see the README
 ========================================= ====================================================
 
-Not run: the kit's extra DRC rules on the 1.2 GDS (on 1.1's layout two of their six parts had not
-finished after 5 h 05 min), and any check on silicon.
+One ``signoff run --only drc`` with the kit's extra rules switched on (a scratch copy of the
+configuration, ``-j 4``, its own ``--out``) started at 08:19 on the 1.2 GDS: extra parts 1, 2, 3 and
+5 found 0 markers (08:37 to 09:00), the main deck only the 817 pad-frame markers that sign-off does
+not count, and density 0. Parts 0 and 4 had not finished when the records were written (09:18),
+as on 1.1's layout after 5 h 05 min.
+
+Not run: the kit's extra DRC parts 0 and 4 to the end, and any check on silicon.
 
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~

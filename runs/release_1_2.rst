@@ -205,7 +205,31 @@ went back to run 28's buffers (commit ``d93979b``), so that ``make`` rebuilds re
 next attempt at the smaller buffers needs a leaf split that also moves the near group's buffer
 to its group, and a routed-round step for macro outputs like the one for macro inputs.
 
+The kit's extra DRC rules
+-------------------------
+
+One ``signoff run --only drc`` in a scratch copy of the sign-off configuration with
+``extra_rules = true`` and its own ``--out``, ``-j 4``, started at 08:19 on run 28's filled GDS.
+
+============================================== ======================= ===========================
+Deck                                           Markers                 Ended
+============================================== ======================= ===========================
+main (front, back, wells)                      817 in back, all of     09:16
+                                               them ``Pad.fR_*``
+                                               markers inside the
+                                               kit's I/O cells, which
+                                               sign-off does not count
+density                                        0                       08:38
+extra part 1                                   0                       08:37
+extra part 2                                   0                       08:52
+extra part 3                                   0                       08:51
+extra part 5                                   0                       09:00
+extra part 0 (front-end rules from NW.a)       none yet                still running at 09:18
+extra part 4 (latch-up, LU.c and LU.c1)        none yet                still running at 09:18
+============================================== ======================= ===========================
+
 Not run
 -------
 
-The kit's extra DRC rules on the 1.2 GDS, an ECO of run 29's two misses, and any check on silicon.
+The kit's extra DRC parts 0 and 4 to the end, an ECO of run 29's two misses, and any check on
+silicon.

@@ -60,7 +60,7 @@ Layout and sign-off figures are from run 28, the release run of 1.2 (clean check
 | Clock gate enables at the gates' early clock | no negative slack | coarse gates and band clones +4.924 ns, synthesis gates +1.122 ns (slow) | `runs/gate_enables.rst` from sign-off run 28 |
 | BIST and bench on the final netlist | pass | 24 of 24 runs pass on both netlists | sign-off run 28, gatesim |
 | LVS | clean | 25 of 25 items pass | sign-off run 28, lvs |
-| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out (on 1.1's layout 4 of their 6 parts 0 markers, 2 unfinished after 5 h 05 min) | sign-off run 28, drc |
+| DRC and density | clean | 0 markers in the kit's main and density decks; extra rules left out (4 of their 6 parts 0 markers on the 1.2 GDS, 2 unfinished) | sign-off run 28, drc |
 | Antenna | ratio 200 | clean | sign-off run 28, antenna |
 
 ## What is closed and what is open
@@ -109,10 +109,12 @@ Open:
   high) and the `coinc_window` energy write of entry 3 (mutant 106) are proved to change no output
   of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input). Sign-off
   still counts all five as survivors.
-- The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`), and
-  they were not run on the 1.2 GDS. On 1.1's layout the extra parts 1, 2, 3 and 5 ended with 0
-  markers, and parts 0 (front-end rules from NW.a on) and 4 (the latch-up rules LU.c and LU.c1)
-  had not finished after 5 h 05 min (`runs/release_1_1.rst`). Not signed off.
+- The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`). One
+  `signoff run --only drc` with them switched on (`-j 4`) on the 1.2 GDS from 08:19: the extra
+  parts 1, 2, 3 and 5 ended with 0 markers (18 to 41 minutes), the main deck with only the 817
+  pad-frame markers that sign-off does not count, density 0; parts 0 (front-end rules from NW.a
+  on) and 4 (the latch-up rules LU.c and LU.c1) were still running at 09:18, as on 1.1's layout
+  after 5 h 05 min (`runs/release_1_2.rst`). Not signed off.
 - Review row S2: forced eviction at the longest coincidence time with unmerged hits in every lane
   cycle; WINDOW_FULL counts it, the fix is not made.
 
