@@ -111,7 +111,7 @@ Open:
   still counts all five as survivors.
 - The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`). One
   `signoff run --only drc` with them switched on (`-j 4`) on the 1.2 GDS from 08:19: the extra
-  parts 1, 2, 3 and 5 ended with 0 markers (18 to 41 minutes), the main deck with only the 817
+  parts 1, 2, 3 and 5 ended with 0 markers (08:37 to 09:00), the main deck with only the 817
   pad-frame markers that sign-off does not count, density 0; parts 0 (front-end rules from NW.a
   on) and 4 (the latch-up rules LU.c and LU.c1) were still running at 09:18, as on 1.1's layout
   after 5 h 05 min (`runs/release_1_2.rst`). Not signed off.
