@@ -150,8 +150,9 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make early` | `signoff run --early` on the placed database |
 
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
-clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s, and
-on `0556c1f` in 999 s; the commits after it change only records and documents.
+clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s, on
+`0556c1f` in 999 s and on `55d10d0` in 1,022 s; the commits after it change only records and
+documents.
 `build/` is a scratch folder and is never committed.
 
 ## Layout of the repository
