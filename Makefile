@@ -34,6 +34,9 @@ vectors:
 # physical flow
 -include flow/flow.mk
 
+# functional ECO on release 1.2 (release 1.3)
+-include eco/eco.mk
+
 # own checks
 xcheck-reset:
 	scripts/xcheck_reset.sh
@@ -92,15 +95,22 @@ final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps final-
 signoff-run:
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# Every stage from a clean checkout to the filled GDS and the hand-off views, then sign-off and the
-# project's own checks. A check that misses still lets the others run, and make fails at the end.
+# Every stage from a clean checkout to release 1.2's filled GDS and hand-off views, then the
+# functional ECO on it, then sign-off and the project's own checks on both databases. A check that
+# misses still lets the others run, and make fails at the end.
+# The ECO runs beside 1.2's sign-off, and its log goes to build/eco/flow.log.
 signoff: finish sealring metal-fill handoff
 	status=0; \
+	mkdir -p build/eco; \
+	$(MAKE) --no-print-directory eco-synth window-finish window-handoff > build/eco/flow.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	wait $$eco || { tail -40 build/eco/flow.log; status=1; }; \
+	$(MAKE) --no-print-directory window-signoff-run || status=1; \
+	$(MAKE) --no-print-directory window-checks || status=1; \
 	exit $$status
 
-ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early
+ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed
 
 clean:
 	rm -rf build/*

@@ -12,7 +12,11 @@ the clocking and clock-gating sections after the gating change for partial-load 
 reviewer given only the requirements and those sections. Rows D1 to D8 come from a review of the
 same sections and the new section Clock distribution, on the same terms, once the flow's tree had
 changed (300 um stages, ``sg13g2_buf_8`` buffers, the fanout split and the buffer at the end of
-each delay string).
+each delay string). Rows W1 to W11 come from a review of the window change of release 1.3 (five
+entries beyond ``WINDOW_DEPTH``, and ``fifo_pending`` no longer masked by the FIFO's clear), on
+the same terms: the reviewer had the requirements and the changed sections of the specification
+and interface, worked the cases of row S2, the resets, COINC_TIME writes and the same-cycle hazard
+through them, and checked the worst cases on a cycle model of the documents' rules, not on the RTL.
 
 Each row gives the failing case, the fix now in the design or the reason for none, and the bench
 run (``test=NAME``) or flow run that must show it. All twelve runs of the RTL testbench pass:
@@ -649,3 +653,109 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
      - Sign-off output setup and hold in func of the release run
      - No fault. Run 28: output setup +2.270 ns (slow, ``out_data[4]``), output hold +2.548 ns
        (slow, ``out_frame``).
+   * - W1
+     - The specification pairs events and R in two ways. Event merge and calibration has the first
+       event of an entry popped in cycle p at the window input in p + 5 with R sampled in p - 1,
+       while Clock gating speaks of the first event tested in p + 6 against the sample of p. Read
+       with the expiry bits one cycle older again, the second event of a lane cycle would need a
+       14th place.
+     - high
+     - Text corrected. An event and the expiry bits that it meets come from the R that reached
+       the window's input in the same cycle as the event: the sample of p - 1 for the first event
+       of an entry popped in p, the sample of p for the second. The second event therefore meets
+       the head's own lane cycle and finds the oldest lane cycle expired. Window depth and
+       coincidence time and Clock gating now both say so.
+     - Probe run of ``coinc_window`` with 16 places and a monitor of the places that an unmatched
+       event needs, on ``test=coinc`` and ``test=errors`` at 57 lane phases and three skews
+     - No fault in the RTL. The probe needed at most 13 places in all 342 runs, never 14.
+   * - W2
+     - R is not monotonic: it switches between the head's lane cycle and the count less two, so an
+       entry can be expired in one cycle and live again in the next, only one entry leaves a
+       cycle, and at the limit every arrival finds all 13 places in use. One more cycle of lag
+       than the documents allow would force an eviction.
+     - medium
+     - Text only. The bound of 13 is exact, not an estimate with margin: the count that R comes
+       from is at least k once the entry of lane cycle k - 1 has been shown, however long the FIFO
+       has been empty, and the gated reference stops only while the window is empty. WINDOW_FULL
+       stays as the detector. Taking the larger of the old and new R would cut the need to 11 or
+       12 places but moves the departure of hits in all traffic, so it is not taken in an ECO.
+     - Row W1's probe runs; the S2 case with WINDOW_FULL read back
+     - No fault. Margin zero by derivation and by the probe (13 of 13).
+   * - W3
+     - With ``fifo_empty`` held one cycle longer after the clear, the first pop after a LANE_RESET
+       comes a core cycle later and meets the lane side's ninth write with 0.9 ns to spare, so a
+       word can be dropped at full load.
+     - high
+     - Fix changed before the ECO. The FIFO shows its first entry as in 1.2, and ``fifo_pending``
+       is no longer masked by the clear, so the merge's, reference's and configuration's gates are
+       open for a pop in the first cycle after it (Clock gating). No cycle is added to the LANE_RESET
+       budget.
+     - ``test=resets`` at 29 lane phases and three skews on the patched RTL
+     - Passes in the RTL bench (87 of 87 runs).
+   * - W4
+     - Raising COINC_TIME while entries are held: an entry marked expired under the old value
+       matches an arriving neighbor under the new one in the cycle in which it leaves, and the
+       arriving event is lost.
+     - high
+     - No fault. The match bits and the expiry bits of a cycle come from one compare, with one
+       COINC_TIME and one R, a cycle before they are used. An entry old in that compare has
+       R - t > COINC_TIME, and R never passes the arriving event, so its match bit is low. Pairs
+       that straddle a raise merge under the older value or not at all, which the interface now
+       states.
+     - ``test=config`` (COINC_TIME writes under traffic) and the bench's assertions
+     - Passes in the RTL bench.
+   * - W5
+     - Expiry between events is not pinned down: if R loaded only with events, the last hits
+       before a pause would stay until the next event and be counted in a later line.
+     - medium
+     - No change. Clock gating already states that the expiry bits load on the window's own
+       expiry clock in every cycle while the window holds an entry, and that the reference's gate
+       runs while the window is busy, so an entry leaves within a few cycles of R passing it.
+     - ``test=idle`` and ``test=partial`` (hits before pauses, counted in their lines)
+     - No fault. Passes in the RTL bench.
+   * - W6
+     - The requirements' "16 entries planned, 8 to 24 accepted, 10 ns per entry" no longer traces
+       to the window's 13 entries and 80 ns limit.
+     - medium
+     - Text only. The requirements' depth is ``WINDOW_DEPTH``, which sets the limit and is what
+       CONFIG_INFO reports. The five further entries hold the hits of the reference's lag.
+     - Review of the text
+     - Text corrected.
+   * - W7
+     - The flush's first marking could meet the last event from before the LANE_RESET in the same
+       compare, the same-cycle hazard of row W4.
+     - low
+     - No fault. The flush is ``lane_in_reset`` while the merge is not busy, and the merge is busy
+       while its last event sits at the window's input, so no event arrives in a flush compare.
+     - ``test=resets`` and row W3's runs
+     - Passes in the RTL bench.
+   * - W8
+     - "An entry lives about nine cycles at COINC_TIME 32" is wrong at full load, where it is 13 to
+       16 cycles.
+     - low
+     - Text corrected: about nine cycles at light load, up to about 16 at full load.
+     - Review of the text
+     - Text corrected.
+   * - W9
+     - The gated-register counts and the window loop's timing are release 1.2's.
+     - low
+     - The counts are marked as release 1.2's. The ECO's record gives its own counts and the
+       loop's setup at each corner.
+     - ECO sign-off run
+     - See ``runs/window_eco.rst``.
+   * - W10
+     - The interface does not say when the first entry after a reset is taken.
+     - low
+     - Text added to the interface (Register map): after a LANE_RESET no FIFO entry is
+       taken before the core side is released, within 22 core cycles of the request.
+     - ``test=resets``
+     - Passes in the RTL bench.
+   * - W11
+     - "Two hits on the same lane arrive at least one lane cycle apart, which is why the coincidence
+       time starts at 25 ns" overstates what 25 ns covers: hits in consecutive lane cycles are 1 to
+       15 units apart.
+     - low
+     - Text only: 25 ns is the shortest time at which hits of consecutive lane cycles can merge,
+       for fine times no more than two apart.
+     - ``test=coinc`` (shortest coincidence time, same lane and across)
+     - Passes in the RTL bench.

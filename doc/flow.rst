@@ -424,6 +424,54 @@ the final database. ``global_connect`` leaves such cells alone, so the twelve de
 Their pins already touch the rails in the layout, so only the database's connections change, and
 the database is written only when a pin was joined.
 
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.3 changes the window's RTL (five entries beyond ``WINDOW_DEPTH``) and one term of the
+lane FIFO, as a functional ECO on release 1.2's routed database. ``rtl/``, ``tb/``,
+``tests/cases/``, ``model/``, ``constraints/`` and the flow stay 1.2's, so that make still builds
+1.2. The change is the patches in ``eco/``, which ``make eco-copy`` applies to a copy of the
+project under ``build/eco/src``. ``signoff/cordoba_chip_eco.toml`` signs that copy off: its design,
+bench and cases, its synthesis as ``files.synth``, the ECO's database, and a ``[frozen]`` table
+against 1.2's final database. Both configurations include ``signoff/cordoba_chip_common.toml``, so
+they share the locked limits, corners, modes, crossings and exceptions.
+
+========================== ==========================================================================
+Target                     What it does
+========================== ==========================================================================
+``make eco-copy``          The patched copy and its ``design.json`` (paths from the project's root)
+``make eco-synth``         The copy's synthesis, with the flow's own synthesis script
+``make eco-bench``         Sign-off's bench on the patched copy (a CI step)
+``make eco-mutants``       The same with the mutants
+``make window-eco``        The ECO stages on 1.2's final database (below), in the variant ``window_eco``
+``make window-finish``     Fill, GDS, seal ring and metal fill of the ECO's database
+``make window-handoff``    Hand-off views of the ECO's database, in ``build/handoff_eco``
+``make window-signoff-run`` Sign-off of the ECO configuration, into ``build/signoff/eco``
+``make window-checks``     The project's own checks on the ECO's database, from the patched copy
+========================== ==========================================================================
+
+The chip is synthesized flat, so the window has no boundary in either netlist. Registers keep
+their names through synthesis and the flow, and ``eco/window_cone.py`` works from them. The
+synthesis's clock gates have numbered names, so each is matched to the gate of 1.2 that gates the
+same registers. The changed region is every data pin of a register, clock gate, macro or pad that
+the window's registers, or a register that only the patched synthesis has, reach through logic,
+with the logic cones in front of those pins up to registers, macros, pads and ties. The scan-out
+multiplexers and lockup latches are part of the chains and are left out. The region's cones are
+removed from 1.2's netlist, except cells that also drive pins outside it, and the patched
+synthesis's cones are put in their place, tied to the same register outputs.
+
+``eco/window_eco.tcl`` then makes the edit on 1.2's final database (fillers removed), places the
+new cells with every cell of 1.2 locked (global placement at a density of 0.70, then the
+legalizer), and gives them clocks, resets, scan enable and scan order. A new clock gate hangs on
+the leaf of its nearest twin, a gate of 1.2 on the same clock, and drives its registers through a
+root and leaves of the twin's buffer sizes. New registers on an existing clock take the nearest
+leaf of the registers that share it. The new registers join the eight chains in equal shares,
+each spliced in behind a register on the window's clock source; a chain without one takes its
+share at its end behind a lockup latch (``scan_lockup_eco_N``). The new logic is sized and
+buffered on placement parasitics, and the resized cells of 1.2 are legalized with the new ones.
+The flow's timing ECO (``flow/eco.tcl``) and routed round (``flow/eco_final.tcl``) follow, as for
+1.2, and route every signal net again, for the reason given in section Clock tree and routing.
+
 Constraints
 -----------
 

@@ -153,11 +153,12 @@ Status counters saturate at 0xFFFF and are cleared by ``rst_n`` and CLEAR_STATUS
 Address Name             Type Reset   Contents
 ======= ================ ==== ======= ====================================================================
 0x000   DEVICE           RO   0xCD71  Device code
-0x001   CONFIG_INFO      RO   none    [11:8] chip_id, [4:0] WINDOW_DEPTH
+0x001   CONFIG_INFO      RO   none    [11:8] chip_id, [4:0] WINDOW_DEPTH (8), which sets the COINC_TIME
+                                      limit. The window holds WINDOW_DEPTH + 5 entries
 0x002   CTRL             RW   0x0000  [0] EVENT_EN: events are accepted only while set
 0x003   COINC_TIME       RW   0x0014  [6:0] coincidence time in 2.5 ns units. Bits 6:0 of the written
-                                      data are limited to 10 (25 ns) to 4 x WINDOW_DEPTH (10 ns per
-                                      entry), and the limited value is stored and read back
+                                      data are limited to 10 (25 ns) to 4 x WINDOW_DEPTH (32, 80 ns),
+                                      and the limited value is stored and read back
 0x004   THRESH0          RW   0x0040  [11:0] lower edge of bin 0
 0x005   THRESH1          RW   0x0100  [11:0] lower edge of bin 1
 0x006   THRESH2          RW   0x0200  [11:0] lower edge of bin 2
@@ -174,7 +175,8 @@ Address Name             Type Reset   Contents
                                       [9] all passed
 0x012   LINE_NUMBER      RO   0x0000  Accepted triggers since the last sweep, wrapping at 0xFFFF
 0x020   LOST_EVENTS      RO   0x0000  Events dropped: FIFO full, EVENT_EN low, sweep, BIST, stopped path
-0x021   WINDOW_FULL      RO   0x0000  Entries forced out of a full window
+0x021   WINDOW_FULL      RO   0x0000  Entries forced out of a full window, which only input outside
+                                      this specification causes
 0x022   IGNORED_TRIGGERS RO   0x0000  Triggers not accepted
 0x023   SATURATIONS      RO   0x0000  Bin counter increments lost at 0xFFFF
 0x024   CFG_ERRORS       RO   0x0000  Malformed configuration words and packets
@@ -207,7 +209,9 @@ BIST runs is refused and counted in CFG_ERRORS, and the data word of a refused w
 An access that was already waiting when BIST started is served after the test ends.
 
 Register writes take effect in the cycle after the data word is decoded, and an event already in
-the pipeline may have used the old value.
+the pipeline may have used the old value. A pair of neighbors that straddles a write of
+COINC_TIME merges under the older value or not at all. After a LANE_RESET, no FIFO entry is taken
+before the core side of the FIFO is released, within 22 core cycles of the request.
 
 Output lane
 -----------
@@ -292,14 +296,15 @@ Events therefore enter in order of their time stamps.
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds up to WINDOW_DEPTH entries (CONFIG_INFO bits 4:0) in order of arrival. Each entry
-is a position, a 12-bit energy and a 16-bit time. Two hits are neighbors when they are on different
-pixels whose columns and rows each differ by at most one. A new event matches an entry when they are
-neighbors and ``(t_new - t_entry) mod 2^16`` is at most COINC_TIME. When it matches, it merges into
-the oldest matching entry: the entry takes the sum of both energies, limited to 4095, and the
-position and time of the hit with the larger energy, comparing the new hit with the entry's
-accumulated energy (the entry's own position and time on a tie). Otherwise the event takes a new
-entry at the young end. A second hit on the same pixel never merges.
+The window holds up to WINDOW_DEPTH + 5 entries in order of arrival, 13 with the WINDOW_DEPTH of 8
+that CONFIG_INFO bits 4:0 report. Each entry is a position, a 12-bit energy and a 16-bit time. Two
+hits are neighbors when they are on different pixels whose columns and rows each differ by at most
+one. A new event matches an entry when they are neighbors and ``(t_new - t_entry) mod 2^16`` is at
+most COINC_TIME. When it matches, it merges into the oldest matching entry: the entry takes the sum
+of both energies, limited to 4095, and the position and time of the hit with the larger energy,
+comparing the new hit with the entry's accumulated energy (the entry's own position and time on a
+tie). Otherwise the event takes a new entry at the young end. A second hit on the same pixel never
+merges.
 
 Each cycle the window also compares every entry with its time reference R. An entry leaves for the
 binner when ``(R - t_entry) mod 2^16`` lies between COINC_TIME + 1 and COINC_TIME + 32768, that is,
@@ -307,10 +312,14 @@ when the signed difference exceeds COINC_TIME. An entry younger than R stays. At
 leaves a cycle, the first to arrive first. R lags every event that has not yet reached the window,
 so an event never misses a partner that is within the coincidence time. LANE_RESET flushes the
 window: every entry leaves as it stands, one per cycle, and is counted in the open buffer, before
-any word from after the reset is taken, so no entry merges with a later hit. When the window is full, a
-new event matches nothing and no entry has expired, the entry that arrived first is forced out to
-the binner and counted in WINDOW_FULL. Which entries expire in a given cycle depends on the
-lane-to-core clock phase, so the outcome of a full window is not predicted exactly.
+any word from after the reset is taken, so no entry merges with a later hit.
+
+Traffic that meets this specification never fills the window, so WINDOW_FULL stays at zero. When
+the window is full, a new event matches nothing and no entry has expired, the entry that arrived
+first is forced out to the binner as it stands and counted in WINDOW_FULL, and the new event takes
+an entry at the young end. Only input outside this specification reaches that state, and it then
+loses the merge of one hit rather than the arriving event. Which entries expire in a given cycle
+depends on the lane-to-core clock phase, so the outcome of a full window is not predicted exactly.
 
 Binning
 ~~~~~~~

@@ -51,7 +51,8 @@ stage after the FIFO applies backpressure. Each stage takes one item per cycle.
        access to its calibration memory.
    * - ``coinc_window``
      - core
-     - Charge-sharing window of ``WINDOW_DEPTH`` entries with a single-cycle compare and update.
+     - Charge-sharing window of ``WINDOW_DEPTH`` + 5 entries with a single-cycle compare and
+       update.
    * - ``binner``
      - core
      - Chooses the bin from four thresholds or discards the hit.
@@ -146,16 +147,27 @@ FIFO is empty.
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds ``WINDOW_DEPTH`` entries (8 to 24 legal, chosen in section Size), each with a
-position, a 12-bit energy and a 16-bit time. It is the one single-cycle loop of the design. The
-incoming event is registered and fanned out to all entries, which compare position and time in
-parallel, the oldest match takes the merge, and the entry array is updated in the same cycle.
-Entries are kept in arrival order, either as a compacting queue or as an age matrix that gives the
-same order. The rules for matching, merging, expiry and forced eviction are those of the
-*Cordoba-TDI interface*, section Coincidence window.
+The window holds ``WINDOW_DEPTH`` + 5 entries, 13 at the chosen depth of 8, each with a position,
+a 12-bit energy and a 16-bit time. ``WINDOW_DEPTH`` (8 to 24 legal, chosen in section Size) sets
+the longest coincidence time, 4 x ``WINDOW_DEPTH`` units of 2.5 ns, and it is the figure that
+CONFIG_INFO reports. The five entries beyond it (``WINDOW_EXTRA`` in ``coinc_window``) hold the
+hits that the lag of the time reference keeps live at that time, as section Window depth and
+coincidence time derives. The window is the one single-cycle loop of the design. The incoming
+event is registered and fanned out to all entries, which compare position and time in parallel,
+the oldest match takes the merge, and the entry array is updated in the same cycle. Entries are
+kept in arrival order, either as a compacting queue or as an age matrix that gives the same order.
+The rules for matching, merging, expiry and forced eviction are those of the *Cordoba-TDI
+interface*, section Coincidence window.
+
+Traffic that keeps to the *Cordoba-TDI interface* never fills the 13 entries, so WINDOW_FULL
+stays at zero. We keep the forced eviction anyway. When all entries are live and an event arrives
+that matches none of them, the oldest entry goes to the binner as it stands and is counted in
+WINDOW_FULL. Input outside the interface then loses one hit's merge instead of the arriving event,
+and the count shows that it happened.
 
 Event times are arrival times. Two hits of one charge cloud on the same lane arrive at least one
-lane cycle apart, which is why the coincidence time starts at 25 ns. For example, a hit on
+lane cycle apart, 1 to 15 units of 2.5 ns, so the shortest coincidence time, 25 ns, merges such
+hits only when the later fine time is at most two above the earlier one. For example, a hit on
 column 10 with fine time 2 and its neighbor on column 11 with fine time 4 reach lane 0 in
 consecutive lane cycles and are stamped 25 ns apart. They merge at the shortest setting. If
 the readout delays the second word by one more lane cycle, it is stamped 45 ns after the first
@@ -450,10 +462,15 @@ the clock for the cycle in which ``ev_valid`` falls again. The read side of the 
 pointer and time synchronizers stays on the ungated core clock, and so does the trigger's retiming
 register. A pop needs a head in the FIFO, and the head or ``fifo_pending`` in the cycle before has
 opened the merge's clock for the pop's edge, so no word is popped at an edge that the entry
-register does not see. The one cycle without such a term is the first one after the core side of
-the FIFO leaves a reset, since the reset masks both. At ``WINDOW_DEPTH`` 8 the FIFO shows no entry
-in that cycle, because the first word that the lane side writes after its own release reaches the
-core side some cycles later (section Resets gives the order of the releases).
+register does not see. This holds in the first cycle after the core side of the FIFO leaves a
+reset too, because the reset masks ``fifo_empty`` but not ``fifo_pending``: an entry that the lane
+side wrote while the core side was still held opens the merge's, the reference's and the
+configuration's gates a cycle before it is shown. Release 1.2 masked both. It relied on the first
+word that the lane side writes after its own release reaching the core side only after the core
+side's own release, which holds when the window flush is short. A LANE_RESET whose flush empties 13
+entries holds the core side up to 22 cycles after the request (section Resets), while the lane side
+can be out from 89 ns after it, so the first entry written after the reset could be shown in the
+first cycle and popped at an edge that the merge's entry register does not see.
 
 Each ``calib`` unit runs while an event word of its lane is at the FIFO head, which includes the
 pop cycle, and for the three cycles of the request that follows the pop. The macro is read at the
@@ -470,9 +487,11 @@ is the same in every cycle as with the plain shift, while its flops take a clock
 lane cycle (2.3 core cycles) instead of in nearly every cycle. While the reference is stopped, R
 falls behind the lane time, which only delays expiry. No entry ever sees that lag. The gate passes
 the edge that ends the pop cycle p and every edge after it while the merge and then the window hold
-the entry's events. When the first of them is tested against R in cycle p + 6, the stages have
-therefore taken six edges in a row, and R holds the sample of cycle p, as with an ungated
-reference.
+the entry's events. When the second of them meets R in cycle p + 6, the stages have therefore
+taken six edges in a row, and R holds the sample of cycle p, as with an ungated reference. The
+first meets the R of cycle p + 5, the sample of p - 1 if the gate was open at the edge that ends
+p - 1 (as it is whenever the window holds entries) and an older one otherwise, which only delays
+expiry.
 
 The window's clock runs only in the cycles that change its contents. ``ev_pending`` (an event
 leaves the merge at the end of this cycle) opens the edge at which the input register takes the
@@ -482,8 +501,9 @@ own expiry clock, which runs while the window holds an entry or an event is on i
 test in cycle c gives ``expiry_ahead``, which opens the main clock at the end of cycle c + 1. An
 entry therefore leaves at the edge that ends the cycle after R has passed it (one entry a cycle,
 the oldest first), whatever else the window does, since ``expiry_ahead`` is computed from R and the
-entries and not from the expiry bits. An entry lives about nine cycles at COINC_TIME 32, so at
-25% load the window is rarely empty, but between events only the expiry bits are clocked. During a
+entries and not from the expiry bits. An entry lives about nine cycles at COINC_TIME 32 at light
+load and up to about 16 at full load, where R lags further, so at 25% load the window is rarely
+empty, but between events only the expiry bits are clocked. During a
 lane reset the flush marks every entry as expired in the same test, so it opens the clock in the
 same way.
 
@@ -651,10 +671,14 @@ reset, and the core accepts no FIFO entry while the lane side is in reset. The l
 lasts 8 core cycles so that the lane domain sees it for at least three lane cycles, and the core
 side of the FIFO stays in reset until the lane side is out, so that neither side reads a pointer
 that the other is still clearing. It also stays in reset until the window has flushed its entries
-from before the reset. At ``WINDOW_DEPTH`` 8 the flush starts no later than 6 cycles after the
-request begins and the window is empty at most 10 cycles after that, so the core side is released
-within 19 core cycles of the request and the lane words of the 16th lane cycle after the header
-are still served.
+from before the reset. The flush starts no later than 6 cycles after the request begins, once the
+merge has sent its last event, and it empties up to 13 entries, one per cycle. The window is thus
+empty at most 15 cycles after that, and the core side is released within 22 core cycles of the
+request. The lane side is out no earlier than 89 ns after the request begins (the second
+``lane_clk`` edge after the request ends), and the eight FIFO entries take its first eight lane
+cycles of words. Its ninth write comes 200 ns after its release, and the core side's first pop,
+at most 200 ns after the request, has crossed to the lane side by then with about 10 ns to spare.
+The lane words of the 16th lane cycle after the header are therefore still served.
 
 When a reset asserts during a FIFO transfer, in any cycle of it, the entry is discarded whole and
 not delivered in part, since both pointers restart from zero and the core side waits for the lane
@@ -776,23 +800,53 @@ Gray pointers need, that does not report full at full load, and it leaves three 
 Window depth and coincidence time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The longest coincidence time is 10 ns per entry, 4 x ``WINDOW_DEPTH`` in units of 2.5 ns. At
-100 Mevents/s one event arrives every 10 ns on average. A window of ``WINDOW_DEPTH`` entries thus
-spans ``WINDOW_DEPTH`` x 10 ns of traffic. The reference R moves in steps of one lane cycle and lags
-the newest event by up to two more lane cycles when the FIFO is empty. At full load with unmerged
-hits and the longest coincidence time, the window therefore needs up to four entries more than
-``WINDOW_DEPTH``. It then forces out its oldest entries, counted in WINDOW_FULL, up to 40 ns before
-they would expire (the *Cordoba-TDI design review*, row S2). With all hits paired, as in the
-full-load workload, the window needs about half as many entries and does not fill.
+The longest coincidence time is 4 x ``WINDOW_DEPTH`` in units of 2.5 ns, 10 ns for each step of
+the depth, or ``WINDOW_DEPTH`` / 2 lane cycles. An entry has to stay in the window until it has
+expired against the reference R, and at full load with unmerged hits the reference lags enough
+that this takes more places than ``WINDOW_DEPTH``.
 
-======================== ========== ========== ==========
-``WINDOW_DEPTH``         8          16         24
-======================== ========== ========== ==========
-Longest COINC_TIME       32         64         96
-Longest coincidence time 80 ns      160 ns     240 ns
-Entries needed, unmerged 12         20         28
-Entries needed, paired   6          10         14
-======================== ========== ========== ==========
+R moves in steps of one lane cycle (8 units). An event meets the expiry bits that were computed
+with the R that reached the window's input in the same cycle as the event (section Event merge
+and calibration): for an entry popped in cycle p, the sample of cycle p - 1 for its first event
+and the sample of p for its second. The sample of p - 1 can be as low as lane cycle k - 2 for the
+entry of lane cycle k. This happens when the FIFO was empty at that sample, so that R came from
+the synchronized lane count less two, and that count was at least k because the entry of lane
+cycle k - 1 had already been shown. The second event meets R at k itself. An entry of lane cycle
+j with fine time f stays until R - (8j + f) exceeds COINC_TIME. R is not monotonic, since it
+switches between the head and the count, but it is never below these bounds, so the bound on the
+places below is exact and leaves no margin. WINDOW_FULL would show a single eviction.
+
+For example, take ``WINDOW_DEPTH`` 8 and COINC_TIME 32 (80 ns), with both lanes sending hits that
+merge with nothing in every lane cycle. With R at 8(k - 2), an entry of lane cycle k - 6 and fine
+time 0 is exactly 32 units behind R and stays, while one of lane cycle k - 7 is 40 units behind
+and has left. The entries of lane cycles k - 6 to k - 1 are all live, two hits each, which makes
+12 entries, and the arriving hit needs a 13th place. In general the live entries span
+``WINDOW_DEPTH`` / 2 + 2 lane cycles, and the window needs 2 x (``WINDOW_DEPTH`` / 2 + 2) + 1 =
+``WINDOW_DEPTH`` + 5 places. With the FIFO backlogged, R is the lane cycle of the head itself and
+11 places are enough at depth 8. Probe runs of the bench's coincidence and error cases with a
+widened window (16 places and a monitor, not kept in the repository) needed at most 13 places at
+every one of 57 lane phases and three skews. At the peak of one of them the first event of lane
+cycle 499 met expiry bits computed with R at lane cycle 497, and the entries of lane cycles 493 to
+498 were all live.
+
+With all hits paired, as in the full-load workload, each lane cycle leaves one entry, and the
+window needs about ``WINDOW_DEPTH`` / 2 + 3 places.
+
+================================ ========== ========== ==========
+``WINDOW_DEPTH``                 8          16         24
+================================ ========== ========== ==========
+Longest COINC_TIME               32         64         96
+Longest coincidence time         80 ns      160 ns     240 ns
+Live lane cycles at the limit    6          10         14
+Entries needed, unmerged         13         21         29
+Entries needed, paired           7          11         15
+================================ ========== ========== ==========
+
+The window is built with ``WINDOW_DEPTH`` + 5 entries, the unmerged row, so no traffic within the
+interface fills it. Release 1.2 has 8 entries, as many as ``WINDOW_DEPTH``. In the traffic above it
+forces out the oldest entry while a neighbor of it is still within the coincidence time, and counts
+it in WINDOW_FULL (the *Cordoba-TDI design review*, row S2). Release 1.3 adds the five entries as
+a functional change on the routed database of release 1.2.
 
 The 16-bit event time wraps after 163.84 us, which is far beyond the longest coincidence time and
 keeps the modular comparisons of the window unambiguous.
@@ -1071,6 +1125,9 @@ Each other unit                              2,000 or less        estimate
 Chosen ``WINDOW_DEPTH``                      8                    first synthesis sweep
 Whole chip at the chosen depth               31,792 logic cells   synthesis of the frozen RTL
 ============================================ ==================== ============================
+
+Release 1.3 adds five window entries to the chosen depth, about 460 cells each by the first
+synthesis sweep, so about 2,300 cells (estimate).
 
 The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
 

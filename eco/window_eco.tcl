@@ -1,0 +1,494 @@
+# Window ECO on release 1.2's routed database: netlist edit, placement, clocks and scan chains
+#
+# The edit list comes from eco/window_cone.py. Every cell of the start stays where it is: the new
+# cells are placed around the locked ones, and the timing ECO that follows (flow/eco.tcl) sizes,
+# buffers and routes the chip again as it did for 1.2.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_start.odb 5_start.sdc
+package require json
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stream [open $::env(ECO_EDITS)]
+set edits [json::json2dict [read $stream]]
+close $stream
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 980 "ECO: no instance $name."
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "ECO: no net $name."
+  }
+  return $net
+}
+
+proc hook {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 982 "ECO: no pin $pin on [$inst getName]."
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 983 "ECO: net [$net getName] has no driver."
+  }
+  return [[$driver getInst] getLocation]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The candidate whose location is nearest, from a list of {item location}
+proc nearest {location candidates} {
+  set best ""
+  foreach candidate $candidates {
+    set gap [distance $location [lindex $candidate 1]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best [lindex $candidate 0]
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+remove_fillers
+
+# Cells of the start, locked while the new ones are placed
+set start_status {}
+set start_master {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set start_count [dict size $start_status]
+
+# Removed cells and their nets
+foreach name [dict get $edits delete] {
+  odb::dbInst_destroy [find_inst $name]
+}
+set nets_removed 0
+foreach name [dict get $edits delete_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr nets_removed
+  }
+}
+
+# Antenna diodes left on nets without a driver
+set diodes_removed 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr diodes_removed
+    }
+  }
+}
+
+# New nets and cells
+foreach name [dict get $edits nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 984 "ECO: net $name exists already."
+  }
+  odb::dbNet_create $block $name
+}
+proc new_cell {name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 985 "ECO: no cell $master_name."
+  }
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 986 "ECO: instance $name exists already."
+  }
+  return [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+foreach cell [dict get $edits cells] {
+  new_cell {*}$cell
+}
+foreach gate [dict get $edits gates] {
+  new_cell [dict get $gate name] [dict get $gate master]
+}
+foreach flop [dict get $edits flops] {
+  new_cell [dict get $flop name] [dict get $flop master]
+}
+foreach connection [dict get $edits connect] {
+  lassign $connection inst pin net
+  hook [find_inst $inst] $pin [find_net $net]
+}
+foreach connection [dict get $edits reconnect] {
+  lassign $connection inst pin net
+  hook [find_inst $inst] $pin [find_net $net]
+}
+foreach gate [dict get $edits gates] {
+  hook [find_inst [dict get $gate name]] GCLK [find_net [dict get $gate GCLK]]
+}
+
+# Nets of the start left with no load or no driver
+set orphans 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr orphans
+  }
+}
+utl::info FLW 987 "ECO: [llength [dict get $edits delete]] cells and $nets_removed nets removed,\
+  $diodes_removed antenna diodes, $orphans empty nets; [llength [dict get $edits cells]] logic cells,\
+  [llength [dict get $edits gates]] clock gates and [llength [dict get $edits flops]] registers added."
+
+# Placement of the new cells
+# Global placement moves only the new cells, with every cell of the start locked, and the
+# legalizer then finds each a free site. Seeded at the mean of their placed neighbors alone and
+# legalized from there, the new cells formed one dense patch (half again the wire of this
+# placement, and a global route that kept its overflow past ten extra iterations). With the
+# incremental option the placer diverged (GPL-0305). The density target of 0.70 lets the new
+# cells fill the space that the removed ones left beside the window's neighbors.
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+global_placement -skip_io -density 0.70 -pad_left 0 -pad_right 0
+detailed_placement
+report_design_area
+
+# Clocks of the new cells
+# A new clock gate hangs on the leaf nearest to it among the leaves of the gates on its clock, and
+# drives its registers through a root buffer and leaves of the masters that its nearest such gate
+# uses, so that its registers see about the same insertion delay as the other entries.
+proc gate_tree {gate} {
+  set root ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set root [$iterm getInst]
+    }
+  }
+  set leaves {}
+  if {$root ne ""} {
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $root && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return [list $root $leaves]
+}
+
+proc by_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+
+foreach flop [dict get $edits flops] {
+  if {[dict exists [dict get $flop CLK] gate]} {
+    set gate [find_inst [dict get [dict get $flop CLK] gate]]
+    hook [find_inst [dict get $flop name]] CLK [[$gate findITerm GCLK] getNet]
+  }
+}
+
+set clock_buffers 0
+foreach gate_record [dict get $edits gates] {
+  set name [dict get $gate_record name]
+  set gate [find_inst $name]
+  set location [$gate getLocation]
+  set twins {}
+  foreach twin_name [dict get $gate_record twins] {
+    lappend twins [list [find_inst $twin_name] [[find_inst $twin_name] getLocation]]
+  }
+  set twin [nearest $location $twins]
+  hook $gate CLK [[$twin findITerm CLK] getNet]
+  hook $gate SCE [[$twin findITerm SCE] getNet]
+  lassign [gate_tree $twin] twin_root twin_leaves
+
+  set gclk [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {$twin_root eq ""} {
+    continue
+  }
+  set root [new_cell ${name}_root [[$twin_root getMaster] getName]]
+  set root_net [odb::dbNet_create $block ${name}_root_net]
+  hook $root A $gclk
+  hook $root X $root_net
+  incr clock_buffers
+  set leaf_count [expr {min([llength $twin_leaves], ([llength $registers] + 7) / 8)}]
+  if {$leaf_count == 0} {
+    foreach register $registers {
+      hook $register CLK $root_net
+    }
+    $root setLocation {*}$location
+    $root setPlacementStatus PLACED
+    continue
+  }
+  set leaf_master [[[lindex $twin_leaves 0] getMaster] getName]
+  set registers [lsort -command by_x $registers]
+  set x_sum 0
+  set y_sum 0
+  for {set leaf_index 0} {$leaf_index < $leaf_count} {incr leaf_index} {
+    set group [lrange $registers [expr {$leaf_index * [llength $registers] / $leaf_count}] \
+                 [expr {($leaf_index + 1) * [llength $registers] / $leaf_count - 1}]]
+    set leaf [new_cell ${name}_leaf_$leaf_index $leaf_master]
+    set leaf_net [odb::dbNet_create $block ${name}_leaf_net_$leaf_index]
+    hook $leaf A $root_net
+    hook $leaf X $leaf_net
+    set leaf_x 0
+    set leaf_y 0
+    foreach register $group {
+      hook $register CLK $leaf_net
+      lassign [$register getLocation] x y
+      incr leaf_x $x
+      incr leaf_y $y
+    }
+    set leaf_x [expr {$leaf_x / [llength $group]}]
+    set leaf_y [expr {$leaf_y / [llength $group]}]
+    $leaf setLocation $leaf_x $leaf_y
+    $leaf setPlacementStatus PLACED
+    incr x_sum $leaf_x
+    incr y_sum $leaf_y
+    incr clock_buffers
+  }
+  $root setLocation [expr {$x_sum / $leaf_count}] [expr {$y_sum / $leaf_count}]
+  $root setPlacementStatus PLACED
+}
+
+# Registers on the clock of other entries take the nearest leaf of those entries; scan enable and
+# reset come from the nearest register of the start that shares them.
+set window_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_coinc_window.* [$inst getName]] && [dict exists $start_status [$inst getName]]
+      && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lappend window_registers [list $inst [$inst getLocation]]
+  }
+}
+set ties 0
+set tie_master [$db findMaster sg13g2_tiehi]
+foreach flop [dict get $edits flops] {
+  set inst [find_inst [dict get $flop name]]
+  set location [$inst getLocation]
+  set clock [dict get $flop CLK]
+  if {[dict exists $clock leaves]} {
+    set leaves {}
+    foreach name [dict get $clock leaves] {
+      set net [find_net $name]
+      lappend leaves [list $net [driver_location $net]]
+    }
+    hook $inst CLK [nearest $location $leaves]
+  }
+  set reset [dict get $flop RESET_B]
+  if {[dict exists $reset tie]} {
+    set tie [new_cell eco_w_tie_$ties [dict get $reset tie]]
+    set tie_net [odb::dbNet_create $block eco_w_tie_net_$ties]
+    hook $tie [expr {[dict get $reset tie] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}] $tie_net
+    hook $inst RESET_B $tie_net
+    $tie setLocation {*}$location
+    $tie setPlacementStatus PLACED
+    incr ties
+  } else {
+    set twins {}
+    foreach name [dict get $reset twins] {
+      lappend twins [list [find_inst $name] [[find_inst $name] getLocation]]
+    }
+    hook $inst RESET_B [[[nearest $location $twins] findITerm RESET_B] getNet]
+  }
+  hook $inst SCE [[[nearest $location $window_registers] findITerm SCE] getNet]
+}
+utl::info FLW 988 "ECO: $clock_buffers clock buffers and $ties tie cells added."
+
+# Scan chains
+# The new registers join the chains in equal shares. Each share is spliced in behind the
+# register of its chain nearest to the share's centre whose clock and the next one's come from the
+# same source at the same polarity as a window register's, in the order of a nearest-neighbor walk,
+# so that no lockup latch is needed.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inverted]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [list [$cell getName] $inverted]
+    }
+  }
+  return [list none $inverted]
+}
+
+set chains {}
+set stream [open $::env(ECO_SCAN_CHAINS)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\d+) (\S+)( lockup)?$} $line -> chain name lockup]} {
+    dict lappend chains $chain [list $name [expr {$lockup ne ""}]]
+  } elseif {$line ne ""} {
+    utl::error FLW 993 "ECO: unread scan chain line: $line"
+  }
+}
+close $stream
+set chain_count [dict size $chains]
+set new_flops {}
+foreach flop [dict get $edits flops] {
+  lappend new_flops [find_inst [dict get $flop name]]
+}
+set window_source [clock_source [lindex $new_flops 0]]
+set new_flops [lsort -command by_x $new_flops]
+proc listed {chain member} {
+  lassign $member name lockup
+  return "$chain $name[expr {$lockup ? " lockup" : ""}]"
+}
+set listing [open $::env(ECO_SCAN_CHAINS_OUT) w]
+set chain_index 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  set members [dict get $chains $chain]
+  set share [lrange $new_flops [expr {$chain_index * [llength $new_flops] / $chain_count}] \
+               [expr {($chain_index + 1) * [llength $new_flops] / $chain_count - 1}]]
+  incr chain_index
+  set x_sum 0
+  set y_sum 0
+  foreach inst $share {
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set centre [list [expr {$x_sum / [llength $share]}] [expr {$y_sum / [llength $share]}]]
+  set candidates {}
+  for {set index 1} {$index < [llength $members] - 1} {incr index} {
+    lassign [lindex $members $index] name lockup
+    lassign [lindex $members [expr {$index + 1}]] next_name next_lockup
+    if {$lockup || $next_lockup} {
+      continue
+    }
+    set inst [find_inst $name]
+    set next [find_inst $next_name]
+    if {[clock_source $inst] eq $window_source && [clock_source $next] eq $window_source} {
+      lappend candidates [list $index [$inst getLocation]]
+    }
+  }
+  # A chain with no such register takes its share at its end, behind a lockup latch that follows
+  # the last register's clock, as the stitching puts one at every change of clock group
+  set lockup ""
+  if {[llength $candidates] == 0} {
+    set splice [expr {[llength $members] - 1}]
+    set previous [find_inst [lindex $members $splice 0]]
+    set following_pin [[find_inst scan_out_mux_$chain] findITerm A1]
+    set lockup [new_cell scan_lockup_eco_$chain sg13g2_dllrq_1]
+    set tie [new_cell scan_lockup_eco_tie_$chain sg13g2_tiehi]
+    set tie_net [odb::dbNet_create $block scan_lockup_eco_high_$chain]
+    hook $tie L_HI $tie_net
+    hook $lockup RESET_B $tie_net
+    hook $lockup D [$following_pin getNet]
+    hook $lockup GATE_N [[$previous findITerm CLK] getNet]
+    hook $lockup Q [odb::dbNet_create $block scan_lockup_eco_$chain]
+    foreach cell [list $lockup $tie] {
+      $cell setLocation {*}[$previous getLocation]
+      $cell setPlacementStatus PLACED
+    }
+    set scan_net [[$lockup findITerm Q] getNet]
+  } else {
+    set splice [nearest $centre $candidates]
+    set previous [find_inst [lindex $members $splice 0]]
+    set following_pin [[find_inst [lindex $members [expr {$splice + 1}] 0]] findITerm SCD]
+    set scan_net [$following_pin getNet]
+  }
+  set order {}
+  set location [$previous getLocation]
+  set left $share
+  while {[llength $left] > 0} {
+    set candidates {}
+    foreach inst $left {
+      lappend candidates [list $inst [$inst getLocation]]
+    }
+    set inst [nearest $location $candidates]
+    lappend order $inst
+    set location [$inst getLocation]
+    set left [lsearch -all -inline -not -exact $left $inst]
+  }
+  foreach inst $order {
+    hook $inst SCD $scan_net
+    set scan_net [[$inst findITerm Q] getNet]
+  }
+  $following_pin disconnect
+  $following_pin connect $scan_net
+  foreach member [lrange $members 0 $splice] {
+    puts $listing [listed $chain $member]
+  }
+  if {$lockup ne ""} {
+    puts $listing "$chain [$lockup getName] lockup"
+  }
+  foreach inst $order {
+    puts $listing "$chain [$inst getName]"
+  }
+  foreach member [lrange $members [expr {$splice + 1}] end] {
+    puts $listing [listed $chain $member]
+  }
+  utl::info FLW 990 "ECO: chain $chain takes [llength $order] registers behind [$previous getName]."
+}
+close $listing
+
+# Sizing and buffering of the new logic
+# The new cells come straight from synthesis, unsized and unbuffered, so they get the flow's
+# placement-stage repair on placement parasitics. The cells of the start stay locked unless the
+# repair resized them; the legalizer then moves only new and resized cells.
+set ::clock_tree_built 1
+source $::env(CORDOBA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $start_master [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+set resized 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set name [$inst getName]
+  if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::info FLW 994 "ECO: cells of the start resized by the repair: $resized."
+check_placement
+
+utl::info FLW 991 "ECO: [llength $new_insts] new cells placed; $start_count cells in the start."
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_start.sdc $::env(RESULTS_DIR)/5_route.sdc
