@@ -49,6 +49,11 @@ WINDOW_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/window/3_scan_chain
 
 window-eco: $(WINDOW_RESULTS)/5_route.odb
 
+# Registers outside the window whose next state the RTL patch changes: the enables of the gates
+# that fifo_pending opens (merge 0, configuration 8, reference 10). Sign-off's equivalence check
+# of the ECO's netlist against the patched synthesis shows any that is missing.
+ECO_SEEDS = u_core.clock_enable[0]$$ u_core.clock_enable[8]$$ u_core.clock_enable[10]$$
+
 $(WINDOW_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/window_dump.tcl eco/window_cone.py \
     eco/window_eco.tcl flow/eco.tcl flow/eco_final.tcl
 	# The variant starts as a copy of 1.2's, so that the flow's finish stage finds every earlier
@@ -63,7 +68,8 @@ $(WINDOW_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/windo
 	ECO_START_DB=$(WINDOW_RESULTS)/5_start.odb ECO_WORK=$(WINDOW_RESULTS) \
 	  openroad -no_splash -threads $(NUM_CORES) -exit -log $(WINDOW_LOGS)/5_9_window_dump.log eco/window_dump.tcl
 	$(PYTHON) eco/window_cone.py --pins $(WINDOW_RESULTS)/start_pins.tsv --start $(WINDOW_RESULTS)/start_netlist.tsv \
-	  --synthesis $(ECO_SYNTH) --edits $(WINDOW_RESULTS)/window_edits.json --report $(WINDOW_REPORTS)/5_9_window_cone.txt
+	  --synthesis $(ECO_SYNTH) --edits $(WINDOW_RESULTS)/window_edits.json --report $(WINDOW_REPORTS)/5_9_window_cone.txt \
+	  $(foreach seed,$(ECO_SEEDS),--seed '$(seed)')
 	mkdir -p $(dir $(WINDOW_CHAINS))
 	$(ORFS_WINDOW) run RUN_SCRIPT=$(FLOW_ROOT)/eco/window_eco.tcl RUN_LOG_NAME_STEM=5_9_window_eco \
 	  ECO_EDITS=$(WINDOW_RESULTS)/window_edits.json ECO_SCAN_CHAINS=$(FLOW_REPORTS)/3_scan_chains.txt \

@@ -319,6 +319,8 @@ def main():
     parser.add_argument("--synthesis", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    # Registers outside the window whose next state the patch changes, by name prefix
+    parser.add_argument("--seed", action="append", default=[])
     args = parser.parse_args()
 
     directions = read_directions(args.pins)
@@ -342,6 +344,11 @@ def main():
     new_registers = new_registers | added
 
     targets = reached_pins(start, old_registers) | reached_pins(patched, new_registers)
+    for prefix in args.seed:
+        seeded = [inst for inst in registers(patched) if inst.startswith(prefix)]
+        if not seeded:
+            fail("no register of the synthesis starts with %s" % prefix)
+        targets |= {(inst, "D") for inst in seeded}
     for inst, pin in sorted(targets):
         if inst not in patched.master or pin not in patched.pins[inst]:
             fail("pin %s/%s of the start is not in the synthesis" % (inst, pin))
@@ -512,7 +519,8 @@ def main():
         print("data pins by unit:", file=stream)
         for unit, count in sorted(units.items(), key=lambda item: -item[1]):
             print("  %-40s %6d" % (unit, count), file=stream)
-    print(open(args.report).read())
+    with open(args.report) as stream:
+        sys.stdout.write(stream.read())
 
 
 if __name__ == "__main__":

@@ -455,7 +455,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
   foreach member [lrange $members [expr {$splice + 1}] end] {
     puts $listing [listed $chain $member]
   }
-  utl::info FLW 990 "ECO: chain $chain takes [llength $order] registers behind [$previous getName]."
+  set behind [expr {$lockup ne "" ? "[$lockup getName] at its end" : [$previous getName]}]
+  utl::info FLW 990 "ECO: chain $chain takes [llength $order] registers behind $behind."
 }
 close $listing
 
