@@ -110,7 +110,7 @@ signoff: finish sealring metal-fill handoff
 	$(MAKE) --no-print-directory window-checks || status=1; \
 	exit $$status
 
-ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed
+ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed eco-mutant-proofs
 
 clean:
 	rm -rf build/*

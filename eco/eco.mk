@@ -4,7 +4,7 @@
 # make still builds 1.2. The patches in eco/ go into a copy of the project under build/eco/src,
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
-.PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants window-eco window-finish window-handoff window-signoff-run window-checks
+.PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff window-signoff-run window-checks
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -37,6 +37,10 @@ eco-bench: $(ECO_STAMP)
 
 eco-mutants: $(ECO_STAMP)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/eco_mutants
+
+# proof that the copy's surviving window mutant changes no output, seen failing on a bad input
+eco-mutant-proofs: $(ECO_STAMP)
+	$(PYTHON) eco/mutant_proofs.py --out build/eco/formal
 
 # The ECO stages, in a variant of their own next to 1.2's
 WINDOW_VARIANT = window_eco
@@ -104,7 +108,8 @@ window-checks:
 	status=0; \
 	root=$$(pwd); \
 	cd $(ECO_COPY) && \
-	{ scripts/xcheck_reset.sh $$root/$(ECO_SYNTH) $$root/build/checks/eco/xcheck_reset || status=1; \
+	{ $$root/eco/chain_balance.sh $(WINDOW_CHAINS) || status=1; \
+	  scripts/xcheck_reset.sh $$root/$(ECO_SYNTH) $$root/build/checks/eco/xcheck_reset || status=1; \
 	  SCAN_DB=$(WINDOW_RESULTS)/6_final.odb SCAN_CHAINS=$(WINDOW_CHAINS) SCAN_WORK=$$root/build/checks/eco/scan_shift \
 	    scripts/scan_shift.sh || status=1; \
 	  POWER_DB=$(WINDOW_RESULTS)/6_final.odb POWER_SDC=$(WINDOW_RESULTS)/6_final.sdc POWER_SPEF=$(WINDOW_RESULTS)/6_final.spef \

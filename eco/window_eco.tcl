@@ -412,7 +412,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     hook $lockup RESET_B $tie_net
     hook $lockup D [$following_pin getNet]
     hook $lockup GATE_N [[$previous findITerm CLK] getNet]
-    hook $lockup Q [odb::dbNet_create $block scan_lockup_eco_$chain]
+    hook $lockup Q [odb::dbNet_create $block scan_lockup_eco_q_$chain]
     foreach cell [list $lockup $tie] {
       $cell setLocation {*}[$previous getLocation]
       $cell setPlacementStatus PLACED
