@@ -105,6 +105,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The global router names a new diode ANTENNA_ after the count of those it finds, and crashed
+# (in dbInst::getBBox) when that name was taken because a removed diode had left a gap, so the
+# highest-numbered ones move into the gaps
+set numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    dict set numbers $number $inst
+  }
+}
+set count [dict size $numbers]
+set high [lsort -integer -decreasing [dict keys $numbers]]
+set renamed 0
+for {set number 1} {$number <= $count} {incr number} {
+  if {![dict exists $numbers $number]} {
+    set top [lindex $high 0]
+    set high [lrange $high 1 end]
+    [dict get $numbers $top] rename ANTENNA_$number
+    dict unset numbers $top
+    dict set numbers $number 1
+    incr renamed
+  }
+}
+utl::info FLW 995 "ECO: $renamed global-route diodes renamed into the gaps of their numbering."
+
 # New nets and cells
 foreach name [dict get $edits nets] {
   if {[$block findNet $name] ne "NULL"} {
