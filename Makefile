@@ -98,16 +98,19 @@ signoff-run:
 # Every stage from a clean checkout to release 1.2's filled GDS and hand-off views, then the
 # functional ECO on it, then sign-off and the project's own checks on both databases. A check that
 # misses still lets the others run, and make fails at the end.
-# The ECO runs beside 1.2's sign-off, and its log goes to build/eco/flow.log.
+# The ECO runs beside 1.2's sign-off, and the ECO's own checks beside its sign-off; their logs go
+# to build/eco/flow.log and build/eco/checks.log. The ECO's hand-off views are make window-handoff.
 signoff: finish sealring metal-fill handoff
 	status=0; \
 	mkdir -p build/eco; \
-	$(MAKE) --no-print-directory eco-synth window-finish window-handoff > build/eco/flow.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-synth window-finish > build/eco/flow.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	wait $$eco || { tail -40 build/eco/flow.log; status=1; }; \
+	$(MAKE) --no-print-directory window-checks > build/eco/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory window-signoff-run || status=1; \
-	$(MAKE) --no-print-directory window-checks || status=1; \
+	wait $$checks || status=1; cat build/eco/checks.log; \
+	$(MAKE) --no-print-directory window-ir-checks || status=1; \
 	exit $$status
 
 ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed eco-mutant-proofs

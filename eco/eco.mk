@@ -103,7 +103,8 @@ window-signoff-run:
 	signoff run $(ECO_CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out $(WINDOW_SIGNOFF_OUT)
 
 # The project's own checks on the ECO's database, from the patched copy, whose bench and cases
-# the power and reset checks simulate
+# the power and reset checks simulate. Current density and the IR maps read the ECO's sign-off
+# run, so they are window-ir-checks; the others can run beside that run.
 window-checks:
 	status=0; \
 	root=$$(pwd); \
@@ -115,12 +116,18 @@ window-checks:
 	  POWER_DB=$(WINDOW_RESULTS)/6_final.odb POWER_SDC=$(WINDOW_RESULTS)/6_final.sdc POWER_SPEF=$(WINDOW_RESULTS)/6_final.spef \
 	    POWER_WORK=$$root/build/checks/eco/power_ratio POWER_HANDOFF=$$root/build/checks/eco/power \
 	    scripts/power_ratio.sh || status=1; \
-	  CURRENT_DB=$(WINDOW_RESULTS)/6_final.odb CURRENT_DIR=$$root/$(WINDOW_SIGNOFF_OUT)/ir \
-	    CURRENT_WORK=$$root/build/checks/eco/current_density scripts/current_density.sh || status=1; \
-	  $(or $(PYTHON_EXE),python3) scripts/ir_maps.py --odb $(WINDOW_RESULTS)/6_final.odb $$root/$(WINDOW_SIGNOFF_OUT)/ir \
-	    $$root/build/checks/eco/maps || status=1; \
 	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/gated_share.tcl || status=1; \
 	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/chip_report.tcl || status=1; }; \
+	exit $$status
+
+window-ir-checks:
+	status=0; \
+	root=$$(pwd); \
+	cd $(ECO_COPY) && \
+	{ CURRENT_DB=$(WINDOW_RESULTS)/6_final.odb CURRENT_DIR=$$root/$(WINDOW_SIGNOFF_OUT)/ir \
+	    CURRENT_WORK=$$root/build/checks/eco/current_density scripts/current_density.sh || status=1; \
+	  $(or $(PYTHON_EXE),python3) scripts/ir_maps.py --odb $(WINDOW_RESULTS)/6_final.odb $$root/$(WINDOW_SIGNOFF_OUT)/ir \
+	    $$root/build/checks/eco/maps || status=1; }; \
 	exit $$status
 
 # Hand-off views of the ECO's database, beside 1.2's
