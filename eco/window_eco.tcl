@@ -49,6 +49,17 @@ proc driver_location {net} {
   return [[$driver getInst] getLocation]
 }
 
+# Cells on a clock net stay with the tree
+proc inst_on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -79,6 +90,23 @@ foreach inst [$block getInsts] {
   }
 }
 set start_count [dict size $start_status]
+
+# The window's region: the box of its registers, 20 um wider on each side. The removed cells span
+# most of the core (some of their cones reach the clock root and the configuration registers).
+set dbu [$block getDbUnitsPerMicron]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_coinc_window.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set margin [expr {20 * $dbu}]
+set window_box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+utl::info FLW 997 "ECO: the window's registers span [lmap v $window_box {expr {$v / $dbu}}] um."
 
 # Removed cells and their nets
 foreach name [dict get $edits delete] {
@@ -183,18 +211,38 @@ utl::info FLW 987 "ECO: [llength [dict get $edits delete]] cells and $nets_remov
   [llength [dict get $edits gates]] clock gates and [llength [dict get $edits flops]] registers added."
 
 # Placement of the new cells
-# Global placement moves only the new cells, with every cell of the start locked, and the
-# legalizer then finds each a free site. Seeded at the mean of their placed neighbors alone and
-# legalized from there, the new cells formed one dense patch (half again the wire of this
-# placement, and a global route that kept its overflow past ten extra iterations). With the
-# incremental option the placer diverged (GPL-0305). The density target of 0.70 lets the new
-# cells fill the space that the removed ones left beside the window's neighbors.
+# Global placement moves the new cells and the start's logic cells inside the window's region,
+# with every other cell locked, and the legalizer then finds each a free
+# site. With only the new cells free, they filled the gaps between locked cells over some 600 um,
+# and the trial's routed window loop missed setup by 1.91 ns on nets of up to 0.19 pF driven by
+# unsized cells. Registers, clock gates and clock buffers stay where they are, on their leaves.
+# Seeded at the mean of their placed neighbors alone and legalized from there, the new cells
+# formed one dense patch; with the incremental option the placer diverged (GPL-0305). The density
+# target of 0.70 lets the region take the new cells.
 set new_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} {
     lappend new_insts $inst
   }
 }
+lassign $window_box x_low y_low x_high y_high
+set freed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "LOCKED" || [$master getType] ne "CORE" || [$master isSequential]
+      || [string match sg13g2_slgcp* [$master getName]] || [string match clk* $name]
+      || [string match sg13g2_antenna* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high
+      && [llength [$inst getITerms]] > 0 && ![inst_on_clock $inst]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+utl::info FLW 996 "ECO: $freed logic cells of the start inside the window's region are placed again."
 global_placement -skip_io -density 0.70 -pad_left 0 -pad_right 0
 detailed_placement
 report_design_area
@@ -488,12 +536,27 @@ close $listing
 # The new cells come straight from synthesis, unsized and unbuffered, so they get the flow's
 # placement-stage repair on placement parasitics. The cells of the start stay locked unless the
 # repair resized them; the legalizer then moves only new and resized cells.
+# The repair works on global-route parasitics and keeps 0.3 ns: on placement parasitics it met the
+# loop with 0.2 ns, which the routed extraction then missed by 1.91 ns (trial on the start's routed
+# stage). The flow's timing ECO that follows repairs the new nets on wire-load estimates only, since
+# they have no wires yet, and routes again without a setup repair.
 set ::clock_tree_built 1
 source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The global router takes a net with wires as routed, so the signal wires go first; the timing
+# ECO takes them all up and routes the chip again anyway.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_9_window_congestion.rpt
+estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+report_worst_slack -max -digits 3
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $start_master [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
@@ -515,5 +578,6 @@ check_placement
 
 utl::info FLW 991 "ECO: [llength $new_insts] new cells placed; $start_count cells in the start."
 
+orfs_write_db $::env(RESULTS_DIR)/5_9_window_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_start.sdc $::env(RESULTS_DIR)/5_route.sdc
