@@ -515,7 +515,15 @@ def main():
         print("tie cells added                    %6d" % ties, file=stream)
         units = defaultdict(int)
         for inst, pin in targets:
-            units[".".join(inst.split(".")[:2]) if inst.startswith("u_core.") else inst.split(".")[0]] += 1
+            if patched.master[inst].startswith("sg13g2_slgcp"):
+                unit = "clock gates put in by synthesis"
+            elif inst.startswith("u_core.clock_enable"):
+                unit = "coarse clock gate enables"
+            elif inst.startswith("u_core."):
+                unit = ".".join(inst.split(".")[:2])
+            else:
+                unit = inst.split(".")[0]
+            units[unit] += 1
         print("data pins by unit:", file=stream)
         for unit, count in sorted(units.items(), key=lambda item: -item[1]):
             print("  %-40s %6d" % (unit, count), file=stream)
