@@ -82,9 +82,11 @@ remove_fillers
 # Cells of the start, locked while the new ones are placed
 set start_status {}
 set start_master {}
+set start_place {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
   dict set start_master [$inst getName] [[$inst getMaster] getName]
+  dict set start_place [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -538,13 +540,15 @@ close $listing
 # repair resized them; the legalizer then moves only new and resized cells.
 # The repair works on global-route parasitics and keeps 0.3 ns: on placement parasitics it met the
 # loop with 0.2 ns, which the routed extraction then missed by 1.91 ns (trial on the start's routed
-# stage). The flow's timing ECO that follows repairs the new nets on wire-load estimates only, since
-# they have no wires yet, and routes again without a setup repair.
+# stage). The flow's timing ECO that follows repairs the unwired nets on wire-load estimates only
+# and routes again without a setup repair.
 set ::clock_tree_built 1
 source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-# The global router takes a net with wires as routed, so the signal wires go first; the timing
-# ECO takes them all up and routes the chip again anyway.
+# The chip is routed here once, so that the timing ECO's first repair sees the new nets' extracted
+# wires; with the new nets unwired, it repaired them on wire-load estimates and the loop missed
+# setup after its route (trial 1). The global router takes a net with wires as routed, and it
+# could not follow 1.2's wire of an unchanged net (RSZ-0074), so every signal wire goes first.
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
@@ -554,6 +558,9 @@ foreach net [$block getNets] {
 source $::env(FLOW_DIR)/route_layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_9_window_congestion.rpt
 estimate_parasitics -global_routing
+# The repair runs inside an incremental global route, as in the timing ECO: outside it the
+# resizer could not follow the routes of a net within one routing tile (RSZ-0074).
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 report_worst_slack -max -digits 3
@@ -563,6 +570,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_window_congestion_repair.rpt
 set resized 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -575,6 +583,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 994 "ECO: cells of the start resized by the repair: $resized."
 check_placement
+detailed_route -output_drc $::env(REPORTS_DIR)/5_9_window_drc.rpt -verbose 1
 
 utl::info FLW 991 "ECO: [llength $new_insts] new cells placed; $start_count cells in the start."
 
