@@ -21,6 +21,15 @@ the project's own checks passes, the power ratio for the first time (`runs/relea
 targets are still missed, and the power ratios pass by less than the 0.3 mW by which two trees of
 one design have differed; both are listed below.
 
+Release 1.3 is **not signed off**: it is 1.2 with the coincidence window's fix for review row S2
+(13 entries instead of 8, so that no legal input fills the window, and one unmasked FIFO term),
+made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip_eco.toml`,
+`runs/window_eco.rst`). The patched RTL passes the bench with the new S2 case (0 unmerged
+neighbors, WINDOW_FULL 0; on 1.2's RTL the same case leaves 149 neighbor pairs unmerged), the
+mutant bars and a design review (rows W1 to W11). The ECO's layout does not close yet: its first
+attempt missed the window loop's setup by 1.18 ns at the slow corner after the routed round, and
+its second attempt is the open run below. 1.2 stays the signed-off release and the hand-off.
+
 Against 1.1 (run 26), 1.2 lays out the counter, time reference and merge enables of `846db3f`, a
 clock tree with 300 um stages whose over-fanout buffers are split and whose delay strings end in a
 buffer (`c967af4`, `6aae45d`), and a power check that gives 97.5% of the pins their simulated
@@ -115,8 +124,20 @@ Open:
   pad-frame markers that sign-off does not count, density 0; parts 0 (front-end rules from NW.a
   on) and 4 (the latch-up rules LU.c and LU.c1) were still running at 09:18, as on 1.1's layout
   after 5 h 05 min (`runs/release_1_2.rst`). Not signed off.
-- Review row S2: forced eviction at the longest coincidence time with unmerged hits in every lane
-  cycle; WINDOW_FULL counts it, the fix is not made.
+- Review row S2 in the signed-off release: 1.2 forces out an entry at the longest coincidence
+  time with unmerged hits in every lane cycle (WINDOW_FULL counts it). The fix is release 1.3's
+  ECO, whose layout is not closed: attempt 1 (only the new cells placed, sized on placement
+  parasitics) missed the window loop's setup by 1.91 ns after the flow's timing ECO and by
+  1.18 ns after its routed round (event_energy to entry_near[12], nets up to 0.19 pF across some
+  600 um); attempt 2 (the window's region placed again, sized on global-route parasitics with
+  0.3 ns of margin, and routed inside the ECO stage) was running when these records were written.
+  `signoff/pending` lists it under the ECO configuration.
+- The proof of mutant 25 (`make mutant-proofs`, out_tx launch mux) does not cover test mode while
+  the chip runs: Yosys's read_slang ties the miter's `(* gclk *)` step clock to 0, so its
+  assumption holds `test_mode` at 0 whenever `rst_n` is high. A latch-based assumption fails the
+  proof's strengthening at step 5 from reset, and a 16-step bounded run saw no output difference,
+  so the mutant is neither proved harmless nor shown to matter. The ECO's own proof (mutant 102)
+  builds its clocks from latch gates and does not depend on that clock.
 
 ## Tools
 
@@ -128,7 +149,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-checks, bench with mutants, the two mutant proofs, coverage, placement with scan stitching and the floorplan check, trial global route, reset and clock-gate checks, signoff early run |
+| `make ci` | The test command: model self-checks, bench with mutants, the two mutant proofs, coverage, placement with scan stitching and the floorplan check, trial global route, reset and clock-gate checks, signoff early run, and the patched copy's bench, its failing run on 1.2's RTL and its mutant proof |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with mutants |
 | `make mutant-proofs` | proofs that mutants 25 and 106 change no output of their unit, each with a bad input that must fail |
@@ -140,7 +161,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make sealring`, `make metal-fill`, `make density` | seal ring, fill and the kit's density rules on the final GDS |
 | `make routed-image`, `make clock-image` | pictures of the routed chip and of the core_clk distribution (`runs/routed.png`, `runs/clock_tree_run28.png`; 1.1's tree in `runs/clock_tree_run24.png`) |
 | `make handoff` | hand-off views in `build/handoff`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of each mode |
-| `make signoff` | every stage from a clean checkout to the filled GDS and the hand-off views, the full `signoff run` and the project's checks on the final database |
+| `make signoff` | every stage from a clean checkout to 1.2's filled GDS and hand-off views, the ECO beside 1.2's full `signoff run` and own checks, then the ECO configuration's sign-off and own checks |
 | `make xcheck-reset`, `make gated-share`, `make chip-report` | the project's own checks on the placed database |
 | `make scan-shift`, `make power-ratio`, `make current-density`, `make ir-maps`, `make final-checks` | the project's own checks on the final database (current density and maps after a full sign-off run) |
 | `make power-groups` | the power check's standard-cell power split by clock gate (after `make power-ratio`) |
@@ -148,6 +169,10 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make clock-distribution-trial` | the designed two-level clock distribution (trial cd21) through the clock-tree stage of a variant |
 | `make clock-trunk-trial` | clock trunk trial on a variant's placement, with `CLOCK_TRUNK_TRIAL=stock`, `trunk`, `folded` or `clustered` |
 | `make early` | `signoff run --early` on the placed database |
+| `make eco-copy`, `make eco-synth` | the patched copy of the project under `build/eco/src` (release 1.3's patches in `eco/`) and its synthesis |
+| `make eco-bench`, `make eco-bench-unfixed`, `make eco-mutants`, `make eco-mutant-proofs` | sign-off's bench on the patched copy; the bench patch alone on 1.2's RTL, which must fail in the S2 runs only; the mutants; the proof of the copy's surviving mutant 102 |
+| `make window-eco`, `make window-finish`, `make window-handoff` | the functional ECO on 1.2's final database, its fill, GDS, seal ring and metal fill, and its hand-off views |
+| `make window-signoff-run`, `make window-checks`, `make window-ir-checks` | sign-off of the ECO configuration and the project's own checks on the ECO's database |
 
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
 clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s, on
@@ -166,6 +191,7 @@ documents.
 | `constraints/` | SDC for each mode |
 | `flow/` | ORFS configuration and the Tcl flow library |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations (1.2's and the ECO's, with their shared settings) and the specification's locked limits |
+| `eco/` | release 1.3's functional ECO: RTL and bench patches, netlist swap, database edit, proof of mutant 102, make targets |
 | `doc/` | specification, interface, review table, integration notes, flow notes |
 | `runs/` | run table, run records, layout picture |
