@@ -190,12 +190,17 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        after A and so within the coincidence time, but A is gone and C is binned alone. With an
        empty FIFO, R lags further, and the window needs up to four entries beyond its depth.
      - medium
-     - Open. Either the window is built with four entries beyond ``WINDOW_DEPTH``, or the
-       COINC_TIME limit becomes 4 x (``WINDOW_DEPTH`` - 4). Until then WINDOW_FULL counts each
-       such eviction, and the *Cordoba-TDI specification* states the effect.
-     - ``test=coinc`` and ``test=errors`` at full load with COINC_TIME at its limit, WINDOW_FULL
-       read back
-     - Passes in the RTL bench.
+     - Fixed in release 1.3's RTL (``eco/window_entries.patch``): the window holds
+       ``WINDOW_DEPTH`` + 5 entries, the count that the reference's lag needs at the longest
+       coincidence time (section Window depth and coincidence time; the first count of four
+       left out the arriving hit and the expiry bits' cycle). The COINC_TIME limit stays
+       4 x ``WINDOW_DEPTH``. Release 1.2 keeps 8 entries, and WINDOW_FULL counts each eviction.
+     - The S2 case of ``test=coinc`` in the patched bench: 90 pairs with the lane FIFO empty and
+       60 with it backlogged, each an entry whose neighbor arrives 80 ns later on a full window;
+       ``FIGURE unmerged_neighbors`` and WINDOW_FULL read back
+     - Passes on the patched RTL (unmerged neighbors 0, WINDOW_FULL 0, ``make eco-bench``) and
+       fails on 1.2's (149 pairs unmerged, ``make eco-bench-unfixed``). The layout of release
+       1.3 is not closed (``runs/window_eco.rst``).
    * - S3
      - At 20 kHz the 65,536th trigger after the sweep, 3.3 s into a scan, brings a 16-bit L back
        to 0. An incomplete flag computed as L < 7 then marks the next seven complete lines as

@@ -1,8 +1,22 @@
 Releases
 ========
 
-Release 1.2
------------
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 is release 1.2 with the fix of review row S2: the coincidence window holds
+``WINDOW_DEPTH`` + 5 = 13 entries, so that no traffic within the interface fills it, and
+``fifo_pending`` is no longer masked by the lane FIFO's clear (review row W3). COINC_TIME's limit
+stays 32 and CONFIG_INFO still reports ``WINDOW_DEPTH`` 8. It is made as a functional ECO on 1.2's
+routed database, with its own sign-off configuration (``signoff/cordoba_chip_eco.toml``), and it
+is **not signed off**: the ECO's layout has not yet closed the window loop's setup
+(``runs/window_eco.rst``). Until it does, 1.2 is the release and its database the hand-off.
+
+What was run on the fix: the patched bench (12 of 12 runs, ``bench_unmerged_neighbors`` 0), the
+same bench on 1.2's RTL (fails in ``test=coinc`` and ``test=errors`` only, 149 pairs unmerged),
+sign-off's mutant check on the patched copy (27 of 30, 18 of 20), the proof of its one new
+survivor (mutant 102), and a design review of the changed sections (rows W1 to W11).
+
 
 Status
 ~~~~~~

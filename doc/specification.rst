@@ -1126,8 +1126,9 @@ Chosen ``WINDOW_DEPTH``                      8                    first synthesi
 Whole chip at the chosen depth               31,792 logic cells   synthesis of the frozen RTL
 ============================================ ==================== ============================
 
-Release 1.3 adds five window entries to the chosen depth, about 460 cells each by the first
-synthesis sweep, so about 2,300 cells (estimate).
+Release 1.3 adds five window entries to the chosen depth. Its synthesis has 42,300 cells in the
+top module against 39,359 for release 1.2, about 590 an entry with the flip-flops and the wider
+priority logic (``runs/window_eco.rst``).
 
 The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
 

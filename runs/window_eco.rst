@@ -103,3 +103,21 @@ The placer also moves the 2,518 logic cells of 1.2 inside the box of the window'
 (20 um margin), registers, gates and clock buffers staying on their leaves, and the new logic is
 sized and buffered on global-route parasitics with 0.3 ns of margin. On the same trial database
 the repair started from -1.114 ns and met the margin with 362 cells resized and 171 buffers.
+
+Run 30: release 1.2 built again, and the ECO on it
+--------------------------------------------------
+
+A clean clone of ``1fdf7c3`` with an empty ``build/`` ran ``make finish sealring metal-fill
+handoff NUM_CORES=7`` from 10:31 to 13:09, release 1.2's flow unchanged. The clone then took the
+ECO's commits (``a0573ef``) and ran ``make signoff NUM_CORES=7 CORES=7 SIGNOFF_ARGS=--record``: the
+stage check kept every stage (their inputs' content had not changed), 1.2's sign-off ended
+**SIGNOFF PASS** with 29 checks (record not applicable with ``--record``), with the figures of run
+28 (23.81 mW at full load; hold +0.173, +0.081 and +0.050 ns; IR 0.55% and 0.49%), and every one
+of the project's own checks passed on it (power ratio idle 14.1% and partial 44.4% of 18.53 mW,
+scan shift 8 of 8, gated 96.0%, current density 23.7%, utilization 57.9%).
+
+Attempt 2's first run beside it stopped in the flow's timing ECO, which found no wire to extract:
+the ECO stage had taken up every signal wire for its repair on global-route parasitics (the
+router could not follow 1.2's wire of an unchanged net, RSZ-0074). From ``3bd8720`` the ECO stage
+routes the chip itself after that repair, and ``make eco-synth window-finish NUM_CORES=7`` started
+again on run 30's build at 13:55.
