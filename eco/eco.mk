@@ -4,7 +4,8 @@
 # make still builds 1.2. The patches in eco/ go into a copy of the project under build/eco/src,
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
-.PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff window-signoff-run window-checks
+.PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
+  window-signoff-run window-checks window-ir-checks window-image
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -166,3 +167,9 @@ eco-bench-unfixed: $(ECO_UNFIXED)/patched.stamp
 	grep -E '^ +fail ' build/eco/unfixed/bench.log
 	! grep -E '^ +fail ' build/eco/unfixed/bench.log | grep -v -E 'run/test=(coinc|errors),'
 	grep -E '^FIGURE unmerged_neighbors [1-9]' build/signoff/eco_unfixed/bench/run.test=coinc,*.log
+
+# Picture of the ECO's database with the cells that the start does not have in red
+window-image: $(WINDOW_RESULTS)/6_final.odb
+	ECO_START_NETLIST=$(WINDOW_RESULTS)/start_netlist.tsv ECO_FINAL_DB=$< ECO_CELLS=$(WINDOW_RESULTS)/window_cells.txt \
+	  openroad -no_splash -threads 2 -exit -log $(WINDOW_LOGS)/window_image.log eco/window_cells.tcl
+	klayout -zz -r eco/window_image.py -rd cells=$(WINDOW_RESULTS)/window_cells.txt -rd png=$(FLOW_WORK)/cordoba_chip_window_eco.png
