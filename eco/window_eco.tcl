@@ -212,6 +212,19 @@ utl::info FLW 987 "ECO: [llength [dict get $edits delete]] cells and $nets_remov
   $diodes_removed antenna diodes, $orphans empty nets; [llength [dict get $edits cells]] logic cells,\
   [llength [dict get $edits gates]] clock gates and [llength [dict get $edits flops]] registers added."
 
+# Synthesis's own buffers among the new cells go, as the flow's floorplan stage takes them out of
+# the whole netlist: chains of up to five sg13g2_buf_1 fed the window loop in attempts 1 and 2,
+# each driving up to 0.19 pF. The repair below builds the fanout trees again for the placed loads.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [string match eco_w_* [$inst getName]]
+      && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+remove_buffers [get_cells $synthesis_buffers]
+utl::info FLW 999 "ECO: [llength $synthesis_buffers] synthesis buffers among the new cells taken out."
+
 # Placement of the new cells
 # Global placement moves the new cells and the start's logic cells inside the window's region,
 # with every other cell locked, and the legalizer then finds each a free
@@ -536,31 +549,27 @@ close $listing
 
 # Sizing and buffering of the new logic
 # The new cells come straight from synthesis, unsized and unbuffered, so they get the flow's
-# placement-stage repair on placement parasitics. The cells of the start stay locked unless the
-# repair resized them; the legalizer then moves only new and resized cells.
-# The repair works on global-route parasitics and keeps 0.3 ns: on placement parasitics it met the
-# loop with 0.2 ns, which the routed extraction then missed by 1.91 ns (trial on the start's routed
-# stage). The flow's timing ECO that follows repairs the unwired nets on wire-load estimates only
-# and routes again without a setup repair.
+# placement-stage repair. The cells of the start stay locked unless the repair resized them; the
+# legalizer then moves only new and resized cells.
+#
+# The repair works on placement parasitics with the wires' capacitance doubled, and keeps 0.3 ns.
+# On attempt 2's routed window the extracted capacitance of the loop's long nets (300 to 400 um)
+# was 2.1 to 2.3 times the placement estimate (0.120 against 0.053 pF, 0.160 against 0.076 pF),
+# while 74 shorter nets read 1.12 times, so the repair met on the estimate a loop that missed by
+# 1.92 ns on the extraction. The flow's timing ECO that follows sees the new nets unwired (wire-load
+# estimates only) and routes again without a setup repair; its routed round resizes.
 set ::clock_tree_built 1
 source $::env(CORDOBA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-# The chip is routed here once, so that the timing ECO's first repair sees the new nets' extracted
-# wires; with the new nets unwired, it repaired them on wire-load estimates and the loop missed
-# setup after its route (trial 1). The global router takes a net with wires as routed, and it
-# could not follow 1.2's wire of an unchanged net (RSZ-0074), so every signal wire goes first.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_text [read $stream]
+close $stream
+foreach line [split $rc_text \n] {
+  if {[regexp {^set_(layer|wire)_rc .*-capacitance ([0-9.eE+-]+)} $line -> kind capacitance]} {
+    eval [string map [list $capacitance [expr {2.0 * $capacitance}]] $line]
   }
 }
-source $::env(FLOW_DIR)/route_layers.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_9_window_congestion.rpt
-estimate_parasitics -global_routing
-# The repair runs inside an incremental global route, as in the timing ECO: outside it the
-# resizer could not follow the routes of a net within one routing tile (RSZ-0074).
-global_route -start_incremental
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 report_worst_slack -max -digits 3
@@ -570,7 +579,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_9_window_congestion_repair.rpt
 set resized 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -583,7 +591,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 994 "ECO: cells of the start resized by the repair: $resized."
 check_placement
-detailed_route -output_drc $::env(REPORTS_DIR)/5_9_window_drc.rpt -verbose 1
 
 utl::info FLW 991 "ECO: [llength $new_insts] new cells placed; $start_count cells in the start."
 
