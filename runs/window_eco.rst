@@ -121,3 +121,25 @@ the ECO stage had taken up every signal wire for its repair on global-route para
 router could not follow 1.2's wire of an unchanged net, RSZ-0074). From ``3bd8720`` the ECO stage
 routes the chip itself after that repair, and ``make eco-synth window-finish NUM_CORES=7`` started
 again on run 30's build at 13:55.
+
+Attempt 2 then ran to the flow's timing ECO. On the ECO stage's own routing the loop read -1.92 ns
+at the slow corner (hold -1.17 ns on new scan paths), the timing ECO's repair on that extraction
+resized 188 cells and inserted no buffer, and left -1.132 ns (TNS -15.9 ns, 6 endpoints) before
+its own route; the run was stopped there. The path was the same as in attempt 1: the launch from
+``event_energy`` ran through five synthesis ``sg13g2_buf_1`` and two long nets, whose extracted
+capacitance (0.160 and 0.120 pF) was 2.1 and 2.3 times their placement estimate (0.076 and
+0.053 pF) on the same database. Over 74 shorter new nets the extraction read 1.12 times the
+estimate (median 1.08), so the estimate fails on the long nets of a spread window, not in general.
+On the placement estimate the same path met with +0.07 ns.
+
+Attempt 3: synthesis buffers out, repair on doubled wire capacitance
+--------------------------------------------------------------------
+
+The ECO stage now takes the 2,485 synthesis buffers among the new cells out before placement, as
+the flow's floorplan stage takes them out of the whole netlist, and repairs on placement
+parasitics with every layer's wire capacitance doubled, keeping 0.3 ns. On the trial database the
+repair started from -8.09 ns (the doubled capacitance slows the whole chip), inserted 405 buffers
+and resized 786 cells (191 of them 1.2's), and left -1.055 ns, in ``line_proc`` outside the
+window, which 1.2's own routed sign-off meets. Attempt 3 started on run 30's build at 14:54 and had
+not reached the timing ECO's result when these records were written.
+

@@ -28,7 +28,8 @@ made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip
 neighbors, WINDOW_FULL 0; on 1.2's RTL the same case leaves 149 neighbor pairs unmerged), the
 mutant bars and a design review (rows W1 to W11). The ECO's layout does not close yet: its first
 attempt missed the window loop's setup by 1.18 ns at the slow corner after the routed round, and
-its second attempt is the open run below. 1.2 stays the signed-off release and the hand-off.
+its second missed by 1.13 ns after the timing ECO's repair, and its third attempt is the open run
+below. 1.2 stays the signed-off release and the hand-off.
 
 Against 1.1 (run 26), 1.2 lays out the counter, time reference and merge enables of `846db3f`, a
 clock tree with 300 um stages whose over-fanout buffers are split and whose delay strings end in a
@@ -130,8 +131,14 @@ Open:
   parasitics) missed the window loop's setup by 1.91 ns after the flow's timing ECO and by
   1.18 ns after its routed round (event_energy to entry_near[12], nets up to 0.19 pF across some
   600 um); attempt 2 (the window's region placed again, sized on global-route parasitics with
-  0.3 ns of margin, and routed inside the ECO stage) was running when these records were written.
-  `signoff/pending` lists it under the ECO configuration.
+  0.3 ns of margin, routed inside the ECO stage) read -1.92 ns on its own routed extraction and
+  -1.13 ns after the timing ECO's repair there, since the loop still ran through chains of
+  synthesis `sg13g2_buf_1` whose long nets extract at twice their placement estimate; attempt 3
+  (those buffers taken out, repair on doubled wire capacitance) was running on run 30's build when
+  these records were written. `signoff/pending` lists the miss under the ECO configuration. The
+  ECO configuration's other layout checks have not run on an ECO database; its function checks
+  (lock, design, bench, coverage, mutants, size) pass in run 30 (34,502 logic cells, 4,459
+  registers, mutants 27 of 30 and 18 of 20, unmerged neighbors 0).
 - The proof of mutant 25 (`make mutant-proofs`, out_tx launch mux) does not cover test mode while
   the chip runs: Yosys's read_slang ties the miter's `(* gclk *)` step clock to 0, so its
   assumption holds `test_mode` at 0 whenever `rst_n` is high. A latch-based assumption fails the
