@@ -182,9 +182,11 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make window-signoff-run`, `make window-checks`, `make window-ir-checks` | sign-off of the ECO configuration and the project's own checks on the ECO's database |
 
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
-clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s, on
-`0556c1f` in 999 s and on `55d10d0` in 1,022 s; the commits after it change only records and
-documents.
+clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s. With
+the ECO's three steps (the patched copy's bench, the same bench on 1.2's RTL and the proof of
+mutant 102) a clean clone of `062ba5b` passed 13 of 13 in 1,337 s, while a layout run shared the
+machine; the patched copy's mutants do not fit in CI and run in `make signoff` (the ECO
+configuration's sign-off).
 `build/` is a scratch folder and is never committed.
 
 ## Layout of the repository
