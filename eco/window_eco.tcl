@@ -223,7 +223,16 @@ foreach inst [$block getInsts] {
   }
 }
 remove_buffers [get_cells $synthesis_buffers]
-utl::info FLW 999 "ECO: [llength $synthesis_buffers] synthesis buffers among the new cells taken out."
+# A removed buffer can leave its driver's net of the start without pins but with its wires,
+# which the extraction then writes with an empty connection list (a SPEF syntax error)
+set emptied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+utl::info FLW 999 "ECO: [llength $synthesis_buffers] synthesis buffers among the new cells taken out, $emptied nets left empty removed."
 
 # Placement of the new cells
 # Global placement moves the new cells and the start's logic cells inside the window's region,
