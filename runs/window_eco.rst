@@ -140,6 +140,9 @@ the flow's floorplan stage takes them out of the whole netlist, and repairs on p
 parasitics with every layer's wire capacitance doubled, keeping 0.3 ns. On the trial database the
 repair started from -8.09 ns (the doubled capacitance slows the whole chip), inserted 405 buffers
 and resized 786 cells (191 of them 1.2's), and left -1.055 ns, in ``line_proc`` outside the
-window, which 1.2's own routed sign-off meets. Attempt 3 started on run 30's build at 14:54 and had
-not reached the timing ECO's result when these records were written.
+window, which 1.2's own routed sign-off meets. Attempt 3's first run on run 30's build (from
+14:54) stopped at the timing ECO's extraction: the buffer removal had left 1.2's net ``_00718_``
+with its wires but no pin, and the SPEF reader refused its empty connection list (STA-1670). The
+ECO stage now removes such nets (``9b932a3``), and attempt 3 started again at 15:30; it had not
+reached the timing ECO's result when these records were written.
 

@@ -134,8 +134,9 @@ Open:
   0.3 ns of margin, routed inside the ECO stage) read -1.92 ns on its own routed extraction and
   -1.13 ns after the timing ECO's repair there, since the loop still ran through chains of
   synthesis `sg13g2_buf_1` whose long nets extract at twice their placement estimate; attempt 3
-  (those buffers taken out, repair on doubled wire capacitance) was running on run 30's build when
-  these records were written. `signoff/pending` lists the miss under the ECO configuration. The
+  (those buffers taken out, repair on doubled wire capacitance) was running again on run 30's
+  build when these records were written, after its first run had stopped on a net that the buffer
+  removal left without pins (fixed in `9b932a3`). `signoff/pending` lists the miss under the ECO configuration. The
   ECO configuration's other layout checks have not run on an ECO database; its function checks
   (lock, design, bench, coverage, mutants, size) pass in run 30 (34,502 logic cells, 4,459
   registers, mutants 27 of 30 and 18 of 20, unmerged neighbors 0).
