@@ -603,6 +603,17 @@ check_placement
 
 utl::info FLW 991 "ECO: [llength $new_insts] new cells placed; $start_count cells in the start."
 
+# Nets that the edit or the repair left without pins but with wires, which the extraction would
+# write with an empty connection list (a SPEF syntax error, STA-1670)
+set emptied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+utl::info FLW 993 "ECO: $emptied nets without pins removed."
+
 orfs_write_db $::env(RESULTS_DIR)/5_9_window_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_start.sdc $::env(RESULTS_DIR)/5_route.sdc
