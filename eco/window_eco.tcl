@@ -93,6 +93,21 @@ foreach inst [$block getInsts] {
 }
 set start_count [dict size $start_status]
 
+# Each net's pins in the start, to find the wires that the edit and the repair leave stale
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
 # The window's region: the box of its registers, 20 um wider on each side. The removed cells span
 # most of the core (some of their cones reach the clock root and the configuration registers).
 set dbu [$block getDbUnitsPerMicron]
@@ -613,6 +628,20 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 993 "ECO: $emptied nets without pins removed."
+
+# A wire whose net has other pins than in the start no longer starts from its pins, and the
+# extraction wrote such a net with an empty connection list (STA-1670 in the timing ECO); those
+# wires go, and the timing ECO sees their nets unwired like the new ones.
+set stale 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}
+      && (![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne [net_pins $net])} {
+    odb::dbWire_destroy $wire
+    incr stale
+  }
+}
+utl::info FLW 992 "ECO: $stale stale wires taken up."
 
 orfs_write_db $::env(RESULTS_DIR)/5_9_window_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
