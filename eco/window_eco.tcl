@@ -629,14 +629,25 @@ foreach net [$block getNets] {
 }
 utl::info FLW 993 "ECO: $emptied nets without pins removed."
 
-# A wire whose net has other pins than in the start no longer starts from its pins, and the
-# extraction wrote such a net with an empty connection list (STA-1670 in the timing ECO); those
-# wires go, and the timing ECO sees their nets unwired like the new ones.
+# A wire whose net has other pins than in the start, or a pin on a moved or resized cell, no
+# longer starts from its pins, and the extraction wrote such a net with an empty connection list
+# (STA-1670 in the timing ECO); those wires go, and the timing ECO sees their nets unwired like
+# the new ones.
 set stale 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}
-      && (![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne [net_pins $net])} {
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set changed [expr {![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $start_place $name] || [dict get $start_place $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
     odb::dbWire_destroy $wire
     incr stale
   }
