@@ -143,6 +143,27 @@ and resized 786 cells (191 of them 1.2's), and left -1.055 ns, in ``line_proc`` 
 window, which 1.2's own routed sign-off meets. Attempt 3's first run on run 30's build (from
 14:54) stopped at the timing ECO's extraction: the buffer removal had left 1.2's net ``_00718_``
 with its wires but no pin, and the SPEF reader refused its empty connection list (STA-1670). The
-ECO stage now removes such nets (``9b932a3``), and attempt 3 started again at 15:30; it had not
-reached the timing ECO's result when these records were written.
+ECO stage now removes such nets (``9b932a3``), and attempt 3 started again at 15:30. Its ECO stage
+ended at 15:42 (repair from -7.87 ns on the doubled capacitance to -1.055 ns in ``line_proc``, 187
+of 1.2's cells resized); the timing ECO then stopped twice more at its extraction on nets written
+with empty connection lists, whose wires no longer started from their pins: nets whose pins had
+changed, and nets with a pin on a moved or resized cell. On this run those wires were taken up by
+a separate step on the ECO stage's database (1,166, then 4,416 wires), the same rule that the ECO
+stage applies at its end from ``dd6173c``, and the timing ECO ran from 16:03:
+
+==================================== ============ ============ ============
+Slow corner, core_clk (ns)           Attempt 1    Attempt 2    Attempt 3
+==================================== ============ ============ ============
+Setup before the timing ECO          +0.29 (a)    -1.92        +0.31 (a)
+Setup after the timing ECO           -1.91        -1.13 (b)    -0.26
+Setup after the routed round         -1.18        not run      running
+Hold after the timing ECO            -0.14        not run      -0.11
+==================================== ============ ============ ============
+
+(a) new nets unwired, on wire-load estimates; (b) after its repair, before its route.
+
+Attempt 3 after the timing ECO: setup -0.26 ns with a TNS of -0.257 ns (one endpoint), hold
+-0.11 ns at the slow and -0.04 ns at the fast corner, a global route without overflow. The routed
+round (sizing, delay cells at hold endpoints) was running when these records were written, and the
+ECO's sign-off has not run on any ECO database.
 

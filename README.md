@@ -28,8 +28,9 @@ made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip
 neighbors, WINDOW_FULL 0; on 1.2's RTL the same case leaves 149 neighbor pairs unmerged), the
 mutant bars and a design review (rows W1 to W11). The ECO's layout does not close yet: its first
 attempt missed the window loop's setup by 1.18 ns at the slow corner after the routed round, and
-its second missed by 1.13 ns after the timing ECO's repair, and its third attempt is the open run
-below. 1.2 stays the signed-off release and the hand-off.
+its second by 1.13 ns after the timing ECO's repair, and its third by 0.26 ns (one endpoint)
+after the timing ECO, with the routed round still to run. 1.2 stays the signed-off release and the
+hand-off.
 
 Against 1.1 (run 26), 1.2 lays out the counter, time reference and merge enables of `846db3f`, a
 clock tree with 300 um stages whose over-fanout buffers are split and whose delay strings end in a
@@ -134,9 +135,11 @@ Open:
   0.3 ns of margin, routed inside the ECO stage) read -1.92 ns on its own routed extraction and
   -1.13 ns after the timing ECO's repair there, since the loop still ran through chains of
   synthesis `sg13g2_buf_1` whose long nets extract at twice their placement estimate; attempt 3
-  (those buffers taken out, repair on doubled wire capacitance) was running again on run 30's
-  build when these records were written, after its first run had stopped on a net that the buffer
-  removal left without pins (fixed in `9b932a3`). `signoff/pending` lists the miss under the ECO configuration. The
+  (those buffers taken out, repair on doubled wire capacitance) read -0.26 ns of setup (TNS
+  -0.257 ns) and -0.11 ns of hold at the slow corner after the timing ECO on run 30's build, and
+  its routed round was running when these records were written. Its runs stopped three times on
+  nets that the ECO stage left without pins or with stale wires, which the stage now cleans
+  (`9b932a3`, `dd6173c`; in run 30 the last two were cleaned by a separate step). `signoff/pending` lists the miss under the ECO configuration. The
   ECO configuration's other layout checks have not run on an ECO database; its function checks
   (lock, design, bench, coverage, mutants, size) pass in run 30 (34,502 logic cells, 4,459
   registers, mutants 27 of 30 and 18 of 20, unmerged neighbors 0).
