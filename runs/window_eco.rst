@@ -156,7 +156,7 @@ Slow corner, core_clk (ns)           Attempt 1    Attempt 2    Attempt 3
 ==================================== ============ ============ ============
 Setup before the timing ECO          +0.29 (a)    -1.92        +0.31 (a)
 Setup after the timing ECO           -1.91        -1.13 (b)    -0.26
-Setup after the routed round         -1.18        not run      running
+Setup after the routed round         -1.18        not run      -0.24
 Hold after the timing ECO            -0.14        not run      -0.11
 ==================================== ============ ============ ============
 
@@ -164,6 +164,10 @@ Hold after the timing ECO            -0.14        not run      -0.11
 
 Attempt 3 after the timing ECO: setup -0.26 ns with a TNS of -0.257 ns (one endpoint), hold
 -0.11 ns at the slow and -0.04 ns at the fast corner, a global route without overflow. The routed
-round (sizing, delay cells at hold endpoints) was running when these records were written, and the
-ECO's sign-off has not run on any ECO database.
+round resized 2 cells for setup and left -0.231 ns (TNS -0.6 ns, 2 endpoints, the worst at
+``u_core.u_cfg_regs.u_cfg_errors.count[1]``, a status counter in the changed region, not the
+window loop), put delay cells at 5 hold endpoints and rerouted 3 nets: after it the flow's own
+timing reads -0.24 ns of core_clk setup at the slow corner and +0.05 ns of hold at the fast one.
+The finish stage was running when these records were written; the ECO's sign-off has not run on
+any ECO database, so these are the flow's figures, not sign-off's.
 

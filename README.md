@@ -28,8 +28,9 @@ made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip
 neighbors, WINDOW_FULL 0; on 1.2's RTL the same case leaves 149 neighbor pairs unmerged), the
 mutant bars and a design review (rows W1 to W11). The ECO's layout does not close yet: its first
 attempt missed the window loop's setup by 1.18 ns at the slow corner after the routed round, and
-its second by 1.13 ns after the timing ECO's repair, and its third by 0.26 ns (one endpoint)
-after the timing ECO, with the routed round still to run. 1.2 stays the signed-off release and the
+its second by 1.13 ns after the timing ECO's repair, and its third by 0.24 ns after the routed
+round (the flow's timing, two endpoints in a status counter, fast hold +0.05 ns); the ECO's sign-off
+has not run on an ECO database. 1.2 stays the signed-off release and the
 hand-off.
 
 Against 1.1 (run 26), 1.2 lays out the counter, time reference and merge enables of `846db3f`, a
@@ -137,7 +138,8 @@ Open:
   synthesis `sg13g2_buf_1` whose long nets extract at twice their placement estimate; attempt 3
   (those buffers taken out, repair on doubled wire capacitance) read -0.26 ns of setup (TNS
   -0.257 ns) and -0.11 ns of hold at the slow corner after the timing ECO on run 30's build, and
-  its routed round was running when these records were written. Its runs stopped three times on
+  -0.24 ns of setup (two endpoints, the worst in the CFG_ERRORS counter) and +0.05 ns of fast hold
+  after the routed round, by the flow's own timing. Its runs stopped three times on
   nets that the ECO stage left without pins or with stale wires, which the stage now cleans
   (`9b932a3`, `dd6173c`; in run 30 the last two were cleaned by a separate step). `signoff/pending` lists the miss under the ECO configuration. The
   ECO configuration's other layout checks have not run on an ECO database; its function checks
