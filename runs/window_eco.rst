@@ -171,3 +171,10 @@ timing reads -0.24 ns of core_clk setup at the slow corner and +0.05 ns of hold 
 The finish stage was running when these records were written; the ECO's sign-off has not run on
 any ECO database, so these are the flow's figures, not sign-off's.
 
+``runs/window_eco.png`` (``make window-image``, from the final database of attempt 3 in run 30,
+before any sign-off run) shows in red the 9,025 cells that 1.2's netlist does not have: the
+window's new logic in the box of its registers, and the buffers, delay cells and ties that the
+repairs added elsewhere.
+
+.. image:: window_eco.png
+
