@@ -597,6 +597,63 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 report_worst_slack -max -digits 3
+
+# Series runs of the repair's own buffers
+# In attempt 3 the repair above left twelve runs of 3 to 32 sg13g2_buf_1 in series (rebuffer*),
+# each buffer driving only the next and a whole run within about 30 um, a known weakness of the
+# resizer's rebuffering. The 32-buffer run (3.5 ns, between two adjacent cells of the
+# configuration block's error counter increment) was the whole of the one setup miss left after
+# the routed round, u_cfg_errors.count[1] at -0.24 ns slow. A buffer that the repair added and
+# whose one load is another such buffer only adds delay, and so does that next buffer if it too
+# has one load: both go. A run's last buffer that drives several loads stays. The nets that are
+# left get the flow's electrical repair in the timing ECO like the other new nets.
+proc single_load {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+proc signal_net {inst io} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == ($io eq "out")} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set series {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_master [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set next [single_load [signal_net $inst out]]
+  if {$next ne "NULL" && ![dict exists $start_master [$next getName]]
+      && [string match sg13g2_buf_* [[$next getMaster] getName]]} {
+    dict set series [$inst getName] 1
+    if {[single_load [signal_net $next out]] ne "NULL"} {
+      dict set series [$next getName] 1
+    }
+  }
+}
+if {[dict size $series] > 0} {
+  remove_buffers [get_cells [dict keys $series]]
+}
+set emptied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+utl::info FLW 986 "ECO: [dict size $series] buffers of the repair in series runs taken out, $emptied nets left empty removed."
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $start_master [$inst getName]] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
