@@ -5,7 +5,7 @@
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
 .PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
-  window-signoff-run window-checks window-ir-checks window-image
+  window-signoff-run window-checks window-ir-checks window-image window-frozen
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -14,12 +14,16 @@ ECO_DESIGN = build/eco/design.json
 ECO_CONFIG = signoff/cordoba_chip_eco.toml
 ECO_SYNTH = $(ECO_COPY)/build/flow/results/ihp-sg13g2/cordoba_chip/base/1_2_yosys.v
 
-# The copy holds the working tree's tracked files, patched
-$(ECO_STAMP): $(ECO_PATCHES) eco/design_json.py $(shell git ls-files 2>/dev/null)
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	git ls-files -z | xargs -0 tar -c | tar -x -C $(ECO_COPY)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
+# The copy holds the working tree's tracked files, patched. It is patched afresh beside the copy
+# and brought up to date by content (eco/sync_copy.py), so that a change which leaves the patched
+# files as they were (a document, a record) redoes neither the copy's synthesis nor the ECO.
+$(ECO_STAMP): $(ECO_PATCHES) eco/design_json.py eco/sync_copy.py $(shell git ls-files 2>/dev/null)
+	rm -rf $(ECO_COPY).new
+	mkdir -p $(ECO_COPY).new $(ECO_COPY)
+	git ls-files -z | xargs -0 tar -c | tar -x -C $(ECO_COPY).new
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY).new < $$patch || exit 1; done
+	$(PYTHON) eco/sync_copy.py $(ECO_COPY).new $(ECO_COPY)
+	rm -rf $(ECO_COPY).new
 	$(PYTHON) eco/design_json.py $(ECO_COPY) $(ECO_DESIGN)
 	touch $@
 
@@ -173,3 +177,9 @@ window-image: $(WINDOW_RESULTS)/6_final.odb
 	ECO_START_NETLIST=$(WINDOW_RESULTS)/start_netlist.tsv ECO_FINAL_DB=$< ECO_CELLS=$(WINDOW_RESULTS)/window_cells.txt \
 	  openroad -no_splash -threads 2 -exit -log $(WINDOW_LOGS)/window_image.log eco/window_cells.tcl
 	klayout -zz -r eco/window_image.py -rd cells=$(WINDOW_RESULTS)/window_cells.txt -rd png=$(FLOW_WORK)/cordoba_chip_window_eco.png
+
+# Frozen figures: cells kept, moved, resized, removed and added, and nets rerouted, between 1.2's
+# final database and the ECO's, from their DEF files
+window-frozen: $(WINDOW_RESULTS)/6_final.odb
+	$(PYTHON) eco/frozen_figures.py $(ECO_RESULTS)/6_final.def $(WINDOW_RESULTS)/6_final.def \
+	  --out $(FLOW_WORK)/cordoba_chip_window_frozen.txt
