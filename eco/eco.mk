@@ -5,7 +5,7 @@
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
 .PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
-  window-signoff-run window-checks window-ir-checks window-image window-frozen
+  window-signoff-run window-checks window-ir-checks window-image window-frozen window-stale
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -56,12 +56,22 @@ ORFS_WINDOW = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(WINDOW_VARIANT
 # The scan-shift check reads the chains from the variant's folder
 WINDOW_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/window/3_scan_chains.txt
 
-window-eco: $(WINDOW_RESULTS)/5_route.odb
+window-eco: window-stale $(WINDOW_RESULTS)/5_route.odb
 
 # Registers outside the window whose next state the RTL patch changes: the enables of the gates
 # that fifo_pending opens (merge 0, configuration 8, reference 10). Sign-off's equivalence check
 # of the ECO's netlist against the patched synthesis shows any that is missing.
 ECO_SEEDS = u_core.clock_enable[0]$$ u_core.clock_enable[8]$$ u_core.clock_enable[10]$$
+
+# Everything the ECO's stages read, by content (eco/window_inputs.sh): 1.2's final database, the
+# patched synthesis, the scan chains, the ECO's scripts, the flow's scripts and constraints, and
+# the seeds. window-stale keeps the ECO's results when these are unchanged, whatever their dates.
+WINDOW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_SYNTH) $(FLOW_REPORTS)/3_scan_chains.txt \
+  eco/window_dump.tcl eco/window_cone.py eco/window_eco.tcl \
+  $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk flow/*.sh constraints/*)) 'text=$(ECO_SEEDS)'
+
+window-stale: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH)
+	eco/window_inputs.sh check $(WINDOW_RESULTS) $(WINDOW_LOGS) $(WINDOW_INPUTS)
 
 $(WINDOW_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/window_dump.tcl eco/window_cone.py \
     eco/window_eco.tcl flow/eco.tcl flow/eco_final.tcl
@@ -85,8 +95,9 @@ $(WINDOW_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/windo
 	  ECO_SCAN_CHAINS_OUT=$(WINDOW_CHAINS)
 	$(ORFS_WINDOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
 	$(ORFS_WINDOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final
+	eco/window_inputs.sh record $(WINDOW_RESULTS) $(WINDOW_LOGS) $(WINDOW_INPUTS)
 
-window-finish: $(WINDOW_RESULTS)/6_final_filled.gds
+window-finish: window-stale $(WINDOW_RESULTS)/6_final_filled.gds
 
 $(WINDOW_RESULTS)/6_final.odb: $(WINDOW_RESULTS)/5_route.odb
 	$(ORFS_WINDOW) finish
@@ -138,13 +149,13 @@ window-ir-checks:
 # Hand-off views of the ECO's database, beside 1.2's
 WINDOW_HANDOFF_DIR = $(FLOW_ROOT)/build/handoff_eco
 
-window-handoff: $(WINDOW_RESULTS)/6_final_filled.gds
+window-handoff: window-stale $(WINDOW_RESULTS)/6_final_filled.gds
 	mkdir -p $(WINDOW_HANDOFF_DIR)
 	for corner in slow typ fast; do \
 	  $(ORFS_WINDOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(WINDOW_HANDOFF_DIR) || exit 1; \
 	done
-	cp $< $(WINDOW_HANDOFF_DIR)/cordoba_chip.gds
+	cp $(WINDOW_RESULTS)/6_final_filled.gds $(WINDOW_HANDOFF_DIR)/cordoba_chip.gds
 	for mode in func shift bist; do \
 	  sed -e '/^source /r $(FLOW_ROOT)/constraints/cordoba_functional.tcl' -e '/^source /d' \
 	    $(FLOW_ROOT)/constraints/cordoba_$$mode.sdc > $(WINDOW_HANDOFF_DIR)/cordoba_chip_$$mode.sdc; \
@@ -173,13 +184,13 @@ eco-bench-unfixed: $(ECO_UNFIXED)/patched.stamp
 	grep -E '^FIGURE unmerged_neighbors [1-9]' build/signoff/eco_unfixed/bench/run.test=coinc,*.log
 
 # Picture of the ECO's database with the cells that the start does not have in red
-window-image: $(WINDOW_RESULTS)/6_final.odb
-	ECO_START_NETLIST=$(WINDOW_RESULTS)/start_netlist.tsv ECO_FINAL_DB=$< ECO_CELLS=$(WINDOW_RESULTS)/window_cells.txt \
+window-image: window-stale $(WINDOW_RESULTS)/6_final.odb
+	ECO_START_NETLIST=$(WINDOW_RESULTS)/start_netlist.tsv ECO_FINAL_DB=$(WINDOW_RESULTS)/6_final.odb ECO_CELLS=$(WINDOW_RESULTS)/window_cells.txt \
 	  openroad -no_splash -threads 2 -exit -log $(WINDOW_LOGS)/window_image.log eco/window_cells.tcl
 	klayout -zz -r eco/window_image.py -rd cells=$(WINDOW_RESULTS)/window_cells.txt -rd png=$(FLOW_WORK)/cordoba_chip_window_eco.png
 
 # Frozen figures: cells kept, moved, resized, removed and added, and nets rerouted, between 1.2's
 # final database and the ECO's, from their DEF files
-window-frozen: $(WINDOW_RESULTS)/6_final.odb
+window-frozen: window-stale $(WINDOW_RESULTS)/6_final.odb
 	$(PYTHON) eco/frozen_figures.py $(ECO_RESULTS)/6_final.def $(WINDOW_RESULTS)/6_final.def \
 	  --out $(FLOW_WORK)/cordoba_chip_window_frozen.txt
