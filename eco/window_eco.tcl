@@ -641,17 +641,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[dict size $series] > 0} {
-  remove_buffers [get_cells [dict keys $series]]
-}
-set emptied 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    incr emptied
+# Each goes by hand: its output net's loads join its input net, and the buffer and its output net
+# are destroyed. Given these 161 buffers, remove_buffers took out 2,089 (worst slack -17.7 ns, in
+# the first run of this step); above, it reports as many as it is given (FLW-0999).
+foreach name [dict keys $series] {
+  set inst [$block findInst $name]
+  set in_net [signal_net $inst in]
+  set out_net [signal_net $inst out]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  } else {
+    utl::error FLW 985 "ECO: net [$out_net getName] keeps pins after its buffer $name was taken out."
   }
 }
-utl::info FLW 986 "ECO: [dict size $series] buffers of the repair in series runs taken out, $emptied nets left empty removed."
+utl::info FLW 986 "ECO: [dict size $series] buffers of the repair in series runs taken out."
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 foreach inst [$block getInsts] {
