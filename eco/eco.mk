@@ -5,7 +5,7 @@
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
 .PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
-  window-signoff-run window-checks window-ir-checks window-image window-frozen window-stale
+  window-signoff-run window-checks window-ir-checks window-image window-frozen window-stale window-loop
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -194,3 +194,23 @@ window-image: window-stale $(WINDOW_RESULTS)/6_final.odb
 window-frozen: window-stale $(WINDOW_RESULTS)/6_final.odb
 	$(PYTHON) eco/frozen_figures.py $(ECO_RESULTS)/6_final.def $(WINDOW_RESULTS)/6_final.def \
 	  --out $(FLOW_WORK)/cordoba_chip_window_frozen.txt
+
+# The window loop's setup at each corner on 1.2's database and on the ECO's, with the parasitics
+# of each one's sign-off run (eco/window_loop.tcl)
+WINDOW_LOOP = $(FLOW_WORK)/cordoba_chip_window_loop.tsv
+
+window-loop:
+	rm -f $(WINDOW_LOOP) $(WINDOW_LOOP).1.2 $(WINDOW_LOOP).eco
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(FLOW_ROOT)/$(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/window_loop.tcl RUN_LOG_NAME_STEM=8_window_loop_$$corner \
+	    LOOP_CORNER=$$corner LOOP_DB=$(ECO_RESULTS)/6_final.odb LOOP_SPEF=$$spef \
+	    LOOP_SDC=$(FLOW_ROOT)/constraints/cordoba_func.sdc LOOP_OUT=$(WINDOW_LOOP).1.2 || exit 1; \
+	  spef=$$(ls $(FLOW_ROOT)/$(WINDOW_SIGNOFF_OUT)/parasitics/$${corner}_*.spef) && \
+	  $(ORFS_WINDOW) run RUN_SCRIPT=$(FLOW_ROOT)/eco/window_loop.tcl RUN_LOG_NAME_STEM=8_window_loop_$$corner \
+	    LOOP_CORNER=$$corner LOOP_DB=$(WINDOW_RESULTS)/6_final.odb LOOP_SPEF=$$spef \
+	    LOOP_SDC=$(FLOW_ROOT)/constraints/cordoba_func.sdc LOOP_OUT=$(WINDOW_LOOP).eco || exit 1; \
+	done
+	{ sed 's/^/1.2\t/' $(WINDOW_LOOP).1.2; sed 's/^/eco\t/' $(WINDOW_LOOP).eco; } > $(WINDOW_LOOP)
+	rm -f $(WINDOW_LOOP).1.2 $(WINDOW_LOOP).eco
+	cat $(WINDOW_LOOP)
