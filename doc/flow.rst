@@ -448,7 +448,15 @@ Target                     What it does
 ``make window-handoff``    Hand-off views of the ECO's database, in ``build/handoff_eco``
 ``make window-signoff-run`` Sign-off of the ECO configuration, into ``build/signoff/eco``
 ``make window-checks``     The project's own checks on the ECO's database, from the patched copy
+``make window-frozen``     Cells kept, moved, resized, removed and added, and nets rerouted, against 1.2
+``make window-loop``       The window loop's setup at each corner on both databases
+``make window-image``      Picture of the ECO's database with its new cells marked
 ========================== ==========================================================================
+
+The ECO's stages are kept while their inputs' content is unchanged (``eco/window_inputs.sh``):
+1.2's final database, the patched synthesis, the scan chains, the ECO's scripts and the flow's
+scripts and constraints. The patched copy is brought up to date by content as well, so that a
+change to a document or record redoes neither the copy's synthesis nor the ECO.
 
 The chip is synthesized flat, so the window has no boundary in either netlist. Registers keep
 their names through synthesis and the flow, and ``eco/window_cone.py`` works from them. The
@@ -458,7 +466,9 @@ the window's registers, or a register that only the patched synthesis has, reach
 with the logic cones in front of those pins up to registers, macros, pads and ties. The scan-out
 multiplexers and lockup latches are part of the chains and are left out. The region's cones are
 removed from 1.2's netlist, except cells that also drive pins outside it, and the patched
-synthesis's cones are put in their place, tied to the same register outputs.
+synthesis's cones are put in their place, tied to the same register outputs. Synthesis's own
+buffers among the new cells are taken out before placement, since its chains of ``sg13g2_buf_1``
+drove the loop's long nets.
 
 ``eco/window_eco.tcl`` then makes the edit on 1.2's final database (fillers removed), places the
 new cells with every cell of 1.2 locked (global placement at a density of 0.70, then the
@@ -468,7 +478,11 @@ root and leaves of the twin's buffer sizes. New registers on an existing clock t
 leaf of the registers that share it. The new registers join the eight chains in equal shares,
 each spliced in behind a register on the window's clock source; a chain without one takes its
 share at its end behind a lockup latch (``scan_lockup_eco_N``). The new logic is sized and
-buffered on placement parasitics, and the resized cells of 1.2 are legalized with the new ones.
+buffered on placement parasitics with the wires' capacitance doubled and 0.3 ns of setup margin,
+since the loop's long nets extracted at about twice their placement estimate. The resizer's
+rebuffering leaves runs of single-load buffers in series (up to 32 ``sg13g2_buf_1``, 3.5 ns, on
+one path); every buffer of the repair whose one load is another such buffer is taken out, and so
+is the next one if it too has one load. The resized cells of 1.2 are legalized with the new ones.
 The flow's timing ECO (``flow/eco.tcl``) and routed round (``flow/eco_final.tcl``) follow, as for
 1.2, and route every signal net again, for the reason given in section Clock tree and routing.
 

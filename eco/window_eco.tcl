@@ -603,10 +603,11 @@ report_worst_slack -max -digits 3
 # each buffer driving only the next and a whole run within about 30 um, a known weakness of the
 # resizer's rebuffering. The 32-buffer run (3.5 ns, between two adjacent cells of the
 # configuration block's error counter increment) was the whole of the one setup miss left after
-# the routed round, u_cfg_errors.count[1] at -0.24 ns slow. A buffer that the repair added and
-# whose one load is another such buffer only adds delay, and so does that next buffer if it too
-# has one load: both go. A run's last buffer that drives several loads stays. The nets that are
-# left get the flow's electrical repair in the timing ECO like the other new nets.
+# the routed round, u_cfg_errors.count[1] at -0.24 ns slow. A run of three or more of the
+# repair's buffers, each the only load of the one before and on average less than 20 um from it,
+# is a delay line and not a set of repeaters, and it goes whole (its last buffer stays if it
+# drives several loads). With pairs taken out as well, the first run of this step read 0.36 ns
+# less estimated worst slack; some pairs span 100 to 800 um.
 proc single_load {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return NULL
@@ -627,23 +628,49 @@ proc signal_net {inst io} {
   }
   return NULL
 }
-set series {}
+set next {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_master [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
-  set next [single_load [signal_net $inst out]]
-  if {$next ne "NULL" && ![dict exists $start_master [$next getName]]
-      && [string match sg13g2_buf_* [[$next getMaster] getName]]} {
-    dict set series [$inst getName] 1
-    if {[single_load [signal_net $next out]] ne "NULL"} {
-      dict set series [$next getName] 1
-    }
+  set load [single_load [signal_net $inst out]]
+  if {$load ne "NULL" && ![dict exists $start_master [$load getName]]
+      && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+    dict set next [$inst getName] [$load getName]
+  }
+}
+set followers [dict values $next]
+set series {}
+set runs 0
+dict for {head following} $next {
+  if {$head in $followers} {
+    continue
+  }
+  set run [list $head]
+  while {[dict exists $next [lindex $run end]]} {
+    lappend run [dict get $next [lindex $run end]]
+  }
+  set steps 0.0
+  foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
+    lassign [[$block findInst $from] getLocation] x0 y0
+    lassign [[$block findInst $to] getLocation] x1 y1
+    set steps [expr {$steps + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set step [expr {$steps / ([llength $run] - 1) / [$block getDbUnitsPerMicron]}]
+  if {[llength $run] < 3 || $step >= 20.0} {
+    continue
+  }
+  incr runs
+  if {[single_load [signal_net [$block findInst [lindex $run end]] out]] eq "NULL"} {
+    set run [lrange $run 0 end-1]
+  }
+  foreach name $run {
+    dict set series $name 1
   }
 }
 # Each goes by hand: its output net's loads join its input net, and the buffer and its output net
-# are destroyed. Given these 161 buffers, remove_buffers took out 2,089 (worst slack -17.7 ns, in
-# the first run of this step); above, it reports as many as it is given (FLW-0999).
+# are destroyed. Given a list of 161 buffers, remove_buffers took out 2,089 (worst slack -17.7 ns,
+# in the first run of this step); above, it reports as many as it is given (FLW-0999).
 foreach name [dict keys $series] {
   set inst [$block findInst $name]
   set in_net [signal_net $inst in]
@@ -665,7 +692,7 @@ foreach name [dict keys $series] {
     utl::error FLW 985 "ECO: net [$out_net getName] keeps pins after its buffer $name was taken out."
   }
 }
-utl::info FLW 986 "ECO: [dict size $series] buffers of the repair in series runs taken out."
+utl::info FLW 986 "ECO: $runs series runs of the repair's buffers, [dict size $series] buffers, taken out."
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 foreach inst [$block getInsts] {
