@@ -2,10 +2,11 @@
 // clock mux (out_tx_mutant is a copy of out_tx that scripts/mutant_proofs.py makes from the RTL).
 // Both copies take the same inputs; the core clock moves freely. test_mode may change only in a
 // step in which rst_n is low, as the specification's pin table states. The proof asserts that
-// every output is equal in every step, and strengthens the induction with the reason: in test mode
-// both launch clocks have an edge at every core clock edge, and an update of either launch flop
-// puts the word on the lane, so the copies differ at most in which flop holds which half while
-// the lane, their XOR, is the same.
+// every output is equal in every step, and strengthens the induction with the reason. In
+// functional mode both copies launch on the same clock, so their lanes are equal. In test mode
+// the copies launch the two halves of a word on opposite core clock edges, so the lane's data
+// bits differ, but out_data then carries scan_out and out_frame is word_framed in either half.
+// test_mode can only change while rst_n clears the launch flops of both copies.
 module out_tx_launch_miter (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,17 +42,19 @@ module out_tx_launch_miter (
     .packet_active (out_b[4]), .out_clk (out_b[5]), .out_frame (out_b[6]), .out_data (out_b[14:7])
   );
 
-  // the solver's step clock
-  (* gclk *) logic step_clk;
-  logic test_mode_past;
+  // A latch open while rst_n is low holds test_mode for the run. A register on a (* gclk *) step
+  // clock can't be used, because read_slang leaves that clock undriven and the flow ties it to 0.
+  logic test_mode_reset;
 
-  always_ff @(posedge step_clk) begin
-    test_mode_past <= test_mode;
+  always_latch begin
+    if (!rst_n) begin
+      test_mode_reset = test_mode;
+    end
   end
 
   always_comb begin
     if (rst_n) begin
-      assume (test_mode == test_mode_past);  // STATIC_TEST_MODE
+      assume (test_mode == test_mode_reset);  // STATIC_TEST_MODE
     end
   end
 
@@ -74,6 +77,8 @@ module out_tx_launch_miter (
     assert (a.word_framed == b.word_framed);
     assert (a.word_is_data == b.word_is_data);
     assert (a.launch_div == b.launch_div);
-    assert ((a.launch_high ^ a.launch_low) == (b.launch_high ^ b.launch_low));
+    if (!test_mode) begin
+      assert ((a.launch_high ^ a.launch_low) == (b.launch_high ^ b.launch_low));
+    end
   end
 endmodule

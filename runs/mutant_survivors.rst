@@ -75,25 +75,34 @@ depth 4. Each miter adds the reason as induction strengthening:
   an energy (merge, takeover, expiry and the forced leave of entry 0) needs a valid place, and every
   place becomes valid through a cycle that writes its energy in both copies.
 - Mutant 25 (``formal/out_tx_launch_miter.sv``), with ``test_mode`` assumed to change only in a
-  step in which ``rst_n`` is low (the specification's pin table: static while ``rst_n`` is high):
-  the copies hold the same state except the two launch flops, whose XOR (the lane) is equal. In
-  test mode both launch clocks have an edge at every core clock edge, and an update of either flop
-  puts the current word on the lane.
+  step in which ``rst_n`` is low (the specification's pin table: static while ``rst_n`` is high).
+  A latch that is open while ``rst_n`` is low holds the value, since read_slang leaves a
+  ``(* gclk *)`` step clock undriven and ties it to 0; the earlier miter used such a clock, so its
+  assumption held ``test_mode`` at 0 whenever ``rst_n`` was high and the proof never reached test
+  mode. In functional mode the copies hold the same state except the two launch flops, whose XOR
+  (the lane) is equal. In test mode the copies launch the two halves of a word on opposite core
+  clock edges, so the lanes differ, but ``out_data`` then carries ``scan_out`` and ``out_frame``
+  is ``word_framed`` in either half. The lane's equality is therefore asserted in functional mode
+  only.
 
 Each proof then runs as a bounded check with only the output assertion on a bad input, which must
 fail on that assertion: for mutant 106 the energy of entry 0 never written (fails at step 4), for
 mutant 25 the same mutant with ``test_mode`` free to change while the chip runs (fails at step 4,
-the lane differs for up to half a core cycle after the mode changes). The script fails on any
-other result: an error, an undecided proof, a failure on another assertion or a time-out of 900
-seconds.
+the lane differs for up to half a core cycle after the mode changes), and the test clock stuck at
+0 (fails at step 5, ``out_frame`` 1 in one copy and 0 in the other). The second bad input can only
+show in test mode with ``rst_n`` high: on the earlier ``gclk`` miter the same bounded run to depth
+12 passed. The script fails on any other result: an error, an undecided proof, a failure on
+another assertion or a time-out of 900 seconds.
 
-``make mutant-proofs`` in this checkout (about 30 seconds)::
+``python3 scripts/mutant_proofs.py`` (what ``make mutant-proofs`` runs) at commit ``bac3501`` with
+the new miter, 31 seconds::
 
     coinc_window_energy: PASS, expected PASS: ok
     coinc_window_energy (bad input): FAIL, expected FAIL: ok
     out_tx_launch: PASS, expected PASS: ok
     out_tx_launch (bad input): FAIL, expected FAIL: ok
-    mutant proofs: 4 of 4 as expected
+    out_tx_launch (bad input 2): FAIL, expected FAIL: ok
+    mutant proofs: 5 of 5 as expected
 
 What the proofs do not cover: mutant 25 is visible for up to half a core cycle when ``test_mode``
 changes while ``rst_n`` is high, which the specification does not allow; the proofs read the RTL

@@ -4,8 +4,9 @@ Each proof copies one RTL file with the mutation applied as a text replacement (
 exactly once), and runs SymbiYosys on a miter in formal/ that holds both copies, asserts that every
 output is equal, and strengthens the induction with the reason the mutation is invisible. The
 proof is k-induction with Yices from a start of zeros, as sign-off's own mutant analysis starts.
-Each proof then runs once more on a bad input that does change an output, as a bounded check with
-only the output assertion, and that run must fail on it (a counterexample within a deeper bound).
+Each proof then runs once more on each of its bad inputs, which do change an output, as a bounded
+check with only the output assertion, and that run must fail on it (a counterexample within a
+deeper bound).
 Any other result (an error, an undecided run or a time-out) fails this script.
 
     python3 scripts/mutant_proofs.py [--out build/formal]
@@ -45,9 +46,13 @@ PROOFS = [
         "miter": "formal/out_tx_launch_miter.sv",
         "depth": 4,
         # bad input: test_mode free to change while the chip runs
-        "bad": {"miter": ("assume (test_mode == test_mode_past);  // STATIC_TEST_MODE",
+        "bad": {"miter": ("assume (test_mode == test_mode_reset);  // STATIC_TEST_MODE",
                           "assume (1'b1);"),
                 "depth": 12},
+        # second bad input: the test clock stuck at 0, which shows only in test mode with rst_n
+        # high, so its failure shows that the static test_mode assumption leaves test mode open
+        "more_bad": [{"mutation": (".clk_test       (clk),", ".clk_test       (1'b0),"),
+                      "depth": 12}],
     },
 ]
 
@@ -59,19 +64,22 @@ def replace_once(text, old, new, where):
     return text.replace(old, new)
 
 
-def run_proof(proof, out, bad):
-    job = proof["name"] + ("_bad" if bad else "")
+def bad_inputs(proof):
+    return [proof["bad"]] + proof.get("more_bad", [])
+
+
+def run_proof(proof, out, bad, job):
     folder = out / job
     folder.mkdir(parents=True, exist_ok=True)
     rtl_text = (ROOT / proof["rtl"]).read_text()
-    mutation = proof["bad"].get("mutation", proof["mutation"]) if bad else proof["mutation"]
+    mutation = bad.get("mutation", proof["mutation"]) if bad else proof["mutation"]
     mutant = replace_once(rtl_text, *mutation, proof["rtl"])
     mutant = replace_once(mutant, f"module {proof['module']} ", f"module {proof['module']}_mutant ",
                           proof["rtl"])
     (folder / "mutant.sv").write_text(mutant)
     miter_text = (ROOT / proof["miter"]).read_text()
-    if bad and "miter" in proof["bad"]:
-        miter_text = replace_once(miter_text, *proof["bad"]["miter"], proof["miter"])
+    if bad and "miter" in bad:
+        miter_text = replace_once(miter_text, *bad["miter"], proof["miter"])
     if bad:
         # only the output assertion stays, so that a failure is an output that differs
         miter_text, cut = re.subn(r"  // induction strengthening.*?\n  end\n", "", miter_text,
@@ -83,7 +91,7 @@ def run_proof(proof, out, bad):
     sources = [str(ROOT / path) for path in proof["others"] + [proof["rtl"]]]
     sources += [str(folder / "mutant.sv"), str(folder / "miter.sv")]
     names = " ".join(pathlib.Path(path).name for path in sources)
-    depth = proof["bad"]["depth"] if bad else proof["depth"]
+    depth = bad["depth"] if bad else proof["depth"]
     (folder / "proof.sby").write_text(
         "[options]\nmode {mode}\ndepth {depth}\nmulticlock on\n\n"
         "[engines]\nsmtbmc yices\n\n"
@@ -111,15 +119,21 @@ def main():
     parser.add_argument("--out", default="build/formal")
     args = parser.parse_args()
     out = (ROOT / args.out).resolve()
+    checks = 0
     failures = 0
     for proof in PROOFS:
-        for bad, expected in ((False, "PASS"), (True, "FAIL")):
-            status = run_proof(proof, out, bad)
-            label = proof["name"] + (" (bad input)" if bad else "")
+        runs = [(None, proof["name"], proof["name"], "PASS")]
+        for index, bad in enumerate(bad_inputs(proof), 1):
+            number = "" if index == 1 else f" {index}"
+            runs.append((bad, proof["name"] + "_bad" + number.strip(),
+                         f"{proof['name']} (bad input{number})", "FAIL"))
+        for bad, job, label, expected in runs:
+            status = run_proof(proof, out, bad, job)
             verdict = "ok" if status == expected else "MISS"
+            checks += 1
             failures += status != expected
             print(f"{label}: {status}, expected {expected}: {verdict}")
-    print(f"mutant proofs: {2 * len(PROOFS) - failures} of {2 * len(PROOFS)} as expected")
+    print(f"mutant proofs: {checks - failures} of {checks} as expected")
     return 1 if failures else 0
 
 

@@ -119,8 +119,9 @@ Open:
   hold, and the clock-gate enable stuck open changes only power; none of the three can be caught
   at the pins. The launch mux's test input (mutant 25, with `test_mode` static while `rst_n` is
   high) and the `coinc_window` energy write of entry 3 (mutant 106) are proved to change no output
-  of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input). Sign-off
-  still counts all five as survivors.
+  of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input; mutant 25
+  in functional and in test mode, which its earlier miter did not reach). Sign-off still counts
+  all five as survivors.
 - The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`). One
   `signoff run --only drc` with them switched on (`-j 4`) on the 1.2 GDS from 08:19: the extra
   parts 1, 2, 3 and 5 ended with 0 markers (08:37 to 09:00), the main deck with only the 817
@@ -145,12 +146,6 @@ Open:
   ECO configuration's other layout checks have not run on an ECO database; its function checks
   (lock, design, bench, coverage, mutants, size) pass in run 30 (34,502 logic cells, 4,459
   registers, mutants 27 of 30 and 18 of 20, unmerged neighbors 0).
-- The proof of mutant 25 (`make mutant-proofs`, out_tx launch mux) does not cover test mode while
-  the chip runs: Yosys's read_slang ties the miter's `(* gclk *)` step clock to 0, so its
-  assumption holds `test_mode` at 0 whenever `rst_n` is high. A latch-based assumption fails the
-  proof's strengthening at step 5 from reset, and a 16-step bounded run saw no output difference,
-  so the mutant is neither proved harmless nor shown to matter. The ECO's own proof (mutant 102)
-  builds its clocks from latch gates and does not depend on that clock.
 
 ## Tools
 
@@ -165,7 +160,7 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make ci` | The test command: model self-checks, bench with mutants, the two mutant proofs, coverage, placement with scan stitching and the floorplan check, trial global route, reset and clock-gate checks, signoff early run, and the patched copy's bench, its failing run on 1.2's RTL and its mutant proof |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench with mutants |
-| `make mutant-proofs` | proofs that mutants 25 and 106 change no output of their unit, each with a bad input that must fail |
+| `make mutant-proofs` | proofs that mutants 25 and 106 change no output of their unit, with bad inputs that must fail |
 | `make model` | reference model self-checks |
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage saved under `build/flow` |
