@@ -348,7 +348,12 @@ foreach gate_record [dict get $edits gates] {
   hook $root A $gclk
   hook $root X $root_net
   incr clock_buffers
-  set leaf_count [expr {min([llength $twin_leaves], ([llength $registers] + 7) / 8)}]
+  # At most eight registers per leaf and eight leaves per root, the fanout limit. Capped at the
+  # twin's two leaves, 25 registers left leaves at 13 loads (sign-off's electrical check, run 31).
+  set leaf_count [expr {([llength $registers] + 7) / 8}]
+  if {$leaf_count > 8} {
+    utl::error FLW 984 "ECO: clock gate $name gates [llength $registers] registers, more than one root and eight leaves can drive."
+  }
   if {$leaf_count == 0} {
     foreach register $registers {
       hook $register CLK $root_net

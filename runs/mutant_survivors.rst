@@ -94,8 +94,8 @@ show in test mode with ``rst_n`` high: on the earlier ``gclk`` miter the same bo
 12 passed. The script fails on any other result: an error, an undecided proof, a failure on
 another assertion or a time-out of 900 seconds.
 
-``python3 scripts/mutant_proofs.py`` (what ``make mutant-proofs`` runs) at commit ``bac3501`` with
-the new miter, 31 seconds::
+``python3 scripts/mutant_proofs.py`` (what ``make mutant-proofs`` runs) on the files of commit
+``5aabfa3``, 31 seconds::
 
     coinc_window_energy: PASS, expected PASS: ok
     coinc_window_energy (bad input): FAIL, expected FAIL: ok
