@@ -77,6 +77,25 @@ proc nearest {location candidates} {
   return $best
 }
 
+# The nearest candidate net with fewer than eight sinks, the fanout limit, from a list of
+# {net location}. The repair leaves clock nets alone, so a new clock load must find room on its own.
+proc nearest_open {location candidates} {
+  set open {}
+  foreach candidate $candidates {
+    set sinks 0
+    foreach iterm [[lindex $candidate 0] getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks < 8} {
+      lappend open $candidate
+    }
+  }
+  if {[llength $open] == 0} {
+    utl::error FLW 983 "ECO: no clock net among [llength $candidates] candidates has room for another sink."
+  }
+  return [nearest $location $open]
+}
+
 remove_fillers
 
 # Cells of the start, locked while the new ones are placed
@@ -287,7 +306,7 @@ detailed_placement
 report_design_area
 
 # Clocks of the new cells
-# A new clock gate hangs on the leaf nearest to it among the leaves of the gates on its clock, and
+# A new clock gate hangs on the nearest leaf with room among the leaves of the gates on its clock, and
 # drives its registers through a root buffer and leaves of the masters that its nearest such gate
 # uses, so that its registers see about the same insertion delay as the other entries.
 proc gate_tree {gate} {
@@ -329,7 +348,11 @@ foreach gate_record [dict get $edits gates] {
     lappend twins [list [find_inst $twin_name] [[find_inst $twin_name] getLocation]]
   }
   set twin [nearest $location $twins]
-  hook $gate CLK [[$twin findITerm CLK] getNet]
+  set twin_clocks {}
+  foreach candidate $twins {
+    lappend twin_clocks [list [[[lindex $candidate 0] findITerm CLK] getNet] [lindex $candidate 1]]
+  }
+  hook $gate CLK [nearest_open $location $twin_clocks]
   hook $gate SCE [[$twin findITerm SCE] getNet]
   lassign [gate_tree $twin] twin_root twin_leaves
 
@@ -349,7 +372,7 @@ foreach gate_record [dict get $edits gates] {
   hook $root X $root_net
   incr clock_buffers
   # At most eight registers per leaf and eight leaves per root, the fanout limit. Capped at the
-  # twin's two leaves, 25 registers left leaves at 13 loads (sign-off's electrical check, run 31).
+  # twin's two leaves, 25 registers left leaves at 13 sinks (sign-off's electrical check, run 31).
   set leaf_count [expr {([llength $registers] + 7) / 8}]
   if {$leaf_count > 8} {
     utl::error FLW 984 "ECO: clock gate $name gates [llength $registers] registers, more than one root and eight leaves can drive."
@@ -393,7 +416,8 @@ foreach gate_record [dict get $edits gates] {
   $root setPlacementStatus PLACED
 }
 
-# Registers on the clock of other entries take the nearest leaf of those entries; scan enable and
+# Registers on the clock of other entries take the nearest leaf with room of those entries
+# (run 31's sign-off found five leaves of 1.2 at 9 to 12 sinks, limit 8); scan enable and
 # reset come from the nearest register of the start that shares them.
 set window_registers {}
 foreach inst [$block getInsts] {
@@ -414,7 +438,7 @@ foreach flop [dict get $edits flops] {
       set net [find_net $name]
       lappend leaves [list $net [driver_location $net]]
     }
-    hook $inst CLK [nearest $location $leaves]
+    hook $inst CLK [nearest_open $location $leaves]
   }
   set reset [dict get $flop RESET_B]
   if {[dict exists $reset tie]} {
