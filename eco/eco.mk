@@ -133,7 +133,7 @@ window-checks:
 	    POWER_WORK=$$root/build/checks/eco/power_ratio POWER_HANDOFF=$$root/build/checks/eco/power \
 	    scripts/power_ratio.sh || status=1; \
 	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/gated_share.tcl || status=1; \
-	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/chip_report.tcl || status=1; }; \
+	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb CHECK_SDC=$(WINDOW_RESULTS)/6_final.sdc openroad -no_splash -threads 4 -exit scripts/chip_report.tcl || status=1; }; \
 	exit $$status
 
 window-ir-checks:

@@ -13,10 +13,11 @@ synth = "build/eco/src/build/flow/results/ihp-sg13g2/cordoba_chip/base/1_2_yosys
 odb = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cordoba_chip/${variant}_eco/6_final_filled.gds"
 
-# full load: the patched copy's workload run while its events are offered
+# full load: the patched copy's workload run (the bench run of that name, with the copy's cases)
+# while its events are offered
 [power]
 mode = "func"
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
