@@ -100,11 +100,11 @@ signoff-run:
 # misses still lets the others run, and make fails at the end.
 # The ECO runs beside 1.2's sign-off, and the ECO's own checks beside its sign-off; their logs go
 # to build/eco/flow.log and build/eco/checks.log. The ECO's stages end with its hand-off views
-# (build/handoff_eco), its frozen figures and its picture.
+# (build/handoff_eco) and its picture.
 signoff: finish sealring metal-fill handoff
 	status=0; \
 	mkdir -p build/eco; \
-	$(MAKE) --no-print-directory eco-synth window-finish window-handoff window-frozen window-image > build/eco/flow.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-synth window-finish window-handoff window-image > build/eco/flow.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	wait $$eco || { tail -40 build/eco/flow.log; status=1; }; \

@@ -448,7 +448,6 @@ Target                     What it does
 ``make window-handoff``    Hand-off views of the ECO's database, in ``build/handoff_eco``
 ``make window-signoff-run`` Sign-off of the ECO configuration, into ``build/signoff/eco``
 ``make window-checks``     The project's own checks on the ECO's database, from the patched copy
-``make window-frozen``     Cells kept, moved, resized, removed and added, and nets rerouted, against 1.2
 ``make window-loop``       The window loop's setup at each corner on both databases
 ``make window-image``      Picture of the ECO's database with its new cells marked
 ========================== ==========================================================================

@@ -5,7 +5,7 @@
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
 .PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
-  window-signoff-run window-checks window-ir-checks window-image window-frozen window-stale window-loop
+  window-signoff-run window-checks window-ir-checks window-image window-stale window-loop
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -188,12 +188,6 @@ window-image: window-stale $(WINDOW_RESULTS)/6_final.odb
 	ECO_START_NETLIST=$(WINDOW_RESULTS)/start_netlist.tsv ECO_FINAL_DB=$(WINDOW_RESULTS)/6_final.odb ECO_CELLS=$(WINDOW_RESULTS)/window_cells.txt \
 	  openroad -no_splash -threads 2 -exit -log $(WINDOW_LOGS)/window_image.log eco/window_cells.tcl
 	klayout -zz -r eco/window_image.py -rd cells=$(WINDOW_RESULTS)/window_cells.txt -rd png=$(FLOW_WORK)/cordoba_chip_window_eco.png
-
-# Frozen figures: cells kept, moved, resized, removed and added, and nets rerouted, between 1.2's
-# final database and the ECO's, from their DEF files
-window-frozen: window-stale $(WINDOW_RESULTS)/6_final.odb
-	$(PYTHON) eco/frozen_figures.py $(ECO_RESULTS)/6_final.def $(WINDOW_RESULTS)/6_final.def \
-	  --out $(FLOW_WORK)/cordoba_chip_window_frozen.txt
 
 # The window loop's setup at each corner on 1.2's database and on the ECO's, with the parasitics
 # of each one's sign-off run (eco/window_loop.tcl)
