@@ -472,16 +472,18 @@ drove the loop's long nets.
 ``eco/window_eco.tcl`` then makes the edit on 1.2's final database (fillers removed), places the
 new cells with every cell of 1.2 locked (global placement at a density of 0.70, then the
 legalizer), and gives them clocks, resets, scan enable and scan order. A new clock gate hangs on
-the leaf of its nearest twin, a gate of 1.2 on the same clock, and drives its registers through a
-root and leaves of the twin's buffer sizes. New registers on an existing clock take the nearest
-leaf of the registers that share it. The new registers join the eight chains in equal shares,
+the nearest leaf of its twins (gates of 1.2 on the same clock) that has fewer than eight sinks,
+and drives its registers through a root and a leaf per eight registers, of the nearest twin's
+buffer sizes. New registers on an existing clock take the nearest leaf with room among those of
+the registers that share it. The repair leaves clock nets alone, so the fanout limit of 8 is met
+here. The new registers join the eight chains in equal shares,
 each spliced in behind a register on the window's clock source; a chain without one takes its
 share at its end behind a lockup latch (``scan_lockup_eco_N``). The new logic is sized and
 buffered on placement parasitics with the wires' capacitance doubled and 0.3 ns of setup margin,
 since the loop's long nets extracted at about twice their placement estimate. The resizer's
-rebuffering leaves runs of single-load buffers in series (up to 32 ``sg13g2_buf_1``, 3.5 ns, on
-one path); every buffer of the repair whose one load is another such buffer is taken out, and so
-is the next one if it too has one load. The resized cells of 1.2 are legalized with the new ones.
+rebuffering leaves strings of single-load buffers in series (up to 32 ``sg13g2_buf_1``, 3.5 ns, on
+one path); every string of three or more of the repair's buffers, less than 20 um apart on
+average, is taken out. The resized cells of 1.2 are legalized with the new ones.
 The flow's timing ECO (``flow/eco.tcl``) and routed round (``flow/eco_final.tcl``) follow, as for
 1.2, and route every signal net again, for the reason given in section Clock tree and routing.
 

@@ -8,14 +8,27 @@ Release 1.3 is release 1.2 with the fix of review row S2: the coincidence window
 ``WINDOW_DEPTH`` + 5 = 13 entries, so that no traffic within the interface fills it, and
 ``fifo_pending`` is no longer masked by the lane FIFO's clear (review row W3). COINC_TIME's limit
 stays 32 and CONFIG_INFO still reports ``WINDOW_DEPTH`` 8. It is made as a functional ECO on 1.2's
-routed database, with its own sign-off configuration (``signoff/cordoba_chip_eco.toml``), and it
-is **not signed off**: the ECO's layout has not yet closed the window loop's setup
-(``runs/window_eco.rst``). Until it does, 1.2 is the release and its database the hand-off.
+routed database, with its own sign-off configuration (``signoff/cordoba_chip_eco.toml``).
+
+The ECO's database of run 32 (attempt 5, ``runs/window_eco.rst``) passes every check of that
+configuration: its sign-off at ``8093cb8`` passed 29 checks and failed only on the pending row
+that it no longer needed, which ``5652c63`` removed, and ``signoff run --release`` on the same
+build at ``5652c63`` ended **SIGNOFF PASS** with 31 checks, record 21 of 21 included. On the same build 1.2's
+configuration ended SIGNOFF PASS with ``signoff run --release`` (30 checks). Every one of the
+project's own checks passes on the ECO's database (idle 13.5% and partial load 44.0% of
+19.64 mW, scan shift 8 of 8, gated 96.1%, current density 25.3%).
+
+1.3 is not released yet, because its release run has not been made: one ``make signoff`` from a
+clean checkout with an empty ``build/`` that builds 1.2, then the ECO, and signs off both. Run
+32's 1.2 stages are those of run 30 (a clean clone of ``1fdf7c3``), and its ECO stages ran on
+them at ``08a950b`` with ``make window-finish``. Until the release run, 1.2 stays the release,
+and the ECO's hand-off views of run 32 (``build/handoff_eco``) are the candidate for 1.3.
 
 What was run on the fix: the patched bench (12 of 12 runs, ``bench_unmerged_neighbors`` 0), the
 same bench on 1.2's RTL (fails in ``test=coinc`` and ``test=errors`` only, 149 pairs unmerged),
 sign-off's mutant check on the patched copy (27 of 30, 18 of 20), the proof of its one new
-survivor (mutant 102), and a design review of the changed sections (rows W1 to W11).
+survivor (mutant 102), a design review of the changed sections (rows W1 to W11), and the layout
+attempts of ``runs/window_eco.rst``.
 
 
 Status

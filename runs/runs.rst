@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (run 30 and the window ECO's trials), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (runs 30 to 32 and the window ECO's trials), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -120,6 +120,21 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     SIGNOFF PASS 29, own checks                                         density
     pass; window ECO on it                                              decks 0
     (see window_eco.rst)
+31  window ECO attempt 4 on      0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    run 30's build (bac3501):    modes met)             modes           kit's
+    setup met; SIGNOFF FAIL on                          met             main 1
+    clock fanout, power                                                 (M2.b)
+    workload name, one M2.b
+31r signoff run --release of     0            0         +0.050   --     0      8     3,270 x 900 um
+    1.2 on run 30's build:                              fast
+    SIGNOFF PASS, 30 checks
+32  window ECO attempt 5 on      0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    run 30's build (08a950b):    modes met)             modes           kit's
+    ECO sign-off passes every                           met,            main and
+    check but the pending row;                          +0.051          density
+    after its removal signoff                           fast            decks 0
+    run --release: SIGNOFF PASS
+    31
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's

@@ -151,16 +151,18 @@ changed, and nets with a pin on a moved or resized cell. On this run those wires
 a separate step on the ECO stage's database (1,166, then 4,416 wires), the same rule that the ECO
 stage applies at its end from ``dd6173c``, and the timing ECO ran from 16:03:
 
-==================================== ============ ============ ============
-Slow corner, core_clk (ns)           Attempt 1    Attempt 2    Attempt 3
-==================================== ============ ============ ============
-Setup before the timing ECO          +0.29 (a)    -1.92        +0.31 (a)
-Setup after the timing ECO           -1.91        -1.13 (b)    -0.26
-Setup after the routed round         -1.18        not run      -0.24
-Hold after the timing ECO            -0.14        not run      -0.11
-==================================== ============ ============ ============
+================================ ========== ========== ========== ========== ==========
+Slow corner, core_clk (ns)       Attempt 1  Attempt 2  Attempt 3  Attempt 4  Attempt 5
+================================ ========== ========== ========== ========== ==========
+Setup before the timing ECO      +0.29 (a)  -1.92      +0.31 (a)  +0.31 (a)  +0.31 (a)
+Setup after the timing ECO       -1.91      -1.13 (b)  -0.26      +0.08      +0.03
+Setup after the routed round     -1.18      not run    -0.24      +0.31      +0.26
+Hold after the timing ECO        -0.14      not run    -0.11      -0.09      -0.06
+Fast hold after the routed round not run    not run    +0.05      +0.05      +0.05
+================================ ========== ========== ========== ========== ==========
 
-(a) new nets unwired, on wire-load estimates; (b) after its repair, before its route.
+(a) new nets unwired, on wire-load estimates; (b) after its repair, before its route. These are
+the flow's own figures (``5_eco_timing.rpt``, ``5_eco_final.rpt``); sign-off's are below.
 
 Attempt 3 after the timing ECO: setup -0.26 ns with a TNS of -0.257 ns (one endpoint), hold
 -0.11 ns at the slow and -0.04 ns at the fast corner, a global route without overflow. The routed
@@ -171,10 +173,137 @@ timing reads -0.24 ns of core_clk setup at the slow corner and +0.05 ns of hold 
 The finish stage was running when these records were written; the ECO's sign-off has not run on
 any ECO database, so these are the flow's figures, not sign-off's.
 
-``runs/window_eco.png`` (``make window-image``, from the final database of attempt 3 in run 30,
-before any sign-off run) shows in red the 9,025 cells that 1.2's netlist does not have: the
-window's new logic in the box of its registers, and the buffers, delay cells and ties that the
-repairs added elsewhere.
+Attempt 4: the repair's delay lines out (run 31)
+------------------------------------------------
+
+The one path that attempt 3 missed after its routed round was not in the window loop. It ran
+from ``u_line_proc.header_countdown[1]`` into ``u_cfg_regs.u_cfg_errors.count[1]``, and 3.5 ns
+of it was a string of 32 ``sg13g2_buf_1`` that the ECO stage's setup repair had put between two
+adjacent cells of the counter's increment (from ``6_finish.rpt``, slow corner)::
+
+    _43007_/X (sg13g2_xor2_1)                                6.93
+    rebuffer19193/X ... rebuffer19140/X (32 x sg13g2_buf_1)  10.52
+    _43074_/Y (sg13g2_xnor2_1)                               10.67
+    u_core.u_cfg_regs.u_cfg_errors.count[1]$_DFFE_PN0P_/D    10.80 arrival, 10.75 required
+
+Attempt 3's final database held twelve such strings of 3 to 32 buffers, each buffer the only load
+of the one before and every string within about 30 um, all made by that repair. The ECO stage now
+takes out every string of three or more of the repair's buffers that are on average less than
+20 um apart (``bac3501``). Two runs on the way were stopped in the ECO stage: ``remove_buffers``
+given a list of 161 buffers took out 2,089 (estimated worst slack -17.7 ns), so the buffers now
+go by hand, and with pairs taken out as well the estimate read 0.36 ns less slack (some pairs
+span 100 to 800 um).
+
+Run 31 ran the ECO stages of ``bac3501`` on run 30's build (``make window-finish NUM_CORES=8``,
+18:05 to 19:25, beside ``signoff run --release`` of 1.2): 12 strings with 132 buffers taken out,
+the ECO stage's estimate unchanged at -1.055 ns, and setup met after the timing ECO and the routed
+round by the flow's timing (table above). Its sign-off (``make window-signoff-run
+SIGNOFF_ARGS=--record``) failed four checks:
+
+- electrical: 12 clock pins over the fanout limit of 8. The new clock gates' leaves were capped
+  at their twin's two leaves, so 25 registers left leaves at 12 and 13 sinks
+  (``eco_w_74587__leaf_1/X`` 13), and new gates and registers had joined four leaves of 1.2
+  (``clkbuf_leaf_3_u_core.u_coinc_window.clk`` at 10, three others at 9).
+- power and ir: the configuration named the workload with the bench's plusarg instead of the
+  name of its run (``test=workload,cases=cases``), so neither ran.
+- drc: one M2.b marker (Metal2 notch of 0.21 um at 1560.96, 983.47 um, net ``_13869_``, a router
+  jog 5 nm off its track).
+- slack failed only on the pending row, which nothing failed under any more.
+
+Attempt 5 (run 32)
+------------------
+
+``08a950b`` gives each new gate a leaf for every eight registers and hangs new clock loads on the
+nearest clock net with fewer than eight sinks, and ``60a1728`` names the workload run. Run 32 ran
+the ECO stages of ``08a950b`` on run 30's build (variant ``window2_eco``, renamed to
+``window_eco`` afterwards, 19:34 to 20:52, 78 minutes at 8 threads; 11 strings with 129 buffers
+taken out, 40 clock buffers for the new gates), and then sign-off at ``8093cb8``:
+
+::
+
+    signoff run signoff/cordoba_chip_eco.toml -j 8 --record --out build/signoff/eco
+    PASS  electrical   28 of 28 items passed, 177 s
+    PASS  frozen       4 of 4 items passed, 287 s
+    PASS  power        4 of 4 items passed, 398 s
+    PASS  ir           2 of 2 items passed, 670 s
+    PASS  lvs          25 of 25 items passed, 1296 s
+    PASS  drc          3 of 3 items passed, 1508 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF FAIL cordoba_chip_eco (not signed off): 29 passed; failed: slack
+
+The slack check failed only on its item for the pending row (``nothing fails under the pending
+row cordoba_chip_eco:slack``); setup and hold passed at every mode and corner, and the row went in
+``5652c63``. ``signoff run signoff/cordoba_chip_eco.toml -j 6 --release`` on the same build at
+``5652c63`` (21:27 to 21:56, beside a CI run) then ended::
+
+    PASS  electrical   28 of 28 items passed, 265 s
+    PASS  slack        63 of 63 items passed, 271 s
+    PASS  drc          3 of 3 items passed, 1536 s
+    PASS  lvs          25 of 25 items passed, 1664 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cordoba_chip_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and 1.2's configuration on the same build had ended SIGNOFF PASS with ``--release`` as well (30
+checks, 18:07 to 18:50).
+
+Frozen figures (sign-off's frozen check against 1.2's final database, which keeps ports, pins,
+pin order and outline): 8,872 cells added, 4,857 removed, 187 resized and 2,661 moved, and
+32,508 nets rerouted. The moved cells are mostly 1.2's cells inside the box of the window's
+registers, which the ECO places again, and cells that the legalizer shifted beside resized ones;
+the synthesis numbers every swapped cell anew, so the configuration cannot name them in
+``except`` and keeps no placement. The flow's timing ECO routes every signal net again
+(``doc/flow.rst``, section Clock tree and routing), so a net counts as rerouted wherever its new
+route differs from 1.2's. The
+ECO's stages took 78 minutes to the filled GDS, against 158 minutes for 1.2's stages from
+synthesis in run 30 (and 161 minutes for run 28's whole ``make signoff``).
+
+Before and after
+----------------
+
+1.2 is run 30's final database (its sign-off at ``a0573ef``), the ECO is run 32's. Setup, hold
+and chip power are sign-off's, the window loop is ``make window-loop`` (each database with the
+parasitics of its own sign-off run), standard-cell power is ``scripts/power_ratio.sh`` at the
+typical corner, and the bench figures are sign-off's bench on each RTL (``make eco-bench`` and
+``make eco-bench-unfixed``).
+
+============================================= ========================= =========================
+Figure                                        1.2                       ECO (1.3)
+============================================= ========================= =========================
+Logic cells, registers                        32,244, 4,259             34,502, 4,459
+Window loop setup, slow / typical / fast      +0.122 / +3.476 /         +1.087 / +4.000 /
+                                              +5.371 ns                 +5.628 ns
+Worst setup, func, shift and BIST             0 ns at every corner      0 ns at every corner
+                                              (lockup latch borrowing)  (lockup latch borrowing)
+Worst hold, slow / typical / fast             +0.173 / +0.081 /         +0.141 / +0.077 /
+(func and BIST; shift within 0.001 ns)        +0.050 ns                 +0.051 ns
+Chip power at full load                       23.81 mW                  24.90 mW
+Standard cells: full, idle, partial load      18.53, 2.61, 8.22 mW      19.64, 2.66, 8.65 mW
+Idle and partial load ratios                  14.1%, 44.4%              13.5%, 44.0%
+Row S2 case: unmerged neighbors, WINDOW_FULL  149, 1,746                0, 0
+Full-load workload: WINDOW_FULL               0                         0
+Flops behind clock gates                      96.0%                     96.1% (4,287 of 4,459)
+Utilization (routed)                          57.9%                     59.7%
+IR drop at full load (worst rail)             0.55%                     0.57%
+============================================= ========================= =========================
+
+The bench counts unmerged neighbors in ``test=coinc`` only; with WINDOW_FULL at 0 no entry is
+forced out in the workload, so no neighbor is left unmerged there on either RTL. The window loop
+gained 0.97 ns at the slow corner: the ECO stage's repair sized the new loop on doubled wire
+capacitance with 0.3 ns of margin, and the loop's worst path is now a different one
+(``entry_old[0]`` to ``entry_valid[6]``). The ECO's own checks on run 32's database: reset
+four-state check 0 unknown of 3,407 samples, scan shift 8 of 8 chains (557 to 558 flops, 5%
+balance met), power ratio as above, gated share 96.1%, chip report 59.7% utilization, current
+density 25.3% of the DC limit at 1.25 x full load (Metal5 of VSS; 1.2: 23.7%), and a static drop
+of 0.72% on VDD and 0.63% on VSS scaled to 1.25 x (``make window-ir-checks``; 1.2: 0.69% and
+0.61%).
+
+The picture (``make window-image`` on run 32's final database) shows in red the 8,898 cells that
+1.2's netlist does not have: the window's new logic in the box of its registers, and the buffers,
+delay cells and ties that the repairs added elsewhere.
 
 .. image:: window_eco.png
 
+What was not run: one ``make signoff`` from a clean checkout with an empty ``build/`` that builds
+1.2 and the ECO in one go (run 32's 1.2 stages are run 30's, from a clean clone of ``1fdf7c3``,
+and its ECO stages ran separately at ``08a950b``), and the kit's extra DRC rules, which sign-off
+leaves out as for 1.2.

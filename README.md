@@ -21,17 +21,23 @@ the project's own checks passes, the power ratio for the first time (`runs/relea
 targets are still missed, and the power ratios pass by less than the 0.3 mW by which two trees of
 one design have differed; both are listed below.
 
-Release 1.3 is **not signed off**: it is 1.2 with the coincidence window's fix for review row S2
-(13 entries instead of 8, so that no legal input fills the window, and one unmasked FIFO term),
-made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip_eco.toml`,
+Release 1.3 is **not released yet**: it is 1.2 with the coincidence window's fix for review row
+S2 (13 entries instead of 8, so that no legal input fills the window, and one unmasked FIFO
+term), made as a functional ECO on 1.2's routed database (`eco/`, `signoff/cordoba_chip_eco.toml`,
 `runs/window_eco.rst`). The patched RTL passes the bench with the new S2 case (0 unmerged
 neighbors, WINDOW_FULL 0; on 1.2's RTL the same case leaves 149 neighbor pairs unmerged), the
-mutant bars and a design review (rows W1 to W11). The ECO's layout does not close yet: its first
-attempt missed the window loop's setup by 1.18 ns at the slow corner after the routed round, and
-its second by 1.13 ns after the timing ECO's repair, and its third by 0.24 ns after the routed
-round (the flow's timing, two endpoints in a status counter, fast hold +0.05 ns); the ECO's sign-off
-has not run on an ECO database. 1.2 stays the signed-off release and the
-hand-off.
+mutant bars and a design review (rows W1 to W11). After four attempts that missed, the ECO's fifth
+layout (run 32, ECO stages of `08a950b` on run 30's build of 1.2) passes every check of the ECO's
+sign-off configuration: its sign-off run at `8093cb8` failed only on the pending row that it no
+longer needed, removed in `5652c63`, and `signoff run --release` on the same build at
+`5652c63` ended **SIGNOFF PASS** with 31 checks (1.2's configuration there: SIGNOFF PASS with
+`--release`, 30 checks). Every own check passes on it.
+The release run, one `make signoff` from a clean checkout that builds 1.2 and the ECO together,
+has not been made, so 1.2 stays the release and the hand-off; run 32's ECO views
+(`build/handoff_eco`) are the candidate for 1.3. The before-and-after table against 1.2 is in
+`runs/window_eco.rst`: 34,502 logic cells and 4,459 registers, the window loop +1.087 ns at the
+slow corner (1.2: +0.122 ns), hold +0.051 ns fast, 24.90 mW at full load (1.2: 23.81 mW), idle
+13.5% and partial load 44.0% of 19.64 mW.
 
 Against 1.1 (run 26), 1.2 lays out the counter, time reference and merge enables of `846db3f`, a
 clock tree with 300 um stages whose over-fanout buffers are split and whose delay strings end in a
@@ -130,22 +136,12 @@ Open:
   after 5 h 05 min (`runs/release_1_2.rst`). Not signed off.
 - Review row S2 in the signed-off release: 1.2 forces out an entry at the longest coincidence
   time with unmerged hits in every lane cycle (WINDOW_FULL counts it). The fix is release 1.3's
-  ECO, whose layout is not closed: attempt 1 (only the new cells placed, sized on placement
-  parasitics) missed the window loop's setup by 1.91 ns after the flow's timing ECO and by
-  1.18 ns after its routed round (event_energy to entry_near[12], nets up to 0.19 pF across some
-  600 um); attempt 2 (the window's region placed again, sized on global-route parasitics with
-  0.3 ns of margin, routed inside the ECO stage) read -1.92 ns on its own routed extraction and
-  -1.13 ns after the timing ECO's repair there, since the loop still ran through chains of
-  synthesis `sg13g2_buf_1` whose long nets extract at twice their placement estimate; attempt 3
-  (those buffers taken out, repair on doubled wire capacitance) read -0.26 ns of setup (TNS
-  -0.257 ns) and -0.11 ns of hold at the slow corner after the timing ECO on run 30's build, and
-  -0.24 ns of setup (two endpoints, the worst in the CFG_ERRORS counter) and +0.05 ns of fast hold
-  after the routed round, by the flow's own timing. Its runs stopped three times on
-  nets that the ECO stage left without pins or with stale wires, which the stage now cleans
-  (`9b932a3`, `dd6173c`; in run 30 the last two were cleaned by a separate step). `signoff/pending` lists the miss under the ECO configuration. The
-  ECO configuration's other layout checks have not run on an ECO database; its function checks
-  (lock, design, bench, coverage, mutants, size) pass in run 30 (34,502 logic cells, 4,459
-  registers, mutants 27 of 30 and 18 of 20, unmerged neighbors 0).
+  ECO. Attempts 1 to 3 missed the window loop's or a status counter's setup (by 1.18, 1.13 and
+  0.24 ns after the routed round, on long nets extracting at twice their estimate and on a string
+  of 32 buffers that the resizer left); attempt 4 met timing but failed sign-off on the new clock
+  gates' leaf fanout (up to 13, limit 8), the power workload's name and one Metal2 notch; attempt 5
+  (run 32) passes. Open: the release run of 1.3 (one `make signoff` from a clean checkout), and
+  with it the README's targets table and hand-off for 1.3.
 
 ## Tools
 
@@ -181,12 +177,13 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make eco-bench`, `make eco-bench-unfixed`, `make eco-mutants`, `make eco-mutant-proofs` | sign-off's bench on the patched copy; the bench patch alone on 1.2's RTL, which must fail in the S2 runs only; the mutants; the proof of the copy's surviving mutant 102 |
 | `make window-eco`, `make window-finish`, `make window-handoff` | the functional ECO on 1.2's final database, its fill, GDS, seal ring and metal fill, and its hand-off views |
 | `make window-signoff-run`, `make window-checks`, `make window-ir-checks` | sign-off of the ECO configuration and the project's own checks on the ECO's database |
+| `make window-loop`, `make window-image` | the window loop's setup at each corner on 1.2's and the ECO's databases; the picture with the ECO's cells marked |
 
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
 clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s. With
 the ECO's three steps (the patched copy's bench, the same bench on 1.2's RTL and the proof of
-mutant 102) clean clones of `062ba5b` and `8ca0578` passed 13 of 13 in 1,337 s and 1,507 s, each
-while a layout run shared the machine; the patched copy's mutants do not fit in CI and run in `make signoff` (the ECO
+mutant 102) clean clones of `062ba5b`, `8ca0578` and `5652c63` passed 13 of 13 in 1,337 s,
+1,507 s and 1,058 s, each while a layout or sign-off run shared the machine; the patched copy's mutants do not fit in CI and run in `make signoff` (the ECO
 configuration's sign-off).
 `build/` is a scratch folder and is never committed.
 
