@@ -157,6 +157,10 @@ and select counts (``build/handoff/power``) and the IR and current-density maps
 (``build/handoff/maps``) were built by run 28, one ``make signoff`` from a clean checkout of
 ``3bf86ab`` (``runs/release_1_2.rst``).
 
+``make window-handoff`` writes the same views of the functional ECO's database (release 1.3's
+candidate) into ``build/handoff_eco``, and ``make window-checks`` writes its power reports to
+``build/checks/eco/power``; run 32 built them (``runs/window_eco.rst``).
+
 =============================== =================================================================
 File                            Contents
 =============================== =================================================================
