@@ -98,7 +98,10 @@ record; so do all of the project's own checks, and `signoff/pending` is empty. T
 Clock distribution section describes the tree, and review rows D1 to D8 of
 `doc/design_review.rst`, from a review of the clocking sections with it, found no fault in the
 design. Rows C1 to C17, from the review of the clock-gating section, found none in the RTL. Review
-row S11 (placement by data flow) is closed, not taken (`runs/placement_regions.rst`).
+row S11 (placement by data flow) is closed, not taken (`runs/placement_regions.rst`). The
+functional ECO of release 1.3 (`eco/`) closes its layout: run 32's ECO database passes the ECO
+configuration's sign-off with `--release` and every own check, and its hand-off views are in
+`build/handoff_eco`; its release run is still open (below).
 `doc/integration.rst` gives the pads, bring-up order, pin timing by mode (run 28) and the open
 items for chip integration.
 
