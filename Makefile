@@ -100,7 +100,7 @@ signoff-run:
 # misses still lets the others run, and make fails at the end.
 # The ECO runs beside 1.2's sign-off, and the ECO's own checks beside its sign-off; their logs go
 # to build/eco/flow.log and build/eco/checks.log. The ECO's stages end with its hand-off views
-# (build/handoff_eco) and its picture.
+# (build/handoff_eco) and its picture, and the run ends with the window loop on both databases.
 signoff: finish sealring metal-fill handoff
 	status=0; \
 	mkdir -p build/eco; \
@@ -112,6 +112,7 @@ signoff: finish sealring metal-fill handoff
 	$(MAKE) --no-print-directory window-signoff-run || status=1; \
 	wait $$checks || status=1; cat build/eco/checks.log; \
 	$(MAKE) --no-print-directory window-ir-checks || status=1; \
+	$(MAKE) --no-print-directory window-loop || status=1; \
 	exit $$status
 
 ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed eco-mutant-proofs
