@@ -199,8 +199,9 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        60 with it backlogged, each an entry whose neighbor arrives 80 ns later on a full window;
        ``FIGURE unmerged_neighbors`` and WINDOW_FULL read back
      - Passes on the patched RTL (unmerged neighbors 0, WINDOW_FULL 0, ``make eco-bench``) and
-       fails on 1.2's (149 pairs unmerged, ``make eco-bench-unfixed``). The ECO's database of
-       run 32 signs off (``runs/window_eco.rst``); 1.3's release run is not made.
+       fails on 1.2's (149 pairs unmerged, ``make eco-bench-unfixed``). Closed in release 1.3:
+       its release run (run 33, ``runs/release_1_3.rst``) signs off the ECO's database with the
+       goal ``bench_unmerged_neighbors`` at 0.
    * - S3
      - At 20 kHz the 65,536th trigger after the sweep, 3.3 s into a scan, brings a 16-bit L back
        to 0. An incomplete flag computed as L < 7 then marks the next seven complete lines as

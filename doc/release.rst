@@ -1,35 +1,110 @@
 Releases
 ========
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
-Release 1.3 is release 1.2 with the fix of review row S2: the coincidence window holds
-``WINDOW_DEPTH`` + 5 = 13 entries, so that no traffic within the interface fills it, and
-``fifo_pending`` is no longer masked by the lane FIFO's clear (review row W3). COINC_TIME's limit
-stays 32 and CONFIG_INFO still reports ``WINDOW_DEPTH`` 8. It is made as a functional ECO on 1.2's
-routed database, with its own sign-off configuration (``signoff/cordoba_chip_eco.toml``).
+Status
+~~~~~~
 
-The ECO's database of run 32 (attempt 5, ``runs/window_eco.rst``) passes every check of that
-configuration: its sign-off at ``8093cb8`` passed 29 checks and failed only on the pending row
-that it no longer needed, which ``5652c63`` removed, and ``signoff run --release`` on the same
-build at ``5652c63`` ended **SIGNOFF PASS** with 31 checks, record 21 of 21 included. On the same build 1.2's
-configuration ended SIGNOFF PASS with ``signoff run --release`` (30 checks). Every one of the
-project's own checks passes on the ECO's database (idle 13.5% and partial load 44.0% of
-19.64 mW, scan shift 8 of 8, gated 96.1%, current density 25.3%).
+Release 1.3 is **signed off**, and it is the current release. Its release run (run 33,
+``runs/release_1_3.rst``) is one ``make signoff`` at 7 threads with ``SIGNOFF_ARGS=--record`` from
+a clean checkout of ``4d2eff6`` with an empty ``build/``, nothing copied in: it built release 1.2
+from synthesis to its filled GDS and hand-off views, signed it off, made the functional ECO on
+its final database, and signed off the ECO's configuration (``signoff/cordoba_chip_eco.toml``).
+Both sign-off runs ended SIGNOFF PASS (1.2: 29 checks; the ECO: 30 checks, record not
+applicable in both, since the run wrote the recorded figures), and ``signoff run --release`` on
+the same build ended SIGNOFF PASS for both (1.2: 30 checks; the ECO: 31 checks, record
+included). Every one of the project's own checks passes on both databases, and
+``signoff/pending`` is empty. ``make signoff`` exited with status 0.
 
-1.3 is not released yet, because its release run has not been made: one ``make signoff`` from a
-clean checkout with an empty ``build/`` that builds 1.2, then the ECO, and signs off both. Run
-32's 1.2 stages are those of run 30 (a clean clone of ``1fdf7c3``), and its ECO stages ran on
-them at ``08a950b`` with ``make window-finish``. Until the release run, 1.2 stays the release,
-and the ECO's hand-off views of run 32 (``build/handoff_eco``) are the candidate for 1.3.
+What 1.3 contains
+~~~~~~~~~~~~~~~~~
 
-What was run on the fix: the patched bench (12 of 12 runs, ``bench_unmerged_neighbors`` 0), the
-same bench on 1.2's RTL (fails in ``test=coinc`` and ``test=errors`` only, 149 pairs unmerged),
-sign-off's mutant check on the patched copy (27 of 30, 18 of 20), the proof of its one new
-survivor (mutant 102), a design review of the changed sections (rows W1 to W11), and the layout
-attempts of ``runs/window_eco.rst``.
+- Release 1.2's design with the fix of review row S2: the coincidence window holds
+  ``WINDOW_DEPTH`` + 5 = 13 entries, so that no traffic within the interface fills it, and
+  ``fifo_pending`` is no longer masked by the lane FIFO's clear (review row W3). COINC_TIME's
+  limit stays 32 and CONFIG_INFO still reports ``WINDOW_DEPTH`` 8. WINDOW_FULL stays as a status
+  count that no legal input reaches (``doc/interface.rst``, Coincidence window).
+- The fix is a functional ECO on 1.2's routed database: the RTL, model and bench patches of
+  ``eco/`` applied to a copy under ``build/``, the window's new logic found by its registers'
+  names and swapped in at the window's boundary nets, placed beside the window's data flow,
+  repaired, routed, filled and sealed again (``doc/flow.rst``, section Functional ECO;
+  ``runs/window_eco.rst``). ``rtl/``, ``tb/``, ``tests/cases/``, ``model/``, ``constraints/`` and
+  the flow of 1.2 are unchanged, so ``make`` still rebuilds 1.2.
+- Commit ``4d2eff6``; the ECO's layout is that of commit ``08a950b`` (run 32), which run 33
+  repeats exactly (KLayout's layout comparison of the filled GDS).
+- The hand-off views of the ECO's database in ``build/handoff_eco/``: the filled GDS with seal
+  ring, the abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF
+  per corner, the SDC of each mode, the three workloads' power reports with activity and SRAM
+  select counts, and the IR and current-density maps (``doc/integration.rst``). Ports, pins, pin
+  order and outline are those of 1.2 (sign-off's frozen check).
 
+What was run
+~~~~~~~~~~~~
+
+========================================= ====================================================
+Run                                       Result
+========================================= ====================================================
+``make signoff`` from a clean checkout of 1.2: SIGNOFF PASS, 29 checks; the ECO: SIGNOFF
+``4d2eff6``, empty ``build/``, 7 threads  PASS, 30 checks; exit status 0
+(run 33, 317 minutes)
+``signoff run --release`` of both         1.2: SIGNOFF PASS, 30 checks, record 20 of 20
+configurations on that build              (36 minutes); the ECO: SIGNOFF PASS, 31
+                                          checks, record 21 of 21 (38 minutes); both
+                                          note the extra DRC rules as not run
+Own checks on the ECO's database          reset four-state check, scan shift (8 chains of 557
+                                          to 558 flops), power ratio (idle 13.5%, partial
+                                          load 44.0% of 19.64 mW), gated share 96.1%,
+                                          utilization 59.7%, current density 25.3% and IR
+                                          maps (0.72% and 0.63% at 1.25 x) pass
+Own checks on 1.2's database              as in run 28 (idle 14.1%, partial load 44.4% of
+                                          18.53 mW, current density 23.7%)
+Window loop (``make window-loop``)        slow / typical / fast: 1.2 +0.122 / +3.476 /
+                                          +5.371 ns, the ECO +1.087 / +4.000 / +5.628 ns
+The ECO's bench, mutants and proof        bench 12 of 12 runs, ``bench_unmerged_neighbors``
+                                          0; mutants 27 of 30 and 18 of 20; survivor 102
+                                          proved (``make eco-mutant-proofs``)
+The bench patch on 1.2's RTL              fails in ``test=coinc`` and ``test=errors`` only,
+(``make eco-bench-unfixed``)              149 neighbor pairs unmerged
+Clean-checkout CI                         see the README
+========================================= ====================================================
+
+The kit's extra DRC rules, with a scratch copy of the ECO's configuration (``-j 4``, its own
+``--out``) on the same layout: parts 1, 2, 3 and 5 0 markers, the main deck only the 817 pad-frame
+markers that sign-off does not count, density 0; parts 0 and 4 unfinished (``runs/release_1_3.rst``).
+
+Not run: the kit's extra DRC parts 0 and 4 to the end, and any check on silicon.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for 1.2 (below), and on the ECO's configuration: the frozen check keeps no placement, since the
+synthesis numbers every swapped cell anew and the configuration cannot name them in ``except``;
+its figures (8,872 cells added, 4,857 removed, 187 resized, 2,661 moved, 32,508 nets rerouted)
+show how much changed.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The table of ``runs/window_eco.rst`` (runs 30 and 32) holds for run 33's databases, which are the
+same layouts: 34,502 logic cells and 4,459 registers (1.2: 32,244 and 4,259), chip power at full
+load 24.90 mW (23.81), idle 13.5% and partial load 44.0% of 19.64 mW (14.1% and 44.4% of
+18.53 mW), hold +0.141 / +0.077 / +0.051 ns (+0.173 / +0.081 / +0.050), the review's case 0
+neighbors unmerged (149).
+
+Open items
+~~~~~~~~~~
+
+- Power margins: idle passes by 0.29 mW and partial load by 0.19 mW, under the 0.3 mW by which two
+  trees of one design have differed.
+- Clock skew and insertion targets (0.5 ns, 2.5 ns at the slow corner): core_clk 1.42 to 3.80 ns
+  (2.38 ns of skew). Sign-off's clock checks pass.
+- Mutant survivors (1.2's five, with the ECO's survivor 102 proved in its place) and the kit's
+  extra DRC rules, as in 1.2.
+
+Release 1.2
+-----------
 
 Status
 ~~~~~~

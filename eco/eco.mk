@@ -5,7 +5,7 @@
 # whose own synthesis gives the netlist that eco/window_eco.tcl swaps in on 1.2's routed database.
 
 .PHONY: eco-copy eco-synth eco-bench eco-bench-unfixed eco-mutants eco-mutant-proofs window-eco window-finish window-handoff \
-  window-signoff-run window-checks window-ir-checks window-image window-stale window-loop
+  window-signoff-run window-checks window-ir-checks window-image window-stale window-loop window-gate-enables
 
 ECO_COPY = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -182,6 +182,11 @@ eco-bench-unfixed: $(ECO_UNFIXED)/patched.stamp
 	grep -E '^ +fail ' build/eco/unfixed/bench.log
 	! grep -E '^ +fail ' build/eco/unfixed/bench.log | grep -v -E 'run/test=(coinc|errors),'
 	grep -E '^FIGURE unmerged_neighbors [1-9]' build/signoff/eco_unfixed/bench/run.test=coinc,*.log
+
+# Setup at every clock gate's enable pin on the ECO's database, from its sign-off run's reports
+# (RUN names the run in the generated file)
+window-gate-enables:
+	$(PYTHON) scripts/gate_enables.py $(WINDOW_SIGNOFF_OUT) runs/gate_enables_eco.rst $(if $(RUN),"$(RUN)")
 
 # Picture of the ECO's database with the cells that the start does not have in red
 window-image: window-stale $(WINDOW_RESULTS)/6_final.odb

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (runs 30 to 32 and the window ECO's trials), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (runs 30 to 32 and the window ECO's trials), ``release_1_3.rst`` (run 33), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -115,17 +115,17 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     SIGNOFF FAIL on one clock                           +0.055          density
     pin and one macro output                            fast            decks 0
 30  1.2 again from a clean       0 (all three 0         all      0      router 0 8     3,270 x 900 um
-    checkout (stages of 1fdf7c3,                        modes           kit's
-    make signoff at a0573ef):                           met             main and
-    SIGNOFF PASS 29, own checks                                         density
-    pass; window ECO on it                                              decks 0
-    (see window_eco.rst)
+    checkout (stages of                                 modes           kit's
+    1fdf7c3, make signoff at                            met             main and
+    a0573ef): SIGNOFF PASS 29,                                          density
+    own checks pass; window ECO                                         decks 0
+    on it (see window_eco.rst)
 31  window ECO attempt 4 on      0 (all three 0         all      0      router 0 8     3,270 x 900 um
     run 30's build (bac3501):    modes met)             modes           kit's
     setup met; SIGNOFF FAIL on                          met             main 1
     clock fanout, power                                                 (M2.b)
     workload name, one M2.b
-31r signoff run --release of     0            0         +0.050   --     0      8     3,270 x 900 um
+31r signoff run --release of     0            0         +0.050   --     0        8     3,270 x 900 um
     1.2 on run 30's build:                              fast
     SIGNOFF PASS, 30 checks
 32  window ECO attempt 5 on      0 (all three 0         all      0      router 0 8     3,270 x 900 um
@@ -135,6 +135,14 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     after its removal signoff                           fast            decks 0
     run --release: SIGNOFF PASS
     31
+33  release run of 1.3: clean-   0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    checkout make signoff of     modes met)             modes           kit's
+    4d2eff6 (1.2, then the                              met,            main and
+    ECO); both configurations                           +0.051          density
+    SIGNOFF PASS, with and                              fast            decks 0
+    without --release; own
+    checks pass; layouts equal
+    runs 30 and 32
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -231,3 +239,10 @@ checks passed (idle 14.1%, partial load 43.9% of 15.66 mW), but sign-off ended S
 27 checks passing, on one clock pin at 158.64 ps (typical) and one macro output at 66.2 fF. The
 flow went back to run 28's buffers in ``d93979b``.
 
+
+Runs 30 to 32 (release 1.2 built again and the ECO's attempts 4 and 5 on it) are recorded in
+``window_eco.rst``. Run 33 is the release run of 1.3, one ``make signoff NUM_CORES=7 CORES=7
+SIGNOFF_ARGS=--record`` from a clean checkout of ``4d2eff6`` (``release_1_3.rst``), which builds
+1.2, makes the functional ECO on its final database and signs off both configurations. Both ended
+SIGNOFF PASS, and so did ``signoff run --release`` of each on the same build; every own check
+passes on both databases. Its 1.2 layout equals run 30's and its ECO layout run 32's.
