@@ -176,9 +176,9 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
 clone of commit `3bf86ab`, release 1.2's, with an empty HOME passed 10 of 10 steps in 980 s. With
 the ECO's three steps (the patched copy's bench, the same bench on 1.2's RTL and the proof of
-mutant 102) clean clones of `062ba5b`, `8ca0578`, `5652c63` and `790fce1` passed 13 of 13 in
-1,337 s, 1,507 s, 1,058 s and 1,039 s (the first three while a layout or sign-off run shared the
-machine); the patched copy's mutants do not fit in CI and run in `make signoff` (the ECO
+mutant 102) clean clones of `062ba5b`, `8ca0578`, `5652c63`, `790fce1` and `3111fc6` (release
+1.3's records) passed 13 of 13 in 1,337 s, 1,507 s, 1,058 s, 1,039 s and 1,845 s (all but the
+fourth while a layout, sign-off or DRC run shared the machine); the patched copy's mutants do not fit in CI and run in `make signoff` (the ECO
 configuration's sign-off).
 `build/` is a scratch folder and is never committed.
 
