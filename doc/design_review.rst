@@ -705,9 +705,9 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
      - high
      - No fault. The match bits and the expiry bits of a cycle come from one compare, with one
        COINC_TIME and one R, a cycle before they are used. An entry old in that compare has
-       R - t > COINC_TIME, and R never passes the arriving event, so its match bit is low. Pairs
-       that straddle a raise merge under the older value or not at all, which the interface now
-       states.
+       R - t > COINC_TIME, and R never passes the arriving event, so its match bit is low. A pair
+       of neighbors near a write of COINC_TIME merges under the older or the newer value, as the
+       interface states.
      - ``test=config`` (COINC_TIME writes under traffic) and the bench's assertions
      - Passes in the RTL bench.
    * - W5

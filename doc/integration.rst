@@ -11,8 +11,7 @@ Board
 -----
 
 The module board puts the readout flex to the north and the backplane connector to the south, and
-the pads follow it. The die is 3.984 by 1.594 mm, with its long edges north and
-south.
+the pads follow it. The die is 3,950 by 1,580 um, with its long edges north and south.
 
 ======= ========================================================== =================================
 Edge    Signals                                                    Supplies
@@ -111,19 +110,20 @@ LANE_RESET restarts the lane side alone, for instance after a fault on the flex.
 both lanes stay idle for 16 lane cycles, since words sent in that time may be dropped.
 DATAPATH_CLEAR sent during a pass, a drain or a line packet is held until the line packet has
 ended with its CRC word, and then acts. The chip takes events and triggers again 2.7 us after that
-end. The host sends no trigger while such a clear is held, since a trigger accepted in the cycle
-in which the packet ends would start a pass that the clear wipes without a count.
+end. A trigger that comes while such a clear is held is ignored and counted in IGNORED_TRIGGERS.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~
 
-The output lane is low between packets. Each accepted trigger produces one line packet of 258
-words, whose header carries the chip ID, the incomplete flag and the object line number modulo
-512. The first count word appears a fixed number of core cycles after the trigger, at most 28,
-with one value for each of the four output clock phases, and the host can place lines in time to
-within one output clock cycle. Readback packets of three words answer register reads in the order
-of the requests. A readback header holds only address bits 9:0, and the host matches answers to
-requests by their order. Each packet ends with a CRC-16 that the host checks.
+The output lane is low between packets, but a packet can also start in the word after the previous
+packet's CRC word, so the host finds packets by their header and length. Each accepted trigger
+produces one line packet of 258 words, whose header carries the chip ID, the incomplete flag and
+the object line number modulo 512. The first count word appears a fixed number of core cycles
+after the trigger, at most 28, with one value for each of the four output clock phases, and the
+host can place lines in time to within one output clock cycle. Readback packets of three words
+answer register reads in the order of the requests. A readback header holds only address bits
+9:0, and the host matches answers to requests by their order. Each packet ends with a CRC-16
+that the host checks.
 
 The status counters tell the host what the chip could not handle.
 
@@ -132,14 +132,15 @@ Counter              A rise means
 ==================== ===============================================================================
 LOST_EVENTS          Events dropped, because EVENT_EN was low, a sweep or memory test ran, the path
                      was stopped after a test, or the FIFO was full
-WINDOW_FULL          Hits forced out of a full coincidence window, which can happen at full load
-                     with the longest coincidence time
-IGNORED_TRIGGERS     Triggers too close to the previous one, or during a sweep or memory test
+WINDOW_FULL          Hits forced out of a full coincidence window, which only input outside the
+                     interface reaches, so a rise points to such input or a fault
+IGNORED_TRIGGERS     Triggers too close to the previous one, or during a datapath clear, a sweep or
+                     a memory test
 SATURATIONS          Counts that reached 0xFFFF within one line
 CFG_ERRORS           Malformed configuration words, configuration words on lane 1, refused commands,
                      calibration access during a memory test, or a full readback queue
 FOREIGN_PACKETS      Configuration packets for another chip ID
-DISCARDED            Hits below THRESH0
+DISCARDED            Hits below every threshold
 BAD_EVENTS           Events outside their lane's columns, which points to a wiring or readout fault
 ==================== ===============================================================================
 

@@ -81,7 +81,9 @@ Bits    Field   Meaning
 2:0     fine    Fine time within the lane cycle, in steps of 2.5 ns
 ======= ======= ==========================================================================
 
-An event whose column does not belong to its lane is dropped and counted in BAD_EVENTS.
+An event whose column does not belong to its lane is dropped and counted in BAD_EVENTS, also while
+events are being dropped (EVENT_EN low, a sweep, BIST, the stopped path), and then not in
+LOST_EVENTS.
 
 Every event is stamped with a 16-bit time, ``time = {lane_cycle[12:0], fine[2:0]}``, in units of
 2.5 ns. ``lane_cycle`` counts lane clock cycles from the release of the lane reset and wraps at
@@ -112,15 +114,19 @@ Operation    Words                    Action
 3            header                   Malformed
 ============ ======================== ==========================================================
 
-A packet whose chip ID differs from ``chip_id`` is ignored and counted in FOREIGN_PACKETS, and its
-data word is skipped as well. A word whose bits 19:18 are ``00`` or ``11``, a data word without a
-write header before it, a header that arrives while a write still waits for its data word (the
-write is then dropped and the new header starts a packet), a write or read to an address that is
-not in the map, and operation 3 are malformed and counted in CFG_ERRORS. Malformed packets change
-nothing else. A write to a read-only register is ignored and is not counted as an error.
+A packet whose chip ID differs from ``chip_id`` is ignored and counted in FOREIGN_PACKETS only,
+whatever its operation and address (operation 3 included). The data word of such a write is
+skipped, and a header that comes before that data word ends the skip and starts its own packet.
+A word whose bits 19:18 are ``00`` or ``11``, a data word without a write header before it, a
+header that arrives while a write still waits for its data word (the write is then dropped and the
+new header starts a packet), a write or read to an address that is not in the map, and operation 3
+are malformed and counted in CFG_ERRORS. The data word of a write to an unmapped address is
+skipped and not counted a second time. Malformed packets change nothing else. A write to a
+read-only register is ignored and is not counted as an error.
 
-Readback requests are queued in order, four deep. A read that finds the queue full is dropped and
-counted in CFG_ERRORS. The register value is taken when the read reaches the head of the queue.
+Readback requests are queued in order, four deep, besides the readback being sent. A read that
+finds the queue full is dropped and counted in CFG_ERRORS. The register value is taken when the
+read reaches the head of the queue.
 
 Commands
 ~~~~~~~~
@@ -137,7 +143,10 @@ Code   Name           Action
                       counted from the decode of the header until the sweep ends. Ends the
                       stopped state of the event path after rst_n or BIST
 0x003  BIST_START     Starts the memory BIST. While a pass, drain, line packet, sweep or BIST is
-                      active, the command is refused and counted in CFG_ERRORS
+                      active, the command is refused and counted in CFG_ERRORS. A trigger
+                      accepted in the cycle in which BIST_START is decoded, or in the next, is
+                      processed and its line packet sent, and the test starts when that packet
+                      has ended (STATUS bit 4 is set meanwhile)
 0x004  CLEAR_STATUS   Sets every status counter to zero
 ====== ============== =======================================================================
 
@@ -167,13 +176,16 @@ Address Name             Type Reset   Contents
                                       whenever the line period changes (see the arithmetic)
 0x009   SCALE            RW   0x4000  [15:0] global scale, unsigned, 1.0 = 0x4000
 0x010   STATUS           RO   none    [0] pass active, [1] drain active, [2] packet active, [3] sweep
-                                      active, [4] BIST active, [5] event path stopped (from rst_n
-                                      and after BIST until DATAPATH_CLEAR), [6] lane side in reset
-                                      or window flush after a lane reset
+                                      active, [4] BIST active, [5] event path stopped (set by rst_n
+                                      and at the end of BIST, cleared by DATAPATH_CLEAR outside
+                                      BIST, unchanged while BIST runs), [6] lane side in reset or
+                                      window flush after a lane reset
 0x011   BIST_RESULT      RO   0x0000  [7:0] failed macro flags (u_cal0, u_cal1, u_bin_a0, u_bin_a1,
                                       u_bin_b0, u_bin_b1, u_tdi0, u_tdi1 from bit 0), [8] done,
-                                      [9] all passed
-0x012   LINE_NUMBER      RO   0x0000  Accepted triggers since the last sweep, wrapping at 0xFFFF
+                                      [9] all passed. From BIST_START to the end of the test, bits 9
+                                      and 8 read 0 and bits 7:0 flag the macros found failing so far
+0x012   LINE_NUMBER      RO   0x0000  Accepted triggers since the last sweep, L + 1 once trigger L
+                                      has been accepted, wrapping at 0xFFFF
 0x020   LOST_EVENTS      RO   0x0000  Events dropped: FIFO full, EVENT_EN low, sweep, BIST, stopped path
 0x021   WINDOW_FULL      RO   0x0000  Entries forced out of a full window, which only input outside
                                       this specification causes
@@ -181,7 +193,7 @@ Address Name             Type Reset   Contents
 0x023   SATURATIONS      RO   0x0000  Bin counter increments lost at 0xFFFF
 0x024   CFG_ERRORS       RO   0x0000  Malformed configuration words and packets
 0x025   FOREIGN_PACKETS  RO   0x0000  Packets for another chip ID
-0x026   DISCARDED        RO   0x0000  Hits below THRESH0
+0x026   DISCARDED        RO   0x0000  Hits below every threshold
 0x027   BAD_EVENTS       RO   0x0000  Events outside their lane's columns
 0x028   EVENTS_LO        RO   0x0000  Events accepted into the event path, bits 15:0 (wraps)
 0x029   EVENTS_HI        RO   0x0000  Bits 31:16 of the same count (wraps)
@@ -209,9 +221,9 @@ BIST runs is refused and counted in CFG_ERRORS, and the data word of a refused w
 An access that was already waiting when BIST started is served after the test ends.
 
 Register writes take effect in the cycle after the data word is decoded, and an event already in
-the pipeline may have used the old value. A pair of neighbors that straddles a write of
-COINC_TIME merges under the older value or not at all. After a LANE_RESET, no FIFO entry is taken
-before the core side of the FIFO is released, within 22 core cycles of the request.
+the pipeline may have used the old value. A pair of neighbors near a write of COINC_TIME merges
+under the older or the newer value. After a LANE_RESET, no FIFO entry is taken before the core
+side of the FIFO is released, within 22 core cycles of the request.
 
 Output lane
 -----------
@@ -220,7 +232,9 @@ Output lane
 Bits 15:8 are launched half a core cycle after the rising edge of ``out_clk`` and are captured by
 the receiver on the falling edge. Bits 7:0 are launched half a core cycle after the falling edge
 and are captured on the next rising edge. ``out_frame`` carries the same value in both halves of a
-word. Between packets ``out_frame`` and ``out_data`` are low.
+word. Between packets ``out_frame`` and ``out_data`` are low. A packet can also start in the word
+after the previous packet's CRC word, with ``out_frame`` staying high, so a receiver finds packets
+by their header and length.
 
 Line packet
 ~~~~~~~~~~~
@@ -236,8 +250,9 @@ Word     Contents
 ======== ============================================================================================
 
 The pass of trigger L (L counts accepted triggers from 0 after the sweep) finishes object line
-``L - 7``, which is the header's line number modulo 512. The incomplete flag is set in the first
-seven packets after a sweep, since their object lines did not cross all eight rows after it.
+``L - 7``, which is the header's line number modulo 512. LINE_NUMBER reads L + 1 once trigger L
+has been accepted. The incomplete flag is set in the first seven packets after a sweep, since
+their object lines did not cross all eight rows after it.
 
 Readback packet
 ~~~~~~~~~~~~~~~
@@ -324,9 +339,9 @@ depends on the lane-to-core clock phase, so the outcome of a full window is not 
 Binning
 ~~~~~~~
 
-A hit leaving the window is counted in the highest bin b with ``E >= THRESHb``. A hit below THRESH0
-is discarded and counted in DISCARDED. Thresholds are expected in rising order, but the same rule
-also applies to any other order.
+A hit leaving the window is counted in the highest bin b with ``E >= THRESHb``. A hit that reaches
+no threshold is discarded and counted in DISCARDED. Thresholds are expected in rising order, but the
+same rule also applies to any other order.
 
 Counting
 ~~~~~~~~

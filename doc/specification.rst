@@ -274,10 +274,11 @@ stores 10 and a write of 0x007F stores 4 x ``WINDOW_DEPTH``. A write to a read-o
 ignored and is not counted in CFG_ERRORS. When CLEAR_STATUS and a counter increment fall in the same
 cycle, the clear wins and that increment is lost.
 
-LINE_NUMBER holds L, the count of accepted triggers since the last sweep. It wraps from 0xFFFF to
-0, and the TDI slots use L mod 8. The incomplete flag of a line packet comes from a separate count
-of passes since the sweep that stops at 7, not from comparing the wrapped L. A wrap of L after
-65,536 lines thus leaves complete lines marked complete.
+L numbers the accepted triggers from 0 after the last sweep, and LINE_NUMBER, the count of
+accepted triggers since that sweep, reads L + 1 once trigger L has been accepted. LINE_NUMBER
+wraps from 0xFFFF to 0, and the TDI slots use L mod 8. The incomplete flag of a line packet comes
+from a separate count of passes since the sweep that stops at 7, not from comparing the wrapped
+L. A wrap of L after 65,536 lines thus leaves complete lines marked complete.
 
 Memories
 --------
@@ -654,7 +655,8 @@ clears and leaves, its length and what happens at the ports.
        MEN stays low for at least one cycle after BIST_EN falls. The test then writes BIST_RESULT
        and runs the zero sweep.
      - All macro contents. The calibration memories keep the March end pattern, and the count
-       and TDI macros are swept to zero. L returns to zero.
+       and TDI macros are swept to zero. L returns to zero when the sweep at the end of the test
+       starts.
      - Registers, status counters, the readback queue, the lane side and the FIFO.
      - Events are dropped and counted in LOST_EVENTS, triggers are ignored and counted.
        A calibration read or write whose header arrives during the test is refused and counted
@@ -720,7 +722,8 @@ is served.
        within four core cycles of the core domain's release.
    * - LANE_RESET
      - Lane words from the 16th lane cycle after the lane cycle that carried the LANE_RESET header.
-       Words in between may be dropped without a count.
+       Words in between may be dropped without a count. The lane 1 word of the header's own lane
+       cycle is served, and an event there is flushed into the open buffer with the window.
    * - DATAPATH_CLEAR
      - Events and triggers from 2.7 us after the first edge of the DATAPATH_CLEAR header, or,
        for a clear that was held, 2.7 us after the end of the line packet it waited for.
