@@ -34,9 +34,6 @@ vectors:
 # physical flow
 -include flow/flow.mk
 
-# functional ECO on release 1.2 (release 1.3)
--include eco/eco.mk
-
 # own checks
 xcheck-reset:
 	scripts/xcheck_reset.sh
@@ -95,27 +92,18 @@ final-checks: xcheck-reset scan-shift power-ratio current-density ir-maps final-
 signoff-run:
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# Every stage from a clean checkout to release 1.2's filled GDS and hand-off views, then the
-# functional ECO on it, then sign-off and the project's own checks on both databases. A check that
-# misses still lets the others run, and make fails at the end.
-# The ECO runs beside 1.2's sign-off, and the ECO's own checks beside its sign-off; their logs go
-# to build/eco/flow.log and build/eco/checks.log. The ECO's stages end with its hand-off views
-# (build/handoff_eco) and its picture, and the run ends with the window loop on both databases.
-signoff: finish sealring metal-fill handoff
+# Every stage from a clean checkout to the filled, sealed GDS, then sign-off, the hand-off views
+# from sign-off's parasitics, the picture and the project's own checks. A check that misses still
+# lets the others run, and make fails at the end.
+signoff: finish sealring metal-fill
 	status=0; \
-	mkdir -p build/eco; \
-	$(MAKE) --no-print-directory eco-synth window-finish window-handoff window-image > build/eco/flow.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory routed-image || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
-	wait $$eco || { tail -40 build/eco/flow.log; status=1; }; \
-	$(MAKE) --no-print-directory window-checks > build/eco/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory window-signoff-run || status=1; \
-	wait $$checks || status=1; cat build/eco/checks.log; \
-	$(MAKE) --no-print-directory window-ir-checks || status=1; \
-	$(MAKE) --no-print-directory window-loop || status=1; \
 	exit $$status
 
-ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early eco-bench eco-bench-unfixed eco-mutant-proofs
+ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early
 
 clean:
 	rm -rf build/*

@@ -4,6 +4,8 @@ import math
 
 DEVICE_CODE = 0xCD71
 WINDOW_DEPTH = 8
+WINDOW_EXTRA = 5
+WINDOW_ENTRIES = WINDOW_DEPTH + WINDOW_EXTRA
 PIXELS = 512
 COLUMNS = 64
 ROWS = 8
@@ -106,9 +108,10 @@ LANE_RESET_SERVED = 16
 LANE_RESET_BEFORE = 2
 LANE_FLUSH = 10
 RESET_MIN_CORE_CYCLES = 5
-# The window estimate also counts entries up to three lane cycles past the coincidence time,
-# because the reference trails the newest event and one entry leaves per cycle.
-LAG_UNITS = 24
+# The window estimate counts every entry that the reference may still hold. R trails the first
+# event of a lane cycle by at most two lane cycles, and the second event of the same FIFO entry by
+# none, which we take as one to keep a margin.
+REFERENCE_LAG = (2, 1)
 GUARD_AFTER = 4
 
 
@@ -323,10 +326,9 @@ class Chip:
     between two lines (its count words then form conservation groups).
     """
 
-    def __init__(self, sacrificial=(), window_full_from=math.inf, allow_floating=(), assume_room=False):
+    def __init__(self, sacrificial=(), window_full_from=math.inf, allow_floating=()):
         self.sacrificial = set(sacrificial)
         self.window_full_from = window_full_from
-        self.assume_room = assume_room
         self.allow_floating = set(allow_floating)
         self.chip_id = 0
         self.cal_parts = {}
@@ -686,10 +688,10 @@ class Chip:
                 self.config_word(cycle, lane, word)
             else:
                 events.append((word & 7, lane, word))
-        for _, lane, word in sorted(events):
-            self.event(cycle, lane, word)
+        for order, (_, lane, word) in enumerate(sorted(events)):
+            self.event(cycle, lane, word, order)
 
-    def event(self, cycle, lane, word):
+    def event(self, cycle, lane, word, order):
         self.events_sent += 1
         column = word >> 14
         row = (word >> 11) & 7
@@ -748,27 +750,25 @@ class Chip:
             self.fail("COINC_TIME written near the event at %d" % cycle)
         coinc = limit_coinc(self.regs[COINC_TIME])
         entry = Entry(column, row, calibrate(energy, cal_word), self.chip_time(cycle, fine), cycle, sacrificial)
-        self.window_insert(entry, coinc)
+        self.window_insert(entry, coinc, order)
 
     def add_ghost(self, column, row, cycle):
         self.ghosts.append(((column, row), self.chip_time(cycle, 7)))
         self.open_unknown.add((column << 3) | row)
 
-    def window_insert(self, new, coinc):
+    def window_insert(self, new, coinc, order):
         self.commit_window(new.time - coinc - 1)
         position = (new.column, new.row)
         for ghost, time in self.ghosts:
             if 0 <= new.time - time <= coinc + 8 and (ghost == position or neighbors(ghost, position)):
                 if not new.sacrificial:
                     self.fail("event on %s at %d may meet an uncertain hit" % (position, new.cycle))
-        horizon = new.time - coinc - LAG_UNITS
+        horizon = self.chip_time(new.cycle - REFERENCE_LAG[order], 0) - coinc
         self.recent_exits = [time for time in self.recent_exits if time >= horizon]
         occupancy = len(self.window) + len(self.recent_exits)
         self.max_occupancy = max(self.max_occupancy, occupancy)
         matches = [entry for entry in self.window if neighbors((entry.column, entry.row), position)]
-        # With assume_room the case predicts no forced eviction, and the bench holds the chip to
-        # that by reading WINDOW_FULL as 0.
-        if occupancy >= WINDOW_DEPTH - 1 and not matches and not self.assume_room:
+        if occupancy >= WINDOW_ENTRIES and not matches:
             if new.cycle < self.window_full_from:
                 self.fail("window may overflow at %d (estimate %d)" % (new.cycle, occupancy))
             if not self.chaos:
@@ -778,7 +778,7 @@ class Chip:
                 self.unknown_counter(WINDOW_FULL, new.cycle)
             # Only the first forced eviction is certain, since the chip may evict a lingering
             # expired entry where the model evicts a live one.
-            first = len(self.window) >= WINDOW_DEPTH and self.counters[WINDOW_FULL].low == 0
+            first = len(self.window) >= WINDOW_ENTRIES and self.counters[WINDOW_FULL].low == 0
             self.bump(WINDOW_FULL, new.cycle, SETTLE, 1 if first else 0, 0)
         if matches:
             entry = matches[0]
@@ -793,7 +793,7 @@ class Chip:
             entry.energy = total
         else:
             self.window.append(new)
-            if self.chaos and len(self.window) > WINDOW_DEPTH:
+            if self.chaos and len(self.window) > WINDOW_ENTRIES:
                 self.window.pop(0)
 
     # Configuration

@@ -268,7 +268,6 @@ def sparse_background(case, first, last, pixels, spacing, rng):
 
 def case_workload():
     case = Case("workload", 101)
-    case.options = {"assume_room": True}
     coinc = 4 * model.WINDOW_DEPTH
     hot = [(5, 3), (17, 6), (28, 1), (40, 2), (51, 5), (60, 7)]
     start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0010), (SCALE, 0x5000)])
@@ -300,7 +299,6 @@ def case_idle():
 
 def case_partial():
     case = Case("partial", 103)
-    case.options = {"assume_room": True}
     coinc = 4 * model.WINDOW_DEPTH
     start = preamble(case, all_pixels(), [(COINC_TIME, coinc), (DEAD_TIME, 0x0008), (SCALE, 0x4000)])
     triggers = [start + 10000 * (index + 1) for index in range(3)]
@@ -514,27 +512,156 @@ def case_coinc():
         pair(cycle, (31, 4), (32, 4), 1, (0, 3), (100, 60))
         cycle += 9 + repeat % 2
 
+    # Hits on columns 31 and 32 in one lane cycle reach the window back to back, so the second is
+    # compared with the first while that is still in the input register. Rows two apart never merge.
+    for repeat in range(4):
+        pair(cycle, (31, 6), (32, 6), 0, (0, 3), (100, 60))
+        cycle += 9
+        pair(cycle, (31, 7), (32, 7), 0, (2, 2), (60, 100))
+        cycle += 9
+        pair(cycle, (31, 6), (32, 4), 0, (0, 3), (100, 60))
+        cycle += 9
+        pair(cycle, (31, 7), (32, 5), 0, (1, 1), (100, 60))
+        cycle += 9
+
+    # The same pixel as the second hit of one lane cycle and the first of the next. The window
+    # takes them in consecutive cycles whenever the two FIFO entries are popped back to back,
+    # which the drifting lane-to-core phase brings about in some of the repeats.
+    for repeat in range(24):
+        case.event(cycle, 56, 3, 100, 0)
+        case.event(cycle, 12, 6, 100, 5)
+        case.event(cycle + 1, 12, 6, 100, 0)
+        case.event(cycle + 1, 58, 1, 100, 5)
+        cycle += 7
+
     triggers = [cycle + 60, cycle + 560, cycle + 1060]
     for trigger in triggers:
         case.trigger(trigger)
 
-    # window overflow at the longest coincidence time
+    # full load at the longest coincidence time, counted in a line of its own
     case.at(reference_pairs(case, triggers[-1] + 500))
     case.read(WINDOW_FULL)
     case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
-    overflow = cycle
     lane0 = [(column, row) for column in (0, 2, 4) for row in (0, 2, 4, 6)] + [(1, 1), (1, 5), (3, 3), (5, 7)]
     lane1 = [(column, row) for column in (48, 50, 52, 54) for row in (0, 2, 4, 6)]
     for index in range(200):
         case.event(cycle + index, *lane0[index % 16], 100, index % 8)
         case.event(cycle + index, *lane1[index % 16], 100, (index + 3) % 8)
-    case.at(cycle + 260)
+    trigger = cycle + 260
+    case.trigger(trigger)
+    case.at(trigger + 520)
     case.read(WINDOW_FULL)
     case.read(EVENTS_LO)
+
+    trigger = s2_pairs(case, S2_PERIODS)
+    case.trigger(trigger)
+    case.at(trigger + 520)
+    case.read(WINDOW_FULL)
+    case.read(EVENTS_LO)
+
+    trigger = upper_place_pairs(case, case.cursor + 20, 27)
+    case.trigger(trigger)
+    case.at(trigger + 520)
+    case.read(WINDOW_FULL)
+    case.at(flush_lines(case, case.cursor + 20, 6))
+    case.read(LINE_NUMBER)
     case.end = case.cursor + 10
-    case.options = {"window_full_from": overflow}
     return case
+
+
+def flush_lines(case, cycle, count):
+    """Triggers 500 lane cycles apart, so that rows 0 to 6 of the last lines with traffic leave
+    in packets too."""
+    for index in range(count):
+        case.trigger(cycle + 500 * index)
+    return cycle + 500 * count + 20
+
+
+# Row S2 of the design review: entry A and its neighbor C, 80 ns later, under unmerged full load.
+# Each pair is (A, C) on row 7, A with the larger energy. Alone each lands in bin 2, merged they
+# reach the 4095 limit and bin 3, so the bench counts unmerged pairs from the C columns' bin 2.
+S2_PAIRS = [((31, 7), (32, 7)), ((40, 7), (41, 7)), ((8, 7), (7, 7))]
+S2_GAIN = 0x1000
+S2_ENERGY = (160, 110)
+S2_FINE = 4
+S2_PERIODS = 30
+S2_FILLER = ([(column, row) for column in (0, 2, 4) for row in (0, 2, 4, 6)],
+             [(column, row) for column in (48, 50, 52, 54) for row in (0, 2, 4, 6)])
+
+
+def s2_pairs(case, periods):
+    """Both lanes carry a hit in every lane cycle, and no two hits of the section are neighbors
+    except A and C. A pair starts every third lane cycle, C four lane cycles after A with the same
+    fine time. A leaves its lane cycle first and C second, so that A is the oldest entry that a
+    full window of WINDOW_DEPTH entries would force out just before C arrives. Returns the cycle
+    for the trigger that counts the section.
+    """
+    for first, second in S2_PAIRS:
+        for column, row in (first, second):
+            case.cal(1 if column >= 32 else 0, ((column & 31) << 3) | row, S2_GAIN, 0)
+    case.at(case.cursor + 12)
+    start = case.cursor + 20
+    schedule = {}
+    for period in range(periods):
+        for index, (first, second) in enumerate(S2_PAIRS):
+            at = start + 9 * period + 3 * index
+            schedule[at] = (first, S2_ENERGY[0], "first")
+            schedule[at + 4] = (second, S2_ENERGY[1], "second")
+    last = max(schedule)
+    filler = [0, 0]
+    for cycle in range(start, last + 1):
+        taken = None
+        if cycle in schedule:
+            pixel, energy, order = schedule[cycle]
+            taken = 1 if pixel[0] >= 32 else 0
+            case.event(cycle, pixel[0], pixel[1], energy, S2_FINE)
+        for lane in (0, 1):
+            if lane == taken:
+                continue
+            if taken is None:
+                fine = (cycle + 3 * lane) % 8
+            elif order == "first":
+                fine = S2_FINE + 2
+            else:
+                fine = S2_FINE - 3
+            column, row = S2_FILLER[lane][filler[lane] % len(S2_FILLER[lane])]
+            filler[lane] += 1
+            case.event(cycle, column, row, 100, fine)
+    return last + 60
+
+
+# Hit A and the hit B that must merge with it (or, on one pixel, must not), each first in its lane
+# cycle, one to three lane cycles apart, after six lane cycles of unmerged hits on both lanes.
+UPPER_PAIRS = [((31, 6), (32, 6)), ((20, 7), (21, 7)), ((33, 6), (33, 6))]
+UPPER_GAPS = [1, 2, 3]
+
+
+def upper_place_pairs(case, cycle, repeats):
+    """A reaches a window that holds the most entries that the reference lets it hold and takes
+    its youngest place. While B is on its way the oldest entries leave, about two a lane cycle,
+    so with the three gaps B meets A in places 12 down to about 7. Returns the cycle for the
+    trigger that counts the section.
+    """
+    filler = [0, 0]
+    for repeat in range(repeats):
+        first, second = UPPER_PAIRS[repeat % len(UPPER_PAIRS)]
+        gap = UPPER_GAPS[(repeat // len(UPPER_PAIRS)) % len(UPPER_GAPS)]
+        hits = {cycle + 6: (first, 100), cycle + 6 + gap: (second, 60)}
+        for at in range(cycle, cycle + 7 + gap):
+            taken = None
+            if at in hits:
+                pixel, energy = hits[at]
+                taken = 1 if pixel[0] >= 32 else 0
+                case.event(at, pixel[0], pixel[1], energy, 2)
+            for lane in (0, 1):
+                if lane == taken:
+                    continue
+                column, row = S2_FILLER[lane][filler[lane] % len(S2_FILLER[lane])]
+                filler[lane] += 1
+                case.event(at, column, row, 100, 6 if taken is not None else (at + 3 * lane) % 8)
+        cycle += 7 + gap
+    return cycle + 60
 
 
 def case_counters():
@@ -972,19 +1099,21 @@ def case_errors():
     case.at(cycle + 260)
     read_all(case, [EVENTS_LO, DISCARDED, SATURATIONS, CFG_ERRORS])
 
-    # window overflow
+    # full window load at the longest coincidence time
     case.write(COINC_TIME, 4 * model.WINDOW_DEPTH)
     cycle = case.cursor + 40
-    overflow = cycle
     lane0 = [(column, row) for column in (10, 14, 18, 22) for row in (0, 2, 4, 6)]
     lane1 = [(column, row) for column in (36, 40, 44, 48) for row in (0, 2, 4, 6)]
     for index in range(100):
         case.event(cycle + index, *lane0[index % 16], 0x50, index % 8)
         case.event(cycle + index, *lane1[index % 16], 0x50, (index + 5) % 8)
-    case.at(cycle + 160)
+    trigger = cycle + 160
+    case.trigger(trigger)
+    case.at(trigger + 520)
     read_all(case, [WINDOW_FULL, EVENTS_LO])
+    case.at(flush_lines(case, case.cursor + 20, 7))
+    case.read(LINE_NUMBER)
     case.end = case.cursor + 10
-    case.options = {"window_full_from": overflow}
     return case
 
 

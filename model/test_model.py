@@ -215,6 +215,48 @@ def test_tdi():
     check_tdi(tdi_run())
 
 
+# Window room
+
+def s2_records():
+    case = gen_cases.Case("check", 1)
+    thresholds = [(model.THRESH0 + index, value) for index, value in enumerate((0x10, 0x80, 0x200, 0xFFF))]
+    pixels = gen_cases.S2_FILLER[0] + gen_cases.S2_FILLER[1]
+    start = gen_cases.preamble(case, pixels, [(model.COINC_TIME, 4 * model.WINDOW_DEPTH)] + thresholds, style="unit")
+    case.at(start)
+    trigger = gen_cases.s2_pairs(case, 4)
+    case.trigger(trigger)
+    case.end = trigger + 700
+    return case.records()
+
+
+def check_window_room(records):
+    expected, chip = model.predict(records)
+    assert chip.max_occupancy < model.WINDOW_ENTRIES
+    words = packet_words(expected)
+    for first, second in gen_cases.S2_PAIRS:
+        assert count_word(words, first[0], 3) == 4
+        assert count_word(words, first[0], 2) == 0
+        assert count_word(words, second[0], 2) == 0
+
+
+def test_window_room():
+    records = s2_records()
+    check_window_room(records)
+
+    # A window of WINDOW_DEPTH entries may force A out before C arrives, so the model must refuse
+    # the stream.
+    entries = model.WINDOW_ENTRIES
+    model.WINDOW_ENTRIES = model.WINDOW_DEPTH
+    try:
+        model.predict(records)
+        refused = False
+    except model.Ambiguity:
+        refused = True
+    finally:
+        model.WINDOW_ENTRIES = entries
+    assert refused
+
+
 # Committed vectors
 
 def test_cases_up_to_date():

@@ -42,7 +42,8 @@ module lane_fifo (
   // STATUS bit 6
   output logic        lane_in_reset,
 
-  // an entry or a drop is on its way, one cycle ahead of fifo_empty and fifo_lost
+  // an entry or a drop is on its way, one cycle ahead of fifo_empty and fifo_lost, also while
+  // the core side is cleared
   output logic        fifo_pending
 );
 
@@ -240,7 +241,9 @@ module lane_fifo (
       fifo_entry = fifo_entry | ({57{read_select[i]}} & entry_data[i]);
     end
   end
-  assign fifo_pending      = !clear && ((write_gray_core != read_gray) || (lost_toggle_core != lost_toggle_seen));
+  // Not masked by the clear, so that the gates that follow it are open for a pop in the first
+  // cycle after the clear: a long window flush can hold the clear until the lane side has written
+  assign fifo_pending      = (write_gray_core != read_gray) || (lost_toggle_core != lost_toggle_seen);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

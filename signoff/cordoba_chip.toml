@@ -1,4 +1,4 @@
-# Cordoba-TDI chip: sign-off configuration of the implementation (release 1.2)
+# Cordoba-TDI chip: sign-off configuration of the implementation
 include = "signoff/cordoba_chip_common.toml"
 design = "design.json"
 
@@ -17,3 +17,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Neighbors within the coincidence time that left the window unmerged, in the bench's case of a
+# full window at the longest coincidence time
+[[goal]]
+figure = "bench_unmerged_neighbors"
+max = 0

@@ -1,4 +1,4 @@
-# Cordoba-TDI chip: sign-off settings shared by release 1.2 and its functional ECO
+# Cordoba-TDI chip: sign-off settings shared by the implementation and release 1.3's functional ECO
 include = "signoff/cordoba_chip.limits.toml"
 patience = 4
 
