@@ -118,6 +118,7 @@ module cordoba_core #(
   logic        datapath_clear;
   logic        clear_requested;
   logic        bist_start;
+  logic        event_clear;
   logic        cfg_busy;
 
   logic        cal0_req_valid;
@@ -433,7 +434,9 @@ module cordoba_core #(
     .word_config (l1_config)
   );
 
-  lane_fifo u_lane_fifo (
+  lane_fifo #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_lane_fifo (
     .test_mode          (test_mode),
     .lane_clk           (lane_domain_clk),
     .lane_rst_n         (lane_rst_n),
@@ -457,11 +460,16 @@ module cordoba_core #(
   );
 
   // event path
+  // BIST_START clears the merge, the window and the binner as DATAPATH_CLEAR does. The counter
+  // pipeline is left alone, because its clear would also reset the buffer select and cut a pass
+  // that a trigger started together with the command.
+  assign event_clear = datapath_clear || bist_start;
+
   event_merge u_event_merge (
     .clk             (merge_clk),
     .reference_clk   (reference_clk),
     .rst_n           (core_rst_n),
-    .clear           (datapath_clear),
+    .clear           (event_clear),
     .fifo_empty      (fifo_empty),
     .fifo_entry      (fifo_entry),
     .fifo_pop        (fifo_pop),
@@ -570,7 +578,7 @@ module cordoba_core #(
     .clk                (window_clk),
     .expiry_clk         (expiry_clk),
     .rst_n              (core_rst_n),
-    .clear              (datapath_clear),
+    .clear              (event_clear),
     .coinc_time         (coinc_time),
     .flush              (window_flush),
     .ev_valid           (ev_valid),
@@ -592,7 +600,7 @@ module cordoba_core #(
   binner u_binner (
     .clk        (binner_clk),
     .rst_n      (core_rst_n),
-    .clear      (datapath_clear),
+    .clear      (event_clear),
     .thresh0    (thresh0),
     .thresh1    (thresh1),
     .thresh2    (thresh2),
@@ -1521,16 +1529,16 @@ module cordoba_core #(
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!(!fifo_empty || merge_busy || datapath_clear) || clock_enable[GATE_MERGE]);
-      assert (!(!fifo_empty || merge_busy || window_busy || datapath_clear) || clock_enable[GATE_REFERENCE]);
+      assert (!(!fifo_empty || merge_busy || event_clear) || clock_enable[GATE_MERGE]);
+      assert (!(!fifo_empty || merge_busy || window_busy || event_clear) || clock_enable[GATE_REFERENCE]);
       assert (!(cal0_req_valid || cal0_request_previous || cal0_request_before || cal0_cfg_req)
                 || clock_enable[GATE_CAL0]);
       assert (!(cal1_req_valid || cal1_request_previous || cal1_request_before || cal1_cfg_req)
                 || clock_enable[GATE_CAL1]);
       assert (!(ev_valid || ev_valid_previous || hit_pending || hit_valid || window_full_forced
-                || datapath_clear) || clock_enable[GATE_WINDOW]);
-      assert (!(ev_valid || window_busy || datapath_clear) || clock_enable[GATE_EXPIRY]);
-      assert (!(hit_valid || bin_valid || datapath_clear) || clock_enable[GATE_BINNER]);
+                || event_clear) || clock_enable[GATE_WINDOW]);
+      assert (!(ev_valid || window_busy || event_clear) || clock_enable[GATE_EXPIRY]);
+      assert (!(hit_valid || bin_valid || event_clear) || clock_enable[GATE_BINNER]);
       assert (!(bin_valid || swap || closed_rd_valid || sweep_valid || counter_busy
                 || datapath_clear) || clock_enable[GATE_COUNTER]);
       assert (!(trigger_sync != trigger_sync_previous || datapath_clear || bist_sweep_request

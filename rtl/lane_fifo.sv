@@ -1,4 +1,4 @@
-// Lane FIFO: eight entries from the lane clock to the core clock
+// Lane FIFO from the lane clock to the core clock, eight entries deep, sixteen above WINDOW_DEPTH 8
 //
 // The lane side writes one entry for every lane cycle in which either lane has a valid word, and
 // stamps it with the lane cycle count. Pointers cross as Gray codes through two-stage
@@ -6,7 +6,9 @@
 // dropped event word on a full FIFO crosses as a toggle. The core side shows empty and drops
 // nothing while the lane side is in reset or a lane reset has been requested, and after that
 // until the window has flushed the entries from before the reset.
-module lane_fifo (
+module lane_fifo #(
+  parameter int WINDOW_DEPTH = 8
+) (
   input  logic        test_mode,
 
   // lane side
@@ -47,6 +49,13 @@ module lane_fifo (
   output logic        fifo_pending
 );
 
+  // After a lane reset the window's flush of WINDOW_DEPTH + 5 entries holds the first pop back,
+  // and the lane side must not fill the FIFO before that pop has crossed to it. Eight entries
+  // cover the flush at WINDOW_DEPTH 8 and sixteen cover it up to 24 (specification, Resets).
+  localparam int ENTRIES = (WINDOW_DEPTH > 8) ? 16 : 8;
+  localparam int INDEX   = $clog2(ENTRIES);
+  localparam int POINTER = INDEX + 1;
+
   // lane cycle count and its Gray copy
   logic [12:0] lane_cycle;
   logic [12:0] lane_cycle_next;
@@ -65,17 +74,17 @@ module lane_fifo (
   end
 
   // write pointer and full flag
-  logic [3:0] write_pointer;
-  logic [3:0] write_pointer_next;
-  logic [3:0] write_gray;
-  logic [3:0] read_gray;
-  logic [3:0] read_gray_lane;
+  logic [INDEX:0] write_pointer;
+  logic [INDEX:0] write_pointer_next;
+  logic [INDEX:0] write_gray;
+  logic [INDEX:0] read_gray;
+  logic [INDEX:0] read_gray_lane;
   logic       full;
   logic       write_request;
   logic       write;
 
-  assign write_pointer_next = write_pointer + 4'd1;
-  assign full               = write_gray == {~read_gray_lane[3:2], read_gray_lane[1:0]};
+  assign write_pointer_next = write_pointer + POINTER'(1);
+  assign full               = write_gray == {~read_gray_lane[INDEX -: 2], read_gray_lane[INDEX-2:0]};
   assign write_request      = l0_valid || l1_valid;
   assign write              = write_request && !full;
 
@@ -89,7 +98,7 @@ module lane_fifo (
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_read_sync
+  for (genvar i = 0; i < POINTER; i++) begin : g_read_sync
     sync_2ff u_sync (
       .clk   (lane_clk),
       .rst_n (lane_rst_n),
@@ -111,17 +120,17 @@ module lane_fifo (
   end
 
   // entry storage, each entry on its own gated clock
-  logic [56:0] entry_data [8];
+  logic [56:0] entry_data [ENTRIES];
   logic [56:0] write_data;
 
   assign write_data = {lane_cycle, l0_valid, l0_config, l0_word, l1_valid, l1_config, l1_word};
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clk;
     logic        entry_write;
     logic [56:0] stored;
 
-    assign entry_write = write && (write_pointer[2:0] == 3'(i));
+    assign entry_write = write && (write_pointer[INDEX-1:0] == INDEX'(i));
 
     clock_gate u_gate (
       .clk         (lane_clk),
@@ -166,11 +175,11 @@ module lane_fifo (
   assign lane_in_reset = clear;
 
   // pointer, time and toggle synchronizers
-  logic [3:0]  write_gray_core;
+  logic [INDEX:0] write_gray_core;
   logic [12:0] time_gray_core;
   logic [1:0]  lost_toggle_core;
 
-  for (genvar i = 0; i < 4; i++) begin : g_write_sync
+  for (genvar i = 0; i < POINTER; i++) begin : g_write_sync
     sync_2ff u_sync (
       .clk   (core_clk),
       .rst_n (core_rst_n),
@@ -208,7 +217,7 @@ module lane_fifo (
 
   // The core side works one register behind the synchronizers, so that the clock gate of the
   // event path can be opened a cycle before the first entry or drop is shown.
-  logic [3:0] write_gray_seen;
+  logic [INDEX:0] write_gray_seen;
   logic [1:0] lost_toggle_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -226,18 +235,17 @@ module lane_fifo (
   end
 
   // read pointer
-  logic [3:0] read_pointer;
-  logic [3:0] read_pointer_next;
+  logic [INDEX:0]   read_pointer;
+  logic [INDEX:0]   read_pointer_next;
+  logic [ENTRIES-1:0] read_select;
 
-  logic [7:0] read_select;
-
-  assign read_pointer_next = read_pointer + 4'd1;
+  assign read_pointer_next = read_pointer + POINTER'(1);
   assign fifo_empty        = clear || (write_gray_seen == read_gray);
 
   // The head is picked by a one-hot select register, which keeps the wide read mux shallow.
   always_comb begin
     fifo_entry = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       fifo_entry = fifo_entry | ({57{read_select[i]}} & entry_data[i]);
     end
   end
@@ -249,15 +257,15 @@ module lane_fifo (
     if (!core_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_select  <= 8'h01;
+      read_select  <= ENTRIES'(1);
     end else if (clear) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_select  <= 8'h01;
+      read_select  <= ENTRIES'(1);
     end else if (fifo_pop && !fifo_empty) begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
-      read_select  <= {read_select[6:0], read_select[7]};
+      read_select  <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
     end
   end
 

@@ -81,8 +81,17 @@ module line_proc (
   logic       sweep_start;
   logic       sweep_after_reset;
 
+  // The synchronizer and the retiming register restart from zero, so a trigger held high across
+  // the reset would show as an edge in the third cycle. The edge detect waits until all three
+  // stages hold samples taken after the release.
+  logic [1:0] trig_settle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      trig_settle   <= '0;
+      trig_previous <= 1'b1;
+    end else if (trig_settle != 2'd3) begin
+      trig_settle   <= trig_settle + 2'd1;
       trig_previous <= 1'b1;
     end else begin
       trig_previous <= trig_sync;

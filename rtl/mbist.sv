@@ -133,7 +133,8 @@ module mbist (
           end
         end
 
-        // Events already in the window and the counters drain before the macros are taken.
+        // The counter pipeline and a line pass that came with the command finish before the
+        // macros are taken.
         SETTLE: begin
           if (wait_count != '0) begin
             wait_count <= wait_count - 6'd1;
