@@ -54,8 +54,8 @@ PLACED_ODB = $(FLOW_WORK)/cordoba_chip_placed.odb
 place: $(FLOW_SDC) stale-stages
 	$(ORFS) place place_repair_timing
 	$(check_sdc_names)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=3_7_lane_slow LANE_CORNER=slow
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=3_7_lane_fast LANE_CORNER=fast
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=3_7_lane_slow LANE_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=3_7_lane_fast LANE_CORNER=fast
 	ln -sf $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(PLACED_ODB)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk check-floorplan
 
@@ -89,8 +89,8 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(FLOW_VARIANT)
 
 $(FLOW_REPORTS)/4_cts_clocks.rpt: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report CLOCK_REPORT_DB=4_cts.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_slow LANE_CORNER=slow LANE_STAGE=4_cts
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=4_3_lane_fast LANE_CORNER=fast LANE_STAGE=4_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=4_3_lane_slow LANE_CORNER=slow LANE_STAGE=4_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=4_3_lane_fast LANE_CORNER=fast LANE_STAGE=4_cts
 
 route: cts
 	$(ORFS) route
@@ -98,8 +98,8 @@ route: cts
 
 $(FLOW_REPORTS)/5_route_clocks.rpt: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=5_4_clock_report CLOCK_REPORT_DB=5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_slow LANE_CORNER=slow LANE_STAGE=5_route
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=5_5_lane_fast LANE_CORNER=fast LANE_STAGE=5_route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=5_5_lane_slow LANE_CORNER=slow LANE_STAGE=5_route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=5_5_lane_fast LANE_CORNER=fast LANE_STAGE=5_route
 
 # Timing ECO on the routed database, in a variant of its own so that the routed stage is kept
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -131,8 +131,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cordoba_chip/$(ECO_VARIANT)
 
 $(ECO_REPORTS)/6_final_clocks.rpt: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_2_clock_report CLOCK_REPORT_DB=6_final.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_slow LANE_CORNER=slow LANE_STAGE=6_final
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl RUN_LOG_NAME_STEM=6_3_lane_fast LANE_CORNER=fast LANE_STAGE=6_final
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=6_3_lane_slow LANE_CORNER=slow LANE_STAGE=6_final
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_report.tcl LANE_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=6_3_lane_fast LANE_CORNER=fast LANE_STAGE=6_final
 
 # Seal ring in the top cell of the final GDS, around the die
 # The kit's script hands its width to the cell's Y extent and its height to the X extent, so the
@@ -173,15 +173,21 @@ flow-clean:
 	$(ORFS) clean_all
 
 
-# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
+# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
+# Each corner's SPEF and timing model come from sign-off's extraction of that corner, so the views
+# are made after the sign-off run (SIGNOFF_OUT in the top Makefile).
 HANDOFF_DIR = $(FLOW_ROOT)/build/handoff
 HANDOFF_GDS = $(ECO_RESULTS)/6_final_filled.gds
+HANDOFF_PARASITICS = $(FLOW_ROOT)/$(SIGNOFF_OUT)/parasitics
+HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 handoff: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow typ fast; do \
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(HANDOFF_PARASITICS)/$${pair#*:}.spef; \
+	  test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cordoba_chip.gds
 	for mode in func shift bist; do \

@@ -16,13 +16,8 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$pad_c
 read_db $release
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 
-# Parasitics of this corner: sign-off's extraction where it is given, else the flow's
-if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
-  set spef $::env(HANDOFF_SPEF)
-} else {
-  set spef $::env(RESULTS_DIR)/6_final.spef
-}
-read_spef $spef
+# sign-off's extraction of this corner
+read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 write_spef $out/cordoba_chip_$corner.spef
 

@@ -9,7 +9,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 set stage [expr {[info exists ::env(LANE_STAGE)] ? $::env(LANE_STAGE) : "3_6_place_repair_timing"}]
 set prefix [string index $stage 0]
 read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(RESULTS_DIR)/[expr {$prefix == 3 ? "3_place" : $stage}].sdc
+# The functional constraints, as sign-off reads them: the stage SDC carries the flow's own false
+# path to the output lane from the tree on, and would leave these reports empty.
+read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$prefix >= 5} {
   define_process_corner -ext_model_index 0 X
@@ -21,6 +23,9 @@ set_propagated_clock [all_clocks]
 
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set lane_ports [get_ports {out_data* out_frame}]
+if {[llength [find_timing_paths -path_delay $check -to $lane_ports]] == 0} {
+  error "no timed path to the output lane at the $corner corner"
+}
 set report $::env(REPORTS_DIR)/${prefix}_output_lane_$corner.rpt
 report_checks -path_delay $check -to $lane_ports -format full_clock_expanded > $report
 report_checks -path_delay $check -to $lane_ports -group_path_count 10 -format end >> $report
