@@ -24,7 +24,7 @@ mutant_proofs.PROOFS = [
         "mutation": ("position_write[i] = shift[i] ||",
                      "position_write[i] = coinc_window_position_miter.position_rewrite[i] || shift[i] ||"),
         "others": [],
-        "miter": "eco/formal/coinc_window_position_miter.sv",
+        "miter": "formal/coinc_window_position_miter.sv",
         "depth": 4,
         # bad input: entry 0's position never written, so a hit leaves with a stale pixel
         "bad": {"mutation": ("position_write[i] = shift[i] ||",

@@ -22,18 +22,18 @@ TIME_LIMIT_S = 900
 
 PROOFS = [
     {
-        # sign-off mutant 106: energy_write of window entry 3 held at 1
-        "name": "coinc_window_energy",
+        # sign-off mutant 103: position_write of a window entry held at 1, on any entry
+        "name": "coinc_window_position",
         "rtl": "rtl/coinc_window.sv",
         "module": "coinc_window",
-        "mutation": ("energy_write[i]   = shift[i] ||",
-                     "energy_write[i]   = ((i == 3) ? 1'b1 : shift[i]) ||"),
+        "mutation": ("position_write[i] = shift[i] ||",
+                     "position_write[i] = coinc_window_position_miter.position_rewrite[i] || shift[i] ||"),
         "others": [],
-        "miter": "formal/coinc_window_energy_miter.sv",
+        "miter": "formal/coinc_window_position_miter.sv",
         "depth": 4,
-        # bad input: entry 0's energy never written, so a hit leaves with a stale energy
-        "bad": {"mutation": ("energy_write[i]   = shift[i] ||",
-                             "energy_write[i]   = (i == 0) ? 1'b0 : shift[i] ||"),
+        # bad input: entry 0's position never written, so a hit leaves with a stale pixel
+        "bad": {"mutation": ("position_write[i] = shift[i] ||",
+                             "position_write[i] = (i == 0) ? 1'b0 : shift[i] ||"),
                 "depth": 16},
     },
     {

@@ -1,7 +1,7 @@
 // Miter for the mutant that holds the position write enable of a window entry open
 //
-// coinc_window_mutant is a copy of the patched coinc_window (13 entries) made by
-// eco/mutant_proofs.py. In the copy, position_rewrite can open the position write of any entry in
+// coinc_window_mutant is a copy of coinc_window (13 entries) made by scripts/mutant_proofs.py. In
+// the copy, position_rewrite can open the position write of any entry in
 // any cycle, which covers the stuck enable on whichever entry it sits. An extra write only reloads
 // an empty place, or a valid entry with its own fields, so the copies differ at most in the
 // position fields, near bits and expiry bits of places that hold no entry.
