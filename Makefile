@@ -5,7 +5,7 @@ CORES ?= 8
 PYTHON ?= python3
 
 
-.PHONY: all test bench mutants mutant-proofs coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
+.PHONY: all test bench lane-reset-depth mutants mutant-proofs coverage model vectors xcheck-reset gated-share chip-report own-checks early check-floorplan signoff ci clean \
   scan-shift power-ratio power-groups gate-enables current-density ir-maps final-checks final-gated-share final-chip-report signoff-run
 
 all: place
@@ -19,6 +19,50 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only design,coverage -j $(CORES) --out build/signoff/coverage
+
+# LANE_RESET at other window depths. The chip has no parameter, so the bench's lane_reset test runs
+# on cordoba_core built at each depth, with the cell and macro models of a sign-off bench run, at
+# two lane phases.
+LANE_RESET_DEPTHS ?= 24 22 20 18 8
+LANE_RESET_WORK = build/lane_reset_depth
+BENCH_MODELS ?= build/signoff/bench/bench/models.sv
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(BENCH_MODELS):
+	signoff run $(CONFIG) --only lock,design,bench -j $(CORES) --out build/signoff/bench
+
+lane-reset-depth: $(BENCH_MODELS)
+	@failed=0; \
+	for depth in $(LANE_RESET_DEPTHS); do \
+	  work=$(LANE_RESET_WORK)/depth$$depth; \
+	  rm -rf $$work; \
+	  mkdir -p $$work; \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	      -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DCORE_WINDOW_DEPTH=$$depth \
+	      --x-initial unique --x-assign unique -j $(CORES) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	      --top-module cordoba_tb --Mdir $$work/obj -o bench -Itb -Irtl \
+	      $(BENCH_MODELS) $(RTL_FILES) tb/cordoba_tb.sv > $$work/build.log 2>&1; then \
+	    echo "WINDOW_DEPTH $$depth: build failed, see $$work/build.log"; \
+	    failed=$$((failed + 1)); \
+	    continue; \
+	  fi; \
+	  for timing in 5.0:2.0 13.3:4.0; do \
+	    phase=$${timing%:*}; \
+	    log=$$work/lane_phase_$$phase.log; \
+	    timeout 300 $$work/obj/bench +verilator+seed+1 +test=lane_reset +lane_phase_ns=$$phase +lane_skew_ns=$${timing#*:} \
+	      +period_ns=8.695 > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h '^lane reset' $$log; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	      echo "WINDOW_DEPTH $$depth, lane phase $$phase ns: pass"; \
+	    else \
+	      echo "WINDOW_DEPTH $$depth, lane phase $$phase ns: FAIL (exit $$status), see $$log"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "lane-reset-depth: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # proofs that two surviving mutants change no output, each seen failing on a bad input
 mutant-proofs:
@@ -103,7 +147,7 @@ signoff: finish sealring metal-fill
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	exit $$status
 
-ci: model mutants mutant-proofs coverage place check-floorplan global-route xcheck-reset gated-share early
+ci: model mutants mutant-proofs coverage lane-reset-depth place check-floorplan global-route xcheck-reset gated-share early
 
 clean:
 	rm -rf build/*

@@ -65,10 +65,10 @@
       "+test=counters",
       "+test=boundary",
       "+test=trigger",
-      "+test=resets",
-      "+test=bist",
+      "+test=resets +then=trigger_reset",
+      "+test=bist +then=bist_clear",
       "+test=errors",
-      "+test=resets +reset_step_ns=4.35 +lane_phase_ns=13.3 +lane_skew_ns=4.0"
+      "+test=resets +reset_step_ns=4.35 +lane_phase_ns=13.3 +lane_skew_ns=4.0 +then=lane_reset"
     ]
   },
   "spec": "doc/specification.rst",
