@@ -219,10 +219,11 @@ routed or sign-off run were closed later, in the runs that ``runs/runs.rst`` lis
        BIST_START can likewise reach the counter's write port in the guard cycle.
      - medium
      - BIST_START is also refused and counted in CFG_ERRORS during a sweep or a BIST. At the
-       start the event path after the FIFO is cleared, and every functional MEN stays low for one
-       cycle before BIST_EN rises.
-     - ``test=bist``: BIST_START during the sweep after reset and during traffic
-     - Passes in the RTL bench.
+       start the merge, the window and the binner are cleared, and every functional MEN stays low
+       for one cycle before BIST_EN rises.
+     - ``test=bist``: BIST_START during the sweep after reset and during traffic;
+       ``bist_clear``: hits in the window at BIST_START, and a trigger taken with the command
+     - Passes in the RTL bench (``test=bist,then=bist_clear``).
    * - S5
      - The host sends BIST_START and reloads calibration straight away. The 1,024 writes take
        about 41 us and fall inside the BIST run of about 45 us, where the functional port is

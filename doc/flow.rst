@@ -39,10 +39,12 @@ Target                     What it does
                            ``6_final_filled.gds``
 ``make density``           The kit's density rules on the filled GDS, into ``build/flow/density``
 ``make handoff``           The hand-off views in ``build/handoff/``: GDS, abstract LEF, Liberty
-                           timing models at the slow, typical and fast corners, netlist, SPEF and
-                           the SDC of each mode
-``make signoff``           All of the above from a clean checkout, then the full sign-off run and
-                           the project's own checks on the final database
+                           timing models at the slow, typical and fast corners, netlist, SPEF of
+                           each corner and the SDC of each mode, after a sign-off run, whose
+                           extraction of each corner gives that corner's SPEF and timing model
+``make signoff``           All of the above from a clean checkout: the flow to the filled GDS,
+                           the full sign-off run, the hand-off views, the picture and the
+                           project's own checks on the final database
 ``make routed-image``      A picture of the routed design, ``build/flow/cordoba_chip_routed.png``
 ========================== =====================================================================
 
@@ -291,8 +293,10 @@ figures come from the run that lays it out (``runs/runs.rst``).
 With both corners in one session the forwarded ``out_clk`` takes a latency that mixes them, so
 the stage reports show a false setup miss of about 3 to 4 ns on ``out_data``. From the tree on the
 flow therefore reads ``constraints/cordoba_flow.tcl`` as well, which takes the output lane out of
-the flow's repair. The figures that count come from ``flow/lane_report.tcl``, which loads one corner at a time and
-writes ``4_output_lane_slow.rpt`` and ``4_output_lane_fast.rpt`` (``5_`` after routing).
+the flow's repair. The figures that count come from ``flow/lane_report.tcl``, which reads the
+functional constraints without that exception, loads one corner at a time and writes
+``4_output_lane_slow.rpt`` and ``4_output_lane_fast.rpt`` (``5_`` after routing, ``6_`` at the end),
+and stops when no path reaches the output lane.
 ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock over all its
 registers and macros, the late figures from the slow corner and the early ones from the fast
 corner, into ``4_cts_clocks.rpt`` and ``5_route_clocks.rpt`` (``6_final_clocks.rpt`` on the final

@@ -223,7 +223,8 @@ An access that was already waiting when BIST started is served after the test en
 Register writes take effect in the cycle after the data word is decoded, and an event already in
 the pipeline may have used the old value. A pair of neighbors near a write of COINC_TIME merges
 under the older or the newer value. After a LANE_RESET, no FIFO entry is taken before the core
-side of the FIFO is released, within 22 core cycles of the request.
+side of the FIFO is released, within WINDOW_DEPTH + 14 core cycles of the request (22 in this
+chip).
 
 Output lane
 -----------
@@ -281,7 +282,9 @@ Line trigger
 A rising edge on ``line_trig`` is a trigger. It is accepted only when no pass, drain, line packet,
 sweep or BIST is active and no DATAPATH_CLEAR is decoded, held or acting. Otherwise it is ignored
 and counted in IGNORED_TRIGGERS. Every trigger edge is thus either counted in LINE_NUMBER or in
-IGNORED_TRIGGERS. An accepted
+IGNORED_TRIGGERS. An edge that comes while ``rst_n`` is low, or before the third or fourth rising
+edge of ``core_clk`` after ``rst_n`` rises (the first sample after the core's release), is neither,
+even when ``line_trig`` is still high then. An accepted
 trigger closes the counting buffer, opens the other one and starts the pass. A hit is counted in
 the buffer that is open when it reaches the counter. Hits that left the coincidence window up to
 two cycles before the swap are therefore counted in the newly opened buffer. Events near a trigger

@@ -39,8 +39,8 @@ stage after the FIFO applies backpressure. Each stage takes one item per cycle.
        cycles.
    * - ``lane_fifo``
      - lane to core
-     - Asynchronous FIFO of eight entries. An entry holds both lanes' words of one lane cycle
-       and the lane cycle number.
+     - Asynchronous FIFO of eight entries at ``WINDOW_DEPTH`` 8 and sixteen above it. An entry
+       holds both lanes' words of one lane cycle and the lane cycle number.
    * - ``event_merge``
      - core
      - Pops the FIFO, routes configuration words, applies the drop rules, requests calibration,
@@ -466,12 +466,10 @@ opened the merge's clock for the pop's edge, so no word is popped at an edge tha
 register does not see. This holds in the first cycle after the core side of the FIFO leaves a
 reset too, because the reset masks ``fifo_empty`` but not ``fifo_pending``: an entry that the lane
 side wrote while the core side was still held opens the merge's, the reference's and the
-configuration's gates a cycle before it is shown. Release 1.2 masked both. It relied on the first
-word that the lane side writes after its own release reaching the core side only after the core
-side's own release, which holds when the window flush is short. A LANE_RESET whose flush empties 13
-entries holds the core side up to 22 cycles after the request (section Resets), while the lane side
-can be out from 89 ns after it, so the first entry written after the reset could be shown in the
-first cycle and popped at an edge that the merge's entry register does not see.
+configuration's gates a cycle before it is shown. Masking ``fifo_pending`` as well would lose that
+cycle whenever the window's flush holds the core side after the lane side has written (section
+Resets), and the first entry could then be popped at an edge that the merge's entry register does
+not see.
 
 Each ``calib`` unit runs while an event word of its lane is at the FIFO head, which includes the
 pop cycle, and for the three cycles of the request that follows the pop. The macro is read at the
@@ -523,7 +521,8 @@ A configuration word or a command waiting in ``cfg_regs`` opens all eight event-
 covers the datapath clear and the calibration accesses. The commands that wait are a calibration
 access until its acknowledge, a read until its value is at the head of the readback queue, a lane
 reset request for its 8 cycles, BIST_START for one cycle and a DATAPATH_CLEAR held until the line
-packet ends. A readback waiting for its slot on the output lane shows on ``readback_valid`` and
+packet ends. The configuration word of BIST_START opens them for the cycle in which the command
+clears the merge, the window and the binner. A readback waiting for its slot on the output lane shows on ``readback_valid`` and
 opens only the ``cfg_regs`` gate.
 
 The gates of ``line_proc`` and ``tdi_accum`` open for a trigger on its way (the synchronizer output
@@ -649,7 +648,11 @@ clears and leaves, its length and what happens at the ports.
        the cycle in which the header is decoded, while the clear is held and acts, and until the
        sweep ends. Configuration packets are decoded and readbacks are sent.
    * - BIST
-     - Started by BIST_START. Clears the event path after the FIFO, holds all functional MEN
+     - Started by BIST_START, which clears the merge, the calibration pipeline, the window and the
+       binner in the cycle after its decode, as DATAPATH_CLEAR does. The counter pipeline finishes
+       the increments already in it. A trigger accepted in the cycle in which BIST_START is
+       decoded, or in the next, is processed and its line packet sent with its counts, and the test
+       takes the macros once that packet has ended. BIST holds all functional MEN
        inputs low for at least one cycle, and raises BIST_EN for a March test of all eight macros
        in parallel. March C- takes 10 operations per word, 5,120 cycles for the 512-word macros.
        MEN stays low for at least one cycle after BIST_EN falls. The test then writes BIST_RESULT
@@ -674,13 +677,25 @@ lasts 8 core cycles so that the lane domain sees it for at least three lane cycl
 side of the FIFO stays in reset until the lane side is out, so that neither side reads a pointer
 that the other is still clearing. It also stays in reset until the window has flushed its entries
 from before the reset. The flush starts no later than 6 cycles after the request begins, once the
-merge has sent its last event, and it empties up to 13 entries, one per cycle. The window is thus
-empty at most 15 cycles after that, and the core side is released within 22 core cycles of the
-request. The lane side is out no earlier than 89 ns after the request begins (the second
-``lane_clk`` edge after the request ends), and the eight FIFO entries take its first eight lane
-cycles of words. Its ninth write comes 200 ns after its release, and the core side's first pop,
-at most 200 ns after the request, has crossed to the lane side by then with about 10 ns to spare.
-The lane words of the 16th lane cycle after the header are therefore still served.
+merge has sent its last event, and it empties up to ``WINDOW_DEPTH`` + 5 entries, one per cycle.
+The window is thus empty at most ``WINDOW_DEPTH`` + 7 cycles after that, and the core side is
+released within ``WINDOW_DEPTH`` + 14 core cycles of the request (22 at ``WINDOW_DEPTH`` 8, 38 at
+24). The first pop comes at most one cycle later and takes about 80 ns to cross to the lane side.
+The lane side is out no earlier than 89 ns after the request begins (the second ``lane_clk`` edge
+after the request ends), and its first write comes 40 ns after its release, one per lane cycle
+after that. The FIFO must therefore hold every write until the first pop has crossed:
+
+================================ ========== ========== ==========
+``WINDOW_DEPTH``                 8          16         24
+FIFO entries                     8          16         16
+First pop after the request      200 ns     270 ns     339 ns
+Pop seen by the lane side        280 ns     350 ns     419 ns
+Write that finds the FIFO full   289 ns     449 ns     449 ns
+================================ ========== ========== ==========
+
+The lane side is out before the 16th lane cycle after the header, and no write is dropped for a
+full FIFO, so the lane words of the 16th lane cycle after the header and of every later one are
+served.
 
 When a reset asserts during a FIFO transfer, in any cycle of it, the entry is discarded whole and
 not delivered in part, since both pointers restart from zero and the core side waits for the lane
@@ -737,7 +752,11 @@ Trigger and latency
 
 A rising edge on ``line_trig`` passes a two-stage synchronizer and a retiming register, and
 ``line_proc`` accepts it when no pass, drain, line packet, sweep or BIST is active and no
-DATAPATH_CLEAR is decoded, held or acting. The trigger
+DATAPATH_CLEAR is decoded, held or acting. After ``rst_n`` the edge detect waits until the
+synchronizer and the retiming register hold samples taken after the core domain's release. A
+trigger that is high at the first of those samples is therefore neither accepted nor counted,
+whether it rose while ``rst_n`` was low or in the two or three core cycles before that sample,
+which cannot be told apart. The trigger
 latency is counted from the core clock edge at which the first synchronizer stage samples the trigger
 high (edge 0) to the rising edge of ``out_clk`` that starts the output cycle of count word 1. It is
 fixed for each of the four output clock phases at acceptance, and the specification's limit is 28
@@ -846,10 +865,9 @@ Entries needed, paired           7          11         15
 ================================ ========== ========== ==========
 
 The window is built with ``WINDOW_DEPTH`` + 5 entries, the unmerged row, so no traffic within the
-interface fills it. Release 1.2 has 8 entries, as many as ``WINDOW_DEPTH``. In the traffic above it
-forces out the oldest entry while a neighbor of it is still within the coincidence time, and counts
-it in WINDOW_FULL (the *Cordoba-TDI design review*, row S2). Release 1.3 adds the five entries as
-a functional change on the routed database of release 1.2.
+interface fills it. A window of only ``WINDOW_DEPTH`` entries would force out the oldest entry in
+the traffic above while a neighbor of it is still within the coincidence time (the *Cordoba-TDI
+design review*, row S2).
 
 The 16-bit event time wraps after 163.84 us, which is far beyond the longest coincidence time and
 keeps the modular comparisons of the window unambiguous.
@@ -1129,9 +1147,9 @@ Chosen ``WINDOW_DEPTH``                      8                    first synthesi
 Whole chip at the chosen depth               31,792 logic cells   synthesis of the frozen RTL
 ============================================ ==================== ============================
 
-Release 1.3 adds five window entries to the chosen depth. Its synthesis has 42,300 cells in the
-top module against 39,359 for release 1.2, about 590 an entry with the flip-flops and the wider
-priority logic (``runs/window_eco.rst``).
+The window has five entries more than the chosen depth. They cost about 590 cells an entry with the
+flip-flops and the wider priority logic, 42,300 cells in the top module's synthesis against 39,359
+without them (``runs/window_eco.rst``).
 
 The limit of 64,000 cells is a ceiling at twice the planned 32,000, not the target.
 
@@ -1191,3 +1209,15 @@ Changes since the freeze:
   it stood). At the clock-tree stage the gate's share fell to 67.5% of the cycles, but the group's
   power did not fall (``runs/power_groups.rst``), so this change saves less than the 0.3 mW by
   which two trees of one design differ.
+- The coincidence window has ``WINDOW_DEPTH`` + 5 entries, and the FIFO's ``fifo_pending`` is no
+  longer masked by the core side's reset. Reason: review row S2 (149 neighbor pairs left unmerged
+  in a full window at the longest coincidence time). Made first as release 1.3's functional ECO.
+- The lane FIFO has sixteen entries above ``WINDOW_DEPTH`` 8. Reason: after a LANE_RESET at
+  ``WINDOW_DEPTH`` 18 to 24 the window's flush held the first pop until the lane side had filled
+  eight entries, and lane words after the 16th lane cycle were dropped and counted in LOST_EVENTS.
+  The chip, at ``WINDOW_DEPTH`` 8, keeps eight entries.
+- The trigger's edge detect waits three cycles after the core domain's release. Reason: a trigger
+  held high across the release of ``rst_n`` was counted in IGNORED_TRIGGERS.
+- BIST_START clears the merge, the window and the binner. Reason: the window's entries expired
+  into the binner during the test's settle, so hits from before the test were counted in
+  DISCARDED and in the open buffer (review row S4).
