@@ -1,5 +1,46 @@
-Mutant survivors on the RTL of c4cc5aa
-=======================================
+Mutant survivors
+================
+
+Release 1.4's RTL
+-----------------
+
+On the RTL of ``3e161ef`` (the window's 13 entries, the three mends and the directed tests),
+``signoff run --only lock,design,bench,mutants -j 3`` catches 27 of 30 mutants and 19 of 20
+control mutants, above the bars of 26 and 14, in 314 s. The bench as it stood before the directed
+tests gave the same (276 s). Four mutants survive:
+
+===== ====================================================== ==========================================
+No.   Mutation (sign-off's text, shortened)                  Finding
+===== ====================================================== ==========================================
+22    ``u_bin_b0.u_gate_a`` enable stuck at 1                Power only, as below.
+25    out_tx launch mux test input inverted                  Proved (below, ``make mutant-proofs``).
+30    gain adder, ``generate_bits[1]`` stuck at 0            Mutant 28 below, the same net:
+                                                             ``model/gain_adder_mutant.py`` still
+                                                             prints ``factors whose gain changes:
+                                                             [0]`` and exits 0.
+103   ``coinc_window`` position write of an entry stuck at   An extra write reloads an empty place or a
+      1 (any entry)                                          valid entry with its own fields: proved.
+===== ====================================================== ==========================================
+
+The proof of mutant 103 (``formal/coinc_window_position_miter.sv``) lets ``position_rewrite`` open
+the position write of any entry in any cycle, which covers the stuck enable wherever it sits, and
+asserts that the copies differ only in the position fields, near bits and expiry bits of places
+that hold no entry. Both clocks of the window come from one clock through latch-based gates, as in
+the chip. The bad input, entry 0's position never written, fails. ``make mutant-proofs`` on
+``215faee``::
+
+    coinc_window_position: PASS, expected PASS: ok
+    coinc_window_position (bad input): FAIL, expected FAIL: ok
+    out_tx_launch: PASS, expected PASS: ok
+    out_tx_launch (bad input): FAIL, expected FAIL: ok
+    out_tx_launch (bad input 2): FAIL, expected FAIL: ok
+    mutant proofs: 5 of 5 as expected
+
+Sign-off still counts all four as survivors. Mutant 106 of release 1.2 (the energy write of entry
+3) is not among the survivors on this RTL, and its proof is no longer run.
+
+Release 1.2's RTL (c4cc5aa)
+---------------------------
 
 Sign-off's mutants check of run 21 (and of the clean-checkout CI runs since) catches 27 of 30
 mutants and 18 of 20 control mutants, above the bars of 26 and 14. Five mutants survive. We read
@@ -60,7 +101,7 @@ The same bench on the unchanged RTL passed 16 of 16 (``signoff run --only lock,d
 phase).
 
 Proofs of mutants 25 and 106
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/mutant_proofs.py`` copies the unit's RTL with the mutation applied (a text replacement
 that must match exactly once, so that an RTL edit cannot skip it silently), and runs SymbiYosys on a
