@@ -9,6 +9,7 @@
 # it changed or added.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/cell_sizes.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(CORDOBA_FLOW_SDC)
@@ -45,20 +46,6 @@ repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_
 # net's worst fast-corner hold slack under 0.05 ns and lower than before is taken back: this round
 # repairs no hold.
 set macro_slew_target 0.5
-# The next drive strength of a cell's family, as sg13g2_buf_1 to sg13g2_buf_2, or empty
-proc stronger_master {name} {
-  if {![regexp {^([a-z0-9_]+)_([0-9]+)$} $name -> base size]} {
-    return ""
-  }
-  set best ""
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size
-        && ($best eq "" || $other < [lindex $best 1])} {
-      set best [list [get_name $cell] $other]
-    }
-  }
-  return [lindex $best 0]
-}
 # The worst fast-corner hold slack, in ns, over the loads of a pin's net
 proc net_hold_slack {pin} {
   set worst 1.0

@@ -23,6 +23,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_parasitics.tcl
 source $::env(FLOW_DIR)/clock_leaf.tcl
+source $::env(FLOW_DIR)/cell_sizes.tcl
 utl::info FLW 934 "Shift ECO parasitics from the [eco_read_parasitics $::env(RESULTS_DIR)/5_eco_shift.spef] extraction."
 
 source $::env(FLOW_DIR)/shift_targets.tcl
@@ -225,6 +226,72 @@ if {$round > $max_rounds} {
   utl::warn FLW 932 "Shift ECO: hold below $margin ns after $max_rounds rounds of delay cells."
 }
 utl::info FLW 933 "Shift ECO delay cells: $cells, pins stopped by their functional room: [llength $capped]."
+
+# Reset removal
+# In shift rst_n reaches every flop directly, behind its delay chain (flow/shift_delays.tcl). Run
+# 34 missed removal at the core's reset synchronizer by 0.004 ns at the fast corner, while its
+# functional paths from rst_n keep nanoseconds of recovery. An endpoint from rst_n under the margin
+# gets a short delay cell at its pin, one a round.
+set reset_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [lmap end [hold_ends -from [get_ports rst_n] $margin] {lindex $end 0}]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $short_cell -load_pins [get_pins $pin] -location [pin_location $pin] \
+      -buffer_name eco_reset_$reset_cells -net_name eco_reset_net_$reset_cells
+    incr reset_cells
+  }
+}
+utl::info FLW 973 "Shift ECO: delay cells at reset pins short of removal: $reset_cells."
+
+# Output lane
+# In shift the lane carries the scan outputs, launched on the falling edge and due 10 ns before the
+# next rising one, with the pad's 4.5 ns into 10 pF in between. Run 34 missed out_frame by 0.380 ns
+# at the slow corner: the xor2_1 that forms the word, which has no larger size, drove 75 fF of
+# wire to the buffer at the pad with 0.98 ns of slew. On a port under the setup margin, each cell
+# of the worst path from the launch register to the pad whose output slew is over 0.3 ns takes
+# the next drive strength, or a buffer beside it where it has none.
+set lane_margin 0.3
+set weak {}
+foreach port [get_ports {out_data* out_frame}] {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to $port] 0]
+  if {$path_end eq "" || [$path_end slack] >= $lane_margin * 1e-9} {
+    continue
+  }
+  set names [lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}]
+  set launch [lindex [lsearch -all -glob $names */CLK] end]
+  foreach name [lrange $names [expr {$launch + 1}] end] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output" || $name in $weak} {
+      continue
+    }
+    if {![string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin slew_max] > 0.3} {
+      lappend weak $name
+    }
+  }
+}
+# One pass: a new buffer's nets have no parasitics until the functional ECO routes them, so the
+# driver would still show its old wire here. Names first, since each edit ends the path objects.
+set lane_changes 0
+foreach name $weak {
+  set cell [get_cells -of_objects [get_pins $name]]
+  set master [get_property $cell ref_name]
+  set stronger [stronger_master $master]
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+    utl::info FLW 974 "Shift ECO: output lane cell [get_full_name $cell] $master to $stronger."
+  } else {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [pin_location $name] \
+      -buffer_name eco_lane_$lane_changes -net_name eco_lane_net_$lane_changes
+    utl::info FLW 974 "Shift ECO: output lane cell [get_full_name $cell] ($master) buffered."
+  }
+  incr lane_changes
+}
+utl::info FLW 975 "Shift ECO: output lane changes: $lane_changes."
 
 # The cells at register pins are dont_touch from here on, against the repairs. Those on a branch
 # from a pad join them after the electrical repair, which stops (RSZ-3006) at a pad net whose load
