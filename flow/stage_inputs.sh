@@ -17,7 +17,7 @@ declare -A inputs=(
   [3]="flow/scan_stitch.tcl flow/place_report.tcl flow/placement_regions.tcl"
   [4]="flow/pre_cts.tcl flow/clock_gate_split.tcl flow/clock_distribution.tcl flow/clock_gate_fold.tcl flow/shift_delays.tcl flow/cts_repair.tcl flow/clock_fanout.tcl flow/clock_balance.tcl constraints/cordoba_flow.tcl"
   [5]="flow/route_setup.tcl flow/route_layers.tcl"
-  [6]="flow/eco_budget.tcl flow/eco_shift.tcl flow/shift_targets.tcl flow/clock_leaf.tcl flow/eco_parasitics.tcl flow/eco.tcl flow/eco_final.tcl constraints/cordoba_shift.sdc flow/supply_connect.tcl flow/clock_report.tcl flow/lane_report.tcl"
+  [6]="flow/eco_budget.tcl flow/eco_shift.tcl flow/shift_targets.tcl flow/clock_leaf.tcl flow/eco_parasitics.tcl flow/eco.tcl flow/eco_final.tcl flow/hold_cells.tcl flow/cell_sizes.tcl constraints/cordoba_shift.sdc flow/supply_connect.tcl flow/clock_report.tcl flow/lane_report.tcl"
 )
 
 # Kept results get dates one second apart in stage order and, within a stage, in name order
