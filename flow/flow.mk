@@ -188,6 +188,7 @@ handoff: $(HANDOFF_GDS)
 	  test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
 	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	  cp $$spef $(HANDOFF_DIR)/cordoba_chip_$$corner.spef; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cordoba_chip.gds
 	for mode in func shift bist; do \

@@ -16,10 +16,10 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$pad_c
 read_db $release
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 
-# sign-off's extraction of this corner
+# Sign-off's extraction of this corner, which make copies beside the model. write_spef would
+# write the database's own extraction instead, the same for every corner.
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
-write_spef $out/cordoba_chip_$corner.spef
 
 write_timing_model -library_name cordoba_chip_$corner -cell_name cordoba_chip $out/cordoba_chip_$corner.lib
 
