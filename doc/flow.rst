@@ -431,30 +431,32 @@ the database is written only when a pin was joined.
 Functional ECO (release 1.3)
 ----------------------------
 
-Release 1.3 changes the window's RTL (five entries beyond ``WINDOW_DEPTH``) and one term of the
-lane FIFO, as a functional ECO on release 1.2's routed database. ``rtl/``, ``tb/``,
-``tests/cases/``, ``model/``, ``constraints/`` and the flow stay 1.2's, so that make still builds
-1.2. The change is the patches in ``eco/``, which ``make eco-copy`` applies to a copy of the
+Release 1.3 changed the window's RTL (five entries beyond ``WINDOW_DEPTH``) and one term of the
+lane FIFO as a functional ECO on release 1.2's routed database. Release 1.4 has that RTL in
+``rtl/`` and builds it from synthesis, so the ECO's make targets (``eco/eco.mk``) are no longer
+included in the top Makefile; they, and what this section describes, run at commit ``d2a64eb``.
+There ``rtl/``, ``tb/``, ``tests/cases/``, ``model/``, ``constraints/`` and the flow are 1.2's,
+and the change is the patches in ``eco/``, which ``make eco-copy``           applies to a copy of the
 project under ``build/eco/src``. ``signoff/cordoba_chip_eco.toml`` signs that copy off: its design,
 bench and cases, its synthesis as ``files.synth``, the ECO's database, and a ``[frozen]`` table
 against 1.2's final database. Both configurations include ``signoff/cordoba_chip_common.toml``, so
 they share the locked limits, corners, modes, crossings and exceptions.
 
-========================== ==========================================================================
-Target                     What it does
-========================== ==========================================================================
-``make eco-copy``          The patched copy and its ``design.json`` (paths from the project's root)
-``make eco-synth``         The copy's synthesis, with the flow's own synthesis script
-``make eco-bench``         Sign-off's bench on the patched copy (a CI step)
-``make eco-mutants``       The same with the mutants
-``make window-eco``        The ECO stages on 1.2's final database (below), in the variant ``window_eco``
-``make window-finish``     Fill, GDS, seal ring and metal fill of the ECO's database
-``make window-handoff``    Hand-off views of the ECO's database, in ``build/handoff_eco``
+=========================== ==========================================================================
+Target                      What it does
+=========================== ==========================================================================
+``make eco-copy``           The patched copy and its ``design.json`` (paths from the project's root)
+``make eco-synth``          The copy's synthesis, with the flow's own synthesis script
+``make eco-bench``          Sign-off's bench on the patched copy (a CI step)
+``make eco-mutants``        The same with the mutants
+``make window-eco``         The ECO stages on 1.2's final database (below), in the variant ``window_eco``
+``make window-finish``      Fill, GDS, seal ring and metal fill of the ECO's database
+``make window-handoff``     Hand-off views of the ECO's database, in ``build/handoff_eco``
 ``make window-signoff-run`` Sign-off of the ECO configuration, into ``build/signoff/eco``
-``make window-checks``     The project's own checks on the ECO's database, from the patched copy
-``make window-loop``       The window loop's setup at each corner on both databases
-``make window-image``      Picture of the ECO's database with its new cells marked
-========================== ==========================================================================
+``make window-checks``      The project's own checks on the ECO's database, from the patched copy
+``make window-loop``        The window loop's setup at each corner on both databases
+``make window-image``       Picture of the ECO's database with its new cells marked
+=========================== ==========================================================================
 
 The ECO's stages are kept while their inputs' content is unchanged (``eco/window_inputs.sh``):
 1.2's final database, the patched synthesis, the scan chains, the ECO's scripts and the flow's

@@ -32,16 +32,16 @@ constraints of each mode). The kit's Liberty gives the pad pin a ``max_capacitan
 below that load, while its delay and slew tables reach 15 pF. The timing at 10 pF therefore comes
 from the tables themselves, without extrapolation. Sign-off's electrical check treats the ten pad
 pins that face the board apart: it holds their load to the range of their delay tables (10 pF
-against at most 15 pF, passing in every mode and corner of run 28) and does not judge their slew,
+against at most 15 pF, passing in every mode and corner of run 35) and does not judge their slew,
 and its capacitance reports list the 2.1 pF violations of the Liberty limit at those pins, which it
 does not count. The inputs are timed from a ``sg13g2_buf_4`` driver.
 
-Sign-off of run 33 (release 1.3, the ECO's database) gives 24.90 mW for the whole chip at full
-load at the typical corner (clock 8.69 mW, flops 6.40 mW, pads 4.50 mW, combinational logic
-4.19 mW, macros 1.11 mW; release 1.2: 23.81 mW). Fed from the six VDD and six VSS pads, the static
-drop at that power is 0.57% on VDD and 0.50% on VSS (sign-off's analysis, run 33), and ``make
-window-ir-checks`` on run 33 gives 0.72% on VDD and 0.63% on VSS at 1.25 times full load
-(sign-off's full-load analysis scaled by 1.25, not a run of its own), against 2% per rail.
+Sign-off of run 35 (release 1.4) gives 24.78 mW for the whole chip at full load at the typical
+corner (clock 8.69 mW, flops 6.47 mW, pads 4.50 mW, combinational logic 4.00 mW, macros
+1.12 mW). Fed from the six VDD and six VSS pads, the static drop at that power is 0.54% on VDD and
+0.48% on VSS (sign-off's analysis, run 35), and ``make ir-maps`` on run 35 gives 0.68% on VDD and
+0.61% on VSS at 1.25 times full load (sign-off's full-load analysis scaled by 1.25, not a run of
+its own), against 2% per rail.
 
 Straps and test pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,19 +151,12 @@ EVENTS_HI differ.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``. Every view comes from the release
-database, which is the final database of the ECO variant (``6_final.odb`` with its
-``6_final.sdc``). The views of release 1.2, the three workloads' power reports with their activity
+``make handoff`` writes the views into ``build/handoff`` after a sign-off run. Every view comes
+from the final database (``6_final.odb`` of the flow's ``base_eco`` variant, with its
+``6_final.sdc``). The views of release 1.4, the three workloads' power reports with their activity
 and select counts (``build/handoff/power``) and the IR and current-density maps
-(``build/handoff/maps``) were built by run 28, one ``make signoff`` from a clean checkout of
-``3bf86ab`` (``runs/release_1_2.rst``).
-
-Release 1.3 is handed off from the functional ECO's database: ``make window-handoff`` writes the
-same views of it into ``build/handoff_eco``, and ``make window-checks`` writes its power reports
-to ``build/checks/eco/power``. The views of release 1.3 were built by run 33, one ``make signoff``
-from a clean checkout of ``4d2eff6`` (``runs/release_1_3.rst``), whose layout is that of run 32.
-Its pads, pins and outline are those of 1.2, so the board notes above hold for both; the pin
-timing table below is 1.2's (run 28).
+(``build/handoff/maps``) were built by run 35, one ``make signoff`` from a clean checkout of
+``8576121`` (``runs/release_1_4.rst``). Pads, pins and outline are those of the earlier releases.
 
 =============================== =================================================================
 File                            Contents
@@ -178,38 +171,37 @@ File                            Contents
 ``cordoba_chip_MODE.sdc``       constraints of the ``func``, ``shift`` and ``bist`` modes
 =============================== =================================================================
 
-Each timing model is written in an OpenROAD session that has only its own corner loaded, since
-with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF of a
-corner is the one read for its model. With ``HANDOFF_SPEF`` set to sign-off's extraction of that
-corner it is that extraction, otherwise the flow's single extraction of the final database, which
-is then the same file for all three corners.
+Each corner's SPEF is sign-off's extraction of that corner, with the capacitance at 1.12, 1 and
+0.88 times the kit's nominal rules at the slow, typical and fast corners, and its timing model is
+written from that SPEF in an OpenROAD session that has only its own corner loaded, since with
+several corners loaded the fast model takes the slow corner's clock-to-output.
 
 Timing at the pins
 ------------------
 
-The figures below are from sign-off's full run of the ECO's configuration in run 33 (release 1.3).
-They are worst slacks over the pins, with the output pins loaded by 10 pF. Release 1.2's (run 28)
-differ by at most 0.17 ns; its table is this file's at commit ``4d2eff6``.
+The figures below are from sign-off's full run in run 35 (release 1.4). They are worst slacks over
+the pins, with the output pins loaded by 10 pF.
 
 ====== ======================= ============= ============= ============= ===============================
 Mode   Check                   Slow          Typical       Fast          Worst pin or path
 ====== ======================= ============= ============= ============= ===============================
-func   output setup            +2.439 ns     +3.219 ns     +3.770 ns     ``out_data[4]``
-func   output hold             +2.425 ns     +3.022 ns     +3.415 ns     ``out_frame``
-func   lane port skew          0.469 ns      0.298 ns      0.197 ns      limit 0.6 ns
-func   output port skew        0.210 ns      0.152 ns      0.111 ns      limit 1.043 ns
+func   output setup            +1.873 ns     +2.938 ns     +3.634 ns     ``out_data[4]``
+func   output hold             +3.199 ns     +3.451 ns     +3.649 ns     ``out_frame``
+func   lane port skew          0.472 ns      0.303 ns      0.203 ns      limit 0.6 ns
+func   output port skew        0.123 ns      0.085 ns      0.062 ns      limit 1.043 ns
 func   internal setup          met           met           met           0 ns at a lockup latch's
                                                                          borrowing
-func   internal hold           +0.141 ns     +0.077 ns     +0.051 ns
-func   removal                 +0.817 ns     +0.433 ns     +0.238 ns     core reset synchronizer to
-                                                                         ``u_cfg_regs.events``
-shift  output setup            +0.350 ns     +3.540 ns     +5.188 ns     ``out_frame``
-shift  output hold             +6.542 ns     +3.838 ns     +2.544 ns     ``out_frame``
-shift  internal hold           +0.141 ns     +0.077 ns     +0.051 ns     the inputs and chain heads
+func   internal hold           +0.133 ns     +0.082 ns     +0.044 ns     fast: ``lane0_data[0]`` to
+                                                                         ``u_lane0_rx``
+func   removal                 +1.013 ns     +0.582 ns     +0.342 ns     lane reset synchronizer to
+                                                                         ``u_lane_fifo``
+shift  output setup            +0.291 ns     +3.522 ns     +5.192 ns     ``out_frame``
+shift  output hold             +6.552 ns     +3.830 ns     +2.526 ns     ``out_frame``
+shift  internal hold           +0.133 ns     +0.082 ns     +0.044 ns     the inputs and chain heads
                                                                          included
-shift  removal                 +0.918 ns     +0.489 ns     +0.285 ns     ``rst_n`` to the core reset
+shift  removal                 +0.608 ns     +0.312 ns     +0.193 ns     ``rst_n`` to the core reset
                                                                          synchronizer
-shift  core clock port skew    0.889 ns      0.569 ns      0.381 ns      limit 1.2 ns
+shift  core clock port skew    0.875 ns      0.550 ns      0.365 ns      limit 1.2 ns
 bist   all of the above        as ``func``   as ``func``   as ``func``
 ====== ======================= ============= ============= ============= ===============================
 
@@ -219,20 +211,20 @@ sampled on its falling edge, so the tester needs no hold beyond its 0 ns budget.
 What is not signed off
 ----------------------
 
-Release 1.3 is the ECO's database of run 33: one ``make signoff`` from a clean checkout of
-``4d2eff6`` built 1.2 and the ECO and ended SIGNOFF PASS for both configurations, ``signoff run
---release`` on it SIGNOFF PASS for both, and every one of the project's own checks passes on both
-databases (``doc/release.rst``). What stays open for integration:
+Release 1.4 is the final database of run 35: one ``make signoff`` from a clean checkout of
+``8576121`` ended SIGNOFF PASS, ``signoff run --release`` on it SIGNOFF PASS with 30 checks, and every one of the
+project's own checks passes (``doc/release.rst``). What stays open for integration:
 
-* the idle and partial-load power ratios pass by 0.29 and 0.19 mW (idle 13.5%, partial load
-  44.0% of 19.64 mW), less than the 0.3 mW by which two trees of one design have differed
-* the project's clock skew and insertion targets (2.38 ns of skew, latest pin 3.80 ns, slow
+* the project's clock skew and insertion targets (2.18 ns of skew, latest pin 3.57 ns, slow
   corner); sign-off's clock checks pass
-* the kit's extra DRC rules, which sign-off's configuration leaves out; on the ECO's GDS four of
-  their six parts found 0 markers, and the front-end and latch-up parts had not finished
+* the idle and partial-load power ratios pass by 0.45 and 0.32 mW (idle 12.7%, partial load
+  43.4% of 19.54 mW), just over the 0.3 mW by which two trees of one design have differed
+* the kit's extra DRC rules, which sign-off's configuration leaves out and which were not run on
+  this GDS; on release 1.3's GDS four of their six parts found 0 markers, and the front-end and
+  latch-up parts had not finished
 * what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
   in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare
   points of the RTL comparison that rest on random cycles
 
-The IR and current-density maps of run 33 (``make window-ir-checks``) give 0.72% VDD and 0.63% VSS
-at 1.25 times full load, and 25.3% of the DC limit (Metal5, VSS).
+The IR and current-density maps of run 35 (``make ir-maps``, ``make current-density``) give 0.68%
+VDD and 0.61% VSS at 1.25 times full load, and 24.7% of the DC limit (Metal5, VSS).

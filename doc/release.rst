@@ -1,13 +1,118 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Status
+~~~~~~
+
+Release 1.4 is **signed off**, and it is the current release. Its release run (run 35,
+``runs/release_1_4.rst``) is one ``make signoff`` at 8 threads with ``SIGNOFF_ARGS=--record`` from
+a clean checkout of ``8576121`` with an empty ``build/``, nothing copied in: it built the chip from
+synthesis to the filled, sealed GDS, ran sign-off, wrote the hand-off views from sign-off's
+extraction of each corner and ran the project's own checks, in 101 minutes, and exited with
+status 0. Sign-off ended SIGNOFF PASS with 29 checks (record not applicable, since the run wrote
+the recorded figures), and ``signoff run --release`` on the same build ended SIGNOFF PASS with 30 checks, record 21 of 21 included. Every one of the
+project's own checks passes, and ``signoff/pending`` is empty.
+
+What 1.4 contains
+~~~~~~~~~~~~~~~~~
+
+- Release 1.3's design, built from synthesis: the coincidence window's ``WINDOW_DEPTH`` + 5 = 13
+  entries and the unmasked ``fifo_pending`` are now in ``rtl/``, and 1.3's model, bench and cases
+  in ``model/``, ``tb/`` and ``tests/cases/``. The functional ECO of ``eco/`` is not used; its
+  scripts, patches and configuration stay in the tree and run at commit ``d2a64eb``.
+- Three RTL mends. The lane FIFO has sixteen entries above ``WINDOW_DEPTH`` 8, so that after a
+  LANE_RESET every lane word from the 16th lane cycle on is served at every legal depth, and the
+  core side is released within ``WINDOW_DEPTH`` + 14 core cycles of the request (22 in the chip,
+  which keeps eight entries). The trigger's edge detect waits until its synchronizer and
+  retiming register hold samples taken after the release of ``rst_n``, so a trigger held high
+  across the reset is no longer counted in IGNORED_TRIGGERS. BIST_START clears the merge, the
+  window and the binner, so hits in the window no longer reach DISCARDED or the open buffer during
+  the test, while a trigger taken with the command still has its line processed and sent.
+- Three directed tests in the bench (``lane_reset``, ``trigger_reset``, ``bist_clear``) and
+  ``make lane-reset-depth``, each failing on 1.3's RTL and passing on 1.4's
+  (``runs/release_1_4.rst``).
+- Two flow mends. The output-lane reports of every stage read the functional constraints and show
+  the lane's paths from the tree on, and the hand-off's SPEF and timing model of each corner come
+  from sign-off's extraction of that corner.
+- Commit ``8576121``. The commits after it change records and documents only.
+- The hand-off views in ``build/handoff/``: the filled GDS with seal ring, the abstract LEF,
+  Liberty and SPEF at the slow, typical and fast corners from sign-off's extraction of each, the
+  final netlist, the SDC of each mode, the three workloads' power reports with activity and SRAM
+  select counts, and the IR and current-density maps (``doc/integration.rst``). Ports, pins, pin
+  order and outline are those of the earlier releases.
+
+What was run
+~~~~~~~~~~~~
+
+========================================= ====================================================
+Run                                       Result
+========================================= ====================================================
+``make signoff`` from a clean checkout of SIGNOFF PASS, 29 checks; exit status 0
+``8576121``, empty ``build/``, 8 threads
+(run 35, 101 minutes)
+``signoff run --release`` on that build   SIGNOFF PASS, 30 checks, record 21 of 21 (14 minutes)
+Own checks on the final database          reset four-state check (0 unknown of 3,407), scan
+                                          shift (8 chains of 557 to 558 flops), power ratio
+                                          (idle 12.7%, partial load 43.4% of 19.54 mW),
+                                          gated share 96.1%, utilization 59.3%, current
+                                          density 24.7% and IR maps (0.68% and 0.61% at
+                                          1.25 x) pass
+The directed tests on 1.3's and 1.4's     fail on 1.3's RTL (``c75a90e``) and pass on 1.4's
+RTL                                       (``runs/release_1_4.rst``)
+``make mutant-proofs``                    5 of 5 as expected (mutants 25 and 103)
+Run 34, the first layout (``ed9fceb``)    SIGNOFF FAIL on shift output setup at ``out_frame``
+                                          (-0.380 ns) and shift removal at the core's reset
+                                          synchronizer (-0.004 ns); mended in the shift ECO
+Clean-checkout CI                         see the README
+========================================= ====================================================
+
+Not run: the kit's extra DRC rules on 1.4's GDS, and any check on silicon.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for 1.2 (below): glitch power, the pads' own current in the IR analysis, the insides of the
+macros and I/O cells in LVS and DRC, the kit's extra DRC rules, and four compare points of the RTL
+comparison that rest on 20,000 random cycles.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+========================================= ======================== ========================
+Figure                                    1.3 (run 33, the ECO)    1.4 (run 35)
+========================================= ======================== ========================
+Logic cells, registers                    34,502, 4,459            34,611, 4,461
+Chip power at full load                   24.90 mW                 24.78 mW
+Idle, partial load (of full load)         13.5%, 44.0% of 19.64 mW 12.7%, 43.4% of 19.54 mW
+Hold slow / typical / fast                +0.141 / +0.077 /        +0.133 / +0.082 /
+                                          +0.051 ns                +0.044 ns
+Shift output setup at ``out_frame``       +0.350 ns                +0.291 ns
+core_clk insertion (skew)                 1.42 to 3.80 ns (2.38)   1.40 to 3.57 ns (2.18)
+Signal wire                               2,525,182 um             2,518,522 um
+Lane words lost after LANE_RESET at       4 lane cycles,           none
+``WINDOW_DEPTH`` 24 (core alone)          LOST_EVENTS 8
+========================================= ======================== ========================
+
+Open items
+~~~~~~~~~~
+
+- Clock skew and insertion targets (0.5 ns, 2.5 ns at the slow corner): core_clk 1.40 to 3.57 ns
+  (2.18 ns of skew). Sign-off's clock checks pass.
+- Power margins: idle passes by 0.45 mW and partial load by 0.32 mW, just over the 0.3 mW by which
+  two trees of one design have differed.
+- Mutant survivors 22, 25, 30 and 103 (25 and 103 proved), and the kit's extra DRC rules, not run
+  on this GDS.
+
 Release 1.3
 -----------
 
 Status
 ~~~~~~
 
-Release 1.3 is **signed off**, and it is the current release. Its release run (run 33,
+Release 1.3 is **signed off**. Its release run (run 33,
 ``runs/release_1_3.rst``) is one ``make signoff`` at 7 threads with ``SIGNOFF_ARGS=--record`` from
 a clean checkout of ``4d2eff6`` with an empty ``build/``, nothing copied in: it built release 1.2
 from synthesis to its filled GDS and hand-off views, signed it off, made the functional ECO on
@@ -34,11 +139,12 @@ What 1.3 contains
   the flow of 1.2 are unchanged, so ``make`` still rebuilds 1.2.
 - Commit ``4d2eff6``; the ECO's layout is that of commit ``08a950b`` (run 32), which run 33
   repeats exactly (KLayout's layout comparison of the filled GDS).
-- The hand-off views of the ECO's database in ``build/handoff_eco/``: the filled GDS with seal
-  ring, the abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF
-  per corner, the SDC of each mode, the three workloads' power reports with activity and SRAM
-  select counts, and the IR and current-density maps (``doc/integration.rst``). Ports, pins, pin
-  order and outline are those of 1.2 (sign-off's frozen check).
+- The hand-off views of the ECO's database in ``build/handoff_eco/``: the filled GDS with seal ring,
+  the abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, the flow's one
+  extraction under each corner's SPEF name, the SDC of each mode, the three workloads' power reports
+  with activity and SRAM select counts, and the IR and current-density maps
+  (``doc/integration.rst``). Ports, pins, pin order and outline are those of 1.2 (sign-off's frozen
+  check).
 
 What was run
 ~~~~~~~~~~~~
@@ -127,10 +233,10 @@ What 1.2 contains
   after it change records, documents and the enable table (``make gate-enables``), and
   ``9c2f02d`` with its revert ``d93979b`` leaves the flow as it was in ``3bf86ab``.
 - The hand-off views of run 28 in ``build/handoff/``: the filled GDS with seal ring, the abstract
-  LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF per corner, the SDC
-  of each mode, the three workloads' power reports with activity and SRAM select counts
-  (``power/``), and the IR and current-density maps (``maps/``). ``doc/integration.rst``
-  describes them.
+  LEF, Liberty at the slow, typical and fast corners, the final netlist, the flow's one extraction
+  under each corner's SPEF name, the SDC of each mode, the three workloads' power reports with
+  activity and SRAM select counts (``power/``), and the IR and current-density maps (``maps/``).
+  ``doc/integration.rst`` describes them.
 
 What was run
 ~~~~~~~~~~~~
@@ -200,10 +306,10 @@ What 1.1 contains
   proofs, the constraints of the three modes, the project's own checks and the sign-off
   configuration.
 - The hand-off views of run 26 in ``build/handoff/``: the filled GDS with seal ring, the abstract
-  LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF per corner, the SDC
-  of each mode, the three workloads' power reports with activity and SRAM select counts
-  (``power/``), and the IR and current-density maps (``maps/``). ``doc/integration.rst`` describes
-  them.
+  LEF, Liberty at the slow, typical and fast corners, the final netlist, the flow's one extraction
+  under each corner's SPEF name, the SDC of each mode, the three workloads' power reports with
+  activity and SRAM select counts (``power/``), and the IR and current-density maps (``maps/``).
+  ``doc/integration.rst`` describes them.
 
 What was run
 ~~~~~~~~~~~~
@@ -286,9 +392,10 @@ What 1.0 contains
   configuration.
 - The hand-off views that ``make signoff`` builds in ``build/handoff/``: the filled GDS with seal
   ring, the abstract LEF, Liberty at the slow, typical and fast corners (each written in a session
-  of its own), the final netlist, one SPEF for each corner, the SDC of each mode, the power reports
-  of the three workloads with their activity files and SRAM select counts (``power/``), and the IR
-  and current-density maps (``maps/``). ``doc/integration.rst`` describes them.
+  of its own), the final netlist, the flow's one extraction under each corner's SPEF name, the SDC
+  of each mode, the power reports of the three workloads with their activity files and SRAM select
+  counts (``power/``), and the IR and current-density maps (``maps/``). ``doc/integration.rst``
+  describes them.
 
 What was run
 ~~~~~~~~~~~~

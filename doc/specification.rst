@@ -548,9 +548,8 @@ In test mode all gates are forced open. ``test_mode`` drives the SCE pin of ever
 gates from synthesis, which synthesis ties low, to ``test_mode`` as well. The enable flops are in
 the scan chains and carry scan data during shift, which the forced gates ignore.
 
-In the final database of run 28 (release 1.2), 4,087 of 4,259 flops (96.0%) are behind a gate.
-The 60 flops that the enables of commit ``846db3f`` added are all gated, and the other 172 are as
-many as in run 25, where they were 91 on the ungated core clock, 63 on the lane clock and the 18
+In the final database of run 35 (release 1.4), 4,289 of 4,461 flops (96.1%) are behind a gate.
+The other 172 are as many as in run 25, where they were 91 on the ungated core clock, 63 on the lane clock and the 18
 launch flops of the output lane behind ``u_out_launch_mux``. The 91 are 44 synchronizer stages, the 11 enable flops of the coarse
 gates (the line and TDI gates share one), the four chip ID flops, the trigger's retiming register,
 the two calibration request flags, 22 flops of the FIFO's core side (the lane time, write pointer
@@ -1065,19 +1064,19 @@ every clock pin at the typical corner. The tree above meets the slew target and 
 two. The enables of the coarse gates, which the requirements name as the risk of a narrow die,
 start at the enable flops. These flops are ungated, so the delay strings move their clock toward
 the gated registers' mean, later than the gates' own clock pins, and the enable path still has most
-of the period. In run 28 the worst setup at the enable pin of a coarse gate or band clone was
-+4.92 ns (``u_gate_counter``'s west band clone, slow corner, func and bist), +2.25 ns at a macro
-port's gate and +1.12 ns at a gate that synthesis added (the window's, from ``event_valid``), whose
-enables come from the units' logic (``runs/gate_enables.rst``).
+of the period. In run 35 (release 1.4) the worst setup at the enable pin of a coarse gate or band
+clone was +4.61 ns (``u_gate_bist``'s band clone 0, slow corner, func and bist), +2.22 ns at a
+macro port's gate and +0.20 ns at a gate that synthesis added (the window's, from
+``event_valid``), whose enables come from the units' logic (``runs/gate_enables.rst``).
 
 =============================== ========================= =========================================
-Figure (routed)                 Target                    Run 28 (release 1.2)
+Figure (routed)                 Target                    Run 35 (release 1.4)
 =============================== ========================= =========================================
-core_clk arrival, slow                                    1.41 to 3.74 ns, mean 2.94 ns
-core_clk skew, slow             0.5 ns                    2.32 ns
-Latest core_clk arrival, slow   2.5 ns                    3.74 ns
-Clock-pin slew, typical         150 ps                    132.8 ps
-lane_clk skew, slow                                       0.56 ns
+core_clk arrival, slow                                    1.40 to 3.57 ns, mean 2.93 ns
+core_clk skew, slow             0.5 ns                    2.18 ns
+Latest core_clk arrival, slow   2.5 ns                    3.57 ns
+Clock-pin slew, typical         150 ps                    125.8 ps
+lane_clk skew, slow                                       0.55 ns
 =============================== ========================= =========================================
 
 The skew comes from the number of levels, not from the die's length. A register behind a band

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner after placement and repair with
 ideal clocks, unless the row says otherwise. Records: ``size_window_depth.rst``, ``place.rst``,
 ``route_trial.rst`` (run 10, extracted parasitics, one corner at a time), ``clock_tree.rst`` (runs
-11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (runs 30 to 32 and the window ECO's trials), ``release_1_3.rst`` (run 33), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
+11 and 12), ``route_full.rst`` (run 14), ``second_pass.rst`` (run 15), ``clock_trunk.rst`` (run 16), ``release_run.rst`` (run 18), ``eco_extraction.rst`` (run 19), ``shift_closure.rst`` (runs 20 and 21), ``tree_balance.rst`` (runs 22 and 23), ``eco_closure.rst`` (runs 24, 24b and 25), ``release_1_1.rst`` (run 26), ``release_1_2.rst`` (runs 28 and 29), ``window_eco.rst`` (runs 30 to 32 and the window ECO's trials), ``release_1_3.rst`` (run 33), ``release_1_4.rst`` (runs 34 and 35), ``placement_regions.rst`` (placement trial) and ``fill_trial.rst`` (fill and the kit's density check on the placed chip).
 
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC      Depth Area (core)
@@ -143,6 +143,16 @@ Run Stage reached                WNS (ns)     TNS (ns)  Hold     GR ovf DRC     
     without --release; own
     checks pass; layouts equal
     runs 30 and 32
+34  first layout of 1.4: clean-  -0.380       -0.380    -0.004   0      router 0 8     3,270 x 900 um
+    checkout make signoff of     (shift                 shift           kit's
+    ed9fceb from synthesis;      output at              removal         main and
+    SIGNOFF FAIL on two shift    out_frame)             fast            density
+    items, all else passes                                              decks 0
+35  release run of 1.4: clean-   0 (all three 0         all      0      router 0 8     3,270 x 900 um
+    checkout make signoff of     modes met)             modes           kit's
+    8576121; SIGNOFF PASS, with                         met,            main and
+    and without --release; own                          +0.044          density
+    checks pass                                         fast            decks 0
 === ============================ ============ ========= ======== ====== ======== ===== ==============
 
 Hold is judged only after the clock tree. The DRC column is the router's own checker. The kit's
@@ -239,6 +249,13 @@ checks passed (idle 14.1%, partial load 43.9% of 15.66 mW), but sign-off ended S
 27 checks passing, on one clock pin at 158.64 ps (typical) and one macro output at 66.2 fF. The
 flow went back to run 28's buffers in ``d93979b``.
 
+
+Runs 34 and 35 build release 1.4 from synthesis (``release_1_4.rst``). Run 34, a clean checkout
+of ``ed9fceb``, failed sign-off on shift output setup at ``out_frame`` (-0.380 ns) and shift
+removal at the core's reset synchronizer (-0.004 ns), which the shift ECO then took on. Run 35, the
+release run, is one ``make signoff NUM_CORES=8 CORES=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``8576121``; it ended SIGNOFF PASS (29 checks), ``signoff run --release`` on its build
+SIGNOFF PASS (30 checks), and every own check passes.
 
 Runs 30 to 32 (release 1.2 built again and the ECO's attempts 4 and 5 on it) are recorded in
 ``window_eco.rst``. Run 33 is the release run of 1.3, one ``make signoff NUM_CORES=7 CORES=7
