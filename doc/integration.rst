@@ -219,9 +219,8 @@ project's own checks passes (``doc/release.rst``). What stays open for integrati
   corner); sign-off's clock checks pass
 * the idle and partial-load power ratios pass by 0.45 and 0.32 mW (idle 12.7%, partial load
   43.4% of 19.54 mW), just over the 0.3 mW by which two trees of one design have differed
-* the kit's extra DRC rules, which sign-off's configuration leaves out and which were not run on
-  this GDS; on release 1.3's GDS four of their six parts found 0 markers, and the front-end and
-  latch-up parts had not finished
+* the kit's extra DRC rules, which sign-off's configuration leaves out; on this GDS four of their
+  six parts found 0 markers, and the front-end and latch-up parts had not finished
 * what sign-off's own notes leave out (``doc/release.rst``): glitch power, the pads' own current
   in the IR analysis, the insides of the macros and I/O cells in LVS and DRC, and four compare
   points of the RTL comparison that rest on random cycles

@@ -69,7 +69,11 @@ Run 34, the first layout (``ed9fceb``)    SIGNOFF FAIL on shift output setup at 
 Clean-checkout CI                         see the README
 ========================================= ====================================================
 
-Not run: the kit's extra DRC rules on 1.4's GDS, and any check on silicon.
+The kit's extra DRC rules, with a scratch configuration (``-j 4``, its own ``--out``) on run 35's
+filled GDS: parts 1, 2, 3 and 5 0 markers, the main deck only the 817 pad-frame markers that
+sign-off does not count, density 0; parts 0 and 4 unfinished when stopped (``runs/release_1_4.rst``).
+
+Not run: the kit's extra DRC parts 0 and 4 to the end, and any check on silicon.
 
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,8 +107,8 @@ Open items
   (2.18 ns of skew). Sign-off's clock checks pass.
 - Power margins: idle passes by 0.45 mW and partial load by 0.32 mW, just over the 0.3 mW by which
   two trees of one design have differed.
-- Mutant survivors 22, 25, 30 and 103 (25 and 103 proved), and the kit's extra DRC rules, not run
-  on this GDS.
+- Mutant survivors 22, 25, 30 and 103 (25 and 103 proved), and the kit's extra DRC parts 0 and 4,
+  unfinished on this GDS.
 
 Release 1.3
 -----------

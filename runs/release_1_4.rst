@@ -214,10 +214,20 @@ core_clk insertion, slow corner              1.42 to 3.80 ns 1.41 to 3.59 ns 1.4
 Current density at 1.25 x                    25.3%           24.7%           24.7%
 ============================================ =============== =============== ===============
 
+The kit's extra DRC rules
+-------------------------
+
+Sign-off leaves them out (``extra_rules = false``). A scratch configuration with them switched on
+(not committed), ``signoff run --only drc -D variant=base -j 4`` with its own ``--out``, on run 35's
+filled GDS from 16:04: parts 1, 2 and 3 ended with 0 markers at 16:14 to 16:23, part 5 with 0 at
+16:28, the wells and front-end parts of the main deck with 0, its back end with the 817 pad-frame
+markers that sign-off does not count, and density with 0. Parts 0 and 4 (front-end rules from NW.a
+on, and the latch-up rules) were still running when the run was stopped at 16:37.
+
 What failed or was not run
 --------------------------
 
-Run 34 failed sign-off on the two shift items above and is not a release. Neither run ran the
-kit's extra DRC rules. The new tests ran at the RTL in the bench and, in sign-off's gatesim, on
+Run 34 failed sign-off on the two shift items above and is not a release. The kit's extra DRC
+parts 0 and 4 were not run to the end on either layout. The new tests ran at the RTL in the bench and, in sign-off's gatesim, on
 the synthesized and final netlists (24 of 24 runs); ``make lane-reset-depth`` runs at the RTL
 only, since the chip is laid out at ``WINDOW_DEPTH`` 8.

@@ -51,7 +51,7 @@ database, which is the hand-off; the project's own checks ran in the same `make 
 | Routed setup, all three modes | no negative slack | met at all three corners: 0 ns at a lockup latch's time borrowing (sign-off's worst item); shift output setup +0.291 ns at `out_frame` [+0.350 ns]; functional output setup +1.873 ns [+2.439 ns] | sign-off run 35, slack |
 | Routed hold, all three modes | no negative slack | +0.133 slow, +0.082 typical, +0.044 ns fast [+0.141, +0.077, +0.051]; removal +0.193 ns in shift, +0.342 ns in func (fast) | sign-off run 35, slack |
 | Size | about 32,000 logic cells | 34,611 (4,461 registers) [34,502 and 4,459] | sign-off run 35, size |
-| Utilization | 53% at floorplan | 59.3% routed [59.7%] | `make final-checks`, run 35 |
+| Utilization | 53% at floorplan | 54.3% at floorplan (within the check's 2 points), 59.3% routed [53.1% at 1.2's floorplan, 59.7% routed] | floorplan check (CI of `ce93adc`); `make final-checks`, run 35 |
 | Routing | no overflow, no violation | 0 router violations, 2,518,522 um of signal wire, none on TopMetal1 or TopMetal2 | sign-off run 35, routing and goals |
 | Scan chains | 8, balanced within 5% | 557 to 558 flops each; shift passes on all 8 chains of the final netlist | `make final-checks`, run 35 |
 | Flops behind clock gates | at least 90% | 96.1% (4,289 of 4,461) | `make final-checks`, run 35 |
@@ -118,10 +118,12 @@ Open:
   while `rst_n` is high) and the window's position write held open (103) are proved to change no
   output of their unit by `make mutant-proofs` (k-induction, each seen failing on a bad input).
   Sign-off still counts all four as survivors.
-- The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`). On
-  release 1.3's GDS their parts 1, 2, 3 and 5 found 0 markers, and parts 0 (front-end rules) and 4
-  (latch-up) were still running after 5 h 23 min, as on 1.1 and 1.2 (`runs/release_1_3.rst`). They
-  were not run on 1.4's GDS. Not signed off.
+- The kit's extra DRC rules: sign-off's configuration leaves them out (`extra_rules = false`). One
+  `signoff run --only drc` with them switched on (scratch configuration, `-j 4`, own `--out`) on
+  run 35's filled GDS from 16:04: parts 1, 2, 3 and 5 ended with 0 markers (16:14 to 16:28), the
+  main deck with only the 817 pad-frame markers that sign-off does not count, density 0; parts 0
+  (front-end rules) and 4 (latch-up) were still running when it was stopped at 16:37, as on 1.1
+  to 1.3, where they ran for over 5 hours (`runs/release_1_4.rst`). Not signed off.
 - A trigger that rises after `rst_n` rises but before the core's first sample after its release
   (up to the third or fourth rising edge of `core_clk`) is neither accepted nor counted, since the
   core cannot tell it from one that rose while `rst_n` was low. The interface states this
@@ -159,9 +161,10 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make clock-trunk-trial` | clock trunk trial on a variant's placement, with `CLOCK_TRUNK_TRIAL=stock`, `trunk`, `folded` or `clustered` |
 | `make early` | `signoff run --early` on the placed database |
 
-`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its run on a clean
-clone of commit `8576121` (run 35's) with an empty HOME passed 11 of 11 steps in 930 s, while
-run 35 shared the machine. Release 1.3's functional ECO (`eco/`, its make targets and
+`.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its runs on clean
+clones of commit `8576121` (run 35's) and `ce93adc` (release 1.4's records) with an empty HOME
+passed 11 of 11 steps in 930 s and 808 s, beside run 35 and beside a DRC run with the kit's extra
+rules. Release 1.3's functional ECO (`eco/`, its make targets and
 `signoff/cordoba_chip_eco.toml`) runs at commit `d2a64eb`; this release is built from synthesis
 and needs none of it, so it is outside `make` and CI.
 `build/` is a scratch folder and is never committed.
