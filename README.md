@@ -162,9 +162,9 @@ Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g
 | `make early` | `signoff run --early` on the placed database |
 
 `.ci/run` runs the same steps and prints a closing `N passed, N failed` line. Its runs on clean
-clones of commit `8576121` (run 35's) and `ce93adc` (release 1.4's records) with an empty HOME
-passed 11 of 11 steps in 930 s and 808 s, beside run 35 and beside a DRC run with the kit's extra
-rules. Release 1.3's functional ECO (`eco/`, its make targets and
+clones of commit `8576121` (run 35's), `ce93adc` (release 1.4's records) and `077802a` with an
+empty HOME passed 11 of 11 steps in 930 s, 808 s and 839 s (the first beside run 35, the second
+beside a DRC run with the kit's extra rules). Release 1.3's functional ECO (`eco/`, its make targets and
 `signoff/cordoba_chip_eco.toml`) runs at commit `d2a64eb`; this release is built from synthesis
 and needs none of it, so it is outside `make` and CI.
 `build/` is a scratch folder and is never committed.
